@@ -1,0 +1,453 @@
+eq_detector specification
+=========================
+
+The block takes one 8-bit ADC sample per clk_ch cycle, trims and equalizes it with an adaptive Volterra filter, subtracts a pattern-dependent correction read from a table, and detects bits with a 10-state Viterbi detector for a PR(1,2,2,2,1) target and a d=1 run-length code. One decision leaves on the east edge per clk_ch cycle, at a fixed delay after its sample. A clk_sys side keeps a capture buffer and a metric histogram, and an AXI4-Lite slave on clk_axi gives the host access to control, coefficients, tables and buffers.
+
+The block is implemented flat in sky130hd as the level ``eq_detector``, with seven OpenRAM macros. Ports and registers are listed in the interface notes (doc/interface.rst). This document is the reference for the RTL, the reference model in model/ and the testbench.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Default
+     - Range
+     - Use
+   * - LINEAR_TAPS
+     - 15
+     - odd, 11 to 19
+     - linear FIR length; the main tap is c = (LINEAR_TAPS - 1) / 2
+
+Timeline and numbering
+----------------------
+
+Samples are numbered by the clk_ch edge at which the input port register takes them: ADC sample n is registered at edge n. Every later stage is given as the edge at which its result is registered, or the cycle in which a combinational value is formed (cycle t lies between edges t and t+1). A register "at edge t" holds its value during cycle t.
+
+Bits are numbered so that the PR(1,2,2,2,1) target of equalized sample m is
+
+   y_ideal(m) = 16 * (s(m) + 2 s(m-1) + 2 s(m-2) + 2 s(m-3) + s(m-4)),   s(k) = 2 a(k) - 1
+
+where a(k) is bit k in NRZ form. The main cursor of bit k is therefore equalized sample k+2. The d=1 code gives no NRZ run shorter than two bits, so no three consecutive bits read 010 or 101.
+
+Latency
+~~~~~~~
+
+The latency is counted from the edge that registers ADC sample k+2 (the sample carrying bit k's main cursor) to the first edge at which dec_bit carries bit k. It is
+
+   LATENCY = c + 47 = (LINEAR_TAPS - 1) / 2 + 47
+
+which is 54 cycles at 15 taps and 56 at 19 taps, against the limit of 56. dec_gate and dec_frame are adc_gate and adc_frame delayed by the same number of cycles, so dec_gate at the edge that shows bit k is adc_gate of ADC sample k+2.
+
+.. list-table:: Pipeline of bit k, from the edge that registers ADC sample k+2
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - At 15 taps
+   * - Offset add, gain multiply and saturation
+     - 2
+     - 2
+   * - Window up to the main tap, and the window register
+     - c + 1
+     - 8
+   * - Products and adder tree, y(k+2)
+     - 4
+     - 4
+   * - Look-ahead slicer, two bits ahead
+     - 2
+     - 2
+   * - Loop stages 1 to 3: index, table read, correction and branch metrics
+     - 3
+     - 3
+   * - Loop stage 4: add-compare-select
+     - 1
+     - 1
+   * - Survivor register exchange, until bit k leaves state 0's survivor
+     - 33
+     - 33
+   * - Output port register
+     - 1
+     - 1
+   * - Total
+     - c + 47
+     - 54
+
+The survivor holds 32 decided bits beyond the four bits that name the state, which makes the count one more than a survivor stage of 32 cycles would suggest. The latency never changes, whatever the adaptation, the table swaps or the data.
+
+Input trim
+----------
+
+The port register takes adc_sample (signed), adc_gate and adc_frame at edge n. Then:
+
+- edge n+1: sum = adc_q + offset, 9 bits signed, where offset is TRIM.OFFSET (signed 8 bits).
+- edge n+2: x(n) = sat8((sum * gain) >>> 6), where gain is TRIM.GAIN (unsigned, 64 = 1.0) and >>> is an arithmetic shift (rounding toward minus infinity).
+
+sat8 clips to -128 to 127, sat10 to -512 to 511 and so on. The gate and frame bits of sample n travel with it, unchanged, through every later stage.
+
+Volterra equalizer
+------------------
+
+A shift register of trimmed samples D[0..LINEAR_TAPS-1] takes x at every edge, so after edge n+3 it holds D[i] = x(n-i). The equalized sample y(m) uses the window that holds x(m+c) in D[0], which is the window after edge m+c+3, with D[c] = x(m) as the main tap.
+
+Linear part. Coefficients w_i (signed 10 bits, 64 = 1.0). The products w_i * D[i] use the coefficient values held in cycle m+c+3.
+
+Quadratic part. Six terms on the pairs of window positions nearest the main tap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term j
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - Positions (a, b)
+     - (c, c)
+     - (c-1, c)
+     - (c, c+1)
+     - (c-1, c-1)
+     - (c+1, c+1)
+     - (c-1, c+1)
+
+Each pair product is p_j = (D[a] * D[b]) >>> 7 (9 bits signed, from the window of cycle m+c+3), and the term is q_j * p_j with q_j signed 8 bits. The q_j values used are those held in cycle m+c+4.
+
+Output. S(m) = sum over i of w_i * D[i] + sum over j of q_j * p_j, exact, and y(m) = sat10(S(m) >>> 6), registered at edge m+c+7. How the products and the adder tree are split into pipeline stages is free, as long as the edges above hold.
+
+Decision-directed adaptation
+----------------------------
+
+Every adaptive quantity uses the same decision stage. The record of sample m is registered at edge Dm = m+c+49, at the same edge at which dec_bit shows bit m. It holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Value
+   * - decision_sample
+     - 10 signed
+     - y(m)
+   * - decision_index
+     - 9
+     - the table index idx(m) used for sample m in the loop
+   * - decision_error
+     - 11 signed
+     - err(m) = z(m) - y_ideal(m), with y_ideal from the detector's bits a(m-4) to a(m)
+   * - decision branch
+     - 4
+     - the branch number of bits a(m-4) to a(m)
+   * - decision_metric_diff
+     - 8
+     - md(m), see the add-compare-select
+   * - decision_gate, decision_frame
+     - 1 each
+     - adc_gate and adc_frame of sample m
+
+Equalizer coefficients. Each linear coefficient is kept as a 22-bit accumulator A_i with w_i = A_i >>> 12, and each quadratic one as a 20-bit accumulator B_j with q_j = B_j >>> 12. At reset A_c = 64 * 4096 and every other accumulator is 0. When CONTROL.EQ_ADAPT is 1 and decision_gate is 1, the accumulators are updated at edge Dm+1 from the record of sample m:
+
+   A_i = sat22(A_i - sgn(err(m)) * (x(m+c-i) <<< EQ_STEP))
+   B_j = sat20(B_j - sgn(err(m)) * (p_j(m) <<< EQ_STEP))
+
+where sgn is -1, 0 or +1, x(m+c-i) and p_j(m) are the window values that produced y(m), and EQ_STEP is STEP.EQ_STEP. So a coefficient used for sample m' includes every update from samples m <= m' - 47 (linear) and m <= m' - 46 (quadratic). A host write of a coefficient sets its accumulator to the value shifted left by 12 at the edge that completes the write.
+
+Pattern correction and branch metrics
+-------------------------------------
+
+The decision-to-correction loop has four stages. For sample m, stage 1 is cycle T = m+c+9.
+
+Look-ahead slicer
+~~~~~~~~~~~~~~~~~
+
+The slicer bit for bit j is sl(j) = 1 when y(j+2) > 0, else 0. y(m+2) is registered at edge T, so sl(m) is formed in cycle T, and the slicer keeps its own delay line for sl(m-1) to sl(m-5).
+
+Best state
+~~~~~~~~~~
+
+Beside the loop, the path metrics of sample m-6 (registered at edge T-2) are searched for the smallest metric in cycles T-2 and T-1, and the winning state's label is registered at edge T. The compare is the modulo compare of the add-compare-select, the search is a tree of pairs (0,1), (2,3), (4,5), (6,7), (8,9) and then of the five winners, and a tie goes to the lower state number. The label of a state after sample j is a(j-3) a(j-2) a(j-1) a(j), so the winner of sample m-6 names a(m-9) to a(m-6).
+
+The state with the smallest metric is used, because no single state gives a decision. Under d=1 the survivor of state 0110 always holds a 0 before its label and that of state 1001 always a 1, so the ten survivors never agree on their oldest label bit.
+
+Index
+~~~~~
+
+.. list-table:: idx(m), formed in cycle T
+   :header-rows: 1
+
+   * - Bit
+     - Bit of the sequence
+     - Source
+   * - 8
+     - a(m)
+     - sl(m), from y(m+2) registered at edge T
+   * - 7 to 4
+     - a(m-1) to a(m-4)
+     - slicer delay line
+   * - 3
+     - a(m-5)
+     - slicer delay line
+   * - 2
+     - a(m-6)
+     - best-state label bit 0, registered at edge T
+   * - 1
+     - a(m-7)
+     - best-state label bit 1
+   * - 0
+     - a(m-8)
+     - best-state label bit 2
+
+Table read
+~~~~~~~~~~
+
+In cycle T the index drives the R port address of the active table (the table that active_table names in cycle T), whose address is registered by the macro at edge T+1. Its read data appears after the falling edge of cycle T+1 and is registered at edge T+2, after the table select of cycle T, as corr_word(m). The correction is corr(m) = corr_word(m)[15:6] read as a signed 10-bit value. It is zero when CONTROL.CORRECTION is 0 or the init sweep has not ended.
+
+Correction and branch metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In cycle T+2: z(m) = sat10(y(m) - corr(m)), and for each of the 16 branches b, BM_b(m) = min(|z(m) - L_b|, 255), where L_b is the branch level held in cycle T+2. The metrics are registered at edge T+3.
+
+.. list-table:: Branches, numbered by the bits a(m-4) to a(m) read as a binary number in ascending order
+   :header-rows: 1
+
+   * - b
+     - bits
+     - reset level
+   * - 0
+     - 00000
+     - -128
+   * - 1
+     - 00001
+     - -96
+   * - 2
+     - 00011
+     - -32
+   * - 3
+     - 00110
+     - 0
+   * - 4
+     - 00111
+     - 32
+   * - 5
+     - 01100
+     - 0
+   * - 6
+     - 01110
+     - 64
+   * - 7
+     - 01111
+     - 96
+   * - 8
+     - 10000
+     - -96
+   * - 9
+     - 10001
+     - -64
+   * - 10
+     - 10011
+     - 0
+   * - 11
+     - 11000
+     - -32
+   * - 12
+     - 11001
+     - 0
+   * - 13
+     - 11100
+     - 32
+   * - 14
+     - 11110
+     - 96
+   * - 15
+     - 11111
+     - 128
+
+Branch levels. Each level is kept as a 16-bit accumulator G_b with L_b = G_b >>> 6, reset to the level above times 64. When CONTROL.LEVEL_ADAPT is 1 and decision_gate is 1, the decided branch b(m) of the record is updated at edge Dm+1:
+
+   G_b = sat16(G_b + sgn(z(m) - L_b) * (1 <<< LEVEL_STEP))
+
+with L_b the level held in cycle Dm and LEVEL_STEP from STEP.LEVEL_STEP. So the levels used for sample m' include the updates from samples m <= m' - 39. A host write sets G_b to the value shifted left by 6.
+
+Add-compare-select
+------------------
+
+.. list-table:: States, numbered by the label a(j-3) a(j-2) a(j-1) a(j) read as a binary number in ascending order
+   :header-rows: 1
+
+   * - State
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - Label
+     - 0000
+     - 0001
+     - 0011
+     - 0110
+     - 0111
+     - 1000
+     - 1001
+     - 1100
+     - 1110
+     - 1111
+
+Path metrics are 12 bits and wrap. All ten are 0 after reset. In cycle T+3, for each state s' = (b1 b2 b3 b4), each predecessor p = (b0 b1 b2 b3) that is a valid state gives the candidate PM(p) + BM of branch (b0 b1 b2 b3 b4), modulo 4096. With two candidates A (b0 = 0) and B (b0 = 1), B wins when (A - B) mod 4096, read as a signed 12-bit number, is greater than 0, so a tie goes to A. The winner's metric is registered at edge T+4 = m+c+13, with the decision d(s') = b0, which is bit a(m-4).
+
+Metric difference. md(m) is the magnitude of the signed 12-bit difference (A - B) mod 4096 at state 0, clipped to 255. It is carried to the decision stage with the sample.
+
+Survivor
+--------
+
+Each state keeps a 32-bit survivor P_s of the bits older than its label, P_s[0] being the newest. At edge m+c+13, P_{s'}[0] = d(s') and P_{s'}[i] = P_{p}[i-1] for i = 1 to 31, where p is the chosen predecessor. All survivors are 0 after reset. P_0[31] after the update for sample m is bit a(m-35), and it is registered into dec_bit at the next edge. The detector's bits a(m-4) to a(m) used at the decision stage are P_0[31] and the last four bits it gave.
+
+Table adaptation
+----------------
+
+Frames
+~~~~~~
+
+A frame is 1,932 samples. At the decision stage the frame counter counts samples. Sample m starts a frame (a boundary) when decision_frame is 1 or when the sample before it was number 1,931 of its frame, and it is then number 0. frame_start and sample_odd (the frame position is odd) are given with the record.
+
+Accumulation
+~~~~~~~~~~~~
+
+When CONTROL.TABLE_ADAPT is 1, the init sweep has ended and decision_gate is 1, the record adds err(m) to the sum and one to the hit count of row idx(m) in the accumulator that is collecting. An accumulator word holds the sum in bits [19:0] (signed, saturating) and the count in [31:20] (saturating at 4,095). A row that repeats on consecutive cycles is forwarded, so every update counts exactly once.
+
+Boundaries
+~~~~~~~~~~
+
+At each boundary, in this order:
+
+1. If TABLE_ADAPT is 0: a pending host swap is applied (active_table changes), and the collecting accumulator is marked dirty, since the frame that follows may be cut short.
+2. Else, if a sweep or the init sweep is running: the boundary is skipped. SKIPPED_FRAMES counts up and the collecting accumulator is marked dirty. The accumulators do not switch, so the cut frame and the frame that follows are both left out of adaptation.
+3. Else: the accumulators switch. If the one that was collecting is clean, the tables swap and the update sweep starts on the new shadow table, which is the table that was active during that frame. If it is dirty, the tables do not swap and a clear-only sweep starts. The new collecting accumulator is clean.
+
+FRAME_COUNT counts every boundary. A table changes only from errors measured while it was active, so an entry is never updated from sums taken under an older version of itself.
+
+The new active_table is used by loop reads from cycle Dm+1 on, where m is the sample that starts the frame.
+
+Sweep
+~~~~~
+
+A sweep is busy for exactly 1,040 cycles, from cycle Dm+1 of the boundary sample m. It visits rows 0 to 511 of the finished accumulator. For each row with count h > 0, and n = floor(log2(h)):
+
+   delta = (sum <<< 6) >>> (n + TABLE_STEP)
+   word  = sat16(word + delta)
+
+where word is bits [15:0] of the shadow table row (a signed correction in 1/64 of an equalizer step), and bits [31:16] are written as 0. TABLE_STEP is STEP.TABLE_STEP, and 0 acts as 1. sum / 2^n lies between the mean error and twice it, so with TABLE_STEP of 1 or more the step never exceeds the error and an entry approaches its target without ringing. A clear-only sweep leaves the table alone. Both kinds write every visited accumulator row to 0.
+
+Init sweep
+~~~~~~~~~~
+
+After the channel reset ends, an init sweep writes 0 to every row of both tables and both accumulators, and is busy for exactly 520 cycles from the first cycle after reset. STATUS.INIT_DONE is then set. Until then the correction is zero and nothing accumulates. active_table is 0 after reset.
+
+Host access to the tables
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host reads and writes the shadow table only (the one that active_table does not name). An access while a sweep or the init sweep runs ends with SLVERR, and so does a write while TABLE_ADAPT is 1. The loop's R port therefore never meets a write to the row it reads. A host swap request (CONTROL.SWAP_REQUEST) is applied at the next boundary with TABLE_ADAPT at 0 and stays pending until then.
+
+Capture and histogram
+---------------------
+
+The capture FIFO carries one word for every pair of samples in a frame, written at the decision stage of the odd sample of each pair (positions 2i and 2i+1). A lone last sample of a cut frame is dropped.
+
+.. list-table:: FIFO word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 50
+     - frame start: the pair is positions 0 and 1
+   * - 49:42
+     - md of the odd sample
+   * - 41:31
+     - err of the odd sample
+   * - 30:21
+     - y of the odd sample
+   * - 20:10
+     - err of the even sample
+   * - 9:0
+     - y of the even sample
+
+The write side drops words while the FIFO is full or the clk_sys side is in reset. The read side passes every word to the histogram and, while a capture runs, to the capture buffer.
+
+Capture buffer. Writing CAPTURE_CONTROL.START arms a capture. It begins at the next word with the frame-start bit and stores 512 words. Word i writes row i of u_capture_0 with the even sample and of u_capture_1 with the odd one, each as {err sign-extended to 16 bits, y sign-extended to 16 bits}. DONE is then set and the capture interrupt raised.
+
+Histogram. Each word increments the bin md of u_histogram, 256 bins of 32 bits. Bins are cleared lazily: a 256-bit valid vector is cleared at each frame-start word, and a bin whose valid bit is 0 reads as 0 and is written as 1 on its first increment. HISTOGRAM_CONTROL.FREEZE_ARM freezes the histogram at the next frame-start word, so it holds the last complete frame. It then counts nothing until the host writes RELEASE, and restarts at the frame-start word after that. The histogram interrupt is raised when it freezes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Registers
+   * - clk_ch
+     - 12.195 ns
+     - timing-recovery PLL, west edge
+     - datapath, loop, table adaptation, FIFO write side, channel registers, bridge channel side
+   * - clk_sys
+     - 12.5 ns
+     - SoC PLL, south edge, asynchronous to clk_ch
+     - FIFO read side, capture buffer, histogram
+   * - clk_axi
+     - 25 ns
+     - clk_sys divided by two outside, edge-aligned
+     - AXI4-Lite slave, register file, bridge host side
+   * - scan_clk
+     - 40 ns
+     - test controller, north edge
+     - every scan flop in shift, clk_axi flops in capture
+
+Paths between clk_axi and clk_sys are timed as synchronous. Every path between clk_ch and the other two functional clocks crosses through the capture FIFO, the register bridge or a plain synchronizer.
+
+The sections on clock control, resets, memories, the floorplan and scan follow.
+
+Memories
+--------
+
+Every memory is a sky130 OpenRAM macro with one read-write port (RW, port 0) and one read port (R, port 1), behind the wrappers ``sram_512x32`` and ``sram_256x32``. Both ports of a macro run on its domain's clock. The wrappers take active-high enables, drive all four write-mask bits, and pass the read data straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - R port
+     - RW port
+     - Clock
+   * - u_corr_table_0, u_corr_table_1
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - loop read of the active table
+     - sweep read and write, host access to the shadow, init
+     - clk_ch
+   * - u_error_acc_0, u_error_acc_1
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - accumulate read, sweep read
+     - accumulate write, sweep clear, init
+     - clk_ch
+   * - u_capture_0, u_capture_1
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - host read
+     - capture write (even and odd samples)
+     - clk_sys
+   * - u_histogram
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - increment read, host read
+     - increment write
+     - clk_sys
+
+A macro registers its address and controls at the rising edge, and its read data is valid from about 3 ns after the following falling edge until shortly after the next rising edge. Every read is therefore registered at the rising edge that ends the cycle after the request. A write lands at the falling edge after the request, so a read of the same row that is issued in the same cycle or the next one sees old data, and the accumulator and histogram read-modify-write paths forward their results over that window.
+
+The kit has only a typical Liberty view of these macros. Static timing derates them by 10%, and every figure that depends on them is an estimate. Their address and mask pins carry a 0.04 ns slew limit that no cell of the library meets, so the flow uses a copy of the view without it, the constraints set a maximum transition instead, and the pins are listed as exceptions in the sign-off configuration.

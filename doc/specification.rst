@@ -167,7 +167,7 @@ The slicer bit for bit j is sl(j) = 1 when y(j+2) > 0, else 0. y(m+2) is registe
 Best state
 ~~~~~~~~~~
 
-Beside the loop, the path metrics of sample m-6 (registered at edge T-2) are searched for the smallest metric in cycles T-2 and T-1, and the winning state's label is registered at edge T. The compare is the modulo compare of the add-compare-select, the search is a tree of pairs (0,1), (2,3), (4,5), (6,7), (8,9) and then of the five winners, and a tie goes to the lower state number. The label of a state after sample j is a(j-3) a(j-2) a(j-1) a(j), so the winner of sample m-6 names a(m-9) to a(m-6).
+Beside the loop, the path metrics of sample m-6 (registered at edge T-2) are searched for the smallest metric in cycles T-2 and T-1, and the winning state's label is registered at edge T. The compare is the modulo compare of the add-compare-select, and of equal metrics the lower state number wins. The metrics of one sample never spread by 2,048 or more, so the compare is transitive and the order of the comparison tree does not change the winner. The label of a state after sample j is a(j-3) a(j-2) a(j-1) a(j), so the winner of sample m-6 names a(m-9) to a(m-6).
 
 The state with the smallest metric is used, because no single state gives a decision. Under d=1 the survivor of state 0110 always holds a 0 before its label and that of state 1001 always a 1, so the ten survivors never agree on their oldest label bit.
 
@@ -202,7 +202,7 @@ Index
 Table read
 ~~~~~~~~~~
 
-In cycle T the index drives the R port address of the active table (the table that active_table names in cycle T), whose address is registered by the macro at edge T+1. Its read data appears after the falling edge of cycle T+1 and is registered at edge T+2, after the table select of cycle T, as corr_word(m). The correction is corr(m) = corr_word(m)[15:6] read as a signed 10-bit value. It is zero when CONTROL.CORRECTION is 0 or the init sweep has not ended.
+In cycle T the index drives the R port address of the active table (the table that active_table names in cycle T). No table is read before the init sweep has ended, since the init sweep writes the rows that the loop would read, whose address is registered by the macro at edge T+1. Its read data appears after the falling edge of cycle T+1 and is registered at edge T+2, after the table select of cycle T, as corr_word(m). The correction is corr(m) = corr_word(m)[15:6] read as a signed 10-bit value. It is zero when CONTROL.CORRECTION is 0 or the init sweep has not ended.
 
 Correction and branch metrics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,6 +270,8 @@ Branch levels. Each level is kept as a 16-bit accumulator G_b with L_b = G_b >>>
 
 with L_b the level held in cycle Dm and LEVEL_STEP from STEP.LEVEL_STEP. So the levels used for sample m' include the updates from samples m <= m' - 39. A host write sets G_b to the value shifted left by 6.
 
+Before the survivors have merged the decided bits can contain 010 or 101, which names no branch, and then no level is adapted. err(m) is formed from the target formula in any case.
+
 Add-compare-select
 ------------------
 
@@ -314,23 +316,23 @@ Table adaptation
 Frames
 ~~~~~~
 
-A frame is 1,932 samples. At the decision stage the frame counter counts samples. Sample m starts a frame (a boundary) when decision_frame is 1 or when the sample before it was number 1,931 of its frame, and it is then number 0. frame_start and sample_odd (the frame position is odd) are given with the record.
+A frame is 1,932 samples. At the decision stage the frame counter counts samples. Sample m starts a frame (a boundary) when decision_frame is 1 or when the sample before it was number 1,931 of its frame, and it is then number 0. frame_start and sample_odd (the frame position is odd) are given with the record. After reset the first record is number 0 and is not a boundary.
 
 Accumulation
 ~~~~~~~~~~~~
 
-When CONTROL.TABLE_ADAPT is 1, the init sweep has ended and decision_gate is 1, the record adds err(m) to the sum and one to the hit count of row idx(m) in the accumulator that is collecting. An accumulator word holds the sum in bits [19:0] (signed, saturating) and the count in [31:20] (saturating at 4,095). A row that repeats on consecutive cycles is forwarded, so every update counts exactly once.
+When CONTROL.TABLE_ADAPT is 1, the init sweep has ended, decision_gate is 1 and the frame position is 41 or more, the record adds err(m) to the sum and one to the hit count of row idx(m) in the accumulator that is collecting. Records at positions 0 to 40 are left out because those samples were corrected from the table that was active in the previous frame (the swap reaches the loop from cycle Dm+1, which is stage 1 of sample m+41). An accumulator word holds the sum in bits [19:0] (signed, saturating) and the count in [31:20] (saturating at 4,095). A row that repeats on consecutive cycles is forwarded, so every update counts exactly once.
 
 Boundaries
 ~~~~~~~~~~
 
 At each boundary, in this order:
 
-1. If TABLE_ADAPT is 0: a pending host swap is applied (active_table changes), and the collecting accumulator is marked dirty, since the frame that follows may be cut short.
+1. If TABLE_ADAPT is 0: a pending host swap is applied (active_table changes) unless a sweep still runs, and the collecting accumulator is marked dirty, since adaptation may be switched on part way through the frame that follows.
 2. Else, if a sweep or the init sweep is running: the boundary is skipped. SKIPPED_FRAMES counts up and the collecting accumulator is marked dirty. The accumulators do not switch, so the cut frame and the frame that follows are both left out of adaptation.
 3. Else: the accumulators switch. If the one that was collecting is clean, the tables swap and the update sweep starts on the new shadow table, which is the table that was active during that frame. If it is dirty, the tables do not swap and a clear-only sweep starts. The new collecting accumulator is clean.
 
-FRAME_COUNT counts every boundary. A table changes only from errors measured while it was active, so an entry is never updated from sums taken under an older version of itself.
+FRAME_COUNT counts every boundary. After reset the collecting accumulator is accumulator 0 and is dirty, so the first boundary with TABLE_ADAPT at 1 starts a clear-only sweep and does not swap. TABLE_ADAPT is 0 throughout the init sweep, because channel registers cannot be written before it ends, so a boundary during init falls under step 1 and is not counted as skipped. A table changes only from errors measured while it was active, so an entry is never updated from sums taken under an older version of itself.
 
 The new active_table is used by loop reads from cycle Dm+1 on, where m is the sample that starts the frame.
 
@@ -352,7 +354,7 @@ After the channel reset ends, an init sweep writes 0 to every row of both tables
 Host access to the tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The host reads and writes the shadow table only (the one that active_table does not name). An access while a sweep or the init sweep runs ends with SLVERR, and so does a write while TABLE_ADAPT is 1. The loop's R port therefore never meets a write to the row it reads. A host swap request (CONTROL.SWAP_REQUEST) is applied at the next boundary with TABLE_ADAPT at 0 and stays pending until then.
+The host reads and writes the shadow table only (the one that active_table does not name). An access while a sweep or the init sweep runs ends with SLVERR, and so does a write while TABLE_ADAPT is 1. The loop's R port therefore never meets a write to the row it reads. A host swap request (CONTROL.SWAP_REQUEST) is applied at the first boundary with TABLE_ADAPT at 0 at which no sweep runs, and stays pending until then.
 
 Capture and histogram
 ---------------------
@@ -381,7 +383,7 @@ The write side drops words while the FIFO is full or the clk_sys side is in rese
 
 Capture buffer. Writing CAPTURE_CONTROL.START arms a capture. It begins at the next word with the frame-start bit and stores 512 words. Word i writes row i of u_capture_0 with the even sample and of u_capture_1 with the odd one, each as {err sign-extended to 16 bits, y sign-extended to 16 bits}. DONE is then set and the capture interrupt raised.
 
-Histogram. Each word increments the bin md of u_histogram, 256 bins of 32 bits. Bins are cleared lazily: a 256-bit valid vector is cleared at each frame-start word, and a bin whose valid bit is 0 reads as 0 and is written as 1 on its first increment. HISTOGRAM_CONTROL.FREEZE_ARM freezes the histogram at the next frame-start word, so it holds the last complete frame. It then counts nothing until the host writes RELEASE, and restarts at the frame-start word after that. The histogram interrupt is raised when it freezes.
+Histogram. Each word increments the bin md of u_histogram, 256 bins of 32 bits. Bins are cleared lazily: a 256-bit valid vector is cleared at each frame-start word, and a bin whose valid bit is 0 reads as 0 and is written as 1 on its first increment. Counting starts at the first frame-start word after reset. HISTOGRAM_CONTROL.FREEZE_ARM freezes the histogram at the next frame-start word, which is neither counted nor clears the bins, so the histogram holds the last complete frame. It then counts nothing until the host writes RELEASE, and restarts at the frame-start word after that. The histogram interrupt is raised when it freezes.
 
 Clocks
 ------

@@ -317,7 +317,7 @@ Accesses that meet
    * - Host table write and the loop's read of the same row
      - cannot meet: the host writes only the shadow, and only with TABLE_ADAPT at 0
    * - Host swap request and a boundary
-     - applied at the first boundary with TABLE_ADAPT at 0; it stays pending until then
+     - applied at the first boundary with TABLE_ADAPT at 0 at which no sweep or init sweep runs; it stays pending until then
    * - Host coefficient or level write and adaptation of it
      - the write ends with SLVERR while that adaptation is enabled
    * - Host capture read and capture writes

@@ -328,7 +328,7 @@ Boundaries
 
 At each boundary, in this order:
 
-1. If TABLE_ADAPT is 0: a pending host swap is applied (active_table changes) unless a sweep still runs, and the collecting accumulator is marked dirty, since adaptation may be switched on part way through the frame that follows.
+1. If TABLE_ADAPT is 0: a pending host swap is applied (active_table changes) unless a sweep or the init sweep still runs, and the collecting accumulator is marked dirty, since adaptation may be switched on part way through the frame that follows.
 2. Else, if a sweep or the init sweep is running: the boundary is skipped. SKIPPED_FRAMES counts up and the collecting accumulator is marked dirty. The accumulators do not switch, so the cut frame and the frame that follows are both left out of adaptation.
 3. Else: the accumulators switch. If the one that was collecting is clean, the tables swap and the update sweep starts on the new shadow table, which is the table that was active during that frame. If it is dirty, the tables do not swap and a clear-only sweep starts. The new collecting accumulator is clean.
 
@@ -354,7 +354,7 @@ After the channel reset ends, an init sweep writes 0 to every row of both tables
 Host access to the tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The host reads and writes the shadow table only (the one that active_table does not name). An access while a sweep or the init sweep runs ends with SLVERR, and so does a write while TABLE_ADAPT is 1. The loop's R port therefore never meets a write to the row it reads. A host swap request (CONTROL.SWAP_REQUEST) is applied at the first boundary with TABLE_ADAPT at 0 at which no sweep runs, and stays pending until then.
+The host reads and writes the shadow table only (the one that active_table does not name). An access while a sweep or the init sweep runs ends with SLVERR, and so does a write while TABLE_ADAPT is 1. The loop's R port therefore never meets a write to the row it reads. A host swap request (CONTROL.SWAP_REQUEST) is applied at the first boundary with TABLE_ADAPT at 0 at which neither a sweep nor the init sweep runs, and stays pending until then.
 
 Capture and histogram
 ---------------------
@@ -415,6 +415,249 @@ Clocks
 Paths between clk_axi and clk_sys are timed as synchronous. Every path between clk_ch and the other two functional clocks crosses through the capture FIFO, the register bridge or a plain synchronizer.
 
 The sections on clock control, resets, memories, the floorplan and scan follow.
+
+Clock control
+-------------
+
+Every functional clock enters the block through a controller of its own, and its clock tree starts at that controller's output. The clk_ch and clk_sys controllers (``clock_controller``, instances u_occ_ch and u_occ_sys) also issue the at-speed capture pulses. clk_axi passes a test mux (``test_clock_mux``, instance u_test_mux_axi) of the same structure without pulse generation.
+
+In each of them the raw clock passes an integrated clock gate (sky130_fd_sc_hd__sdlclkp_4 behind ``clock_gate``) and then a clock multiplexer (sky130_fd_sc_hd__mux2_4 behind ``clock_mux``) whose other input is scan_clk. Functional and capture pulses therefore pass the same cells and the same tree. The gate's test enable is tied low, since the controller alone decides when the gate opens.
+
+The control flip-flops are clocked by the raw functional clock and reset by the raw port reset, and they are not scanned. test_mode and scan_en are synchronized on the raw clock by two-stage synchronizers.
+
+.. list-table:: Clock paths
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - Reset
+     - Capture select
+     - Output
+   * - u_occ_ch
+     - clk_ch
+     - rst_ch_n
+     - test_capture_ch
+     - clk_ch tree
+   * - u_occ_sys
+     - clk_sys
+     - rst_sys_n
+     - test_capture_sys
+     - clk_sys tree
+   * - u_test_mux_axi
+     - clk_axi
+     - rst_sys_n
+     -
+     - clk_axi tree
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - u_occ_ch, u_occ_sys
+     - u_test_mux_axi
+   * - func
+     - 0
+     - any
+     - functional clock, gate open
+     - clk_axi, gate open
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+     - scan_clk
+   * - capture
+     - 1
+     - 0
+     - gated functional clock, two pulses when its capture select is high
+     - scan_clk
+
+.. list-table:: Control registers of a controller
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Function
+   * - clock_select
+     - 0
+     - mux select, 1 picks scan_clk
+   * - gate_enable
+     - 1
+     - clock gate enable
+   * - pulse_start
+     - 0
+     - the select has just returned from scan_clk with a capture requested
+   * - pulse_hold
+     - 0
+     - second cycle of the capture window
+
+u_test_mux_axi has only clock_select and gate_enable.
+
+Sequencing
+~~~~~~~~~~
+
+The select never moves while the gate passes a clock. We keep it so with two rules:
+
+- Towards scan_clk, gate_enable falls first. The gate then blocks the next edge, and clock_select rises at that blocked edge.
+- Back to the functional path, clock_select falls while the gate is closed, and gate_enable rises one cycle later.
+
+The gate's latch holds the enable while the clock is high, so every pulse it passes has the full functional high phase. The mux input that is not selected is low whenever the select moves: the gated clock because of the rules above, and scan_clk because the tester holds it low (see below).
+
+Capture starts when the synchronized scan_en falls at edge E of the controller's clock. clock_select falls at E+1, and if the capture select is high the gate is open in the cycles after E+2 and E+3. The launch and capture edges are therefore E+3 and E+4, one functional period apart, and the gate then stays closed until the next shift or functional mode. The capture select is read only at E+1.
+
+.. list-table:: Controller events after a scan_en or test_mode edge at the port
+   :header-rows: 1
+
+   * - Event
+     - Rising edge of the controller's clock
+   * - synchronized input changes
+     - 2nd or 3rd
+   * - select moves after a scan_en edge
+     - 3rd or 4th
+   * - select moves to scan_clk after test_mode rises with scan_en high
+     - 4th or 5th
+   * - launch and capture pulses after scan_en falls
+     - 5th and 6th, or 6th and 7th
+
+The later edge of each pair applies when the input changes too close to the first edge to be taken by it.
+
+Tester timing
+~~~~~~~~~~~~~
+
+The latest select move comes at the 5th edge after a test_mode edge. We add one cycle for the clock-to-output delay of the select flip-flop and the mux, which gives six cycles. The slower controller clock is clk_sys, and test_mode also moves the clk_axi mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Minimum
+   * - scan_clk low from a scan_en edge on
+     - 6 clk_sys cycles, 75 ns (2 scan_clk periods)
+   * - scan_clk low from a test_mode edge on
+     - 6 clk_axi cycles, 150 ns (4 scan_clk periods)
+   * - scan_en low in capture
+     - 8 clk_sys cycles, 100 ns (3 scan_clk periods)
+   * - test_capture_ch and test_capture_sys
+     - change only while scan_en is high, at most one high
+   * - rst_ch_n and rst_sys_n
+     - high throughout test mode
+   * - clk_ch, clk_sys and clk_axi
+     - running throughout test mode
+
+scan_clk is low when scan_en or test_mode changes, so the last shift pulse has ended by then. In a pattern that captures the clk_axi flip-flops, the scan_clk capture pulse comes after the 75 ns hold and ends before scan_en rises, and both capture selects are low. The functional clocks must run in test mode because the controllers move their selects on them.
+
+Static timing
+~~~~~~~~~~~~~
+
+Case analysis on the output of each clock_select register picks the path of each mode. The register drives the S pin of the mux cell in ``clock_mux``, so that pin carries the same value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - u_occ_ch.clock_select
+     - u_occ_sys.clock_select
+     - u_test_mux_axi.clock_select
+   * - func
+     - 0
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+     - 1
+   * - capture
+     - 0
+     - 0
+     - 1
+
+gate_enable needs no case value. The gate is timed as open, and its enable is checked against the raw clock at the gate.
+
+Verification
+~~~~~~~~~~~~
+
+The controllers' simulation (Icarus, with the kit's cell models) runs u_occ_ch, u_occ_sys and u_test_mux_axi together. Each session enters test mode, shifts, captures once for each domain and leaves test mode again. The test_mode and scan_en edges of a session fall at one of 16 phase steps of one reference clock, and every phase is run against clk_ch, clk_sys and clk_axi, with test_mode and scan_en moving together or one after the other. That gives 96 sessions and 288 captures. The tester holds scan_clk low for the minimum times above.
+
+It fails on any of these:
+
+- a high or low phase at a controller output shorter than half of its functional period
+- a select move while scan_clk is high, or while the gate passes an edge
+- a gated edge while scan_clk is selected
+- a capture that does not give exactly two functional pulses one period apart at the selected controller and none at the others, or one scan_clk pulse at u_test_mux_axi in a clk_axi capture
+- any functional pulse in shift, or a shift pulse count that differs from scan_clk's
+- a functional-mode pulse count that differs from the raw clock's, with scan_en toggling, and after resets released at 16 phases
+
+tests/controllers/run.sh runs it in about a second and ends with CONTROLLERS PASS or CONTROLLERS FAIL. With --negative it runs three patches that break a copy of the RTL, and the clean RTL with a tester hold of four cycles in place of six, and each of them must fail.
+
+Resets
+------
+
+Each port reset is asserted asynchronously and released synchronously in every clock that it feeds, through a two-stage reset synchronizer (``reset_synchronizer``) per domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Port
+     - Clock
+     - Output
+   * - u_reset_ch
+     - rst_ch_n
+     - clk_ch tree
+     - rst_ch_sync_n
+   * - u_reset_sys
+     - rst_sys_n
+     - clk_sys tree
+     - rst_sys_sync_n
+   * - u_reset_axi
+     - rst_sys_n
+     - clk_axi tree
+     - rst_axi_sync_n
+
+The output falls as soon as the port falls and rises at the second rising edge of its clock after the port rises. A domain therefore stays in reset one to two cycles longer than its port. The clk_sys side of rst_sys_n leaves reset up to two clk_sys cycles before the clk_axi side.
+
+The controllers take the raw port resets (u_occ_ch rst_ch_n, u_occ_sys and u_test_mux_axi rst_sys_n) and return to the functional path with the gate open. The clocks thus run while their domains are in reset, which the synchronous release needs. Every controller register resets to the value that functional mode gives it anyway, so in functional mode neither edge of a reset changes a controller flip-flop.
+
+Test mode
+~~~~~~~~~
+
+In test mode the synchronizer is bypassed and its output follows the port. Scan then drives every asynchronous clear from a port, as ATPG requires, and the synchronizer's own flip-flops can be scanned without clearing the domain in the middle of a shift. The tester holds both resets high in test mode, because a reset would also return the controllers to the functional path while scan_clk may be high.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Asynchronous assertion and the synchronizers need no more than the flip-flops' reset pulse width. The length is set by the capture FIFO when one side is reset alone. After rst_ch_n falls, the read side sees the write side stop within three clk_sys edges and clears its pointer at the fourth. That pointer must be settled before the write side's pointer synchronizer first samples it, which is more than two clk_ch periods after rst_ch_n rises, since that synchronizer is held by rst_ch_sync_n. With about 1 ns for clock-to-output and setup, rst_ch_n must stay low for at least 4 x 12.5 - 2 x 12.195 + 1 = 26.6 ns. The same reasoning with the sides swapped gives 4 x 12.195 - 2 x 12.5 + 1 = 24.8 ns for rst_sys_n. The register bridge sets no bound. After rst_sys_n its clk_axi side first samples the channel side more than 50 ns after the port rises, when the channel side has long cleared its toggles, and after rst_ch_n the channel side realigns its toggles with the host side's before its ready flag rises at the end of the init sweep.
+
+We specify three periods of the slowest clock that takes each reset directly or through a flush synchronizer in the capture FIFO, which leaves at least 10 ns over the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Bound
+     - Minimum length
+   * - rst_ch_n
+     - 26.6 ns
+     - 37.5 ns (three clk_sys periods)
+   * - rst_sys_n
+     - 24.8 ns
+     - 75 ns (three clk_axi periods)
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The four-state simulation (Icarus) starts the whole block with every register and SRAM word unknown, the kit's cell and SRAM models, the clocks running and the test inputs low. Both resets fall together and stay low for their minimum lengths, and the run goes on for 12 us, past the init sweep. From 0.5 ns after the resets fall it samples, in the middle of each cycle of the signal's clock:
+
+- every output port
+- the three clock trees, the synchronized resets and the controllers' registers
+- the channel control and status nets of the top level (enables, steps, trim, coefficient and table requests and answers, init_done, active_table, sweep_busy, swap_pending, the frame counters, and the gate and frame bits of the trim, equalizer and decision stages)
+- each SRAM port's enable, and the address and write control of every read-write port while it is enabled
+
+It fails on any unknown value, or when init_done is not set at the end. tests/reset_x/run.sh takes the RTL in the order of the design description and ends with RESET_X PASS or RESET_X FAIL, and +rst_ch_ns and +rst_sys_ns set other reset lengths. With --negative it runs a copy of the RTL whose dec_gate port register has lost its reset, which must fail on dec_gate.
 
 Memories
 --------

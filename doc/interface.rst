@@ -142,11 +142,11 @@ Every input is budgeted as driven by sky130_fd_sc_hd__buf_2, and every output as
 AXI4-Lite
 ---------
 
-The slave takes one write and one read at a time. A write needs both AWVALID and WVALID, in either order, and answers on B. WSTRB is ignored: every write is a full word. Responses are OKAY (00) or SLVERR (10). A read of an unmapped address returns 0 with SLVERR, and a write there is dropped with SLVERR.
+The slave takes one write and one read at a time. A write needs both AWVALID and WVALID, in either order, and answers on B. WSTRB, AWPROT, ARPROT and address bits 1:0 are ignored, so every access is a full word. Responses are OKAY (00) or SLVERR (10). A read of an unmapped address returns 0 with SLVERR, and a write there is dropped with SLVERR. A write to a read-only register or field is ignored and ends with OKAY.
 
-When a write address and a read address are accepted in the same clk_axi cycle, the write is carried out first, so a read of the same address returns the written value.
+A write whose address and data have both been accepted is carried out before a read waiting at the same time, so a read accepted in the same cycle as the last of them returns the written value. A read accepted before the write data is carried out first.
 
-While rst_sys_n is low, or its synchronized release has not yet reached clk_axi, AWREADY, WREADY and ARREADY are low, and BVALID and RVALID are low. No transfer is accepted while the logic behind the port is in reset.
+While rst_sys_n is low, or its synchronized release has not yet reached clk_axi, AWREADY, WREADY and ARREADY are low, and BVALID and RVALID are low. No transfer is accepted while the logic behind the port is in reset. The ready outputs are low in the first clk_axi cycle after the release reaches clk_axi and high from the second, and an access presented from the first cycle is accepted then.
 
 Register map
 ------------
@@ -296,13 +296,15 @@ Channel registers
      - RW
      - L_b, signed 10 bits; a write while LEVEL_ADAPT is 1 ends with SLVERR
 
-Addresses in the channel regions that name no register (LINEAR beyond LINEAR_TAPS among them) end with SLVERR.
+Coefficient and level writes use the low 10 bits of the data (8 for QUAD), and higher bits are ignored. Addresses in the channel regions that name no register (LINEAR beyond LINEAR_TAPS among them) end with SLVERR.
+
+START written while BUSY is 1 abandons the capture in progress and arms a new one. RELEASE acts only while FROZEN is 1. FROZEN then falls, the histogram holds its contents, and counting restarts at the next frame-start word. FREEZE_ARM written while frozen, or before counting has restarted, freezes at the first frame-start word after counting has restarted, so a frozen histogram always holds one complete frame. FREEZE_ARM and RELEASE written together both act. An interrupt event in the same cycle as a W1C clear leaves the bit set.
 
 Shadow table. A read returns the shadow row, and a write replaces it. Either ends with SLVERR while a sweep or the init sweep runs, and a write also while TABLE_ADAPT is 1.
 
 Capture buffer. Sample s (0 to 1023) is row s/2 of u_capture_0 when s is even and of u_capture_1 when it is odd. Reads while CAPTURE_CONTROL.BUSY is 1 end with SLVERR, and writes always do.
 
-Histogram. Bin b returns its count in the current histogram (0 if not yet counted in this frame). Writes end with SLVERR.
+Histogram. Bin b returns its count in the current histogram (0 if not yet counted in this frame), in bits 15:0, with bits 31:16 read as 0 because a frame holds at most 966 words. Writes end with SLVERR.
 
 Accesses that meet
 ------------------
@@ -351,4 +353,6 @@ There are two resets, each asserted asynchronously and released synchronously in
 
 Each reset reaches the other side of the capture FIFO and of the register bridge through a plain two-stage synchronizer and flushes that side synchronously. The pointer and toggle synchronizers have three stages, so the flush arrives before any stale pointer or toggle. Data held in a crossing is not reset.
 
-An access in the first clk_axi cycle after rst_sys_n's release reaches clk_axi is accepted. An access to a channel region in the first cycle after rst_ch_n rises ends with SLVERR until CHANNEL_STATUS.READY is 1.
+An access to a channel region in the first cycle after rst_ch_n rises ends with SLVERR until CHANNEL_STATUS.READY is 1. The bridge sees a channel reset through READY, which stays low until the init sweep ends, so the bridge sets no bound on the reset length. A channel access in flight when rst_sys_n falls is not answered, and if the channel side had already started it, it completes there.
+
+Capture and histogram reads, START, FREEZE_ARM and RELEASE cross from clk_axi to clk_sys as toggles on timed paths. clk_sys copies each toggle at every edge, so it sees a change for exactly one cycle, whichever edge samples it first. A read is answered two clk_sys edges later by a data register and an acknowledge toggle that change together.

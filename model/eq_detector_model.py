@@ -230,7 +230,7 @@ class CaptureHistogram:
         self.valid = [False] * HISTOGRAM_BINS
         self.freeze_armed = False
         self.frozen = False
-        self.release_pending = False
+        self.waiting = True
         self.irq_status = 0
         self.irq_enable = 0
         self.words = []
@@ -251,12 +251,15 @@ class CaptureHistogram:
                 self.capture_done = True
                 self.irq_status |= 1
 
+        # Counting starts, and restarts after a release, at a frame-start word.
         if self.frozen:
-            if not (frame_start and self.release_pending):
+            return
+        if self.waiting:
+            if not frame_start:
                 return
-            self.frozen = False
-            self.release_pending = False
-        if frame_start:
+            self.waiting = False
+            self.valid = [False] * HISTOGRAM_BINS
+        elif frame_start:
             if self.freeze_armed:
                 self.freeze_armed = False
                 self.frozen = True
@@ -316,7 +319,8 @@ class EqDetector:
             if data & 1:
                 system.freeze_armed = True
             if data & 4 and system.frozen:
-                system.release_pending = True
+                system.frozen = False
+                system.waiting = True
             return OKAY
         if not 0x100 <= address < 0x1000:
             return SLVERR

@@ -1,0 +1,34 @@
+// 256-word by 32-bit SRAM with one read-write and one read port.
+module sram_256x32 (
+  input  logic        clk,
+
+  // READ-WRITE PORT
+  input  logic        rw_enable,
+  input  logic        rw_write,
+  input  logic [7:0]  rw_address,
+  input  logic [31:0] rw_wdata,
+  output logic [31:0] rw_rdata,
+
+  // READ PORT
+  input  logic        r_enable,
+  input  logic [7:0]  r_address,
+  output logic [31:0] r_rdata
+);
+
+  // Read data is valid from shortly after the falling edge of the cycle after the request
+  // until the next rising edge, so the user registers it at that edge.
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
+    .clk0   (clk),
+    .csb0   (!rw_enable),
+    .web0   (!rw_write),
+    .wmask0 (4'b1111),
+    .addr0  (rw_address),
+    .din0   (rw_wdata),
+    .dout0  (rw_rdata),
+    .clk1   (clk),
+    .csb1   (!r_enable),
+    .addr1  (r_address),
+    .dout1  (r_rdata)
+  );
+
+endmodule

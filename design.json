@@ -32,27 +32,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_ch", "period_ns": 12.195, "target_ns": 12.195},
-    {"port": "clk_sys", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_axi", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_ch",
+      "period_ns": 12.195,
+      "target_ns": 12.195
+    },
+    {
+      "port": "clk_sys",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_ch_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_sys_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_ch_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_sys_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "eq_detector_tb",
-    "files": ["tb/eq_detector_tb.sv"],
+    "files": [
+      "tb/eq_detector_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets +seed=1 +verilator+rand+reset+2",
+      "+test=resets_bridge +seed=2 +verilator+rand+reset+2",
+      "+test=resets_fifo +seed=3",
+      "+test=frames +seed=4 +case=adapt,markers",
+      "+test=collisions +seed=5",
+      "+test=testmode +seed=6"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/eq_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "model": "model/eq_detector_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_decisions_per_cycle", "claimed": 1.0},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decisions_per_cycle",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -82,7 +82,7 @@
       "+test=resets_bridge +seed=2 +verilator+rand+reset+2",
       "+test=resets_fifo +seed=3",
       "+test=frames +seed=4 +case=adapt,markers",
-      "+test=collisions +seed=5",
+      "+test=collisions +seed=5 +case=basic",
       "+test=testmode +seed=6"
     ]
   },

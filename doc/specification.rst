@@ -16,9 +16,11 @@ Parameters
      - Range
      - Use
    * - LINEAR_TAPS
-     - 15
+     - 11
      - odd, 11 to 19
      - linear FIR length; the main tap is c = (LINEAR_TAPS - 1) / 2
+
+LINEAR_TAPS sets the size of the block. The first full synthesis gave 46,023 cells at 15 taps and 41,292 at 11 taps (Yosys through the flow's synthesis, adders mapped for delay by ABC), so the block uses 11 taps, the value nearest the planned 37,000 cells. The counts by unit are in the run record of the first synthesis.
 
 Timeline and numbering
 ----------------------
@@ -38,40 +40,50 @@ The latency is counted from the edge that registers ADC sample k+2 (the sample c
 
    LATENCY = c + 47 = (LINEAR_TAPS - 1) / 2 + 47
 
-which is 54 cycles at 15 taps and 56 at 19 taps, against the limit of 56. dec_gate and dec_frame are adc_gate and adc_frame delayed by the same number of cycles, so dec_gate at the edge that shows bit k is adc_gate of ADC sample k+2.
+which is 52 cycles at the chosen 11 taps, 54 at 15 and 56 at 19, against the limit of 56. dec_gate and dec_frame are adc_gate and adc_frame delayed by the same number of cycles, so dec_gate at the edge that shows bit k is adc_gate of ADC sample k+2.
 
 .. list-table:: Pipeline of bit k, from the edge that registers ADC sample k+2
    :header-rows: 1
 
    * - Stage
      - Cycles
+     - At 11 taps
      - At 15 taps
    * - Offset add, gain multiply and saturation
      - 2
      - 2
+     - 2
    * - Window up to the main tap, and the window register
      - c + 1
+     - 6
      - 8
    * - Products and adder tree, y(k+2)
+     - 4
      - 4
      - 4
    * - Look-ahead slicer, two bits ahead
      - 2
      - 2
+     - 2
    * - Loop stages 1 to 3: index, table read, correction and branch metrics
+     - 3
      - 3
      - 3
    * - Loop stage 4: add-compare-select
      - 1
      - 1
+     - 1
    * - Survivor register exchange, until bit k leaves state 0's survivor
+     - 33
      - 33
      - 33
    * - Output port register
      - 1
      - 1
+     - 1
    * - Total
      - c + 47
+     - 52
      - 54
 
 The survivor holds 32 decided bits beyond the four bits that name the state, which makes the count one more than a survivor stage of 32 cycles would suggest. The latency never changes, whatever the adaptation, the table swaps or the data.

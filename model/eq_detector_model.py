@@ -274,7 +274,7 @@ class CaptureHistogram:
 
 # BLOCK
 class EqDetector:
-    def __init__(self, linear_taps=15, trace=False):
+    def __init__(self, linear_taps=11, trace=False):
         assert linear_taps % 2 == 1 and 11 <= linear_taps <= 19
         self.taps = linear_taps
         self.main = (linear_taps - 1) // 2

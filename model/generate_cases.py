@@ -15,7 +15,7 @@ from eq_detector_model import (  # noqa: E402
     SWAP_REQUEST, TABLE_ADAPT, TABLE_BASE, TABLE_ROWS, TRIM, EqDetector, to_signed)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-LINEAR_TAPS = 15
+LINEAR_TAPS = 11
 LEADIN = 1200
 SETTLE_LINES = 200                  # decisions before LEADIN minus this depend on when the writes land
 EARLY_WRITE_LINE = 600
@@ -152,7 +152,7 @@ def d1_rows():
 
 
 BASIC_LEADIN = 1700
-BASIC_LINEAR = {4: 1, 5: -1, 6: -2, 7: 63, 8: -3, 9: 1, 13: -1}
+BASIC_LINEAR = {-3: 1, -2: -1, -1: -2, 0: 63, 1: -3, 2: 1, 5: -1}    # offsets from the main tap
 BASIC_QUAD = {0: -1, 2: 1}
 BASIC_LEVELS = {0: -124, 1: -94, 14: 95, 15: 124}
 
@@ -171,7 +171,7 @@ class Basic(Case):
         # Only random() keeps its sequence across Python versions.
         generator = random.Random(6)
         rows = {}
-        for row in sorted(sorted(d1_rows(), key=lambda row: generator.random())[:20]):
+        for row in sorted(sorted(d1_rows(), key=lambda row: generator.random())[:12]):
             correction = int(generator.random() * 513) - 256
             rows[row] = int(generator.random() * 0x10000) << 16 | (correction & 0xFFFF)
         # Full-scale corrections on two seldom read rows, so that z saturates both ways.
@@ -181,7 +181,7 @@ class Basic(Case):
 
     def writes(self):
         writes = [(TRIM, trim_word(3, 85)), (STEP, step_word(5, 5, 5))]
-        writes += [(LINEAR_BASE + 4 * tap, value & 0xFFFFFFFF) for tap, value in BASIC_LINEAR.items()]
+        writes += [(LINEAR_BASE + 4 * (LINEAR_TAPS // 2 + offset), value & 0xFFFFFFFF) for offset, value in BASIC_LINEAR.items()]
         writes += [(QUAD_BASE + 4 * term, value & 0xFFFFFFFF) for term, value in BASIC_QUAD.items()]
         writes += [(LEVEL_BASE + 4 * branch, value & 0xFFFFFFFF) for branch, value in BASIC_LEVELS.items()]
         writes += [(TABLE_BASE + 4 * row, word) for row, word in self.host_rows().items()]

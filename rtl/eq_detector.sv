@@ -1,6 +1,6 @@
 // Adaptive Volterra equalizer, pattern correction and 10-state Viterbi detector.
 module eq_detector #(
-  parameter int LINEAR_TAPS = 15
+  parameter int LINEAR_TAPS = 11
 ) (
   // WEST: CHANNEL
   input  logic        clk_ch,

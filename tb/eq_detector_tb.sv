@@ -3,7 +3,7 @@
 module eq_detector_tb;
 
   // DESIGN CONSTANTS
-  localparam int  LINEAR_TAPS    = 15;
+  localparam int  LINEAR_TAPS    = 11;
   localparam int  MAIN_TAP       = (LINEAR_TAPS - 1) / 2;
   localparam int  LATENCY        = MAIN_TAP + 47;
   localparam int  DECISION_DELAY = MAIN_TAP + 49;

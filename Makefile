@@ -1,0 +1,54 @@
+SIGNOFF_CONFIG = signoff/eq_detector.toml
+FLOW = $(MAKE) --no-print-directory -f flow/Makefile
+THREADS ?= 8
+
+.PHONY: all ci cases model-check bench controllers reset-x scan-sim synth floorplan pdn place cts grt route final \
+        early floorplan-check clock-report views signoff clean
+
+all: final
+
+# MODEL AND CASES
+cases:
+	python3 model/generate_cases.py
+
+model-check:
+	python3 tests/model/check_cases.py
+	python3 tests/model/check_index.py
+	python3 tests/model/check_table_convergence.py
+	python3 tests/model/check_frame_boundaries.py
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+
+controllers:
+	bash tests/controllers/run.sh
+	bash tests/controllers/run.sh --negative
+
+reset-x:
+	bash tests/reset_x/run.sh
+	bash tests/reset_x/run.sh --negative
+
+# FLOW STAGES
+synth floorplan pdn place cts grt route final views:
+	$(FLOW) NUM_CORES=$(THREADS) $@
+
+# CHECKS ON THE PLACED DATABASE
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/results/sky130hd/eq_detector/base/4_place.odb --out build/signoff/early -j $(THREADS)
+
+floorplan-check: place
+	$(FLOW) tcl SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl STAGE_DB=4_place.odb
+
+clock-report: cts
+	$(FLOW) tcl SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl
+
+# CI: the function checks and the flow through global placement
+ci: bench model-check controllers reset-x place early floorplan-check
+
+# SIGN-OFF
+signoff: final views controllers reset-x scan-sim clock-report
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf build/flow build/signoff

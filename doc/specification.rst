@@ -474,7 +474,7 @@ Modes
      - u_test_mux_axi
    * - func
      - 0
-     - any
+     - 0
      - functional clock, gate open
      - clk_axi, gate open
    * - shift
@@ -559,6 +559,8 @@ The latest select move comes at the 5th edge after a test_mode edge. We add one 
      - high throughout test mode
    * - clk_ch, clk_sys and clk_axi
      - running throughout test mode
+
+scan_en must be held low in functional mode, because it drives the scan enable of every scan flip-flop directly. To leave test mode, both capture selects are set low while scan_en is still high, since a falling scan_en with test_mode high starts a capture, and both resets are applied after test_mode has fallen, since the registers still hold scan data.
 
 scan_clk is low when scan_en or test_mode changes, so the last shift pulse has ended by then. In a pattern that captures the clk_axi flip-flops, the scan_clk capture pulse comes after the 75 ns hold and ends before scan_en rises, and both capture selects are low. The functional clocks must run in test mode because the controllers move their selects on them.
 
@@ -670,6 +672,23 @@ The four-state simulation (Icarus) starts the whole block with every register an
 - each SRAM port's enable, and the address and write control of every read-write port while it is enabled
 
 It fails on any unknown value, or when init_done is not set at the end. tests/reset_x/run.sh takes the RTL in the order of the design description and ends with RESET_X PASS or RESET_X FAIL, and +rst_ch_ns and +rst_sys_ns set other reset lengths. With --negative it runs a copy of the RTL whose dec_gate port register has lost its reset, which must fail on dec_gate.
+
+Targets
+-------
+
+The sign-off limits hold setup and hold in every mode, the port budgets and the IR drop. Three targets are measured by the project's own scripts on the final layout, at every corner and in every mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Clock skew within a domain
+     - 0.6 ns
+   * - Insertion delay, clock pin to flip-flop, through the controller
+     - 3.5 ns
+   * - Static IR drop per rail, with the supply fed at both ends of each met5 strap
+     - 3% of the supply
 
 Memories
 --------

@@ -1,11 +1,11 @@
-include = "signoff/eq_detector.limits.toml"
+include = ["signoff/eq_detector.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/6_final.odb"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/results/sky130hd/eq_detector/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/eq_detector/base/6_final.odb"
+gds = "build/flow/results/sky130hd/eq_detector/base/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -15,18 +15,27 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/clocks.sdc", "constraints/environment.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/clocks.sdc", "constraints/environment.sdc", "constraints/shift.sdc", "constraints/scan.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/clocks.sdc", "constraints/environment.sdc", "constraints/capture.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after floorplan and placement"
+
+[[timing.macro_pin]]
+name = ["*/u_sram/addr0", "*/u_sram/addr1", "*/u_sram/wmask0"]
+reason = "the macros characterize address and mask slew to 0.04 ns only, which no sky130_fd_sc_hd cell drives; the constraints hold these pins to the design's 0.5 ns limit"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low response bit is always 0"

@@ -1,0 +1,1 @@
+related_clocks = [["clk_axi", "clk_sys"]]

@@ -141,10 +141,14 @@ module register_bridge (
   end
 
   // Held host data is captured once the request toggle has been synchronized.
+  // Write data is taken only for a write, since the slave may already accept
+  // the next write's data while a read crosses.
   always_ff @(posedge clk_ch) begin
     if (start) begin
       channel_write <= host_write;
       channel_word  <= host_word;
+    end
+    if (start && host_write) begin
       channel_wdata <= host_wdata;
     end
   end

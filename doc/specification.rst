@@ -219,7 +219,7 @@ In cycle T the index drives the R port address of the active table (the table th
 Correction and branch metrics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In cycle T+2: z(m) = sat10(y(m) - corr(m)), and for each of the 16 branches b, BM_b(m) = min(|z(m) - L_b|, 255), where L_b is the branch level held in cycle T+2. The metrics are registered at edge T+3.
+In cycle T+2: z(m) = sat10(y(m) - corr(m)), and for each of the 16 branches b, BM_b(m) = min(abs(z(m) - L_b), 255), where L_b is the branch level held in cycle T+2. The metrics are registered at edge T+3.
 
 .. list-table:: Branches, numbered by the bits a(m-4) to a(m) read as a binary number in ascending order
    :header-rows: 1
@@ -426,7 +426,6 @@ Clocks
 
 Paths between clk_axi and clk_sys are timed as synchronous. Every path between clk_ch and the other two functional clocks crosses through the capture FIFO, the register bridge or a plain synchronizer.
 
-The sections on clock control, resets, memories, the floorplan and scan follow.
 
 Clock control
 -------------
@@ -727,3 +726,269 @@ Every memory is a sky130 OpenRAM macro with one read-write port (RW, port 0) and
 A macro registers its address and controls at the rising edge, and its read data is valid from about 3 ns after the following falling edge until shortly after the next rising edge. Every read is therefore registered at the rising edge that ends the cycle after the request. A write lands at the falling edge after the request, so a read of the same row that is issued in the same cycle or the next one sees old data, and the accumulator and histogram read-modify-write paths forward their results over that window.
 
 The kit has only a typical Liberty view of these macros. Static timing derates them by 10%, and every figure that depends on them is an estimate. Their address and mask pins carry a 0.04 ns slew limit that no cell of the library meets, so the flow uses a copy of the view without it, the constraints set a maximum transition instead, and the pins are listed as exceptions in the sign-off configuration.
+
+Floorplan
+---------
+
+The block is one flat level of about 3.2 mm by 1.6 mm. Samples enter on the west edge, decisions leave on the east edge, the AXI4-Lite port and the system clocks are on the south edge and the test port is on the north edge. The seven SRAM macros stand in two rows around a central channel, where the detector loop meets the tables it reads.
+
+Outline
+~~~~~~~
+
+The outline is fixed from the first full synthesis at 45% starting utilization, with the macros counted, and a die twice as wide as tall. Areas are those of the LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cells, before scan
+     - 365,907 um2
+   * - Macros (six 683.10 x 416.54 um, one 479.78 x 397.50 um)
+     - 1,897,943 um2
+   * - Core at 45%
+     - 5,030,779 um2
+   * - Core inset on every side, for the pins
+     - 10 um
+   * - Die
+     - 3,200.64 x 1,600.32 um
+   * - Core, rounded to 0.46 um sites and 2.72 um rows
+     - 3,180.44 x 1,580.32 um, 45.0%
+
+The die height h solves (2h - 20)(h - 20) = 5,030,779 um2. We round the core height to whole rows and take the width as twice the die height. The plan's estimate of 0.5 mm2 of cells gave about 3.3 x 1.65 mm; the synthesized logic is smaller.
+
+Scan flops and tap cells come on top of this: the swap adds about 36,000 um2 and the taps about 50,000 um2, which bring the floorplan to 47%. Repair, the clock tree and hold buffers add several points more (see the run records).
+
+Macro slots
+~~~~~~~~~~~
+
+Columns are counted from the west. Each macro's top edge lies 0.8 um above a multiple of 6.9 um, where the pins of these macros route cleanly. No macro is flush with a core edge: the bands and the west zone are over 200 um wide, and the histogram keeps a 40 um margin on the east, so every row beside a macro is long enough for a tap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Slot
+     - Orientation
+     - Lower left (um)
+     - Face toward the channel
+   * - u_corr_table_0
+     - column 1, lower
+     - R0
+     - 411.36, 219.06
+     - top: R port (dout1, addr1[1:0], clk1)
+   * - u_corr_table_1
+     - column 1, upper
+     - MX
+     - 411.36, 964.26
+     - R port
+   * - u_error_acc_0
+     - column 2, lower
+     - R0
+     - 1,184.46, 219.06
+     - R port (accumulate and sweep read)
+   * - u_error_acc_1
+     - column 2, upper
+     - MX
+     - 1,184.46, 964.26
+     - R port
+   * - u_capture_0
+     - column 3, lower
+     - MX
+     - 1,927.56, 219.06
+     - bottom: RW port (din0, wmask0, addr0[1:0])
+   * - u_capture_1
+     - column 3, upper
+     - R0
+     - 1,927.56, 964.26
+     - RW port
+   * - u_histogram
+     - column 4, lower
+     - MX
+     - 2,670.66, 238.10
+     - RW port
+
+MX mirrors a macro about its horizontal axis, so its top and bottom faces swap and its left and right faces stay.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent (core, um)
+     - Contents
+   * - West zone
+     - x 10 to 411
+     - input_trim, volterra_eq, eq_adapt
+   * - Column 1 to 2 gap
+     - 90 wide
+     - address and select drivers of both tables and both accumulators
+   * - Column 2 to 3 and 3 to 4 gaps
+     - 60 wide
+     - band-to-channel wiring only
+   * - East margin
+     - 40 wide
+     - the histogram's right-face pins and the decision bus
+   * - South band
+     - y 10 to 219
+     - RW-port logic of the lower macros; AXI slave and register file under columns 3 and 4
+   * - Central channel
+     - y 636 to 964
+     - pattern_correct, branch_metric, acs and survivor at the column 1 to 2 gap; table_adapt at column 2; capture_fifo at the east end of column 2, with its clk_sys read side at column 3
+   * - North band
+     - y 1,381 to 1,590
+     - RW-port logic of the upper macros; the scan port
+
+The gap between columns 1 and 2 takes the far pins of both tables' R ports (addr1[6:2], csb1) and of both accumulators' RW ports (addr0[8:2], csb0, web0, clk0): 32 nets that run up to 350 um along the gap to the channel. The other gaps are 60 um. Rows stop 10 um short of every macro, which keeps cells off the pin faces, and soft placement blockages cover the three gaps over the macro rows, so the global placer leaves them to wiring and to the drivers that repair puts beside the far pins.
+
+Three placement regions hold the units to this plan. They are inclusive, so buffers and the few cells that belong to no region may still enter them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Members
+   * - west
+     - the west zone
+     - input_trim, volterra_eq, eq_adapt
+   * - channel
+     - column 1 to the middle of the column 2 to 3 gap
+     - detector_loop, table_adapt, channel_registers, the clk_ch reset synchronizer, the decision port registers, and the clk_ch flops of capture_fifo and register_bridge
+   * - system
+     - from there to the east edge
+     - capture_buffer, metric_histogram, axi_slave, register_file, the clk_sys and clk_axi reset synchronizers, and the clk_sys and clk_axi flops of capture_fifo and register_bridge
+
+Every clk_ch register therefore lies west of column 3, the capture FIFO's write side and storage included, and the clk_ch tree covers only the west 1.9 mm of the block. Without the regions the placer spread the detector and the FIFO write side up to the east edge (see the run records).
+
+SRAM pins
+~~~~~~~~~
+
+The pin map below is read from the kit's LEF views, in R0. Signal pins are on met3 (left and right faces) and met4 (top and bottom faces). Both macros are obstructed on met1 to met4 and carry vccd1 and vssd1 as rings with met3 bars along the top and bottom and met4 bars along the sides, a few microns inside the edge.
+
+.. list-table:: sky130_sram_2kbyte_1rw1r_32x512_8, 683.10 x 416.54 um
+   :header-rows: 1
+
+   * - Face
+     - Pins (offset along the face, um)
+   * - Bottom, met4
+     - addr0[1:0] (80 to 86), wmask0[3:0] (91 to 109), din0[31:0] and dout0[31:0] interleaved (116 to 530), addr1[8:7] (616 to 617)
+   * - Left, met3
+     - csb0 (40), clk0 (42), web0 (50), addr0[8:2] (141 to 184)
+   * - Top, met4
+     - dout1[31:0] (144 to 531), addr1[1:0] (592 to 599), clk1 (654)
+   * - Right, met3
+     - addr1[6:2] (68 to 97), csb1 (396)
+
+.. list-table:: sky130_sram_1kbyte_1rw1r_32x256_8, 479.78 x 397.50 um
+   :header-rows: 1
+
+   * - Face
+     - Pins (offset along the face, um)
+   * - Bottom, met4
+     - clk0 (29), addr0[0] (78), wmask0[3:0] (84 to 101), din0[31:0] and dout0[31:0] interleaved (107 to 334), addr1[7:4] (414 to 416)
+   * - Left, met3
+     - csb0 (28), web0 (36), addr0[7:1] (129 to 171)
+   * - Top, met4
+     - dout1[31:0] (141 to 335), addr1[0] (397), clk1 (450)
+   * - Right, met3
+     - addr1[3:1] (68 to 83), csb1 (382)
+
+The 256x32 macro is split like the 512x32 one, except that its clk0 is on the bottom face and only one read address bit is on the top face.
+
+The address and mask pins of both macros carry a 0.04 ns slew limit in the kit's Liberty, which no cell of the library meets. The flow reads a copy of the view without that limit, the constraints hold every pin to a 0.5 ns maximum transition, and these pins are listed as exceptions in the sign-off configuration. Each dout1 pin can drive 27.6 fF at most, so each gets a buffer of its own beside the pin.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Position
+   * - West
+     - clk_ch, adc_sample[7:0], adc_gate, adc_frame, rst_ch_n
+     - clk_ch at the middle of the channel (y 800), the rest within 80 um of it
+   * - East
+     - dec_bit, dec_gate, dec_frame
+     - within 80 um of the middle of the channel
+   * - South
+     - clk_sys, clk_axi, rst_sys_n, s_axi_*, irq
+     - clk_sys under u_occ_sys (x 2,641), clk_axi 20 um east of it, the rest under columns 3 and 4
+   * - North
+     - scan_clk, test_mode, test_capture_ch, test_capture_sys, scan_en, scan_in[7:0], scan_out[7:0]
+     - scan_clk at x 1,890, between the two controllers; each chain's pins above the middle of its own strip
+
+Port pins are on met3 on the west and east edges and on met2 on the north and south edges.
+
+Clock roots
+~~~~~~~~~~~
+
+Each clock pin drives a clkbuf_16 placed beside it, so that the pin's driver sees one input and not the wire to the controller. Each controller's clock gate and mux are placed and fixed before placement, at the middle of the registers that they clock:
+
+- u_occ_ch where the channel meets the column 1 to 2 gap (x 1,139, y 800). The clk_ch pin reaches it along the channel and scan_clk reaches it from the north edge, so the functional and the scan_clk entry share the whole tree below the mux.
+- u_occ_sys in the channel at the column 3 to 4 gap (x 2,641, y 800), above the clk_sys pin.
+- u_test_mux_axi in the south band at the same x (y 114), above the clk_axi pin.
+
+The trial clock tree at the slow corner is reported with the run records.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, and the macros' vccd1 and vssd1 join them. The grid has three layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Extent
+   * - met1
+     - 0.48 um
+     - every row
+     - rails under the cell rows
+   * - met4
+     - 1.6 um
+     - 27.14 um, vertical
+     - the cell areas, stopping 2 um short of the macros
+   * - met5
+     - 1.6 um
+     - 27.2 um, horizontal
+     - the whole block from the west to the east edge, over the macros too
+
+The met5 straps are the block's supply pins. Over each macro they cross the met4 bars of its ring at its east and west edges, where met4 to met5 vias join them. Signal routing uses met1 to met4 only, so met5 carries nothing but power.
+
+IR drop is analysed with the supply fed only at the two ends of each met5 strap, where the chip grid meets the block, and with 5 mW for each macro at its clock. As a first estimate, about 80 mW at 1.8 V spread over the 58 straps of each net, each 1.6 um wide and 3.2 mm long (about 57 ohm at 0.0285 ohm per square), drops 5 mV in the middle of a strap, 0.3% of the supply. The met4 straps and rails below add to that. The figure is to be replaced by the sign-off analysis.
+
+Scan
+----
+
+Every flop of the three clock trees is a scan flop, swapped to its scan twin after the floorplan (6,036 flops in the current netlist). The controllers' own 20 flops run on the raw clocks and are not scanned. Scan enable and scan data are connected after global placement, when the chains are stitched by location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Area
+     - Flops
+   * - 0 to 5
+     - clk_ch
+     - six strips of equal flop count from the west edge to column 3
+     - see the run records
+   * - 6
+     - clk_sys
+     - columns 3 and 4 and the east end of the channel
+     -
+   * - 7
+     - clk_axi
+     - the south band under columns 3 and 4
+     -
+
+Each chain runs from its scan_in pin down the western half of its area, row by row in alternating directions, and back up the eastern half to its scan_out pin, so both pins are on the north edge above it. No chain crosses a clock domain, so no lock-up latch is needed. When a chain would end on a synchronizer's first stage, that flop changes places with the one before it, because its output would otherwise reach a port as well as the second stage.
+
+The flow writes the chains as a definition file beside the placed database, in JSON: the scan enable (scan_en, active high), the shift clock (scan_clk), and for each chain its scan_in and scan_out ports, its domain and its flops in shift order from scan_in.

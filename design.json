@@ -83,7 +83,8 @@
       "+test=resets_fifo +seed=3",
       "+test=frames +seed=4 +case=adapt,markers",
       "+test=collisions +seed=5 +case=basic",
-      "+test=testmode +seed=6"
+      "+test=testmode +seed=6",
+      "+test=cases +seed=7 +case=noisy,ties,stepping,saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,10 +9,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel, long_run_before, run_length_bits  # noqa: E402
 from eq_detector_model import (  # noqa: E402
-    CAPTURE_BASE, CAPTURE_CONTROL, CHANNEL_STATUS, CONTROL, CORRECTION, EQ_ADAPT, FRAME_COUNT,
-    FRAME_LENGTH, HISTOGRAM_BASE, HISTOGRAM_BINS, HISTOGRAM_CONTROL, ID, IRQ_ENABLE, IRQ_STATUS,
-    LEVEL_ADAPT, LEVEL_BASE, LINEAR_BASE, OKAY, QUAD_BASE, SKIPPED_FRAMES, STATUS, STEP,
-    SWAP_REQUEST, TABLE_ADAPT, TABLE_BASE, TABLE_ROWS, TRIM, EqDetector, to_signed)
+    BRANCH_PATTERNS, CAPTURE_BASE, CAPTURE_CONTROL, CHANNEL_STATUS, CONTROL, CORRECTION, EQ_ADAPT,
+    FRAME_COUNT, FRAME_LENGTH, HISTOGRAM_BASE, HISTOGRAM_BINS, HISTOGRAM_CONTROL, ID, IRQ_ENABLE,
+    IRQ_STATUS, LEVEL_ADAPT, LEVEL_BASE, LINEAR_BASE, OKAY, QUAD_BASE, SKIPPED_FRAMES, STATUS, STEP,
+    SWAP_REQUEST, TABLE_ADAPT, TABLE_BASE, TABLE_ROWS, TRIM, EqDetector, ideal_sample, to_signed)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LINEAR_TAPS = 11
@@ -60,8 +60,8 @@ def frame_markers(frames, leadin=LEADIN):
     return markers + [closing + TAIL_SKIP], closing, closing + TAIL_LINES
 
 
-def channel_stimulus(channel, markers, lines, gate_lines, shortest=2, leadin=LEADIN):
-    bits = run_length_bits(channel.generator, lines + 8, shortest=shortest)
+def channel_stimulus(channel, markers, lines, gate_lines, shortest=2, leadin=LEADIN, longest=8, ratio=0.55):
+    bits = run_length_bits(channel.generator, lines + 8, shortest=shortest, longest=longest, ratio=ratio)
     samples = [0] * leadin + channel.samples(bits, leadin, lines - QUIET_LINES) + [0] * QUIET_LINES
     return Stimulus(leadin, markers, lines, gate_lines, bits, samples)
 
@@ -216,7 +216,105 @@ class Markers(Case):
                 (CONTROL, EQ_ADAPT | LEVEL_ADAPT | TABLE_ADAPT | CORRECTION)]
 
 
-CASES = {case.name: case for case in (Workload(), Adapt(), Basic(), Markers())}
+NOISY_GATE = 0.6                    # share of gated samples
+
+
+class Noisy(Case):
+    """Strong noise, runs of up to 16 bits and a random gate.
+
+    Within a long run the index stays on one row, and the gaps in the gate make that row repeat one,
+    two or three records apart, which uses every forwarding path of the accumulators."""
+    name = "noisy"
+    freeze_frame = 3
+
+    def stimulus(self):
+        markers, closing, lines = frame_markers(5)
+        channel = Channel(47, response=(0.06, 1.04, 2.0, 1.96, 2.0, 0.95, 0.05), dc=2.0,
+                          quadratic=3.0 / 9216, noise=6.0, asymmetry=transition_asymmetry)
+        stimulus = channel_stimulus(channel, markers, lines, [(LEADIN, closing)], longest=16, ratio=0.85)
+        generator = random.Random(48)
+        for line in range(LEADIN, closing):
+            stimulus.gates[line] = int(generator.random() < NOISY_GATE)
+        return stimulus
+
+    def writes(self):
+        return [(TRIM, trim_word(-2, 85)),
+                (STEP, step_word(0, 0, 1)),
+                (CONTROL, TABLE_ADAPT | CORRECTION)]
+
+
+class Ties(Case):
+    """Each branch level equal to that of the inverse pattern.
+
+    Every state then ties with its inverse, and the tie rules of the add-compare-select and of the
+    best-state search alone choose between them. The detector cannot tell a pattern from its inverse,
+    so its bits are judged against the model only."""
+    name = "ties"
+
+    def stimulus(self):
+        markers, closing, lines = frame_markers(2, BASIC_LEADIN)
+        channel = Channel(53, response=(0.06, 1.04, 2.0, 1.96, 2.0, 0.95, 0.05), noise=3.0)
+        return channel_stimulus(channel, markers, lines, [(BASIC_LEADIN, closing)], leadin=BASIC_LEADIN)
+
+    def writes(self):
+        writes = [(LEVEL_BASE + 4 * branch, abs(ideal_sample(pattern)))
+                  for branch, pattern in enumerate(BRANCH_PATTERNS)]
+        writes += [(STEP, step_word(0, 0, 1)), (CONTROL, TABLE_ADAPT | CORRECTION)]
+        return writes
+
+
+STEPPING_QUAD = (-60, -20, -60, -20, -60, 127)
+
+
+class Stepping(Case):
+    """The largest EQ_STEP, with the quadratic terms started far off and one at its maximum.
+
+    An update moves a coefficient by several units and the loop never settles, so the coefficients
+    sweep wide ranges, carry into every upper accumulator bit and saturate. The readback judges every
+    update exactly."""
+    name = "stepping"
+    capture_reads = tuple(range(0, 1024, 16))
+
+    def stimulus(self):
+        markers, closing, lines = frame_markers(3)
+        return channel_stimulus(workload_channel(43), markers, lines, [(LEADIN, closing)])
+
+    def writes(self):
+        writes = [(STEP, step_word(7, 0, 1)), (CAPTURE_CONTROL, 1)]
+        writes += [(QUAD_BASE + 4 * term, value & 0xFFFFFFFF) for term, value in enumerate(STEPPING_QUAD)]
+        writes += [(CONTROL, EQ_ADAPT)]
+        return writes
+
+
+SATURATION_RUNS = ((0, 1500), (1, 1500))
+
+
+class Saturation(Case):
+    """Trim gain and main tap at their maxima, which put y on its rails, then two long runs.
+
+    With the largest level step the level of branch 0 reaches both of its limits, and rows 0 and 504
+    gather enough errors in one frame for their sums to saturate."""
+    name = "saturation"
+
+    def stimulus(self):
+        markers, closing, lines = frame_markers(3)
+        channel = Channel(59, noise=1.0)
+        bits = [0] * LEADIN
+        for value, length in SATURATION_RUNS:
+            bits += [value] * length
+        bits += run_length_bits(random.Random(60), lines + 8 - len(bits))
+        samples = [0] * LEADIN + channel.samples(bits, LEADIN, lines - QUIET_LINES) + [0] * QUIET_LINES
+        return Stimulus(LEADIN, markers, lines, [(LEADIN, closing)], bits, samples)
+
+    def writes(self):
+        return [(TRIM, trim_word(0, 255)),
+                (LINEAR_BASE + 4 * (LINEAR_TAPS // 2), 511),
+                (STEP, step_word(0, 7, 1)),
+                (CONTROL, LEVEL_ADAPT | TABLE_ADAPT | CORRECTION)]
+
+
+CASES = {case.name: case for case in (Workload(), Adapt(), Basic(), Markers(), Noisy(), Ties(), Stepping(),
+                                      Saturation())}
 
 
 def select_rows(block, wanted):

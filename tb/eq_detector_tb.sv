@@ -2208,6 +2208,28 @@ module eq_detector_tb;
   endtask
 
   // RESETS ACROSS FIFO TRAFFIC
+  // Markers on alternate samples fill every FIFO slot with a frame-start word, and rst_sys_n falls
+  // before any other word is written. None of those words may reach the histogram after the reset,
+  // so FREEZE_ARM written then must wait for the second frame-start word, not freeze at the first.
+  task automatic stale_words_after_system_reset();
+    int first_edge;
+    int marker_edge;
+    place_marker(40, first_edge);
+    for (int k = 1; k <= 15; k++)
+      schedule_marker(first_edge + 2 * k);
+    #(edge_time(first_edge + 24 + DECISION_DELAY) + random_real(0.0, ch_period) - $realtime);
+    pulse_system_reset(150.0 + random_real(0.0, 20.0));
+    if (ch_edge < first_edge + 32 + DECISION_DELAY)
+      fail("bench: rst_sys_n rose before the last frame-start word of the markers was written");
+    write_okay(HISTOGRAM_CONTROL_ADDRESS, 32'h1);
+    place_marker(60, marker_edge);
+    wait_edge(marker_edge + DECISION_DELAY + 60);
+    read_expect(HISTOGRAM_CONTROL_ADDRESS, 32'h1, 32'h7, OKAY,
+                "HISTOGRAM_CONTROL after the first frame-start word that follows rst_sys_n");
+    read_expect(IRQ_STATUS_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY,
+                "IRQ_STATUS after the first frame-start word that follows rst_sys_n");
+  endtask
+
   task automatic test_resets_fifo();
     int points = (sweep_points > 0) ? sweep_points : 12;
     int short_list [$] = '{0, 1, 2, 3, 100, 511, 512, 777, 1020, 1021, 1022, 1023};
@@ -2254,6 +2276,7 @@ module eq_detector_tb;
           wait_cycles(MODEL_GUARD);
         capture_check(what, short_list, 1'b0);
       end
+    stale_words_after_system_reset();
     wait_channel_ready("after the FIFO sweep");
     check_channel_defaults("after the FIFO sweep", 1'b0);
     histogram_check("after the FIFO sweep", 1200, 1'b0, 4);
@@ -2383,6 +2406,33 @@ module eq_detector_tb;
     correction_from = 1 << 30;
   endtask
 
+  // With TABLE_ADAPT set only between boundaries, every boundary leaves the collecting accumulator
+  // dirty and unswitched, so row 0 collects more hits than its count holds. The first boundary with
+  // TABLE_ADAPT at 1 then starts a clear-only sweep, which leaves the tables alone.
+  task automatic frames_adapt_between_boundaries();
+    int          boundary_edge;
+    logic [31:0] row_zero;
+    stream_constant(1'b0, 5);
+    wait_cycles(MODEL_GUARD);
+    read_okay(TABLE_BASE, row_zero, "row 0 before adaptation between boundaries");
+    place_marker(40, boundary_edge);
+    for (int k = 0; k < 3; k++) begin
+      wait_edge(boundary_edge + DECISION_DELAY + 60);
+      set_control(TABLE_ADAPT);
+      boundary_edge += FRAME_LENGTH;
+      wait_edge(boundary_edge + DECISION_DELAY - 150);
+      set_control(32'h0);
+    end
+    wait_edge(boundary_edge + DECISION_DELAY + 60);
+    check_frame_registers("TABLE_ADAPT between boundaries");
+    set_control(TABLE_ADAPT);
+    boundary_edge += FRAME_LENGTH;
+    wait_edge(boundary_edge + DECISION_DELAY + SWEEP_CYCLES + 30);
+    check_frame_registers("first boundary with TABLE_ADAPT after three frames");
+    read_expect(TABLE_BASE, row_zero, 32'hFFFF_FFFF, OKAY, "row 0 after the clear-only sweep");
+    set_control(32'h0);
+  endtask
+
   // A marker at offsets around and inside the sweep that the marker before it started.
   task automatic frames_sweep_offsets();
     int offsets [$] = '{1, 2, 3, 4, 56, 57, 300, 519, 520, 521, 1000, 1037, 1038, 1039, 1040, 1041, 1042, 1043};
@@ -2419,6 +2469,7 @@ module eq_detector_tb;
   task automatic test_frames();
     frames_during_init();
     frames_convergence();
+    frames_adapt_between_boundaries();
     frames_sweep_offsets();
     measure_latency("frames");
   endtask
@@ -2748,6 +2799,7 @@ module eq_detector_tb;
       play_cases(case_name, 1'b1);
     case (test_name)
       "workload":      ;
+      "cases":         ;
       "resets":        test_resets();
       "resets_bridge": test_resets_bridge();
       "resets_fifo":   test_resets_fifo();

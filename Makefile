@@ -19,7 +19,7 @@ model-check:
 
 # FUNCTION
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench -j $(THREADS)
 
 controllers:
 	bash tests/controllers/run.sh

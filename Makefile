@@ -29,6 +29,10 @@ reset-x:
 	bash tests/reset_x/run.sh
 	bash tests/reset_x/run.sh --negative
 
+scan-sim: final
+	bash tests/scan_shift/run.sh build/flow/results/sky130hd/eq_detector/base/6_final.odb
+	bash tests/scan_shift/run.sh --negative build/flow/results/sky130hd/eq_detector/base/6_final.odb
+
 # FLOW STAGES
 synth floorplan pdn place cts grt route final views:
 	$(FLOW) NUM_CORES=$(THREADS) $@

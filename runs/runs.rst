@@ -1,0 +1,58 @@
+Runs
+====
+
+Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAMs and 3% setup uncertainty. WNS and TNS are for the worst clock at the last stage reached; figures through an SRAM are estimates, since its view is typical only. Each run that decided something has a record of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - loop trial
+     - 4aba5b3 (loop only)
+     - global route
+     - +0.85
+     - 0
+     - not judged
+     - none
+     - not run
+     - 8,997 cells
+     - loop_trial.rst
+   * - first synthesis
+     - efb2972
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 41,292 cells at 11 taps
+     - first_synthesis.rst
+   * - trial 1
+     - 15 taps, -noabc
+     - global route
+     - -1.96
+     - -203.6
+     - not judged
+     - none
+     - not run
+     - 374,229
+     - flow_trial1.rst
+   * - final
+     - 340a9e8, 11 taps
+     - global route
+     - -5.87
+     - -653.2
+     - -1.28 (before repair)
+     - none
+     - not run
+     - 306,448
+     - flow_final_unfenced.rst

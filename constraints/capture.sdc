@@ -89,6 +89,10 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports test_capture_sys]
 set_false_path -hold -from [get_ports test_capture_sys]
 
 # SCAN PORTS
-# The chain outputs carry data only in shift mode, where they are timed on
-# scan_clk. Here they follow registers that the tester does not strobe.
-set_false_path -to [get_ports {scan_out[*]}]
+# The tester holds the chain inputs while the capture pulses run.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+# The chain outputs are strobed only while shifting. Here they follow
+# registers that take capture pulses, bounded at half a scan_clk period.
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Unstrobed outputs: no hold relation to any clock.
+set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -73,6 +73,10 @@ set_max_delay 12.5 -ignore_clock_latency -from [get_ports test_capture_sys]
 set_false_path -hold -from [get_ports test_capture_sys]
 
 # SCAN PORTS
-# The chain outputs carry data only in shift mode, where they are timed on
-# scan_clk. Here they follow functional registers that the tester ignores.
-set_false_path -to [get_ports {scan_out[*]}]
+# The SoC holds the chain inputs low outside test.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+# The chain outputs follow functional registers here and nothing reads them.
+# They are bounded at half a scan_clk period, as in shift.
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# Unread outputs: no hold relation to any clock.
+set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -223,13 +223,19 @@ repair_tie_fanout -separation 5 $tie_lib/sky130_fd_sc_hd__conb_1/HI
 
 # CLOCK PORT BUFFERS
 # The clock pins are far from their controllers, so each drives a strong
-# buffer at the pin instead of the whole wire.
+# buffer at the pin instead of the whole wire. The buffers are fixed there,
+# or the placer pulls them to the controllers and the wire is back.
 foreach port {clk_ch clk_sys clk_axi scan_clk} {
   set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {min(max([$pin xMin] / double($dbu), $core_left + 5.0), $core_right - 10.0)}]
   set y [expr {min(max([$pin yMin] / double($dbu), $core_bottom + 3.0), $core_top - 3.0)}]
   insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
     -buffer_name ${port}_pin_buffer
+  foreach inst [$block getInsts] {
+    if {[string match ${port}_pin_buffer* [$inst getName]]} {
+      place_fixed [$inst getName] $x $y
+    }
+  }
 }
 
 # SCAN FLOPS
@@ -239,24 +245,25 @@ source $::env(FLOW_DIR)/scan_swap.tcl
 # The equalizer fills the west zone, the clk_ch logic stays west of column 3
 # and the clk_sys and clk_axi logic east of it. The capture FIFO and the
 # register bridge are split by the clock of each flop, and their gates follow
-# the flops. Regions are inclusive: buffers and unassigned cells may enter.
+# the flops. The global placer honours only fences, so the west zone and the
+# east side are exclusive fences with a group of their instances, and the rest
+# of the clk_ch logic fills the core between them.
 set split_x [expr {$column_3 - $gap_23 / 2.0}]
 set regions [list \
   west [list $core_left $core_bottom $column_1 $core_top] {^(u_input_trim|u_volterra_eq|u_eq_adapt)[./]} \
-  channel [list $column_1 $core_bottom $split_x $core_top] \
-    {^(u_detector_loop|u_table_adapt|u_host_interface\.u_channel_registers|u_reset_ch)[./]|^dec_(bit|gate|frame)\$} \
   system [list $split_x $core_bottom $core_right $core_top] \
     {^(u_host_interface\.(u_capture_buffer|u_metric_histogram|u_axi_slave|u_register_file)|u_reset_sys|u_reset_axi)[./]}]
-set region_of_clock {clk_ch_tree channel clk_sys_tree system clk_axi_tree system}
+set region_of_clock {clk_sys_tree system clk_axi_tree system}
 set split_modules {^u_host_interface\.(u_capture_fifo|u_register_bridge)/}
 
 foreach {name box pattern} $regions {
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
+  $region setRegionType EXCLUSIVE
   lassign $box x1 y1 x2 y2
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-  dict set region_by_name $name $region
+  set group [odb::dbGroup_create $region $name]
+  dict set region_by_name $name $group
 }
 foreach inst [$block getInsts] {
   if {[$inst isFixed]} continue
@@ -279,7 +286,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach {name box pattern} $regions {
-  puts "REGION $name [llength [[dict get $region_by_name $name] getRegionInsts]] instances"
+  puts "REGION $name [llength [[dict get $region_by_name $name] getInsts]] instances"
 }
 
 report_design_area

@@ -9,6 +9,15 @@ set_thread_count $::env(NUM_CORES)
 set timing_driven [expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 global_placement {*}$timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# The fences have placed the units. Repair buffers join no group, so the
+# fences are removed before repair and legalization.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
@@ -16,6 +25,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -slew_margin 20 -cap_margin 20
+save_stage 4_1_repaired.odb
 
 # LEGALIZATION
 # A tie cell beside some cells breaks npc.2 unless it keeps a site free.

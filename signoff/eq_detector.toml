@@ -7,11 +7,15 @@ synth = "build/flow/results/sky130hd/eq_detector/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/eq_detector/base/6_final.odb"
 gds = "build/flow/results/sky130hd/eq_detector/base/6_final.gds"
 
+# The layout was made with run-time copies of the macros' LEF that add the
+# antenna gate area of their inputs (flow/Makefile, views).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[mode]]
 name = "func"

@@ -33,7 +33,7 @@ Timing figures that depend on the SRAM macros are estimates (see SRAM views).
 Outline and pins
 ----------------
 
-The block is a rectangle twice as wide as tall, about 3.2 mm by 1.6 mm. The specification, Floorplan, derives it from the synthesized area at 45% starting utilization, and the LEF gives the exact size. The core is inset 10 um from the outline on each side, which keeps the block's cells clear of its pins.
+The block is a rectangle twice as wide as tall, about 3.16 mm by 1.58 mm. The specification, Floorplan, derives it from the synthesized area at 45% starting utilization, and the LEF gives the exact size. The core is inset 10 um from the outline on each side, which keeps the block's cells clear of its pins.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -45,19 +45,19 @@ The block is a rectangle twice as wide as tall, about 3.2 mm by 1.6 mm. The spec
    * - West
      - clk_ch, rst_ch_n, adc_sample[7:0], adc_gate, adc_frame
      - met3
-     - clk_ch at y 800 um, the middle of the macro channel, and the rest within 80 um of it
+     - clk_ch at the middle of the macro channel, and the rest within 80 um of it (the LEF gives each position)
    * - East
      - dec_bit, dec_gate, dec_frame
      - met3
-     - within 80 um of y 800 um
+     - within 80 um of the middle of the macro channel
    * - South
      - clk_sys, clk_axi, rst_sys_n, s_axi_*, irq
      - met2
-     - clk_sys at x 2,641 um under u_occ_sys, clk_axi 20 um east of it, the rest under the two eastern macro columns
+     - clk_sys under u_occ_sys, clk_axi 20 um east of it, the rest under the two eastern macro columns
    * - North
      - scan_clk, test_mode, test_capture_ch, test_capture_sys, scan_en, scan_in[7:0], scan_out[7:0]
      - met2
-     - scan_clk at x 1,890 um between the two controllers, and each chain's pair above the area that the chain covers
+     - scan_clk midway between the two controllers, and each chain's pair above the area that the chain covers
 
 Supplies
 ~~~~~~~~

@@ -735,7 +735,7 @@ The block is one flat level of about 3.2 mm by 1.6 mm. Samples enter on the west
 Outline
 ~~~~~~~
 
-The outline is fixed from the first full synthesis at 45% starting utilization, with the macros counted, and a die twice as wide as tall. Areas are those of the LEF views.
+The outline follows from the synthesized area at 45% starting utilization, with the macros counted, and a die twice as wide as tall. The floorplan script derives it from each synthesis until RTL freeze, when the figures below become fixed. Areas are those of the LEF views, for the chosen netlist at 11 taps.
 
 .. list-table::
    :header-rows: 1
@@ -743,21 +743,21 @@ The outline is fixed from the first full synthesis at 45% starting utilization, 
    * - Quantity
      - Value
    * - Synthesized cells, before scan
-     - 365,907 um2
+     - 306,448 um2
    * - Macros (six 683.10 x 416.54 um, one 479.78 x 397.50 um)
      - 1,897,943 um2
    * - Core at 45%
-     - 5,030,779 um2
+     - 4,898,647 um2
    * - Core inset on every side, for the pins
      - 10 um
    * - Die
-     - 3,200.64 x 1,600.32 um
+     - 3,162.56 x 1,581.28 um
    * - Core, rounded to 0.46 um sites and 2.72 um rows
-     - 3,180.44 x 1,580.32 um, 45.0%
+     - 3,142.26 x 1,561.28 um, 44.9%
 
-The die height h solves (2h - 20)(h - 20) = 5,030,779 um2. We round the core height to whole rows and take the width as twice the die height. The plan's estimate of 0.5 mm2 of cells gave about 3.3 x 1.65 mm; the synthesized logic is smaller.
+The die height h solves (2h - 20)(h - 20) = 4,898,647 um2. We round the core height to whole rows and take the width as twice the die height. The plan's estimate of 0.5 mm2 of cells gave about 3.3 x 1.65 mm; the synthesized logic is smaller.
 
-Scan flops and tap cells come on top of this: the swap adds about 36,000 um2 and the taps about 50,000 um2, which bring the floorplan to 47%. Repair, the clock tree and hold buffers add several points more (see the run records).
+Scan flops and tap cells come on top of this and bring the floorplan to 47%; placement and repair reach 49% (runs/flow_final_unfenced.rst). Repair, the clock tree and hold buffers add several points more (see the run records).
 
 Macro slots
 ~~~~~~~~~~~
@@ -911,16 +911,16 @@ Ports
      - Position
    * - West
      - clk_ch, adc_sample[7:0], adc_gate, adc_frame, rst_ch_n
-     - clk_ch at the middle of the channel (y 800), the rest within 80 um of it
+     - clk_ch at the middle of the channel, the rest within 80 um of it
    * - East
      - dec_bit, dec_gate, dec_frame
      - within 80 um of the middle of the channel
    * - South
      - clk_sys, clk_axi, rst_sys_n, s_axi_*, irq
-     - clk_sys under u_occ_sys (x 2,641), clk_axi 20 um east of it, the rest under columns 3 and 4
+     - clk_sys under u_occ_sys, clk_axi 20 um east of it, the rest under columns 3 and 4
    * - North
      - scan_clk, test_mode, test_capture_ch, test_capture_sys, scan_en, scan_in[7:0], scan_out[7:0]
-     - scan_clk at x 1,890, between the two controllers; each chain's pins above the middle of its own strip
+     - scan_clk midway between the two controllers; each chain's pins above the middle of its own strip
 
 Port pins are on met3 on the west and east edges and on met2 on the north and south edges.
 
@@ -929,8 +929,8 @@ Clock roots
 
 Each clock pin drives a clkbuf_16 placed beside it, so that the pin's driver sees one input and not the wire to the controller. Each controller's clock gate and mux are placed and fixed before placement, at the middle of the registers that they clock:
 
-- u_occ_ch where the channel meets the column 1 to 2 gap (x 1,139, y 800). The clk_ch pin reaches it along the channel and scan_clk reaches it from the north edge, so the functional and the scan_clk entry share the whole tree below the mux.
-- u_occ_sys in the channel at the column 3 to 4 gap (x 2,641, y 800), above the clk_sys pin.
+- u_occ_ch where the channel meets the column 1 to 2 gap. The clk_ch pin reaches it along the channel and scan_clk reaches it from the north edge, so the functional and the scan_clk entry share the whole tree below the mux.
+- u_occ_sys in the channel at the column 3 to 4 gap, above the clk_sys pin.
 - u_test_mux_axi in the south band at the same x (y 114), above the clk_axi pin.
 
 The trial clock tree at the slow corner is reported with the run records.
@@ -967,7 +967,7 @@ IR drop is analysed with the supply fed only at the two ends of each met5 strap,
 Scan
 ----
 
-Every flop of the three clock trees is a scan flop, swapped to its scan twin after the floorplan (6,036 flops in the current netlist). The controllers' own 20 flops run on the raw clocks and are not scanned. Scan enable and scan data are connected after global placement, when the chains are stitched by location.
+Every flop of the three clock trees is a scan flop, swapped to its scan twin after the floorplan (5,788 flops in the chosen netlist). The controllers' own 20 flops run on the raw clocks and are not scanned. Scan enable and scan data are connected after global placement, when the chains are stitched by location.
 
 .. list-table::
    :header-rows: 1

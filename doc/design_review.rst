@@ -72,3 +72,28 @@ The architecture was reviewed before design work by reading it against the requi
      - high
      - A best-state search runs beside the loop over two cycles on the metrics of sample m-6, and the index takes a(m-6) to a(m-8) from the winner's label, so stage 1 only reads a register.
      - Model check comparing best-state and fixed-state bits with the transmitted bits. Bench workload run against the model.
+
+Known weaknesses
+----------------
+
+These were found while building and testing the block. None is fixed yet, and each stays listed until it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Case
+     - Severity
+     - Status
+   * - The slicer decides a bit from one sample, and within a two-bit run the PR target at that sample is exactly 0, so the six slicer bits of the index are right in only 84.4% of samples of the workload. Table rows of patterns with two-bit runs then learn a mixture of patterns.
+     - medium
+     - open; the index definition is as specified, and the model's index check gives the figure
+   * - rst_ch_n falling in the clk_axi cycle in which the AXI slave takes a channel answer changes the error flag that it samples asynchronously, so that response is OKAY or SLVERR at random and its register can go metastable.
+     - low
+     - open; the bench accepts either response for an access in flight at a channel reset
+   * - test_capture_ch and test_capture_sys reach the controllers without a synchronizer and rely on the tester rule that they change only while scan_en is high.
+     - low
+     - open; stated in the specification's tester timing
+   * - The histogram register s1_count has no reset. A mutant that removes it survives, because a difference needs a reset pulse that ends before any clk_sys edge, which only test mode allows, where both resets stay high.
+     - low
+     - open; listed as the one surviving mutant

@@ -52,20 +52,34 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $antenna_nets == 0} {
 }
 
 # ROUND
-# Cells keep their places, and only new and resized cells are legalized, in
-# the room that the decap and fill leave once removed. Setup is repaired by
-# sizing alone: buffering builds its trees from the stored global routes,
-# which after detailed routing miss some pins (RSZ-0074), and pin swaps,
-# cloning and buffer removal rewire nets of cells that stay as they are.
-set masters [dict create]
+# Cells keep their places, and only new cells and cells whose master or pins
+# changed are legalized, in the room that the decap and fill leave once
+# removed. Setup is repaired by sizing alone, because buffering builds its
+# trees from the stored global routes, which after detailed routing miss
+# some pins (RSZ-0074).
+set old_fill [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[string match FILLER_* [$inst getName]]} {
+    dict set old_fill "[[$inst getMaster] getName] [$inst getLocation]" 1
+  }
 }
 remove_fillers
 foreach inst [$block getInsts] {
   if {[string match FILLER_* [$inst getName]]} {
     odb::dbInst_destroy $inst
   }
+}
+
+proc connections {inst} {
+  set nets [lmap term [$inst getITerms] {
+    set net [$term getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
+  list [[$inst getMaster] getName] {*}$nets
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [connections $inst]
 }
 
 global_route -start_incremental
@@ -78,7 +92,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [connections $inst]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -90,24 +104,26 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "ECO [llength $changed] new or resized cells"
+puts "ECO [llength $changed] new or changed cells"
 
 # The old wires of every net on a changed cell go, and those nets are
 # routed again.
 set rerouted [dict create]
-foreach inst $changed {
+proc reroute {inst} {
   foreach term [$inst getITerms] {
     set net [$term getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
-    dict set rerouted [$net getName] 1
+    if {$net eq "NULL" || [$net isSpecial] || [dict exists $::rerouted [$net getName]]} continue
+    dict set ::rerouted [$net getName] 1
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
 }
+foreach inst $changed {
+  reroute $inst
+}
 global_route -end_incremental
-puts "ECO [dict size $rerouted] nets to route again"
 
 # ANTENNAS, DECAP AND FILL
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
@@ -119,9 +135,79 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 global_connect
 
+# NEIGHBOURS
+# A routed pin can lose every access point when its cell gets a new
+# neighbour (DRT-1231), so the nets of cells beside new diodes, changed cells
+# and moved fill are routed again as well.
+set left_edges [dict create]
+set right_edges [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set left_edges "[$box yMin] [$box xMin]" $inst
+  dict set right_edges "[$box yMin] [$box xMax]" $inst
+}
+set placed $changed
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER_* $name]} {
+    if {![dict exists $old_fill "[[$inst getMaster] getName] [$inst getLocation]"]} {
+      lappend placed $inst
+    }
+  } elseif {![dict exists $before $name]} {
+    lappend placed $inst
+  }
+}
+foreach inst $placed {
+  set box [$inst getBBox]
+  foreach key [list "[$box yMin] [$box xMax]" "[$box yMin] [$box xMin]"] edges {left_edges right_edges} {
+    if {[dict exists [set $edges] $key]} {
+      reroute [dict get [set $edges] $key]
+    }
+  }
+}
+puts "ECO [llength $placed] cells placed, [dict size $rerouted] nets to route again"
+
 # DETAILED ROUTING
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/8_eco_drc.rpt -verbose 1
+# A pin can still be left without an access point (DRT-1231) where wires of
+# other nets now cover it. The nets of every cell within 5 um of it are then
+# routed again, and at the third attempt every signal net, on the guides.
+set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/8_eco_drc.rpt -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$message ne "DRT-1231" || $pins eq {} || $attempt == 3} {
+    error $message
+  }
+  if {$attempt == 2} {
+    puts "ECO no access to [expr {[llength $pins] / 2}] pins again: every signal net is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    continue
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "ECO no instance for $pin"
+    }
+    puts "ECO no access to $pin: nets around it are routed again"
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach
+          && [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach} {
+        reroute $other
+      }
+    }
+  }
+}
 puts "ECO [drt::detailed_route_num_drvs] routing violations"
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/8_eco_antennas.rpt]
 puts "ECO $antenna_nets nets break the antenna rules"

@@ -56,3 +56,23 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - not run
      - 306,448
      - flow_final_unfenced.rst
+   * - final2
+     - 1a6105f, 11 taps
+     - trial tree
+     - -0.35
+     - -4.03
+     - -0.40 (before repair)
+     - see record
+     - not run
+     - 306,448
+     - flow_final_fenced.rst
+   * - back-end trial
+     - trial 1 netlist
+     - detailed route
+     - -1.01
+     - -2.70
+     - -0.03
+     - none
+     - 1
+     - 374,229
+     - backend_trial.rst

@@ -2,8 +2,8 @@ SIGNOFF_CONFIG = signoff/eq_detector.toml
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 THREADS ?= 8
 
-.PHONY: all ci cases model-check bench controllers reset-x scan-sim synth floorplan pdn place cts grt route final \
-        early floorplan-check clock-report views signoff clean
+.PHONY: all ci cases model-check bench controllers reset-x scan-sim synth floorplan pdn place cts grt route eco final \
+        handoff early floorplan-check clock-report power-sources views signoff clean
 
 all: final
 
@@ -34,8 +34,13 @@ scan-sim: final
 	bash tests/scan_shift/run.sh --negative build/flow/results/sky130hd/eq_detector/base/6_final.odb
 
 # FLOW STAGES
-synth floorplan pdn place cts grt route final views:
+synth floorplan pdn place cts grt route eco final views handoff:
 	$(FLOW) NUM_CORES=$(THREADS) $@
+
+# IR-drop feed points at both ends of every met5 strap, from the power grid
+power-sources: pdn
+	$(FLOW) tcl SCRIPT=$(CURDIR)/scripts/power_sources.tcl \
+	  DB=$(CURDIR)/build/flow/results/sky130hd/eq_detector/base/3_pdn.odb OUT=$(CURDIR)/signoff/power_sources.toml
 
 # CHECKS ON THE PLACED DATABASE
 early: place
@@ -51,7 +56,7 @@ clock-report: cts
 ci: bench model-check controllers reset-x place early floorplan-check
 
 # SIGN-OFF
-signoff: final views controllers reset-x scan-sim clock-report
+signoff: final handoff power-sources controllers reset-x scan-sim clock-report
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 clean:

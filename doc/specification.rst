@@ -675,7 +675,7 @@ It fails on any unknown value, or when init_done is not set at the end. tests/re
 Targets
 -------
 
-The sign-off limits hold setup and hold in every mode, the port budgets and the IR drop. Three targets are measured by the project's own scripts on the final layout, at every corner and in every mode:
+The sign-off limits hold setup and hold in every mode, the port budgets and the IR drop. Skew and insertion delay are measured by the project's own clock tree report on the final layout, at every corner and in every mode, and the IR drop by sign-off with the feed points below:
 
 .. list-table::
    :header-rows: 1
@@ -688,6 +688,11 @@ The sign-off limits hold setup and hold in every mode, the port budgets and the 
      - 3.5 ns
    * - Static IR drop per rail, with the supply fed at both ends of each met5 strap
      - 3% of the supply
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ad0e430, the last change to rtl/. The outline below is fixed with it. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and it is listed in the run records with that reason.
 
 Memories
 --------
@@ -735,7 +740,7 @@ The block is one flat level of about 3.2 mm by 1.6 mm. Samples enter on the west
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized area at 45% starting utilization, with the macros counted, and a die twice as wide as tall. The floorplan script derives it from each synthesis until RTL freeze, when the figures below become fixed. Areas are those of the LEF views, for the chosen netlist at 11 taps.
+The outline follows from the synthesized area at 45% starting utilization, with the macros counted, and a die twice as wide as tall. The floorplan script derives it from the synthesized area. The figures below are those of the frozen RTL (see RTL freeze), and they are fixed from then on. Areas are those of the LEF views, for the chosen netlist at 11 taps.
 
 .. list-table::
    :header-rows: 1
@@ -775,37 +780,37 @@ Columns are counted from the west. Each macro's top edge lies 0.8 um above a mul
    * - u_corr_table_0
      - column 1, lower
      - R0
-     - 411.36, 219.06
+     - 373.18, 212.16
      - top: R port (dout1, addr1[1:0], clk1)
    * - u_corr_table_1
      - column 1, upper
      - MX
-     - 411.36, 964.26
+     - 373.18, 957.36
      - R port
    * - u_error_acc_0
      - column 2, lower
      - R0
-     - 1,184.46, 219.06
+     - 1,146.28, 212.16
      - R port (accumulate and sweep read)
    * - u_error_acc_1
      - column 2, upper
      - MX
-     - 1,184.46, 964.26
+     - 1,146.28, 957.36
      - R port
    * - u_capture_0
      - column 3, lower
      - MX
-     - 1,927.56, 219.06
+     - 1,889.38, 212.16
      - bottom: RW port (din0, wmask0, addr0[1:0])
    * - u_capture_1
      - column 3, upper
      - R0
-     - 1,927.56, 964.26
+     - 1,889.38, 957.36
      - RW port
    * - u_histogram
      - column 4, lower
      - MX
-     - 2,670.66, 238.10
+     - 2,632.48, 231.20
      - RW port
 
 MX mirrors a macro about its horizontal axis, so its top and bottom faces swap and its left and right faces stay.
@@ -820,7 +825,7 @@ Regions
      - Extent (core, um)
      - Contents
    * - West zone
-     - x 10 to 411
+     - x 10 to 373
      - input_trim, volterra_eq, eq_adapt
    * - Column 1 to 2 gap
      - 90 wide
@@ -832,36 +837,18 @@ Regions
      - 40 wide
      - the histogram's right-face pins and the decision bus
    * - South band
-     - y 10 to 219
+     - y 10 to 212
      - RW-port logic of the lower macros; AXI slave and register file under columns 3 and 4
    * - Central channel
-     - y 636 to 964
+     - y 629 to 957
      - pattern_correct, branch_metric, acs and survivor at the column 1 to 2 gap; table_adapt at column 2; capture_fifo at the east end of column 2, with its clk_sys read side at column 3
    * - North band
-     - y 1,381 to 1,590
+     - y 1,374 to 1,571
      - RW-port logic of the upper macros; the scan port
 
 The gap between columns 1 and 2 takes the far pins of both tables' R ports (addr1[6:2], csb1) and of both accumulators' RW ports (addr0[8:2], csb0, web0, clk0): 32 nets that run up to 350 um along the gap to the channel. The other gaps are 60 um. Rows stop 10 um short of every macro, which keeps cells off the pin faces, and soft placement blockages cover the three gaps over the macro rows, so the global placer leaves them to wiring and to the drivers that repair puts beside the far pins.
 
-Three placement regions hold the units to this plan. They are inclusive, so buffers and the few cells that belong to no region may still enter them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Extent
-     - Members
-   * - west
-     - the west zone
-     - input_trim, volterra_eq, eq_adapt
-   * - channel
-     - column 1 to the middle of the column 2 to 3 gap
-     - detector_loop, table_adapt, channel_registers, the clk_ch reset synchronizer, the decision port registers, and the clk_ch flops of capture_fifo and register_bridge
-   * - system
-     - from there to the east edge
-     - capture_buffer, metric_histogram, axi_slave, register_file, the clk_sys and clk_axi reset synchronizers, and the clk_sys and clk_axi flops of capture_fifo and register_bridge
-
-Every clk_ch register therefore lies west of column 3, the capture FIFO's write side and storage included, and the clk_ch tree covers only the west 1.9 mm of the block. Without the regions the placer spread the detector and the FIFO write side up to the east edge (see the run records).
+The global placer honours a region only as an exclusive fence with a group of its instances. The west zone is such a fence for input_trim, volterra_eq and eq_adapt during global placement, and it is removed before repair and legalization, so that repair buffers can stay beside their loads. Without it the placer spread the equalizer into the channel east of column 1 and clk_ch missed setup by 5.9 ns after global route (see the run records). A second fence for the clk_sys and clk_axi logic east of column 3 packed the metric histogram around its macro and overflowed global routing there, so the rest of the block is placed freely. The clk_ch registers outside the west zone, mainly detector_loop and table_adapt, are drawn by their nets to the tables and accumulators in columns 1 and 2.
 
 SRAM pins
 ~~~~~~~~~

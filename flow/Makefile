@@ -74,3 +74,6 @@ clean:
 # Any script in the flow's environment, e.g. make tcl SCRIPT=../scripts/clock_report.tcl
 tcl:
 	$(OPENROAD) $(SCRIPT)
+
+# ROUTING, FINAL LAYOUT AND HAND-OFF VIEWS
+include $(FLOW_DIR)/backend.mk

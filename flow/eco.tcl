@@ -168,9 +168,9 @@ foreach inst $placed {
 puts "ECO [llength $placed] cells placed, [dict size $rerouted] nets to route again"
 
 # DETAILED ROUTING
-# A pin can still be left without an access point (DRT-1231) where wires of
-# other nets now cover it. The nets of every cell within 5 um of it are then
-# routed again, and at the third attempt every signal net, on the guides.
+# A routed pin can still be left without an access point (DRT-1231), on
+# nets that the round did not touch. The nets of every cell within 5 um of
+# it are then routed again, up to three times.
 set reach [expr {5 * [$block getDbUnitsPerMicron]}]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -180,17 +180,8 @@ for {set attempt 1} {1} {incr attempt} {
   set output [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$message ne "DRT-1231" || $pins eq {} || $attempt == 3} {
+  if {$message ne "DRT-1231" || $pins eq {} || $attempt == 4} {
     error $message
-  }
-  if {$attempt == 2} {
-    puts "ECO no access to [expr {[llength $pins] / 2}] pins again: every signal net is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    continue
   }
   foreach {line pin} $pins {
     set inst [$block findInst [file dirname $pin]]
@@ -208,7 +199,16 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
 }
-puts "ECO [drt::detailed_route_num_drvs] routing violations"
+
+# The round must leave no more routing violations than the routing stage.
+set violations [drt::detailed_route_num_drvs]
+set file [open $::env(REPORTS_DIR)/7_route_drc.rpt]
+set routed_violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+puts "ECO $violations routing violations, $routed_violations after the routing stage"
+if {$violations > $routed_violations} {
+  error "ECO the round left $violations routing violations"
+}
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/8_eco_antennas.rpt]
 puts "ECO $antenna_nets nets break the antenna rules"
 if {![design_is_routed]} {

@@ -242,19 +242,13 @@ foreach port {clk_ch clk_sys clk_axi scan_clk} {
 source $::env(FLOW_DIR)/scan_swap.tcl
 
 # PLACEMENT REGIONS
-# The equalizer fills the west zone, the clk_ch logic stays west of column 3
-# and the clk_sys and clk_axi logic east of it. The capture FIFO and the
-# register bridge are split by the clock of each flop, and their gates follow
-# the flops. The global placer honours only fences, so the west zone and the
-# east side are exclusive fences with a group of their instances, and the rest
-# of the clk_ch logic fills the core between them.
-set split_x [expr {$column_3 - $gap_23 / 2.0}]
+# The equalizer fills the west zone. The global placer honours only fences,
+# so the west zone is an exclusive fence with a group of its instances. A
+# second fence for the clk_sys and clk_axi logic east of column 3 packed the
+# metric histogram around its macro and left 27,000 global-route overflows
+# there (run final2), for no gain in the clk_sys tree, so that side is free.
 set regions [list \
-  west [list $core_left $core_bottom $column_1 $core_top] {^(u_input_trim|u_volterra_eq|u_eq_adapt)[./]} \
-  system [list $split_x $core_bottom $core_right $core_top] \
-    {^(u_host_interface\.(u_capture_buffer|u_metric_histogram|u_axi_slave|u_register_file)|u_reset_sys|u_reset_axi)[./]}]
-set region_of_clock {clk_sys_tree system clk_axi_tree system}
-set split_modules {^u_host_interface\.(u_capture_fifo|u_register_bridge)/}
+  west [list $core_left $core_bottom $column_1 $core_top] {^(u_input_trim|u_volterra_eq|u_eq_adapt)[./]}]
 
 foreach {name box pattern} $regions {
   set region [odb::dbRegion_create $block $name]
@@ -262,31 +256,18 @@ foreach {name box pattern} $regions {
   lassign $box x1 y1 x2 y2
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  dict set region_by_name $name $group
+  dict set group_of $name [odb::dbGroup_create $region $name]
 }
 foreach inst [$block getInsts] {
   if {[$inst isFixed]} continue
-  set name [$inst getName]
-  set target ""
-  foreach {region box pattern} $regions {
-    if {[regexp $pattern $name]} {
-      set target $region
+  foreach {name box pattern} $regions {
+    if {[regexp $pattern [$inst getName]]} {
+      [dict get $group_of $name] addInst $inst
     }
-  }
-  set clock [$inst findITerm CLK]
-  if {$target eq "" && $clock ne "NULL" && [regexp $split_modules $name]} {
-    set clock_net [[$clock getNet] getName]
-    if {[dict exists $region_of_clock $clock_net]} {
-      set target [dict get $region_of_clock $clock_net]
-    }
-  }
-  if {$target ne ""} {
-    [dict get $region_by_name $target] addInst $inst
   }
 }
 foreach {name box pattern} $regions {
-  puts "REGION $name [llength [[dict get $region_by_name $name] getInsts]] instances"
+  puts "REGION $name [llength [[dict get $group_of $name] getInsts]] instances"
 }
 
 report_design_area

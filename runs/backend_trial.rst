@@ -22,4 +22,9 @@ After routing, with extraction by the sky130A calibre-derived rules::
 
 Global-route parasitics were 1 ns more optimistic than extraction on the worst path.
 
-The ECO stage (flow/eco.tcl) failed twice with DRT-1231 (a RESET_B pin with no access point after hold repair split a reset net), and a third attempt with a wider reroute was under way when this record was written. Not run: fill, GDS, and any sign-off check on this database. The database is of the first trial's netlist, not the chosen one, so none of these figures stands for the block; they set what the route stage of the chosen netlist must deal with: antenna repair after detailed routing, buffering of test_mode and the clock ports, and the skew on the bridge paths.
+The ECO stage (flow/eco.tcl) failed three times. The first two rounds stopped with DRT-1231 (a RESET_B pin with no access point after hold repair split a reset net). The third round rerouted the nets of every cell within 5 um of each such pin, which routed those two pins and then failed on two others, one of them a buffer that the round had resized. Its last resort removed every signal wire and routed the block again on the stored guides, in the same session as the failed router. That never converged::
+
+    violations per iteration  74939 56338 54130 34180 30516 30283 30251 ... 30243 at iteration 64
+    shorts about 23,000, met1 off-grid 1,135, 58 antenna nets; wall 5,103 s
+
+The database it saved is not used. The round now has no route-everything fallback. It reroutes the neighbours of a DRT-1231 pin up to four times, and it fails, saving nothing, when it leaves more routing violations than the routing stage reported. Not run: fill, GDS, and any sign-off check on this database. The database is of the first trial's netlist, not the chosen one, so none of these figures stands for the block; they set what the route stage of the chosen netlist must deal with: antenna repair after detailed routing, buffering of test_mode and the clock ports, and the skew on the bridge paths.

@@ -1,4 +1,4 @@
-include = ["signoff/eq_detector.limits.toml", "signoff/crossings.toml"]
+include = ["signoff/eq_detector.limits.toml", "signoff/crossings.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

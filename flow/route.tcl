@@ -16,8 +16,34 @@ if {![grt::have_routes]} {
   error "ROUTE no global routes in 6_grt.odb"
 }
 
+# PORTS UNDER CASE ANALYSIS
+# buffer_ports skips the inputs that the flow's constraints hold constant
+# (test_mode, scan_in), and repair leaves constant nets alone. Each gets a
+# buffer at its pin here, and repair sees them with the case analysis lifted.
+# Buffers are inserted before any placement padding is set, which crashes
+# the legalizer inside insert_buffer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set held_ports [get_ports {test_mode scan_in[*]}]
+global_route -start_incremental
+foreach port $held_ports {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 1 && [string match *__buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin] + 5 * $dbu), [$core xMax] - 10 * $dbu) / double($dbu)}]
+  set y [expr {min(max([$pin yMin], [$core yMin] + 3 * $dbu), [$core yMax] - 3 * $dbu) / double($dbu)}]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
+    -buffer_name [string map {[ _ ] {}} [$bterm getName]]_pin_buffer
+}
+
 # A tie cell beside some cells breaks npc.2 unless it keeps a site free.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental
 
 # ELECTRICAL REPAIR
 estimate_parasitics -global_routing
@@ -31,27 +57,6 @@ report_tns > $report
 report_wns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
-# PORTS UNDER CASE ANALYSIS
-# buffer_ports skips the inputs that the flow's constraints hold constant
-# (test_mode, scan_in), and repair leaves constant nets alone. Each gets a
-# buffer at its pin here, and repair sees them with the case analysis lifted.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set held_ports [get_ports {test_mode scan_in[*]}]
-foreach port $held_ports {
-  set bterm [$block findBTerm [get_full_name $port]]
-  set loads [[$bterm getNet] getITerms]
-  if {[llength $loads] == 1 && [string match *__buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {min(max([$pin xMin], [$core xMin] + 5 * $dbu), [$core xMax] - 10 * $dbu) / double($dbu)}]
-  set y [expr {min(max([$pin yMin], [$core yMin] + 3 * $dbu), [$core yMax] - 3 * $dbu) / double($dbu)}]
-  set name [string map {[ _ ] {}} [$bterm getName]]_pin_buffer
-  insert_buffer -net [[$bterm getNet] getName] -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] \
-    -buffer_name $name
-}
 unset_case_analysis $held_ports
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $held_ports

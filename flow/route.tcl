@@ -40,6 +40,30 @@ foreach port $held_ports {
     -buffer_name [string map {[ _ ] {}} [$bterm getName]]_pin_buffer
 }
 
+# MACRO CLOCK PINS
+# The tree builder drives the SRAM clock pins of a domain from one buffer
+# over long wires, and their slew reached 0.8 ns. Each pin gets a clkbuf_16
+# beside it, just outside the macro's halo.
+foreach pin [get_pins {*/u_sram/clk0 */u_sram/clk1}] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set macro [[$iterm getInst] getBBox]
+  set shape [$iterm getBBox]
+  set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+  set y [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
+  set outside [expr {12.0 * $dbu}]
+  if {[$shape yMax] + $outside > [$macro yMax]} {
+    set y [expr {([$macro yMax] + $outside) / $dbu}]
+  } elseif {[$shape yMin] - $outside < [$macro yMin]} {
+    set y [expr {([$macro yMin] - $outside) / $dbu}]
+  } elseif {[$shape xMax] + $outside > [$macro xMax]} {
+    set x [expr {([$macro xMax] + $outside) / $dbu}]
+  } else {
+    set x [expr {([$macro xMin] - $outside) / $dbu}]
+  }
+  set name [string map {/ _ . _} [get_full_name $pin]]_buffer
+  insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] -buffer_name $name
+}
+
 # A tie cell beside some cells breaks npc.2 unless it keeps a site free.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

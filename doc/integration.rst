@@ -33,7 +33,7 @@ Timing figures that depend on the SRAM macros are estimates (see SRAM views).
 Outline and pins
 ----------------
 
-The block is a rectangle twice as wide as tall, about 3.16 mm by 1.58 mm. The specification, Floorplan, derives it from the synthesized area at 45% starting utilization, and the LEF gives the exact size. The core is inset 10 um from the outline on each side, which keeps the block's cells clear of its pins.
+The block is a rectangle of 3,162.56 um by 1,581.28 um (5.001 mm2). The specification, Floorplan, derives it from the frozen RTL's synthesized area at 45% starting utilization, and the outline is fixed with RTL freeze. The core is inset 10 um from the outline on each side, which keeps the block's cells clear of its pins.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -395,4 +395,3 @@ These are not settled yet. Each entry is replaced by its figure or decision when
 - **Open:** share of the 3% IR-drop limit per rail between the chip grid and the block, with the block's power and drop from its run record.
 - **Open:** form of the SDC handed over. The mode constraints find their reference register with a script of the sign-off installation and the built clock tree, which the top's tools may not have.
 - **Open:** length of each scan chain in the final database.
-- **Open:** frozen outline at RTL freeze.

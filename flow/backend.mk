@@ -5,9 +5,16 @@ route: $(RESULTS_DIR)/7_route.odb
 $(RESULTS_DIR)/7_route.odb: $(RESULTS_DIR)/6_grt.odb $(FLOW_DIR)/route.tcl
 	$(OPENROAD) $(FLOW_DIR)/route.tcl 2>&1 | tee $(LOG_DIR)/7_route.log
 
+# ECO_SKIP="reason" passes the routed database on unchanged, e.g. when the
+# ECO round has failed.
 eco: $(RESULTS_DIR)/8_eco.odb
 $(RESULTS_DIR)/8_eco.odb: $(RESULTS_DIR)/7_route.odb $(FLOW_DIR)/eco.tcl
+ifneq ($(ECO_SKIP),)
+	echo "ECO skipped ($(ECO_SKIP)): 8_eco.odb is a copy of 7_route.odb" | tee $(LOG_DIR)/8_eco.log
+	cp $< $@
+else
 	$(OPENROAD) $(FLOW_DIR)/eco.tcl 2>&1 | tee $(LOG_DIR)/8_eco.log
+endif
 
 final: $(RESULTS_DIR)/6_final.gds
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/8_eco.odb $(FLOW_DIR)/final.tcl

@@ -1,7 +1,18 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_stage 7_route.odb
-set_propagated_clock [all_clocks]
+
+# The round is routed by this script in a session of its own for each
+# attempt (ECO_ROUTE set), from the edited database. A router that has
+# stopped keeps its partial routes and markers in the session, so a second
+# detailed_route there starts from a broken state.
+set edited $::env(RESULTS_DIR)/8_eco_edit.odb
+set routing [info exists ::env(ECO_ROUTE)]
+if {$routing} {
+  read_db $edited
+} else {
+  load_stage 7_route.odb
+  set_propagated_clock [all_clocks]
+}
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
@@ -12,6 +23,28 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# DETAILED ROUTING
+# One attempt. The round must leave no more routing violations than the
+# routing stage.
+if {$routing} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/8_eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set file [open $::env(REPORTS_DIR)/7_route_drc.rpt]
+  set routed_violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  puts "ECO $violations routing violations, $routed_violations after the routing stage"
+  if {$violations > $routed_violations} {
+    error "ECO the round left $violations routing violations"
+  }
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/8_eco_antennas.rpt]
+  puts "ECO $antenna_nets nets break the antenna rules"
+  if {![design_is_routed]} {
+    error "ECO unrouted nets remain"
+  }
+  save_stage 8_eco.odb
+  exit
+}
 
 # PARASITICS
 # Sign-off's own extraction of the last final layout, when it is newer than
@@ -52,17 +85,12 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $antenna_nets == 0} {
 }
 
 # ROUND
-# Cells keep their places, and only new cells and cells whose master or pins
-# changed are legalized, in the room that the decap and fill leave once
-# removed. Setup is repaired by sizing alone, because buffering builds its
-# trees from the stored global routes, which after detailed routing miss
-# some pins (RSZ-0074).
-set old_fill [dict create]
-foreach inst [$block getInsts] {
-  if {[string match FILLER_* [$inst getName]]} {
-    dict set old_fill "[[$inst getMaster] getName] [$inst getLocation]" 1
-  }
-}
+# Only new and resized cells are legalized, in the room that the decap and
+# fill leave once removed. Every other cell stays LOCKED until the fill is
+# back, since the legalizer inside repair_antennas otherwise moves routed
+# cells and leaves their wires behind. Setup is repaired by sizing alone,
+# because buffering builds its trees from the stored global routes, which
+# after detailed routing miss some pins (RSZ-0074).
 remove_fillers
 foreach inst [$block getInsts] {
   if {[string match FILLER_* [$inst getName]]} {
@@ -75,7 +103,7 @@ proc connections {inst} {
     set net [$term getNet]
     expr {$net eq "NULL" ? "" : [$net getName]}
   }]
-  list [[$inst getMaster] getName] {*}$nets
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] {*}$nets
 }
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -88,26 +116,20 @@ if {$setup_slack < 0.0} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [connections $inst]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "ECO [llength $changed] new or changed cells"
 
-# The old wires of every net on a changed cell go, and those nets are
-# routed again.
+# Every net on a new cell, or on a cell whose master, place or connections
+# changed, loses its wires and is routed again.
 set rerouted [dict create]
 proc reroute {inst} {
   foreach term [$inst getITerms] {
@@ -120,68 +142,59 @@ proc reroute {inst} {
     }
   }
 }
-foreach inst $changed {
-  reroute $inst
+proc reroute_changed {block before} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match FILLER_* $name]} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [connections $inst]} {
+      incr changed
+      reroute $inst
+    }
+  }
+  return $changed
 }
+puts "ECO [reroute_changed $block $before] new or changed cells"
 global_route -end_incremental
 
 # ANTENNAS, DECAP AND FILL
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# With detailed routes as the source, one round of diodes is all that the
+# checker can judge before the nets are routed again.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement -verbose
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 # Fill may abut the tie cells, whose padding steers only legalization.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
+puts "ECO [reroute_changed $block $before] new or changed cells with the diodes,\
+  [dict size $rerouted] nets to route again"
 
-# NEIGHBOURS
-# A routed pin can lose every access point when its cell gets a new
-# neighbour (DRT-1231), so the nets of cells beside new diodes, changed cells
-# and moved fill are routed again as well.
-set left_edges [dict create]
-set right_edges [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict set left_edges "[$box yMin] [$box xMin]" $inst
-  dict set right_edges "[$box yMin] [$box xMax]" $inst
-}
-set placed $changed
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match FILLER_* $name]} {
-    if {![dict exists $old_fill "[[$inst getMaster] getName] [$inst getLocation]"]} {
-      lappend placed $inst
-    }
-  } elseif {![dict exists $before $name]} {
-    lappend placed $inst
-  }
-}
-foreach inst $placed {
-  set box [$inst getBBox]
-  foreach key [list "[$box yMin] [$box xMax]" "[$box yMin] [$box xMin]"] edges {left_edges right_edges} {
-    if {[dict exists [set $edges] $key]} {
-      reroute [dict get [set $edges] $key]
-    }
-  }
-}
-puts "ECO [llength $placed] cells placed, [dict size $rerouted] nets to route again"
-
-# DETAILED ROUTING
-# A routed pin can still be left without an access point (DRT-1231), on
-# nets that the round did not touch. The nets of every cell within 5 um of
-# it are then routed again, up to three times.
+# ROUTING ATTEMPTS
+# A pin of a net that is routed again, or of an untouched net beside it, can
+# be left without an access point (DRT-1231), which stops the router. Such
+# pins have crossed a line of the router's first tiling (every 7 gcells).
+# The nets of every cell within 5 um of the pin then lose their wires too,
+# and a new session routes the round again, up to four times.
 set reach [expr {5 * [$block getDbUnitsPerMicron]}]
 for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
+  write_db $edited
+  set log $::env(LOG_DIR)/8_eco_route$attempt.log
+  puts "ECO routing attempt $attempt, log $log"
   set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/8_eco_drc.rpt -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
+    exec env ECO_ROUTE=$attempt openroad -no_init -threads $::env(NUM_CORES) -exit \
+      $::env(FLOW_DIR)/eco.tcl |& tee $log >@ stdout
+  }]
   if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$message ne "DRT-1231" || $pins eq {} || $attempt == 4} {
-    error $message
+  set file [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$pins eq {} || $attempt == 4} {
+    error "ECO routing attempt $attempt failed (see $log)"
   }
   foreach {line pin} $pins {
     set inst [$block findInst [file dirname $pin]]
@@ -199,19 +212,4 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
 }
-
-# The round must leave no more routing violations than the routing stage.
-set violations [drt::detailed_route_num_drvs]
-set file [open $::env(REPORTS_DIR)/7_route_drc.rpt]
-set routed_violations [regexp -all -line {^violation type:} [read $file]]
-close $file
-puts "ECO $violations routing violations, $routed_violations after the routing stage"
-if {$violations > $routed_violations} {
-  error "ECO the round left $violations routing violations"
-}
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/8_eco_antennas.rpt]
-puts "ECO $antenna_nets nets break the antenna rules"
-if {![design_is_routed]} {
-  error "ECO unrouted nets remain"
-}
-save_stage 8_eco.odb
+file delete $edited

@@ -80,10 +80,22 @@ exec sed -i {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef
 read_parasitics $corner $spef
 
 # The model must not count the SDC's driver on the ports, the clock ports
-# included, into its arcs.
-rename ::sta::set_drive_cell_cmd ::sta::real_set_drive_cell_cmd
-proc ::sta::set_drive_cell_cmd {args} {}
-read_mode [dict get $modes func]
+# included, into its arcs, so it reads a run-time copy of the functional
+# mode without set_driving_cell.
+set model_sdc $::env(RESULTS_DIR)/views_${corner}_model.sdc
+set out [open $model_sdc w]
+foreach name [dict get $modes func] {
+  set in [open $::env(CONSTRAINTS_DIR)/$name.sdc]
+  foreach line [split [read $in] "\n"] {
+    if {![regexp {^\s*set_driving_cell\s} $line]} {
+      puts $out $line
+    }
+  }
+  close $in
+}
+close $out
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 report_worst_slack -max

@@ -1,6 +1,7 @@
 SIGNOFF_CONFIG = signoff/eq_detector.toml
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 THREADS ?= 8
+FINAL_DB = build/flow/results/sky130hd/eq_detector/base/6_final.odb
 
 .PHONY: all ci cases model-check bench controllers reset-x scan-sim synth floorplan pdn place cts grt route eco final \
         handoff early floorplan-check clock-report power-sources views signoff clean
@@ -30,8 +31,8 @@ reset-x:
 	bash tests/reset_x/run.sh --negative
 
 scan-sim: final
-	bash tests/scan_shift/run.sh build/flow/results/sky130hd/eq_detector/base/6_final.odb
-	bash tests/scan_shift/run.sh --negative build/flow/results/sky130hd/eq_detector/base/6_final.odb
+	bash tests/scan_shift/run.sh $(FINAL_DB)
+	bash tests/scan_shift/run.sh --negative $(FINAL_DB)
 
 # FLOW STAGES
 synth floorplan pdn place cts grt route eco final views handoff:
@@ -49,15 +50,26 @@ early: place
 floorplan-check: place
 	$(FLOW) tcl SCRIPT=$(CURDIR)/scripts/floorplan_check.tcl STAGE_DB=4_place.odb
 
-clock-report: cts
-	$(FLOW) tcl SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl
+clock-report: final
+	$(FLOW) tcl SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl STAGE_DB=6_final.odb
 
 # CI: the function checks and the flow through global placement
 ci: bench model-check controllers reset-x place early floorplan-check
 
 # SIGN-OFF
-signoff: final handoff power-sources controllers reset-x scan-sim clock-report
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+# Every check runs, whatever the others give, and the target fails if any did.
+FAILED   = build/signoff.failed
+signoff: final handoff power-sources
+	@rm -f $(FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || touch $(FAILED)
+	bash tests/controllers/run.sh || touch $(FAILED)
+	bash tests/controllers/run.sh --negative || touch $(FAILED)
+	bash tests/reset_x/run.sh || touch $(FAILED)
+	bash tests/reset_x/run.sh --negative || touch $(FAILED)
+	bash tests/scan_shift/run.sh $(FINAL_DB) || touch $(FAILED)
+	bash tests/scan_shift/run.sh --negative $(FINAL_DB) || touch $(FAILED)
+	$(FLOW) tcl SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl STAGE_DB=6_final.odb || touch $(FAILED)
+	@test ! -e $(FAILED) || { echo "make signoff: a check failed (see above)"; exit 1; }
 
 clean:
 	rm -rf build/flow build/signoff

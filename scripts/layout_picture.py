@@ -1,5 +1,8 @@
 """Small PNG of a placed or routed block from its DEF, for the README."""
+import os
+import re
 import sys
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -7,14 +10,23 @@ import klayout.lay as lay
 def_path, output, *lefs = sys.argv[1:]
 
 options = db.LoadLayoutOptions()
-options.lefdef_config.lef_files = lefs
+# LEF paths count from the DEF's folder.
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs]
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.read_lef_with_def = False
 # Supply straps would cover the whole picture.
 options.lefdef_config.produce_special_routing = False
 
+# Fill, decap, tap and diode cells cover every free site of a finished block
+# and would hide the logic, so they are left out.
+hidden = re.compile(r"^\s*- \S+ sky130_fd_sc_hd__(decap|fill|tapvpwrvgnd|diode)_\d+ ")
+with open(def_path) as source, tempfile.NamedTemporaryFile("w", suffix=".def", delete=False) as shown_def:
+    for line in source:
+        if not hidden.match(line):
+            shown_def.write(line)
+
 layout = db.Layout()
-layout.read(def_path, options)
+layout.read(shown_def.name, options)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

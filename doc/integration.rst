@@ -6,7 +6,7 @@ eq_detector is the equalizer and Viterbi detector of the read channel. It is har
 Views
 -----
 
-``make views`` writes the hand-off set from the routed database. Its output folder is still an open point.
+``make handoff`` writes the hand-off set from the final database into build/views, one file per view, named eq_detector.gds, .lef and .v, eq_detector_slow.lib and _fast.lib with the matching .spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing view is written in a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +374,7 @@ Columns give each register's value after the edge when the controller's capture 
 Scan chains
 ~~~~~~~~~~~
 
-There are eight chains, each within one clock domain, so no lock-up latch is needed. Chains 0 to 5 cover the clk_ch domain in strips from the west edge, chain 6 the clk_sys domain and chain 7 the clk_axi domain. Each chain's scan_in and scan_out pins are on the north edge above its area. All flops on the three trees are scan flops. The 20 flops of the controllers run on the raw clocks and are not scanned. The SRAMs are not scanned and are tested through the AXI4-Lite port. The chain definition lists the flops of each chain (the specification, Scan).
+There are eight chains, each within one clock domain, so no lock-up latch is needed. Chains 0 to 5 cover the clk_ch domain in strips from the west edge, chain 6 the clk_sys domain and chain 7 the clk_axi domain. In the final database of the first full pass chains 0 to 5 hold 856 flops each, chain 6 holds 511 and chain 7 holds 141. Each chain's scan_in and scan_out pins are on the north edge above its area. All flops on the three trees are scan flops. The 20 flops of the controllers run on the raw clocks and are not scanned. The SRAMs are not scanned and are tested through the AXI4-Lite port. The chain definition lists the flops of each chain (the specification, Scan).
 
 SRAM views
 ----------
@@ -388,10 +388,29 @@ Open points
 
 These are not settled yet. Each entry is replaced by its figure or decision when it is.
 
-- **Open:** output folder and file names of ``make views``. The target does not write the hand-off set yet.
-- **Open:** mean port-register latency of each clock at each corner, and the insertion delay and skew of each domain in every mode, from the run record of the routed block.
+- **Open:** clock latency at the port registers, for the top's budgets. The first full pass gives these mean arrivals in func mode (ns), which will move with the next pass:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - ss 100 C 1.60 V
+       - tt 25 C 1.80 V
+       - ff -40 C 1.95 V
+     * - clk_ch
+       - 4.33
+       - 2.39
+       - 1.58
+     * - clk_sys
+       - 3.21
+       - 1.76
+       - 1.17
+     * - clk_axi
+       - 2.00
+       - 1.09
+       - 0.72
+
 - **Open:** offset allowed between the rising edges of clk_sys and clk_axi at the block pins.
 - **Open:** halo that the top keeps around the block.
 - **Open:** share of the 3% IR-drop limit per rail between the chip grid and the block, with the block's power and drop from its run record.
 - **Open:** form of the SDC handed over. The mode constraints find their reference register with a script of the sign-off installation and the built clock tree, which the top's tools may not have.
-- **Open:** length of each scan chain in the final database.

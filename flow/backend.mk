@@ -29,7 +29,10 @@ HANDOFF = $(VIEWS_OUT)/$(DESIGN_NAME)
 WRITE_VIEWS = $(REPO_DIR)/scripts/write_views.tcl
 
 handoff: $(HANDOFF).lef $(foreach corner,$(CORNERS),$(HANDOFF)_$(corner).lib) \
-         $(foreach mode,$(MODES),$(HANDOFF)_$(mode).sdc)
+         $(foreach mode,$(MODES),$(HANDOFF)_$(mode).sdc) $(HANDOFF)_scan_chains.json
+
+$(HANDOFF)_scan_chains.json: $(RESULTS_DIR)/6_final.gds
+	cp $(RESULTS_DIR)/scan_chains.json $@
 
 $(HANDOFF).lef: $(RESULTS_DIR)/6_final.gds $(WRITE_VIEWS)
 	VIEW=layout $(OPENROAD) $(WRITE_VIEWS) 2>&1 | tee $(LOG_DIR)/10_views_layout.log

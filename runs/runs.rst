@@ -76,3 +76,33 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 1
      - 374,229
      - backend_trial.rst
+   * - clock entry trials
+     - final2 placement
+     - trial trees
+     - see record
+     - see record
+     - not judged
+     - not run
+     - not run
+     - 306,448
+     - clock_entry_trials.rst
+   * - pass 1
+     - ad0e430 (frozen), flow of 0ca8a32
+     - GDS and whole sign-off
+     - -0.367
+     - -5.5
+     - -0.933 (shift), +0.006 (func)
+     - none
+     - 0 (router and DRC)
+     - 477,327 with taps and fill
+     - flow_first_pass.rst
+   * - pass 1 ECO
+     - pass 1 routed database
+     - ECO round, failed
+     - -0.367 before
+     -
+     - -0.048 before
+     -
+     - DRT-1231 in 4 attempts
+     -
+     - flow_first_pass.rst

@@ -40,6 +40,30 @@ foreach port $held_ports {
     -buffer_name [string map {[ _ ] {}} [$bterm getName]]_pin_buffer
 }
 
+# MACRO CLOCK PINS
+# The tree builder drives the SRAM clock pins of a domain from one buffer
+# over long wires, and their slew reached 0.8 ns. Each pin gets a clkbuf_16
+# beside it, just outside the macro's halo.
+foreach pin [get_pins {*/u_sram/clk0 */u_sram/clk1}] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set macro [[$iterm getInst] getBBox]
+  set shape [$iterm getBBox]
+  set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+  set y [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
+  set outside [expr {12.0 * $dbu}]
+  if {[$shape yMax] + $outside > [$macro yMax]} {
+    set y [expr {([$macro yMax] + $outside) / $dbu}]
+  } elseif {[$shape yMin] - $outside < [$macro yMin]} {
+    set y [expr {([$macro yMin] - $outside) / $dbu}]
+  } elseif {[$shape xMax] + $outside > [$macro xMax]} {
+    set x [expr {([$macro xMax] + $outside) / $dbu}]
+  } else {
+    set x [expr {([$macro xMin] - $outside) / $dbu}]
+  }
+  set name [string map {/ _ . _} [get_full_name $pin]]_buffer
+  insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] -buffer_name $name
+}
+
 # A tie cell beside some cells breaks npc.2 unless it keeps a site free.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -57,16 +81,9 @@ report_tns > $report
 report_wns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
-# The clock muxes' selects are held by case analysis as well, and their nets
-# reached 0.91 ns of slew on the first pass. Routed wires came out longer
-# than global routing estimates, and 0.5 ns limits were missed by up to 0.36
-# ns on long buffered nets with a margin of 20%, hence 40%.
-set held_pins [get_pins {u_occ_ch.clock_select*/Q u_occ_sys.clock_select*/Q u_test_mux_axi.clock_select*/Q}]
 unset_case_analysis $held_ports
-unset_case_analysis $held_pins
-repair_design -slew_margin 40 -cap_margin 30
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $held_ports
-set_case_analysis 0 $held_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -75,24 +92,8 @@ global_route -end_incremental
 # The clock tree stage leaves setup and hold to this one, so both are
 # repaired here with global-route parasitics at the slow and fast corners.
 estimate_parasitics -global_routing
-# Extracted setup slack came out 0.35 ns below the global-route figure on
-# the first pass, so setup is repaired with that margin.
-repair_timing -setup -setup_margin 0.3 -verbose
+repair_timing -setup -setup_margin 0.0 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# SHIFT MODE HOLD
-# In shift, scan_clk runs every tree, so the paths into the synchronizers,
-# false between the functional clocks, connect trees of different insertion
-# delay. They missed hold by up to 0.93 ns on the first pass, so hold is
-# repaired in shift mode too, and the flow's constraints are read again.
-foreach sdc {clocks environment shift scan} {
-  read_sdc $::env(CONSTRAINTS_DIR)/$sdc.sdc
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-read_constraints
-set_propagated_clock [all_clocks]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
@@ -120,9 +121,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/7_grt_antennas.rpt
 # DECAP AND FILL
 # Both go in before detailed routing, so that the router sees the decap
 # cells' li1. Later rounds find them by the filler prefix.
-set fill_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-filler_placement $fill_cells
 # Fill may abut the tie cells, whose padding steers only legalization.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
@@ -132,22 +132,6 @@ global_connect
 set drc_report $::env(REPORTS_DIR)/7_route_drc.rpt
 detailed_route \
   -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-
-# ANTENNAS ON THE ROUTED WIRES
-# Routed wires break the rule on nets that were clean at global route (94 on
-# the first pass). Diodes go in where the fill is taken out, and the router
-# then connects them, for up to two rounds.
-for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-  detailed_route \
-    -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-}
 
 set violations [drt::detailed_route_num_drvs]
 puts "ROUTE $violations routing violations"

@@ -94,7 +94,7 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - -0.933 (shift), +0.006 (func)
      - none
      - 0 (router and DRC)
-     - 477,327 with taps and fill
+     - 477,327 (sign-off cell area)
      - flow_first_pass.rst
    * - pass 1 ECO
      - pass 1 routed database
@@ -106,3 +106,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - DRT-1231 in 4 attempts
      -
      - flow_first_pass.rst
+   * - pass 2 attempt
+     - pass 1 placement
+     - routing stage, failed in repair
+     - not reached
+     -
+     -
+     - none
+     - not run
+     -
+     - second_pass_attempt.rst

@@ -97,3 +97,9 @@ These were found while building and testing the block. None is fixed yet, and ea
    * - The histogram register s1_count has no reset. A mutant that removes it survives, because a difference needs a reset pulse that ends before any clk_sys edge, which only test mode allows, where both resets stay high.
      - low
      - open; listed as the one surviving mutant
+   * - The testbench's testmode run raises scan_en before test_mode, which the specification allows. On the scan-stitched netlist the clk_ch edges in between shift the chains, so the capture that follows finds a cleared pipeline and the run fails there. Gate-level simulation therefore never checks scan, since the synthesized netlist has no scan multiplexers and the bench reads no scan_out.
+     - medium
+     - open; listed in the sign-off pending list, and the chains are covered by the scan shift simulation at zero delay only
+   * - The clock muxes' select flops are held by case analysis in the flow, so their nets were never repaired and reached 0.91 ns of slew at ss on the first pass.
+     - medium
+     - open; listed in the sign-off pending list

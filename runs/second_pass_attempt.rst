@@ -28,4 +28,9 @@ Changes tried, routing stage:
 
 The electrical repair did not end. With global-route parasitics, every repeater rerouted its net at once (grt::GlobalRouter::updateDirtyRoutes under EstimateParasitics::ensureWireParasitic, seen in a stack trace), and the run was stopped after 50 minutes. With placement parasitics OpenROAD stopped with a segmentation fault after 30 minutes, without a stack trace. The later steps (setup margin, shift-mode hold, antenna rounds) never ran.
 
-Not tried: the same repair at the first pass's 20% margins with only the clock selects lifted, which would show whether the margins or the lifted selects made repair this slow.
+Tried afterwards on the same global-route database, in a session of its own with the first pass's routing script up to its electrical repair (three threads):
+
+- repair_design at the first pass's 20% margins, with the clock selects lifted as well as test_mode and scan_in, took 80 to 93 s and brought the three select pins to 0.18, 0.26 and 0.23 ns of slew at ss. The 40% and 30% margins, not the lifted selects, made repair slow.
+- hold repair with the shift-mode constraints read took worst hold from -0.895 ns to -0.016 ns (112 endpoints) in 26 s, with global-route parasitics and both corners loaded.
+
+Neither was carried on to detailed routing.

@@ -42,7 +42,7 @@ Figures name the run that produced them. "pass 1" is the first full pass, commit
 
 ## Open work
 
-- Setup on the half-cycle SRAM reads into u_table_adapt, hold in shift mode across trees, slew on the clock selects and long buffered nets, and the 94 antenna nets. A second pass with fixes for each (runs/second_pass_attempt.rst) removed every clock tree slew miss at the tree stage, but its electrical repair at global route did not end (over 50 minutes, then a crash), so the flow scripts stay those of the first pass.
+- Setup on the half-cycle SRAM reads into u_table_adapt, hold in shift mode across trees, slew on the clock selects and long buffered nets, and the 94 antenna nets. A second pass with fixes for each (runs/second_pass_attempt.rst) removed every clock tree slew miss at the tree stage, but its electrical repair at global route did not end at 40% margins (over 50 minutes, then a crash), so the flow scripts stay those of the first pass. At the first pass's 20% margins, with the clock selects lifted, that repair took 80 s and cleared the selects, and shift-mode hold repair reached -0.016 ns; neither has been routed yet.
 - The clk_ch tree is over the 3.5 ns insertion and 0.6 ns skew targets at ss. Its entry (pin buffer, controller gate and mux) takes 1.7 ns before the tree starts, and the tree over 1.9 by 1.6 mm of registers needs six levels (runs/clock_entry_trials.rst).
 - The ECO round stops with DRT-1231 in every routing attempt (runs/backend_trial.rst, runs/flow_first_pass.rst), so no ECO has been applied.
 - Gate-level simulation does not exercise scan, and its testmode run cannot pass on a stitched netlist as written. The scan shift simulation covers the chains at zero delay only.

@@ -116,3 +116,17 @@ The project's own checks on the final layout:
     func     slew at 8151 tree pins: worst 0.751 ns, 27 over 0.5 ns
 
 The clk_ch skew grew from 0.66 ns at the tree stage (placement parasitics) to 1.22 ns here (extraction), with the SRAM clock buffers of the routing stage and the repair buffers in between. Which sinks set the figure was not broken down.
+
+make signoff
+------------
+
+With the pending list brought up to date, ``make signoff THREADS=12`` ran once on the built tree, in 63 minutes: every stage was up to date (the stage databases had been touched after the scripts were set back to this pass's, whose content they came from), so it ran the power-source generator, the sign-off and the project's own checks. It was not run from a clean checkout. Results::
+
+    SIGNOFF OPEN eq_detector (not signed off): 25 passed; open: gatesim, antenna, slack, clocks, electrical;
+                 not applicable: frozen, rebuilt, levels, faults
+    drc 3 of 3 (3,415 s), lvs 11 of 11, record 18 of 18 against runs/signoff.csv
+    CONTROLLERS PASS, four negatives failed as expected
+    RESET_X PASS, negative failed as expected
+    SCAN_SHIFT PASS, both negatives (shortened chain, swapped flops) failed as expected
+    CLOCK TREE FAIL (figures above)
+    make signoff: a check failed          exit 1

@@ -6,7 +6,7 @@ eq_detector is the read channel core of an archival optical drive. It takes 8-bi
 
 The picture is the final layout of the first full pass (runs/flow_first_pass.rst), with fill, decap, tap and diode cells left out.
 
-The block is **not signed off**. The RTL is frozen at commit ad0e430 (the specification, RTL freeze), and the outline with it: 3,162.56 x 1,581.28 um. The first full pass reached GDS, and the whole sign-off ran on it in every mode at every corner: `SIGNOFF FAIL`, with each miss listed in signoff/pending and described in the run record.
+The block is **not signed off**. The RTL is frozen at commit ad0e430 (the specification, RTL freeze), and the outline with it: 3,162.56 x 1,581.28 um. The first full pass reached GDS, and the whole sign-off ran on it in every mode at every corner. With every miss listed in signoff/pending, `make signoff` gives `SIGNOFF OPEN` (25 checks pass; gatesim, antenna, slack, clocks and electrical are open) and fails on the clock tree report (runs/flow_first_pass.rst).
 
 ## Targets and results
 
@@ -47,7 +47,7 @@ Figures name the run that produced them. "pass 1" is the first full pass, commit
 - The ECO round stops with DRT-1231 in every routing attempt (runs/backend_trial.rst, runs/flow_first_pass.rst), so no ECO has been applied.
 - Gate-level simulation does not exercise scan, and its testmode run cannot pass on a stitched netlist as written. The scan shift simulation covers the chains at zero delay only.
 - The locked limits plan 74,000 cells, twice the requirements' estimate of about 37,000, so the size check allows 111,000 (signoff/pending).
-- `make signoff` has run stage by stage on this machine, not in one go from a clean checkout.
+- `make signoff` has run once in one go on the built tree (63 minutes, every stage up to date), not from a clean checkout. A clean build adds about 45 minutes of placement and 41 of routing.
 
 ## Tools
 

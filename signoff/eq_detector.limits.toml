@@ -82,3 +82,9 @@ max = 56
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline frozen with the RTL: 45% starting utilization, twice as wide as tall
+# (3,162.56 x 1,581.28 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 5001000

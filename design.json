@@ -23,6 +23,7 @@
     "rtl/capture_fifo.sv",
     "rtl/capture_buffer.sv",
     "rtl/metric_histogram.sv",
+    "rtl/system_memory_test.sv",
     "rtl/axi_slave.sv",
     "rtl/register_file.sv",
     "rtl/register_bridge.sv",
@@ -84,7 +85,11 @@
       "+test=frames +seed=4 +case=adapt,markers",
       "+test=collisions +seed=5 +case=basic",
       "+test=testmode +seed=6",
-      "+test=cases +seed=7 +case=noisy,ties,stepping,saturation"
+      "+test=cases +seed=7 +case=noisy,ties,stepping,saturation",
+      "+test=fixed_reference +seed=8",
+      "+test=freeze +seed=9",
+      "+test=memory_test +seed=10",
+      "+test=host_load +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

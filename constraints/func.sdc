@@ -1,7 +1,8 @@
 # MODE
 # The SoC holds both test inputs low in functional operation.
 set_case_analysis 0 [get_ports test_mode]
-# See above: scan_en is low whenever test_mode is.
+# The SoC may leave scan_en at either value. Every scan enable is gated by
+# its domain's clock select, so 0 gives the same timing.
 set_case_analysis 0 [get_ports scan_en]
 
 # Each clock mux takes its functional input while its select flop, reset to 0,

@@ -103,3 +103,84 @@ These were found while building and testing the block. None is fixed yet, and ea
    * - The clock muxes' select flops are held by case analysis in the flow, so their nets were never repaired and reached 0.91 ns of slew at ss on the first pass.
      - medium
      - open; listed in the sign-off pending list
+
+Review of the changes after the RTL freeze
+------------------------------------------
+
+The four changes listed under RTL freeze in the specification (the RW read register in the SRAM wrappers, the per-domain scan enables, memory test and the copy after a host swap) were reviewed against the requirements by reading the specification and the interface notes as changed. The review read that text only. It did not read the RTL or the testbench, and no simulation or run was made for it, so none of the findings below is covered by a test yet. The resolutions of C1 to C5 and C7 change the text of the two documents.
+
+We found nothing wrong in these areas: the new register offsets (free, inside their regions, no overlap), the copy's use of the ports within its own 1,040 cycles (the loop reads the active table on R, the copy reads it on RW and writes only the shadow), the dirty flags through memory test (two clear-only sweeps, then an update sweep, as both documents say), the channel test access count (request in R, port request in R+2, macro edge R+3, read register R+4, answer R+5), entering channel memory test with a record in flight, the scan enables when test_mode and scan_en change in either order and around a capture, the case values per mode, the system ENABLE crossing as a level between the synchronous clk_axi and clk_sys, and the latency, which none of the changes touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Host access to the tables refuses an access when a boundary in its request cycle applies a host swap, and Memory test (Timing) puts the port request two cycles after the channel side takes the request. Take a shadow write of row r in cycle R with TABLE_ADAPT at 0, a swap pending and a boundary at Dm = R+1. Nothing is busy in R, so the write goes ahead in R+2 = Dm+1, the copy's first cycle. If the shadow was chosen in R, the write reaches the table that has just become active, on the RW port that the copy reads and on a row the loop may read (case R8 again). If it is chosen in R+2, it lands in the new shadow, the copy overwrites it, and the host got OKAY. A shadow read taken in cycle Dm or Dm+1 of an update-sweep boundary meets the sweep's RW requests on the new shadow in the same way.
+     - must fix before RTL
+     - Take every refusal condition and the shadow select in the port request cycle R+2, and say so in both documents.
+
+       Resolution. The specification (Host access to the tables) and the interface notes (Shadow table) now take every refusal condition and the shadow select in the port request cycle. The shadow is the table that is shadow after a boundary in that cycle, so the write of the failing case, whose port request falls in the copy's first cycle, ends with SLVERR.
+     - not yet; a collisions case with a shadow read and write taken 0, 1 and 2 cycles before a swap boundary and an update-sweep boundary
+   * - C2
+     - Memory test (Leaving) says normal use resumes with no preparation beyond a loaded active table, but the shadow table keeps the test pattern. With TABLE_ADAPT at 1 the two clear-only sweeps pass, and at the third boundary under step 4 of Boundaries the tables swap, so the test pattern corrects a whole frame of 1,932 samples and then adapts only from errors measured under it. This is the failure that the copy was added to remove.
+     - must fix before RTL
+     - Start a copy of the active table into the shadow when channel memory test ends, with COPY_BUSY set and counted as busy.
+
+       Resolution. Leaving channel memory test starts a copy of 1,040 cycles from the first cycle after memory test, with COPY_BUSY at 1 (specification, Copy, Boundaries and Memory test; interface notes, STATUS and Memory test).
+     - not yet; a frames case that leaves memory test with different tables and TABLE_ADAPT at 1
+   * - C3
+     - Memory test (Entering) gives the earliest system test request as the cycle four clk_sys edges after ENABLE is set, but no text places a test toggle against its handshake or against the write before it, and the AXI4-Lite section lets a read accepted with the ENABLE write follow it at once. If that read's toggle turns at the next clk_axi edge, its R-port request falls in the same cycle as the last histogram write request, and by Memories it returns the old count. A test write on RW followed at once by an R read of the same row has the same gap.
+     - should fix
+     - State the clk_axi edge at which a test toggle turns relative to its handshake and to a preceding write, and show at least two clk_sys cycles from any write request to a later test read of that macro.
+
+       Resolution. The specification (Memory test, Entering) gives the toggle edge and the bound, and the clk_sys side now holds a test request until the cycle that begins four clk_sys edges after ENABLE is set, two cycles after the last histogram write request. The interface notes (Memory test) repeat the timing.
+     - not yet; a memory test case with a read accepted in the same cycle as the ENABLE write, during counting
+   * - C4
+     - Memory test (Timing) says R port reads are registered by the user, and Memories keeps the R port unregistered for the loop, but no text says which register takes a test read of a table. A second register or a mux in front of corr_word either adds a load on dout1, where SRAM pins allows one buffer per pin, or lengthens the half-cycle table read inside the four-cycle loop that the requirements call fixed.
+     - should fix
+     - Say that a test read of a table uses the corr_word register with its select taken from MACRO in memory test, and that the zero correction is applied after that register.
+
+       Resolution. Stated in the specification (Table read; Memory test, Timing).
+     - not yet; placed timing of the loop's table read
+   * - C5
+     - The interface notes (Memory test) give two outcomes for a write of MEMORY_R_DATA with ENABLE at 1 and MACRO at 3 on the system side: SLVERR under "any access to them ... while MACRO is 3", and OKAY under "a write of MEMORY_R_DATA while ENABLE is 1 is ignored".
+     - should fix
+     - State which rule wins for that write.
+
+       Resolution. A write of MEMORY_R_DATA ends with OKAY whatever ENABLE and MACRO hold, as for any read-only register (interface notes, Memory test).
+     - not yet; a register case with MACRO at 3
+   * - C6
+     - The integration notes (What the top provides) still ask for scan_en held low in functional operation because it drives every scan enable directly, which Clock control and Tester timing now contradict.
+     - should fix
+     - Bring that bullet in line with the per-domain scan enables.
+
+       Resolution. The integration notes now say that scan_en may take either value in functional operation.
+     - not applicable
+   * - C7
+     - Memories now says the macro registers a request at the edge that ends the request cycle and the write lands at the next falling edge. A read of the same row requested in the next cycle is then registered after the write has landed, yet the same section says it sees old data. A memory model in the testbench can follow either reading, and the bound in C3 depends on which one holds.
+     - note
+     - Give the outcome of a read one cycle after a write to the same row once, as new data or as free.
+
+       Resolution. Memories now says that a read requested in any cycle after the write returns the new word, and one in the same cycle is undefined and forwarded by the users.
+     - not yet
+   * - C8
+     - Static timing under Clock control leaves the path from each clock_select register to its scan enable untimed. When test mode ends with scan_en high, the select falls at edge E and the gate passes an edge about two periods later, so the enable tree of chains 0 to 5 must settle in that time, and the controllers' simulation has no tree. It is harmless only because both resets follow the fall of test_mode.
+     - note
+     - Say that the resets make this move harmless, or give the path a maximum delay of one functional period.
+     - not yet
+   * - C9
+     - Memories and SRAM pins place each RW read register beside the dout0 pins, with data valid until shortly after the capturing edge. With no wire between pin and register, the hold check of these 224 registers at ff rests on the macro's minimum output delay from a typical-only view, against a skew budget of 0.6 ns.
+     - note
+     - Mark their hold slack as an estimate and keep each register on the same clock branch as its macro's clk0.
+     - hold in every mode at ff, as an estimate
+   * - C10
+     - Four-state simulation samples channel_memory_test but not the system memory test enable, which stops the histogram and capture on clk_sys, so a missing reset there goes unseen.
+     - note
+     - Add the system memory test enable to the sampled nets.
+     - the four-state simulation, once extended

@@ -26,7 +26,7 @@ Views
    * - SDC
      - one file per mode: func, shift and capture
    * - Scan chain definition
-     - JSON with the scan enable (scan_en, active high), the shift clock (scan_clk), and for each chain its scan_in and scan_out ports, its domain and its flops in shift order from scan_in
+     - JSON with the scan enable port (scan_en, active high, gated inside by each domain's clock select), the shift clock (scan_clk), and for each chain its scan_in and scan_out ports, its domain and its flops in shift order from scan_in
 
 Timing figures that depend on the SRAM macros are estimates (see SRAM views).
 
@@ -72,7 +72,7 @@ What the top provides
 - A halo around the block. Its width is an open point.
 - Input drivers at least as strong as sky130_fd_sc_hd__buf_2 and at most 20 fF on each output, as budgeted. A weaker driver or a larger load must be timed at the top against the Liberty view.
 - clk_sys and clk_axi with their rising edges aligned at the block pins (see Clocks).
-- test_mode and scan_en held low in functional operation, because scan_en drives the scan enable of all scan flops directly.
+- test_mode held low in functional operation. scan_en may take either value there, since each domain's scan flops are enabled only while that domain's clock mux selects scan_clk.
 - scan_out[7:0] left unused outside shift. In the other modes each follows the last flop of its chain and is not timed.
 
 IR drop

@@ -121,8 +121,8 @@ Every input is budgeted as driven by sky130_fd_sc_hd__buf_2, and every output as
    * - scan_en
      - in
      - 1
-     - shift enable
-     - static in each mode
+     - shift enable; acts only on a domain whose controller has selected scan_clk, and has no effect in functional mode
+     - input 20 ns, shift mode
    * - test_capture_ch, test_capture_sys
      - in
      - 1 each
@@ -226,6 +226,30 @@ System registers
      - RO
      - 0
      - channel domain out of reset and its init sweep ended, as seen on clk_axi
+   * - 0x018
+     - MEMORY_TEST
+     - 0 ENABLE
+     - RW
+     - 0
+     - system memory test: capture and histogram counting stop, and the system macros serve the host alone
+   * - 0x01C
+     - MEMORY_ADDRESS
+     - 8:0 ROW, 17:16 MACRO
+     - RW
+     - 0
+     - macro and row of the next test access: MACRO 0 u_capture_0, 1 u_capture_1, 2 u_histogram (ROW bit 8 ignored), 3 none
+   * - 0x020
+     - MEMORY_RW_DATA
+     - 31:0
+     - RW
+     -
+     - a write stores the word in the addressed row through the RW port; a read returns the row through the RW port
+   * - 0x024
+     - MEMORY_R_DATA
+     - 31:0
+     - RO
+     -
+     - a read returns the addressed row through the R port
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -247,10 +271,10 @@ Channel registers
      - adaptation and correction enables
    * - 0x104
      - STATUS
-     - 0 INIT_DONE, 1 ACTIVE_TABLE, 2 SWEEP_BUSY
+     - 0 INIT_DONE, 1 ACTIVE_TABLE, 2 SWEEP_BUSY, 3 COPY_BUSY
      - RO
      - 0
-     -
+     - COPY_BUSY is 1 while a copy runs, after a host swap or at the end of channel memory test
    * - 0x108
      - TRIM
      - 7:0 OFFSET (signed), 15:8 GAIN (64 = 1.0)
@@ -274,7 +298,31 @@ Channel registers
      - 15:0
      - RO
      - 0
-     - boundaries that met a running sweep or init sweep
+     - boundaries skipped because a sweep, a copy or the init sweep was running
+   * - 0x118
+     - MEMORY_TEST
+     - 0 ENABLE
+     - RW
+     - 0
+     - channel memory test: table reads of the loop, accumulation, sweeps, copies and swaps stop, and the channel macros serve the host alone
+   * - 0x11C
+     - MEMORY_ADDRESS
+     - 8:0 ROW, 17:16 MACRO
+     - RW
+     - 0
+     - macro and row of the next test access: MACRO 0 u_corr_table_0, 1 u_corr_table_1, 2 u_error_acc_0, 3 u_error_acc_1
+   * - 0x120
+     - MEMORY_RW_DATA
+     - 31:0
+     - RW
+     -
+     - as the system register of the same name
+   * - 0x124
+     - MEMORY_R_DATA
+     - 31:0
+     - RO
+     -
+     - as the system register of the same name
 
 .. list-table:: Coefficients and levels
    :header-rows: 1
@@ -300,11 +348,25 @@ Coefficient and level writes use the low 10 bits of the data (8 for QUAD), and h
 
 START written while BUSY is 1 abandons the capture in progress and arms a new one. RELEASE acts only while FROZEN is 1. FROZEN then falls, the histogram holds its contents, and counting restarts at the next frame-start word. FREEZE_ARM written while frozen, or before counting has restarted, freezes at the first frame-start word after counting has restarted, so a frozen histogram always holds one complete frame. FREEZE_ARM and RELEASE written together both act. An interrupt event in the same cycle as a W1C clear leaves the bit set.
 
-Shadow table. A read returns the shadow row, and a write replaces it. Either ends with SLVERR while a sweep or the init sweep runs, and a write also while TABLE_ADAPT is 1.
+Shadow table. A read returns the shadow row, and a write replaces it. Either ends with SLVERR while a sweep, a copy or the init sweep runs, while the channel side is in memory test, and when a boundary applies a host swap. A write also ends with SLVERR while TABLE_ADAPT is 1. These conditions and the choice of the shadow table are all taken in the clk_ch cycle in which the access makes its port request, two cycles after the channel side takes it, and the row is that of the table that is shadow after any boundary in that cycle. After a host swap the copy writes the new active table into the new shadow table, and COPY_BUSY is 1 for the 1,040 clk_ch cycles that it takes.
 
-Capture buffer. Sample s (0 to 1023) is row s/2 of u_capture_0 when s is even and of u_capture_1 when it is odd. Reads while CAPTURE_CONTROL.BUSY is 1 end with SLVERR, and writes always do.
+Capture buffer. Sample s (0 to 1023) is row s/2 of u_capture_0 when s is even and of u_capture_1 when it is odd. Reads while CAPTURE_CONTROL.BUSY is 1 or while the system side is in memory test end with SLVERR, and writes always do.
 
-Histogram. Bin b returns its count in the current histogram (0 if not yet counted in this frame), in bits 15:0, with bits 31:16 read as 0 because a frame holds at most 966 words. Writes end with SLVERR.
+Histogram. Bin b returns its count in the current histogram (0 if not yet counted in this frame), in bits 15:0, with bits 31:16 read as 0 because a frame holds at most 966 words. Reads while the system side is in memory test end with SLVERR, and writes always do.
+
+Memory test
+-----------
+
+Each domain has a memory test: the channel registers at 0x118 to 0x124 for u_corr_table_0, u_corr_table_1, u_error_acc_0 and u_error_acc_1, and the system registers at 0x018 to 0x024 for u_capture_0, u_capture_1 and u_histogram. A domain is in memory test while its MEMORY_TEST.ENABLE is 1. What stops in each domain, and how normal use resumes, is given in the specification (Memory test).
+
+- A write of MEMORY_RW_DATA writes all 32 bits to row ROW of macro MACRO through its RW port. A read of MEMORY_RW_DATA returns that row read through the RW port, and a read of MEMORY_R_DATA returns it read through the R port. Each access makes one request on one port and leaves every other row and macro as it was.
+- A read or write of MEMORY_RW_DATA, or a read of MEMORY_R_DATA, while ENABLE is 0 ends with SLVERR, returns 0 and writes nothing. So does such an access on the system side while MACRO is 3. A write of MEMORY_R_DATA is ignored and ends with OKAY whatever ENABLE and MACRO hold, as for any read-only register.
+- MEMORY_ADDRESS can be written and read at any time. It is not changed by a test access.
+- A write that sets ENABLE ends with SLVERR and changes nothing when, on the channel side, a sweep or a copy is running or starts at a boundary in the cycle in which the channel side takes the write, and, on the system side, when CAPTURE_CONTROL.BUSY is 1. A write that clears ENABLE always ends with OKAY.
+- While the system side is in memory test, a write of CAPTURE_CONTROL with START at 1 ends with SLVERR and arms nothing. FREEZE_ARM and RELEASE act as usual.
+- Leaving memory test leaves the memories as the host wrote them. The host needs to restore nothing. On the channel side the loop reads the active table as the host left it, so the host leaves a usable table there or keeps CORRECTION at 0, and a copy of the active table into the shadow table runs for 1,040 clk_ch cycles with COPY_BUSY at 1. The first two boundaries after memory test that switch the accumulators start clear-only sweeps (the specification, Boundaries). On the system side a histogram that is not frozen restarts counting at the next frame-start word with every bin cleared, as after RELEASE.
+
+A channel test access takes as long as a shadow table access: the channel side answers five clk_ch cycles after it takes the request. A system test access takes as long as a capture buffer read: when no other access is in progress, RVALID or BVALID rises at the fourth clk_axi edge after the edge that completes the request's handshake (for a write, the later of the AW and W handshakes). Its request toggle turns at the second clk_axi edge after that handshake. The clk_sys side makes no test request in the first four clk_sys cycles after the edge that sets ENABLE, and a request that arrives earlier waits. No access accepted with or after the ENABLE write arrives that early, so the wait never lengthens an access.
 
 Accesses that meet
 ------------------
@@ -314,18 +376,30 @@ Accesses that meet
 
    * - Requests
      - Outcome
-   * - Host table access and a sweep or the init sweep
+   * - Host table access and a sweep, a copy or the init sweep
+     - the host access ends with SLVERR and changes nothing
+   * - Host table access and a boundary that applies a host swap, in the access's port request cycle
      - the host access ends with SLVERR and changes nothing
    * - Host table write and the loop's read of the same row
      - cannot meet: the host writes only the shadow, and only with TABLE_ADAPT at 0
    * - Host swap request and a boundary
-     - applied at the first boundary with TABLE_ADAPT at 0 at which no sweep or init sweep runs; it stays pending until then
+     - applied at the first boundary with TABLE_ADAPT at 0, outside memory test, at which no sweep, copy or init sweep runs; it stays pending until then, and a copy of 1,040 clk_ch cycles follows it
+   * - Copy and the loop's read of the active table
+     - both only read the active table; the copy writes only the shadow table
    * - Host coefficient or level write and adaptation of it
      - the write ends with SLVERR while that adaptation is enabled
    * - Host capture read and capture writes
      - reads end with SLVERR while a capture runs
    * - Host histogram read and increments
      - while counting, the read returns a count that the bin held at some point during the read, and its order against increments in flight is free. When frozen, the read returns exactly the frozen count
+   * - Setting the channel MEMORY_TEST.ENABLE and a sweep or copy that runs or starts in the same clk_ch cycle
+     - the write ends with SLVERR and changes nothing
+   * - Setting the system MEMORY_TEST.ENABLE while CAPTURE_CONTROL.BUSY is 1, or START while the system side is in memory test
+     - the write ends with SLVERR and changes nothing
+   * - Test access and the domain's own use of the macro
+     - cannot meet: that use stops in memory test, and the accumulator writes and histogram increments in flight when ENABLE is set land before the first test access reaches the macro
+   * - Shadow table, capture buffer or histogram access while its domain is in memory test
+     - SLVERR, with read data 0, and nothing is written
    * - Write and read channels in the same cycle
      - the write is carried out first
    * - Any channel-region access while rst_ch_n is low, or before the init sweep ends
@@ -355,4 +429,4 @@ Each reset reaches the other side of the capture FIFO and of the register bridge
 
 An access to a channel region in the first cycle after rst_ch_n rises ends with SLVERR until CHANNEL_STATUS.READY is 1. The bridge sees a channel reset through READY, which stays low until the init sweep ends, so the bridge sets no bound on the reset length. A channel access in flight when rst_sys_n falls is not answered, and if the channel side had already started it, it completes there.
 
-Capture and histogram reads, START, FREEZE_ARM and RELEASE cross from clk_axi to clk_sys as toggles on timed paths. clk_sys copies each toggle at every edge, so it sees a change for exactly one cycle, whichever edge samples it first. A read is answered two clk_sys edges later by a data register and an acknowledge toggle that change together.
+Capture and histogram reads, system test accesses, START, FREEZE_ARM and RELEASE cross from clk_axi to clk_sys as toggles on timed paths, and the system MEMORY_TEST.ENABLE as a level. clk_sys copies each toggle at every edge, so it sees a change for exactly one cycle, whichever edge samples it first. A read or test access is answered two clk_sys edges later by a data register and an acknowledge toggle that change together.

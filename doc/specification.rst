@@ -214,7 +214,7 @@ Index
 Table read
 ~~~~~~~~~~
 
-In cycle T the index drives the R port address of the active table (the table that active_table names in cycle T). No table is read before the init sweep has ended, since the init sweep writes the rows that the loop would read, whose address is registered by the macro at edge T+1. Its read data appears after the falling edge of cycle T+1 and is registered at edge T+2, after the table select of cycle T, as corr_word(m). The correction is corr(m) = corr_word(m)[15:6] read as a signed 10-bit value. It is zero when CONTROL.CORRECTION is 0 or the init sweep has not ended.
+In cycle T the index drives the R port address of the active table (the table that active_table names in cycle T). No table is read before the init sweep has ended, since the init sweep writes the rows that the loop would read, and none is read in a cycle T in which the channel side is in memory test (see Memory test). The address is registered by the macro at edge T+1. Its read data appears after the falling edge of cycle T+1 and is registered at edge T+2, after the table select of cycle T, as corr_word(m). The correction is corr(m) = corr_word(m)[15:6] read as a signed 10-bit value. It is zero when CONTROL.CORRECTION is 0, when the init sweep has not ended, or when the channel side was in memory test in cycle T. That zero is applied after the corr_word register, because the same register takes the test reads of the tables' R ports (see Memory test, Timing), and the select in front of it is the only logic between the dout1 buffers and the register.
 
 Correction and branch metrics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,18 +333,23 @@ A frame is 1,932 samples. At the decision stage the frame counter counts samples
 Accumulation
 ~~~~~~~~~~~~
 
-When CONTROL.TABLE_ADAPT is 1, the init sweep has ended, decision_gate is 1 and the frame position is 41 or more, the record adds err(m) to the sum and one to the hit count of row idx(m) in the accumulator that is collecting. Records at positions 0 to 40 are left out because those samples were corrected from the table that was active in the previous frame (the swap reaches the loop from cycle Dm+1, which is stage 1 of sample m+41). An accumulator word holds the sum in bits [19:0] (signed, saturating) and the count in [31:20] (saturating at 4,095). A row that repeats on consecutive cycles is forwarded, so every update counts exactly once.
+When CONTROL.TABLE_ADAPT is 1, the init sweep has ended, the channel side is not in memory test in cycle Dm, decision_gate is 1 and the frame position is 41 or more, the record adds err(m) to the sum and one to the hit count of row idx(m) in the accumulator that is collecting. Records at positions 0 to 40 are left out because those samples were corrected from the table that was active in the previous frame (the swap reaches the loop from cycle Dm+1, which is stage 1 of sample m+41). An accumulator word holds the sum in bits [19:0] (signed, saturating) and the count in [31:20] (saturating at 4,095). A row that repeats on consecutive cycles is forwarded, so every update counts exactly once.
 
 Boundaries
 ~~~~~~~~~~
 
-At each boundary, in this order:
+Each accumulator has a dirty flag. An accumulator is dirty when it may hold sums other than those of one whole frame collected under one table. After reset accumulator 0 collects and is dirty, and accumulator 1 is clean.
 
-1. If TABLE_ADAPT is 0: a pending host swap is applied (active_table changes) unless a sweep or the init sweep still runs, and the collecting accumulator is marked dirty, since adaptation may be switched on part way through the frame that follows.
-2. Else, if a sweep or the init sweep is running: the boundary is skipped. SKIPPED_FRAMES counts up and the collecting accumulator is marked dirty. The accumulators do not switch, so the cut frame and the frame that follows are both left out of adaptation.
-3. Else: the accumulators switch. If the one that was collecting is clean, the tables swap and the update sweep starts on the new shadow table, which is the table that was active during that frame. If it is dirty, the tables do not swap and a clear-only sweep starts. The new collecting accumulator is clean.
+At each boundary, in this order, with every condition taken in cycle Dm of the boundary sample m:
 
-FRAME_COUNT counts every boundary. After reset the collecting accumulator is accumulator 0 and is dirty, so the first boundary with TABLE_ADAPT at 1 starts a clear-only sweep and does not swap. TABLE_ADAPT is 0 throughout the init sweep, because channel registers cannot be written before it ends, so a boundary during init falls under step 1 and is not counted as skipped. A table changes only from errors measured while it was active, so an entry is never updated from sums taken under an older version of itself.
+1. If the channel side is in memory test: nothing switches, and no sweep, copy or host swap starts. The collecting accumulator is marked dirty.
+2. Else, if TABLE_ADAPT is 0: a pending host swap is applied (active_table changes) unless a sweep, a copy or the init sweep still runs, and a copy then starts (see Copy). The collecting accumulator is marked dirty, since adaptation may be switched on part way through the frame that follows.
+3. Else, if a sweep, a copy or the init sweep is running: the boundary is skipped. SKIPPED_FRAMES counts up and the collecting accumulator is marked dirty. The accumulators do not switch, so the cut frame and the frame that follows are both left out of adaptation.
+4. Else: the accumulators switch. If the one that was collecting is clean, the tables swap and the update sweep starts on the new shadow table, which is the table that was active during that frame. If it is dirty, the tables do not swap and a clear-only sweep starts. The finished accumulator is marked clean, because the sweep clears it. The new collecting accumulator keeps its own flag, which is clean unless memory test has ended since its last sweep.
+
+Leaving memory test marks both accumulators dirty, because the host may have written either of them, and starts a copy (see Copy).
+
+FRAME_COUNT counts every boundary. The first boundary under step 4 after reset starts a clear-only sweep and does not swap. TABLE_ADAPT is 0 throughout the init sweep, because channel registers cannot be written before it ends, so a boundary during init falls under step 2 and is not counted as skipped. A table changes only from errors measured while it was active, so an entry is never updated from sums taken under an older version of itself.
 
 The new active_table is used by loop reads from cycle Dm+1 on, where m is the sample that starts the frame.
 
@@ -358,6 +363,17 @@ A sweep is busy for exactly 1,040 cycles, from cycle Dm+1 of the boundary sample
 
 where word is bits [15:0] of the shadow table row (a signed correction in 1/64 of an equalizer step), and bits [31:16] are written as 0. TABLE_STEP is STEP.TABLE_STEP, and 0 acts as 1. sum / 2^n lies between the mean error and twice it, so with TABLE_STEP of 1 or more the step never exceeds the error and an entry approaches its target without ringing. A clear-only sweep leaves the table alone. Both kinds write every visited accumulator row to 0.
 
+Copy
+~~~~
+
+A host swap makes the host's table active and leaves the other table as it was, so the next adaptive swap would bring the stale table back into use. A copy therefore follows every host swap and writes the newly active table into the new shadow table.
+
+The copy is busy for exactly 1,040 cycles from cycle Dm+1 of the boundary sample m that applied the swap, and STATUS.COPY_BUSY is 1 in exactly those cycles, while SWEEP_BUSY stays 0. It runs on the sweep's schedule. In the cycle in which an update sweep would read row r of the shadow table, the copy reads row r of the active table through the active table's RW port, and in the cycle in which the sweep would write row r, the copy writes the word, all 32 bits and unchanged, to row r of the shadow table through the shadow table's RW port. Every row is written. It touches no accumulator. Meanwhile the loop goes on reading the active table through its R port. Both ports of the active table only read, and the shadow table is not read by the loop, so no read meets a write to its row.
+
+Leaving channel memory test starts a copy as well, since the host may have left different words in the two tables. That copy is busy for exactly 1,040 cycles from the first cycle after memory test, which is the cycle after the one in which the channel side takes the write that clears ENABLE, and in every other respect it is the copy above. A boundary in the cycle of that write still falls under step 1 of Boundaries.
+
+A copy counts as busy exactly like a sweep. Host table accesses end with SLVERR, a boundary with TABLE_ADAPT at 1 is skipped, and a pending host swap waits. When the copy ends both tables hold the same corrections, so adaptation goes on from them whichever table is active.
+
 Init sweep
 ~~~~~~~~~~
 
@@ -366,7 +382,16 @@ After the channel reset ends, an init sweep writes 0 to every row of both tables
 Host access to the tables
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The host reads and writes the shadow table only (the one that active_table does not name). An access while a sweep or the init sweep runs ends with SLVERR, and so does a write while TABLE_ADAPT is 1. The loop's R port therefore never meets a write to the row it reads. A host swap request (CONTROL.SWAP_REQUEST) is applied at the first boundary with TABLE_ADAPT at 0 at which neither a sweep nor the init sweep runs, and stays pending until then.
+The host reads and writes the shadow table only (the one that active_table does not name). An access ends with SLVERR while a sweep, a copy or the init sweep runs, while the channel side is in memory test, and when a boundary applies a host swap, since the copy that follows would overwrite the row. A write also ends with SLVERR while TABLE_ADAPT is 1.
+
+Every one of these conditions is taken in the cycle in which the access makes its port request, which is cycle R+2 of Memory test (Timing), and so is the choice of the shadow table. The shadow table is the one that active_table does not name from the next cycle on, so an access is ordered after a boundary in its port request cycle:
+
+- An access whose port request falls in the first cycle of a sweep or a copy ends with SLVERR.
+- A read in the boundary cycle of an update sweep returns the row of the new shadow table before the sweep writes it. A write there ends with SLVERR, because TABLE_ADAPT is 1.
+
+The loop's R port therefore never meets a write to the row it reads. A host swap request (CONTROL.SWAP_REQUEST) is applied at the first boundary under step 2 at which no sweep, copy or init sweep runs, and stays pending until then.
+
+To load a table, the host clears TABLE_ADAPT, writes the shadow table and requests a swap. It keeps TABLE_ADAPT at 0 until SWAP_REQUEST reads 0, and both tables hold the new corrections once STATUS.COPY_BUSY has fallen.
 
 Capture and histogram
 ---------------------
@@ -396,6 +421,68 @@ The write side drops words while the FIFO is full or the clk_sys side is in rese
 Capture buffer. Writing CAPTURE_CONTROL.START arms a capture. It begins at the next word with the frame-start bit and stores 512 words. Word i writes row i of u_capture_0 with the even sample and of u_capture_1 with the odd one, each as {err sign-extended to 16 bits, y sign-extended to 16 bits}. DONE is then set and the capture interrupt raised.
 
 Histogram. Each word increments the bin md of u_histogram, 256 bins of 32 bits. Bins are cleared lazily: a 256-bit valid vector is cleared at each frame-start word, and a bin whose valid bit is 0 reads as 0 and is written as 1 on its first increment. Counting starts at the first frame-start word after reset. HISTOGRAM_CONTROL.FREEZE_ARM freezes the histogram at the next frame-start word, which is neither counted nor clears the bins, so the histogram holds the last complete frame. It then counts nothing until the host writes RELEASE, and restarts at the frame-start word after that. The histogram interrupt is raised when it freezes.
+
+Memory test
+-----------
+
+The host can write and read every row of every macro through both ports, so that the memories can be tested in the chip. Each domain has four registers for it, with the same layout (see the interface notes, Memory test):
+
+- the channel registers for u_corr_table_0, u_corr_table_1, u_error_acc_0 and u_error_acc_1 on clk_ch
+- the system registers for u_capture_0, u_capture_1 and u_histogram on clk_sys
+
+A domain is in memory test while its MEMORY_TEST.ENABLE is 1, and its macros then serve the host alone. MEMORY_ADDRESS names a macro and a row. A write of MEMORY_RW_DATA writes the 32-bit word to that row through the RW port. A read of MEMORY_RW_DATA returns the row through the RW port, and a read of MEMORY_R_DATA returns it through the R port. Each access makes exactly one request on one port. A test access while ENABLE is 0 ends with SLVERR, returns 0 and writes nothing.
+
+Normal use
+~~~~~~~~~~
+
+While the channel side is in memory test:
+
+- the loop issues no table read, and the correction of a sample whose read cycle T lies in memory test is zero
+- no record accumulates
+- a boundary falls under step 1 of Boundaries, so nothing switches and no sweep, copy or host swap starts
+- host accesses to the shadow table end with SLVERR
+
+The equalizer, the branch levels and the detector keep running, so decisions go on leaving the block without correction.
+
+While the system side is in memory test:
+
+- no capture runs, because none can be armed
+- the histogram takes no FIFO word, so it counts none and freezes at none, and the words that the FIFO delivers are lost
+- host reads of the capture buffer and the histogram regions end with SLVERR
+
+FREEZE_ARM and RELEASE still act on the freeze state. The histogram reads ENABLE directly on clk_sys, as a timed path from clk_axi, and takes no word from the clk_sys cycle that begins at the edge that sets it.
+
+Entering
+~~~~~~~~
+
+A write that sets ENABLE ends with SLVERR and changes nothing
+
+- on the channel side, when a sweep, a copy or the init sweep runs in the cycle in which the channel side takes the write, or when a boundary in that cycle starts a sweep or a copy
+- on the system side, when CAPTURE_CONTROL.BUSY is 1
+
+CAPTURE_CONTROL.START written while the system side is in memory test ends with SLVERR and arms nothing.
+
+Work that was in flight when ENABLE was set finishes before a test access can reach a macro. On the channel side the last accumulated record makes its write request within five clk_ch cycles of the edge that sets ENABLE, while the next access needs more than ten to cross the bridge.
+
+On the system side ENABLE is set at the clk_axi edge that ends the first cycle of the write's access, edge E, and the last counted histogram word makes its write request in the clk_sys cycle that begins two edges after E. A test access turns its request toggle at the clk_axi edge that ends the first cycle of its own access, and the slave starts an access only after the one before it has finished. A read accepted together with the ENABLE write therefore turns its toggle at the second clk_axi edge after E, which is the fourth clk_sys edge. The clk_sys side enforces that bound itself. It makes no test request before the clk_sys cycle that begins four edges after E, and a toggle seen earlier waits for that cycle. At least two clk_sys cycles thus separate the last histogram write request from the first test request, and by Memories the test read returns the final count. Two test accesses are at least eight clk_sys cycles apart, because the next toggle turns only after the slave has taken the answer to the one before.
+
+Leaving
+~~~~~~~
+
+Clearing ENABLE always ends with OKAY. The memories keep what the host left in them, except the shadow table, and normal use resumes without any preparation by the host.
+
+On the channel side the loop reads the active table again from the first cycle after memory test, so the corrections are then those that the host left there. The host should leave the active table loaded, or keep CORRECTION at 0 until it has loaded one. In the same cycle a copy of the active table into the shadow table starts (see Copy), so once COPY_BUSY has fallen both tables hold the host's active table. Both accumulators are marked dirty (see Boundaries), so the next two boundaries under step 4 start clear-only sweeps without a swap, and the first update sweep comes at the third at the earliest. A pending host swap is applied at the first boundary under step 2 after the copy.
+
+On the system side a capture can be armed again. The histogram waits for the next frame-start word, as after RELEASE, and restarts counting there with its valid vector cleared, so a bin written by the host is never counted on. FROZEN and FREEZE_ARM keep their values, and a histogram that was frozen holds what the host left in it until RELEASE.
+
+Timing
+~~~~~~
+
+A channel test access runs like a shadow table access. The channel side takes the request in cycle R, the port request is made in cycle R+2 and the answer is registered at edge R+5, so at AXI it takes as long as a shadow table access.
+
+A system test access runs like a capture buffer read. The clk_axi side turns a request toggle, the clk_sys side makes the port request in the cycle in which it sees the toggle, and the data and an acknowledge toggle change together two clk_sys edges later. When no other access is in progress, RVALID or BVALID rises at the fourth clk_axi edge after the edge that completes the request's handshake (the later of AW and W for a write).
+
+RW port reads are registered in the wrapper (see Memories), and R port reads by the user, both at the edge that ends the cycle after the port request. A test read of a table's R port is registered in corr_word (see Table read), whose select in memory test is taken from MACRO in the cycle of the port request, and a test read of an accumulator's R port in the register that takes the sweep's reads.
 
 Clocks
 ------
@@ -444,21 +531,29 @@ The control flip-flops are clocked by the raw functional clock and reset by the 
      - Reset
      - Capture select
      - Output
+     - Scan enable
    * - u_occ_ch
      - clk_ch
      - rst_ch_n
      - test_capture_ch
      - clk_ch tree
+     - scan_enable_ch
    * - u_occ_sys
      - clk_sys
      - rst_sys_n
      - test_capture_sys
      - clk_sys tree
+     - scan_enable_sys
    * - u_test_mux_axi
      - clk_axi
      - rst_sys_n
      -
      - clk_axi tree
+     - scan_enable_axi
+
+Each controller also gives its domain a scan enable, which is the port scan_en AND the controller's own clock_select register. A domain's scan flip-flops therefore shift only while its mux passes scan_clk, and scan_en has no effect on a domain whose mux passes its functional clock. The enable takes the port itself and not the synchronized copy, so that in shift it follows scan_en with the port's scan_clk timing. u_test_mux_axi takes scan_en for this purpose alone.
+
+The three enables are the nets scan_enable_ch, scan_enable_sys and scan_enable_axi of the top level, and the flow connects the scan enable of every scan flip-flop to the net of its own domain (see Scan). Nothing loads these nets before the chains are stitched, so synthesis must keep them and their AND gates.
 
 Modes
 ~~~~~
@@ -471,21 +566,25 @@ Modes
      - scan_en
      - u_occ_ch, u_occ_sys
      - u_test_mux_axi
+     - Scan enables
    * - func
      - 0
-     - 0
+     - 0 or 1
      - functional clock, gate open
      - clk_axi, gate open
+     - 0
    * - shift
      - 1
      - 1
      - scan_clk
      - scan_clk
+     - 1
    * - capture
      - 1
      - 0
      - gated functional clock, two pulses when its capture select is high
      - scan_clk
+     - 0
 
 .. list-table:: Control registers of a controller
    :header-rows: 1
@@ -536,6 +635,8 @@ Capture starts when the synchronized scan_en falls at edge E of the controller's
 
 The later edge of each pair applies when the input changes too close to the first edge to be taken by it.
 
+A scan enable moves only with its select, or with scan_en while the select is on scan_clk. The select moves only while the gate is closed and scan_clk is low, and scan_en only while scan_clk is low, so no scan flip-flop takes an edge while its enable changes. A domain's enable is 0 whenever its flip-flops can see a functional edge. When scan_en rises before test_mode, for example, the flip-flops keep capturing functional data on the edges that the gate passes before it closes, and they start to shift only on scan_clk.
+
 Tester timing
 ~~~~~~~~~~~~~
 
@@ -559,7 +660,7 @@ The latest select move comes at the 5th edge after a test_mode edge. We add one 
    * - clk_ch, clk_sys and clk_axi
      - running throughout test mode
 
-scan_en must be held low in functional mode, because it drives the scan enable of every scan flip-flop directly. To leave test mode, both capture selects are set low while scan_en is still high, since a falling scan_en with test_mode high starts a capture, and both resets are applied after test_mode has fallen, since the registers still hold scan data.
+scan_en may be high in functional mode, where it has no effect because every select is 0. test_mode and scan_en may therefore change in either order or together, and no sequence of them that these rules allow shifts a chain on a functional clock. To leave test mode, both capture selects are set low while scan_en is still high, since a falling scan_en with test_mode high starts a capture, and both resets are applied after test_mode has fallen, since the registers still hold scan data.
 
 scan_clk is low when scan_en or test_mode changes, so the last shift pulse has ended by then. In a pattern that captures the clk_axi flip-flops, the scan_clk capture pulse comes after the 75 ns hold and ends before scan_en rises, and both capture selects are low. The functional clocks must run in test mode because the controllers move their selects on them.
 
@@ -590,6 +691,8 @@ Case analysis on the output of each clock_select register picks the path of each
 
 gate_enable needs no case value. The gate is timed as open, and its enable is checked against the raw clock at the gate.
 
+The same case values set the scan enables. In shift each enable is scan_en, and the paths from the scan_en port to the scan flip-flops are timed to scan_clk as before. In func all three enables are constant 0 through their selects, so the scan flip-flops do not depend on scan_en there. In capture scan_enable_ch and scan_enable_sys are constant 0 through their selects, and scan_enable_axi, whose select stays at 1, is 0 through the capture value of scan_en. The path from a clock_select register to its enable is constant in every mode and is not timed. The sequencing above makes its moves safe.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -603,6 +706,8 @@ It fails on any of these:
 - a capture that does not give exactly two functional pulses one period apart at the selected controller and none at the others, or one scan_clk pulse at u_test_mux_axi in a clk_axi capture
 - any functional pulse in shift, or a shift pulse count that differs from scan_clk's
 - a functional-mode pulse count that differs from the raw clock's, with scan_en toggling, and after resets released at 16 phases
+- a scan enable that is high while its select is 0, or differs from scan_en while its select is 1
+- a functional pulse at a controller output while its scan enable is high
 
 tests/controllers/run.sh runs it in about a second and ends with CONTROLLERS PASS or CONTROLLERS FAIL. With --negative it runs three patches that break a copy of the RTL, and the clean RTL with a tester hold of four cycles in place of six, and each of them must fail.
 
@@ -666,8 +771,8 @@ Four-state simulation
 The four-state simulation (Icarus) starts the whole block with every register and SRAM word unknown, the kit's cell and SRAM models, the clocks running and the test inputs low. Both resets fall together and stay low for their minimum lengths, and the run goes on for 12 us, past the init sweep. From 0.5 ns after the resets fall it samples, in the middle of each cycle of the signal's clock:
 
 - every output port
-- the three clock trees, the synchronized resets and the controllers' registers
-- the channel control and status nets of the top level (enables, steps, trim, coefficient and table requests and answers, init_done, active_table, sweep_busy, swap_pending, the frame counters, and the gate and frame bits of the trim, equalizer and decision stages)
+- the three clock trees, the synchronized resets, the controllers' registers and the three scan enables
+- the channel control and status nets of the top level (enables, steps, trim, coefficient and table requests and answers, init_done, active_table, sweep_busy, copy_busy, swap_pending, the channel memory test enable channel_memory_test, the frame counters, and the gate and frame bits of the trim, equalizer and decision stages)
 - each SRAM port's enable, and the address and write control of every read-write port while it is enabled
 
 It fails on any unknown value, or when init_done is not set at the end. tests/reset_x/run.sh takes the RTL in the order of the design description and ends with RESET_X PASS or RESET_X FAIL, and +rst_ch_ns and +rst_sys_ns set other reset lengths. With --negative it runs a copy of the RTL whose dec_gate port register has lost its reset, which must fail on dec_gate.
@@ -694,10 +799,32 @@ RTL freeze
 
 The RTL is frozen at commit ad0e430, the last change to rtl/. The outline below is fixed with it. A later RTL change needs a reason from a sign-off report, a review finding or a failing test, and it is listed in the run records with that reason.
 
+The changes below are made against the freeze. None of them moves the outline or changes a cycle count that was specified before.
+
+.. list-table:: Changes against the freeze
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Change
+     - Reason
+     - Specified in
+   * - The SRAM wrappers register the RW port's read data beside the macro pins.
+     - Sign-off setup report: -0.367 ns at the slow corner in func and capture on 39 endpoints, where the half-cycle read of u_corr_table_1 dout0 reaches u_table_adapt over about 1.3 mm of buffered wire (First full pass: the chosen netlist to GDS, Sign-off).
+     - Memories; Floorplan (Regions, SRAM pins)
+   * - Each clock controller gives its domain a scan enable of its own, scan_en AND its clock_select.
+     - Failing gate-level test: the testmode run on the scan-stitched netlist raises scan_en before test_mode, and the clk_ch edges in between shift the chains (First full pass: the chosen netlist to GDS, Sign-off; Design review, Known weaknesses).
+     - Clock control; Scan
+   * - Host test access to both ports of every macro.
+     - Design review finding: most SRAM ports had no test access.
+     - Memory test; Table adaptation; Memories
+   * - A copy of the active table into the shadow table after every host swap and at the end of channel memory test.
+     - Design review finding: a host load reached one table only, and the next adaptive swap made the stale table active again.
+     - Table adaptation (Boundaries, Copy, Host access to the tables)
+
 Memories
 --------
 
-Every memory is a sky130 OpenRAM macro with one read-write port (RW, port 0) and one read port (R, port 1), behind the wrappers ``sram_512x32`` and ``sram_256x32``. Both ports of a macro run on its domain's clock. The wrappers take active-high enables, drive all four write-mask bits, and pass the read data straight through.
+Every memory is a sky130 OpenRAM macro with one read-write port (RW, port 0) and one read port (R, port 1), behind the wrappers ``sram_512x32`` and ``sram_256x32``. Both ports of a macro run on its domain's clock. The wrappers take active-high enables and drive all four write-mask bits. They register the RW port's read data and pass the R port's read data straight through.
 
 .. list-table::
    :header-rows: 1
@@ -709,26 +836,35 @@ Every memory is a sky130 OpenRAM macro with one read-write port (RW, port 0) and
      - Clock
    * - u_corr_table_0, u_corr_table_1
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - loop read of the active table
-     - sweep read and write, host access to the shadow, init
+     - loop read of the active table, memory test read
+     - sweep read and write of the shadow, copy read of the active table and write of the shadow, host access to the shadow, init, memory test
      - clk_ch
    * - u_error_acc_0, u_error_acc_1
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - accumulate read, sweep read
-     - accumulate write, sweep clear, init
+     - accumulate read, sweep read, memory test read
+     - accumulate write, sweep clear, init, memory test
      - clk_ch
    * - u_capture_0, u_capture_1
      - sky130_sram_2kbyte_1rw1r_32x512_8
-     - host read
-     - capture write (even and odd samples)
+     - host read, memory test read
+     - capture write (even and odd samples), memory test
      - clk_sys
    * - u_histogram
      - sky130_sram_1kbyte_1rw1r_32x256_8
-     - increment read, host read
-     - increment write
+     - increment read, host read, memory test read
+     - increment write, memory test
      - clk_sys
 
-A macro registers its address and controls at the rising edge, and its read data is valid from about 3 ns after the following falling edge until shortly after the next rising edge. Every read is therefore registered at the rising edge that ends the cycle after the request. A write lands at the falling edge after the request, so a read of the same row that is issued in the same cycle or the next one sees old data, and the accumulator and histogram read-modify-write paths forward their results over that window.
+A macro registers its address and controls at the rising edge that ends the request cycle, and its read data is valid from about 3 ns after the following falling edge until shortly after the next rising edge. Every read is therefore registered at the rising edge that ends the cycle after the request:
+
+- R port: the user registers the read data at that edge.
+- RW port: the wrapper registers it at that edge, in a register placed beside the macro's dout0 pins. The register loads only at the edge that ends the cycle after a read request (enable high, write low) and holds its value at every other edge. It needs no reset.
+
+The user takes rw_rdata as a register output that is valid from that edge until the next read replaces it. Where the user chooses between two macros (for example between the two tables in u_table_adapt), the choice follows the wrapper's register instead of preceding a register of the user's own, so every cycle count is the same as with the read registered by the user.
+
+We register the RW data in the wrapper because the RW ports of the tables and accumulators face the north and south bands, while the logic that reads them sits in the central channel. Registered there, a read had only the part of the cycle after the falling edge for about 1.3 mm of buffered wire, which failed setup at the slow corner. From the wrapper's register the wire has a full cycle. The loop's reads on the R port face the channel, so the R port stays unregistered.
+
+A write lands at the falling edge after the edge that registers it. A read of the same row requested in the same cycle is registered at that edge too and reads the row at the same falling edge, so its data is undefined. A read requested in any later cycle returns the new word. The accumulator and histogram read-modify-write paths therefore forward every result whose write is requested in the same cycle as the read or later.
 
 The kit has only a typical Liberty view of these macros. Static timing derates them by 10%, and every figure that depends on them is an estimate. Their address and mask pins carry a 0.04 ns slew limit that no cell of the library meets, so the flow uses a copy of the view without it, the constraints set a maximum transition instead, and the pins are listed as exceptions in the sign-off configuration.
 
@@ -740,7 +876,7 @@ The block is one flat level of about 3.2 mm by 1.6 mm. Samples enter on the west
 Outline
 ~~~~~~~
 
-The outline follows from the synthesized area at 45% starting utilization, with the macros counted, and a die twice as wide as tall. The floorplan script derives it from the synthesized area. The figures below are those of the frozen RTL (see RTL freeze), and they are fixed from then on. Areas are those of the LEF views, for the chosen netlist at 11 taps.
+The outline follows from the synthesized area at 45% starting utilization, with the macros counted, and a die twice as wide as tall. The figures below are those of the frozen RTL (see RTL freeze), and the floorplan script uses the frozen die from then on. It still prints the outline that the current netlist would give. After the changes listed under RTL freeze the synthesized cells take 320,922 um2, and the frozen core is at 45.2%. Areas are those of the LEF views, for the chosen netlist at 11 taps.
 
 .. list-table::
    :header-rows: 1
@@ -838,13 +974,13 @@ Regions
      - the histogram's right-face pins and the decision bus
    * - South band
      - y 10 to 212
-     - RW-port logic of the lower macros; AXI slave and register file under columns 3 and 4
+     - RW-port logic of the lower macros, with the read data registers of u_corr_table_0 and u_error_acc_0; AXI slave and register file under columns 3 and 4
    * - Central channel
      - y 629 to 957
      - pattern_correct, branch_metric, acs and survivor at the column 1 to 2 gap; table_adapt at column 2; capture_fifo at the east end of column 2, with its clk_sys read side at column 3
    * - North band
      - y 1,374 to 1,571
-     - RW-port logic of the upper macros; the scan port
+     - RW-port logic of the upper macros, with the read data registers of u_corr_table_1 and u_error_acc_1; the scan port
 
 The gap between columns 1 and 2 takes the far pins of both tables' R ports (addr1[6:2], csb1) and of both accumulators' RW ports (addr0[8:2], csb0, web0, clk0): 32 nets that run up to 350 um along the gap to the channel. The other gaps are 60 um. Rows stop 10 um short of every macro, which keeps cells off the pin faces, and soft placement blockages cover the three gaps over the macro rows, so the global placer leaves them to wiring and to the drivers that repair puts beside the far pins.
 
@@ -885,7 +1021,7 @@ The pin map below is read from the kit's LEF views, in R0. Signal pins are on me
 
 The 256x32 macro is split like the 512x32 one, except that its clk0 is on the bottom face and only one read address bit is on the top face.
 
-The address and mask pins of both macros carry a 0.04 ns slew limit in the kit's Liberty, which no cell of the library meets. The flow reads a copy of the view without that limit, the constraints hold every pin to a 0.5 ns maximum transition, and these pins are listed as exceptions in the sign-off configuration. Each dout1 pin can drive 27.6 fF at most, so each gets a buffer of its own beside the pin.
+The address and mask pins of both macros carry a 0.04 ns slew limit in the kit's Liberty, which no cell of the library meets. The flow reads a copy of the view without that limit, the constraints hold every pin to a 0.5 ns maximum transition, and these pins are listed as exceptions in the sign-off configuration. Each dout1 pin can drive 27.6 fF at most, so each gets a buffer of its own beside the pin. Each dout0 pin drives only the wrapper's read data register, which is placed beside it: in the band for the tables and accumulators, and in the channel for the capture macros and the histogram, whose RW ports face it.
 
 Ports
 ~~~~~
@@ -914,13 +1050,13 @@ Port pins are on met3 on the west and east edges and on met2 on the north and so
 Clock roots
 ~~~~~~~~~~~
 
-Each clock pin drives a clkbuf_16 placed beside it, so that the pin's driver sees one input and not the wire to the controller. Each controller's clock gate and mux are placed and fixed before placement, at the middle of the registers that they clock:
+Each clock pin drives a clkbuf_16 placed beside it, so that the pin's driver sees one input and not the wire to the controller. Each controller's clock gate and mux are placed and fixed before placement, where the longest branch of its tree is shortest:
 
-- u_occ_ch where the channel meets the column 1 to 2 gap. The clk_ch pin reaches it along the channel and scan_clk reaches it from the north edge, so the functional and the scan_clk entry share the whole tree below the mux.
+- u_occ_ch in the channel at the middle of column 1. The clk_ch registers reach from the corners of the west zone to the channel's east end under column 3, and both lie about 1.45 mm from there.
 - u_occ_sys in the channel at the column 3 to 4 gap, above the clk_sys pin.
 - u_test_mux_axi in the south band at the same x (y 114), above the clk_axi pin.
 
-The trial clock tree at the slow corner is reported with the run records.
+The trees are built by the flow from the placed registers rather than by the tree builder, whose binary tree took seven levels of clkbuf_16 for the clk_ch registers, at 0.4 to 0.55 ns a level at the slow corner. The registers are split by recursive bisection into groups of at most 24, each with a leaf buffer at its centre, and each SRAM clock pin gets a buffer of its own beside the macro. Leaf buffers are grouped by eight under a second level, and eight top buffers beside the mux drive one trunk each to those groups. clk_ch thus has three levels below its mux. Second-level branches that arrive more than 0.3 ns early get a delay buffer. The clk_sys and clk_axi trees are delayed after their muxes to the latency of the clk_ch tree, and their functional entries to that of clk_ch, so that clk_sys and clk_axi, which are timed synchronously, and the three trees under scan_clk in shift arrive together. scan_clk reaches the three muxes at the same time through its trunks. The mux cells are sized up to mux2_8 by the flow.
 
 Power
 -----
@@ -954,7 +1090,7 @@ IR drop is analysed with the supply fed only at the two ends of each met5 strap,
 Scan
 ----
 
-Every flop of the three clock trees is a scan flop, swapped to its scan twin after the floorplan (5,788 flops in the chosen netlist). The controllers' own 20 flops run on the raw clocks and are not scanned. Scan enable and scan data are connected after global placement, when the chains are stitched by location.
+Every flop of the three clock trees is a scan flop, swapped to its scan twin after the floorplan (5,788 flops in the chosen netlist). The controllers' own 20 flops run on the raw clocks and are not scanned. Scan data and scan enables are connected after global placement, when the chains are stitched by location. Every scan flop takes the scan enable of its own domain (see Clock control): scan_enable_ch in chains 0 to 5, scan_enable_sys in chain 6 and scan_enable_axi in chain 7.
 
 .. list-table::
    :header-rows: 1
@@ -978,4 +1114,4 @@ Every flop of the three clock trees is a scan flop, swapped to its scan twin aft
 
 Each chain runs from its scan_in pin down the western half of its area, row by row in alternating directions, and back up the eastern half to its scan_out pin, so both pins are on the north edge above it. No chain crosses a clock domain, so no lock-up latch is needed. When a chain would end on a synchronizer's first stage, that flop changes places with the one before it, because its output would otherwise reach a port as well as the second stage.
 
-The flow writes the chains as a definition file beside the placed database, in JSON: the scan enable (scan_en, active high), the shift clock (scan_clk), and for each chain its scan_in and scan_out ports, its domain and its flops in shift order from scan_in.
+The flow writes the chains as a definition file beside the placed database, in JSON: the scan enable port that the tester drives (scan_en, active high), the shift clock (scan_clk), and for each chain its scan_in and scan_out ports, its domain and its flops in shift order from scan_in.

@@ -1,5 +1,6 @@
 FRAME_LENGTH = 1932
 SWEEP_CYCLES = 1040
+PORT_REQUEST_DELAY = 2              # from the cycle the channel side takes a table access
 INIT_CYCLES = 520
 FIRST_ACCUMULATED = 41
 TABLE_ROWS = 512
@@ -26,12 +27,20 @@ IRQ_ENABLE = 0x008
 CAPTURE_CONTROL = 0x00C
 HISTOGRAM_CONTROL = 0x010
 CHANNEL_STATUS = 0x014
+SYSTEM_MEMORY_TEST = 0x018
+SYSTEM_MEMORY_ADDRESS = 0x01C
+SYSTEM_MEMORY_RW_DATA = 0x020
+SYSTEM_MEMORY_R_DATA = 0x024
 CONTROL = 0x100
 STATUS = 0x104
 TRIM = 0x108
 STEP = 0x10C
 FRAME_COUNT = 0x110
 SKIPPED_FRAMES = 0x114
+MEMORY_TEST = 0x118
+MEMORY_ADDRESS = 0x11C
+MEMORY_RW_DATA = 0x120
+MEMORY_R_DATA = 0x124
 LINEAR_BASE = 0x200
 QUAD_BASE = 0x280
 LEVEL_BASE = 0x2C0
@@ -44,6 +53,10 @@ LEVEL_ADAPT = 1 << 1
 TABLE_ADAPT = 1 << 2
 CORRECTION = 1 << 3
 SWAP_REQUEST = 1 << 8
+SWEEP_BUSY = 1 << 2
+COPY_BUSY = 1 << 3
+MEMORY_ADDRESS_MASK = 0x301FF
+NO_MACRO = 3                        # system MEMORY_ADDRESS.MACRO that names no macro
 
 OKAY = 0
 SLVERR = 2
@@ -125,7 +138,7 @@ class UndefinedBehaviour(Exception):
 
 # TABLE ADAPTATION
 class TableAdaptation:
-    """Frame counter, accumulators, sweeps and the two correction tables."""
+    """Frame counter, accumulators, sweeps, copies and the two correction tables."""
 
     def __init__(self):
         self.tables = [[0] * TABLE_ROWS for _ in range(2)]
@@ -133,20 +146,25 @@ class TableAdaptation:
         self.counts = [[0] * TABLE_ROWS for _ in range(2)]
         self.active = 0
         self.collecting = 0
+        self.busy_first = 0
         self.busy_last = INIT_CYCLES - 1
         self.sweeping = False
+        self.copying = False
+        self.started = None                 # cycle before the first busy cycle of the last sweep or copy
+        self.before_update = None           # (cycle, shadow rows) when the last update sweep started
         self.swap_pending = False
+        self.memory_test = False
         self.frame_count = 0
         self.skipped_frames = 0
         self.boundaries = []
 
-        # The frame in progress at reset did not start at a boundary, so it is never used. The first
-        # record after reset is number 0 and no boundary.
-        self.dirty = True
+        # Accumulator 0 collects the frame in progress at reset, which did not start at a boundary, so
+        # it is never used. The first record after reset is number 0 and no boundary.
+        self.dirty = [True, False]
         self.position = -1
 
     def busy(self, cycle):
-        return cycle <= self.busy_last
+        return self.busy_first <= cycle <= self.busy_last
 
     def init_done(self, cycle):
         return cycle >= INIT_CYCLES
@@ -154,8 +172,56 @@ class TableAdaptation:
     def sweep_busy(self, cycle):
         return self.sweeping and self.busy(cycle)
 
+    def copy_busy(self, cycle):
+        return self.copying and self.busy(cycle)
+
     def shadow(self):
         return 1 - self.active
+
+    def copy_starts(self, cycle):
+        return self.copying and self.started == cycle
+
+    # HOST ACCESS
+    # A table access is judged in its port request cycle, after any boundary in that cycle. A host swap
+    # there refuses it, because the copy that follows would overwrite the row. The write that ends memory
+    # test starts a copy in the same way, and its own cycle is still in memory test.
+    def host_refused(self, cycle, write, table_adapt):
+        return (self.busy(cycle) or self.memory_test or self.copy_starts(cycle)
+                or bool(write and table_adapt))
+
+    def shadow_row(self, cycle, row):
+        # An update sweep that starts in the port request cycle writes the row only after the host has read it.
+        if self.before_update is not None and self.before_update[0] == cycle:
+            return self.before_update[1][row]
+        return self.tables[self.shadow()][row]
+
+    def enter_memory_test(self, cycle):
+        if self.busy(cycle) or self.started == cycle:
+            return False
+        self.memory_test = True
+        return True
+
+    def leave_memory_test(self, cycle):
+        # The host may have written either accumulator, and may have left different words in the tables.
+        if self.memory_test:
+            self.memory_test = False
+            self.dirty = [True, True]
+            self.copy_table()
+            self.start(cycle, copy=True)
+
+    def test_read(self, macro, row):
+        if macro < 2:
+            return self.tables[macro][row]
+        accumulator = macro - 2
+        return self.counts[accumulator][row] << 20 | self.sums[accumulator][row] & 0xFFFFF
+
+    def test_write(self, macro, row, word):
+        if macro < 2:
+            self.tables[macro][row] = word
+            return
+        accumulator = macro - 2
+        self.sums[accumulator][row] = to_signed(word, 20)
+        self.counts[accumulator][row] = word >> 20
 
     def record(self, cycle, marker, gate, row, error, table_adapt, table_step):
         """One decision-stage record; returns the kind of boundary it starts, or None."""
@@ -166,37 +232,56 @@ class TableAdaptation:
         else:
             self.position += 1
         # Samples at positions 0 to 40 were corrected from the previous frame's table.
-        if table_adapt and self.init_done(cycle) and gate and self.position >= FIRST_ACCUMULATED:
+        if (table_adapt and self.init_done(cycle) and not self.memory_test and gate
+                and self.position >= FIRST_ACCUMULATED):
             self.accumulate(row, error)
         return kind
 
     def boundary(self, cycle, table_adapt, table_step):
         self.frame_count = (self.frame_count + 1) & 0xFFFFFFFF
-        if not table_adapt:
+        if self.memory_test:
+            self.dirty[self.collecting] = True
+            kind = "test"
+        elif not table_adapt:
+            kind = "plain"
             if self.swap_pending and not self.busy(cycle):
                 self.active ^= 1
                 self.swap_pending = False
-            self.dirty = True
-            kind = "plain"
+                self.copy_table()
+                self.start(cycle, copy=True)
+                kind = "swap"
+            self.dirty[self.collecting] = True
         elif self.busy(cycle):
             self.skipped_frames = (self.skipped_frames + 1) & 0xFFFF
-            self.dirty = True
+            self.dirty[self.collecting] = True
             kind = "skipped"
         else:
             finished = self.collecting
             self.collecting ^= 1
-            if not self.dirty:
-                self.active ^= 1
-                self.update_table(self.active ^ 1, finished, table_step)
-                kind = "update"
-            else:
+            if self.dirty[finished]:
                 kind = "clear"
+            else:
+                self.active ^= 1
+                self.before_update = (cycle, list(self.tables[self.shadow()]))
+                self.update_table(self.shadow(), finished, table_step)
+                kind = "update"
             self.clear_accumulator(finished)
-            self.dirty = False
-            self.busy_last = cycle + SWEEP_CYCLES
-            self.sweeping = True
+            self.dirty[finished] = False
+            self.start(cycle, copy=False)
         self.boundaries.append((cycle, kind, self.active))
         return kind
+
+    def start(self, cycle, copy):
+        self.started = cycle
+        self.busy_first = cycle + 1
+        self.busy_last = cycle + SWEEP_CYCLES
+        self.sweeping = not copy
+        self.copying = copy
+
+    def copy_table(self):
+        # Applied whole when the copy starts. While it runs nothing reads the shadow table and nothing
+        # writes the active one, so no access can tell.
+        self.tables[self.shadow()] = list(self.tables[self.active])
 
     def update_table(self, table, accumulator, table_step):
         rows = self.tables[table]
@@ -235,6 +320,35 @@ class CaptureHistogram:
         self.irq_enable = 0
         self.words = []
         self.frozen_frame_word = None
+        self.memory_test = False
+        self.memory_address = 0
+
+    def capture_running(self):
+        return self.capture_armed or self.capture_busy
+
+    def enter_memory_test(self):
+        if self.capture_running():
+            return False
+        self.memory_test = True
+        return True
+
+    def leave_memory_test(self):
+        # Counting restarts at the next frame-start word, as after RELEASE, unless the histogram is frozen.
+        if self.memory_test:
+            self.memory_test = False
+            if not self.frozen:
+                self.waiting = True
+
+    def test_read(self, macro, row):
+        if macro == 2:
+            return self.histogram[row & 0xFF] & 0xFFFFFFFF
+        return self.capture[macro][row]
+
+    def test_write(self, macro, row, word):
+        if macro == 2:
+            self.histogram[row & 0xFF] = word
+        else:
+            self.capture[macro][row] = word
 
     def word(self, cycle, frame_start, even, odd):
         self.words.append((cycle, frame_start, even, odd))
@@ -252,7 +366,7 @@ class CaptureHistogram:
                 self.irq_status |= 1
 
         # Counting starts, and restarts after a release, at a frame-start word.
-        if self.frozen:
+        if self.frozen or self.memory_test:
             return
         if self.waiting:
             if not frame_start:
@@ -294,11 +408,16 @@ class EqDetector:
 
         self.table = TableAdaptation()
         self.system = CaptureHistogram()
+        self.memory_address = 0
         self.cycle = 0
 
     # HOST ACCESS
     def channel_ready(self):
         return self.table.init_done(self.cycle)
+
+    @staticmethod
+    def test_location(address_word):
+        return address_word >> 16 & 3, address_word & 0x1FF
 
     def write(self, address, data):
         data &= 0xFFFFFFFF
@@ -310,6 +429,8 @@ class EqDetector:
             system.irq_enable = data & 3
             return OKAY
         if address == CAPTURE_CONTROL:
+            if data & 1 and system.memory_test:
+                return SLVERR
             if data & 1:
                 system.capture_armed = True
                 system.capture_busy = False
@@ -321,6 +442,22 @@ class EqDetector:
             if data & 4 and system.frozen:
                 system.frozen = False
                 system.waiting = True
+            return OKAY
+        if address == SYSTEM_MEMORY_TEST:
+            if not data & 1:
+                system.leave_memory_test()
+                return OKAY
+            return OKAY if system.memory_test or system.enter_memory_test() else SLVERR
+        if address == SYSTEM_MEMORY_ADDRESS:
+            system.memory_address = data & MEMORY_ADDRESS_MASK
+            return OKAY
+        if address == SYSTEM_MEMORY_RW_DATA:
+            macro, row = self.test_location(system.memory_address)
+            if not system.memory_test or macro == NO_MACRO:
+                return SLVERR
+            system.test_write(macro, row, data)
+            return OKAY
+        if address in (ID, CHANNEL_STATUS, SYSTEM_MEMORY_R_DATA):
             return OKAY
         if not 0x100 <= address < 0x1000:
             return SLVERR
@@ -341,6 +478,21 @@ class EqDetector:
             self.level_step = (data >> 4) & 7
             self.table_step = (data >> 8) & 7
             return OKAY
+        if address == MEMORY_TEST:
+            if not data & 1:
+                self.table.leave_memory_test(self.cycle)
+                return OKAY
+            return OKAY if self.table.memory_test or self.table.enter_memory_test(self.cycle) else SLVERR
+        if address == MEMORY_ADDRESS:
+            self.memory_address = data & MEMORY_ADDRESS_MASK
+            return OKAY
+        if address == MEMORY_RW_DATA:
+            if not self.table.memory_test:
+                return SLVERR
+            self.table.test_write(*self.test_location(self.memory_address), data)
+            return OKAY
+        if address in (STATUS, FRAME_COUNT, SKIPPED_FRAMES, MEMORY_R_DATA):
+            return OKAY
         if LINEAR_BASE <= address < LINEAR_BASE + 4 * self.taps and address % 4 == 0:
             if self.control & EQ_ADAPT:
                 return SLVERR
@@ -357,7 +509,7 @@ class EqDetector:
             self.levels[(address - LEVEL_BASE) // 4] = to_signed(data, 10) << 6
             return OKAY
         if TABLE_BASE <= address < TABLE_BASE + 4 * TABLE_ROWS and address % 4 == 0:
-            if self.table.busy(self.cycle) or self.control & TABLE_ADAPT:
+            if self.table.host_refused(self.cycle, True, self.control & TABLE_ADAPT):
                 return SLVERR
             self.table.tables[self.table.shadow()][(address - TABLE_BASE) // 4] = data
             return OKAY
@@ -373,17 +525,28 @@ class EqDetector:
         if address == IRQ_ENABLE:
             return OKAY, system.irq_enable
         if address == CAPTURE_CONTROL:
-            return OKAY, (system.capture_armed or system.capture_busy) << 1 | system.capture_done << 2
+            return OKAY, system.capture_running() << 1 | system.capture_done << 2
         if address == HISTOGRAM_CONTROL:
             return OKAY, system.freeze_armed | system.frozen << 1
         if address == CHANNEL_STATUS:
             return OKAY, int(self.channel_ready())
+        if address == SYSTEM_MEMORY_TEST:
+            return OKAY, int(system.memory_test)
+        if address == SYSTEM_MEMORY_ADDRESS:
+            return OKAY, system.memory_address
+        if address in (SYSTEM_MEMORY_RW_DATA, SYSTEM_MEMORY_R_DATA):
+            macro, row = self.test_location(system.memory_address)
+            if not system.memory_test or macro == NO_MACRO:
+                return SLVERR, 0
+            return OKAY, system.test_read(macro, row)
         if CAPTURE_BASE <= address < CAPTURE_BASE + 8 * CAPTURE_WORDS and address % 4 == 0:
-            if system.capture_armed or system.capture_busy:
+            if system.capture_running() or system.memory_test:
                 return SLVERR, 0
             sample = (address - CAPTURE_BASE) // 4
             return OKAY, system.capture[sample & 1][sample >> 1]
         if HISTOGRAM_BASE <= address < HISTOGRAM_BASE + 4 * HISTOGRAM_BINS and address % 4 == 0:
+            if system.memory_test:
+                return SLVERR, 0
             metric = (address - HISTOGRAM_BASE) // 4
             return OKAY, system.histogram[metric] if system.valid[metric] else 0
         if not 0x100 <= address < 0x1000 or not self.channel_ready():
@@ -392,7 +555,8 @@ class EqDetector:
         if address == CONTROL:
             return OKAY, self.control | table.swap_pending << 8
         if address == STATUS:
-            return OKAY, 1 | table.active << 1 | table.sweep_busy(self.cycle) << 2
+            cycle = self.cycle
+            return OKAY, 1 | table.active << 1 | table.sweep_busy(cycle) << 2 | table.copy_busy(cycle) << 3
         if address == TRIM:
             return OKAY, (self.trim_offset & 0xFF) | self.trim_gain << 8
         if address == STEP:
@@ -401,6 +565,14 @@ class EqDetector:
             return OKAY, table.frame_count
         if address == SKIPPED_FRAMES:
             return OKAY, table.skipped_frames
+        if address == MEMORY_TEST:
+            return OKAY, int(table.memory_test)
+        if address == MEMORY_ADDRESS:
+            return OKAY, self.memory_address
+        if address in (MEMORY_RW_DATA, MEMORY_R_DATA):
+            if not table.memory_test:
+                return SLVERR, 0
+            return OKAY, table.test_read(*self.test_location(self.memory_address))
         if LINEAR_BASE <= address < LINEAR_BASE + 4 * self.taps and address % 4 == 0:
             return OKAY, (self.linear[(address - LINEAR_BASE) // 4] >> 12) & 0xFFFFFFFF
         if QUAD_BASE <= address < QUAD_BASE + 24 and address % 4 == 0:
@@ -408,9 +580,9 @@ class EqDetector:
         if LEVEL_BASE <= address < LEVEL_BASE + 64 and address % 4 == 0:
             return OKAY, (self.levels[(address - LEVEL_BASE) // 4] >> 6) & 0xFFFFFFFF
         if TABLE_BASE <= address < TABLE_BASE + 4 * TABLE_ROWS and address % 4 == 0:
-            if table.busy(self.cycle):
+            if table.host_refused(self.cycle, False, False):
                 return SLVERR, 0
-            return OKAY, table.tables[table.shadow()][(address - TABLE_BASE) // 4]
+            return OKAY, table.shadow_row(self.cycle, (address - TABLE_BASE) // 4)
         return SLVERR, 0
 
     # CYCLE LOOP
@@ -418,7 +590,8 @@ class EqDetector:
         """Runs one cycle per input sample; sample i is taken by the port register at edge i.
 
         actions maps a cycle to callables taking the block, run at the end of that cycle
-        (a host write there is seen from the next cycle on)."""
+        (a host write there is seen from the next cycle on). That cycle is the one in which the channel
+        side takes a register access, and the port request cycle of a table access."""
         actions = actions or {}
         count = len(samples)
         taps = self.taps
@@ -491,7 +664,7 @@ class EqDetector:
             slicer[current] = int(y[current + 2] > 0)
             label = best_label[current - 6]
             index[current] = loop_index([slicer[current - age] for age in range(6)], label)
-            if self.control & CORRECTION and table.init_done(cycle):
+            if self.control & CORRECTION and table.init_done(cycle) and not table.memory_test:
                 correction[current] = to_signed(table.tables[table.active][index[current]] >> 6, 10)
             else:
                 correction[current] = 0

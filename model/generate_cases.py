@@ -12,7 +12,8 @@ from eq_detector_model import (  # noqa: E402
     BRANCH_PATTERNS, CAPTURE_BASE, CAPTURE_CONTROL, CHANNEL_STATUS, CONTROL, CORRECTION, EQ_ADAPT,
     FRAME_COUNT, FRAME_LENGTH, HISTOGRAM_BASE, HISTOGRAM_BINS, HISTOGRAM_CONTROL, ID, IRQ_ENABLE,
     IRQ_STATUS, LEVEL_ADAPT, LEVEL_BASE, LINEAR_BASE, OKAY, QUAD_BASE, SKIPPED_FRAMES, STATUS, STEP,
-    SWAP_REQUEST, TABLE_ADAPT, TABLE_BASE, TABLE_ROWS, TRIM, EqDetector, ideal_sample, to_signed)
+    SWAP_REQUEST, SWEEP_BUSY, COPY_BUSY, TABLE_ADAPT, TABLE_BASE, TABLE_ROWS, TRIM, EqDetector, ideal_sample,
+    to_signed)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LINEAR_TAPS = 11
@@ -362,7 +363,7 @@ def simulate(case, stimulus, write_line, freeze_line, preroll, trace=False):
     late = [entry for entry in block.table.boundaries if entry[0] > end + 64]
     if late:
         raise AssertionError("%s: boundary %s after the stream" % (case.name, late[0]))
-    if snapshots[0] != snapshots[1] or snapshots[0][0][1] & 4:
+    if snapshots[0] != snapshots[1] or snapshots[0][0][1] & (SWEEP_BUSY | COPY_BUSY):
         raise AssertionError("%s: channel state moves after the stream" % case.name)
     decided = [block.detected[block.base + preroll + line] for line in range(stimulus.lines)]
     return block, decided

@@ -47,7 +47,14 @@ module axi_slave (
   // HISTOGRAM
   output logic        histogram_read_toggle,
   input  logic        histogram_read_ack,
-  input  logic [31:0] histogram_read_data
+  input  logic [31:0] histogram_read_data,
+
+  // SYSTEM MEMORY TEST
+  input  logic        memory_test,
+  input  logic [1:0]  memory_macro,
+  output logic        test_toggle,
+  input  logic        test_ack,
+  input  logic [31:0] test_read_data
 );
 
   // ADDRESS AND DATA CHANNELS
@@ -116,6 +123,7 @@ module axi_slave (
   logic        target_channel;
   logic        target_capture;
   logic        target_histogram;
+  logic        target_test;       // MEMORY_RW_DATA and MEMORY_R_DATA
 
   assign start_write   = ~active & aw_held & w_held & ~s_axi_bvalid;
   assign start_read    = ~active & ar_held & ~s_axi_rvalid & ~start_write;
@@ -125,7 +133,8 @@ module axi_slave (
     if (start_write | start_read) begin
       access_write     <= start_write;
       access_word      <= start_address[9:0];
-      target_system    <= start_address[13:6] == 8'h00;
+      target_system    <= (start_address[13:6] == 8'h00) & (start_address[13:1] != 13'h0004);
+      target_test      <= start_address[13:1] == 13'h0004;
       target_channel   <= (start_address[13:10] == 4'h0)
                         & ((start_address[9:6] == 4'h1) | (start_address[9:6] == 4'h2) | start_address[9]);
       target_capture   <= start_address[13:10] == 4'h1;
@@ -134,33 +143,44 @@ module axi_slave (
   end
 
   // TARGET REQUESTS
+  // A write of MEMORY_R_DATA is a write to a read-only register, whatever ENABLE and MACRO hold.
   logic immediate_error;
+  logic test_ignored;
   logic capture_wait;
   logic histogram_wait;
+  logic test_wait;
 
-  assign immediate_error = ~(target_system | target_channel | target_capture | target_histogram)
+  assign test_ignored = target_test & access_write & access_word[0];
+
+  assign immediate_error = ~(target_system | target_channel | target_capture | target_histogram | target_test)
                          | (target_system & system_error)
                          | (target_channel & ~channel_ready)
-                         | (target_capture & (access_write | capture_busy))
-                         | (target_histogram & access_write);
+                         | (target_capture & (access_write | capture_busy | memory_test))
+                         | (target_histogram & (access_write | memory_test))
+                         | (target_test & ~test_ignored & (~memory_test | (memory_macro == 2'd3)));
 
   assign system_request  = active & first & target_system;
   assign channel_request = active & first & target_channel & channel_ready;
-  assign capture_wait    = active & first & target_capture & ~access_write & ~capture_busy;
-  assign histogram_wait  = active & first & target_histogram & ~access_write;
+  assign capture_wait    = active & first & target_capture & ~immediate_error;
+  assign histogram_wait  = active & first & target_histogram & ~immediate_error;
+  assign test_wait       = active & first & target_test & ~test_ignored & ~immediate_error;
 
-  // Read requests to clk_sys are toggles, so each is seen once whichever
-  // clk_sys edge samples it first.
+  // Requests to clk_sys are toggles, so each is seen once whichever clk_sys
+  // edge samples it first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_read_toggle   <= 1'b0;
       histogram_read_toggle <= 1'b0;
+      test_toggle           <= 1'b0;
     end else begin
       if (capture_wait) begin
         capture_read_toggle <= ~capture_read_toggle;
       end
       if (histogram_wait) begin
         histogram_read_toggle <= ~histogram_read_toggle;
+      end
+      if (test_wait) begin
+        test_toggle <= ~test_toggle;
       end
     end
   end
@@ -172,12 +192,13 @@ module axi_slave (
 
   always_comb begin
     if (first) begin
-      finish       = active & (immediate_error | target_system);
+      finish       = active & (immediate_error | target_system | test_ignored);
       finish_error = immediate_error;
     end else begin
       finish       = active & ((target_channel & channel_done)
                              | (target_capture & (capture_read_toggle == capture_read_ack))
-                             | (target_histogram & (histogram_read_toggle == histogram_read_ack)));
+                             | (target_histogram & (histogram_read_toggle == histogram_read_ack))
+                             | (target_test & (test_toggle == test_ack)));
       finish_error = target_channel & channel_error;
     end
   end
@@ -189,6 +210,8 @@ module axi_slave (
       finish_data = channel_rdata;
     end else if (target_capture) begin
       finish_data = capture_read_data;
+    end else if (target_test) begin
+      finish_data = test_read_data;
     end else begin
       finish_data = histogram_read_data;
     end

@@ -6,7 +6,8 @@ module clock_controller (
   input  logic test_mode,
   input  logic scan_en,
   input  logic test_capture,
-  output logic clk_out
+  output logic clk_out,
+  output logic scan_enable
 );
 
   // TEST CONTROL SYNCHRONIZERS
@@ -85,5 +86,10 @@ module clock_controller (
     .select  (clock_select),
     .clk_out (clk_out)
   );
+
+  // SCAN ENABLE
+  // The port and not its synchronized copy, so that in shift it has scan_en's
+  // own timing. The select keeps it low while the functional clock is passed.
+  assign scan_enable = scan_en & clock_select;
 
 endmodule

@@ -26,6 +26,13 @@ module detector_loop (
   input  logic [31:0]   table_rdata_0,
   input  logic [31:0]   table_rdata_1,
 
+  // MEMORY TEST READS OF THE TABLES' R PORTS
+  input  logic          memory_test,
+  input  logic [8:0]    test_row,
+  input  logic          test_read_0,
+  input  logic          test_read_1,
+  output logic [31:0]   table_word,
+
   // DECISIONS
   output logic          dec_bit,
   output logic          dec_gate,
@@ -66,6 +73,11 @@ module detector_loop (
     .table_read_1      (table_read_1),
     .table_rdata_0     (table_rdata_0),
     .table_rdata_1     (table_rdata_1),
+    .memory_test       (memory_test),
+    .test_row          (test_row),
+    .test_read_0       (test_read_0),
+    .test_read_1       (test_read_1),
+    .table_word        (table_word),
     .loop_index        (loop_index),
     .loop_sample       (loop_sample),
     .corrected_sample  (corrected_sample)

@@ -54,6 +54,12 @@ module eq_detector #(
   logic clk_sys_tree;
   logic clk_axi_tree;
 
+  // The flow connects every scan flop to its domain's enable when it stitches the
+  // chains. Until then nothing loads these nets, so synthesis must keep them.
+  (* keep *) logic scan_enable_ch;
+  (* keep *) logic scan_enable_sys;
+  (* keep *) logic scan_enable_axi;
+
   clock_controller u_occ_ch (
     .clk_func     (clk_ch),
     .scan_clk     (scan_clk),
@@ -61,7 +67,8 @@ module eq_detector #(
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .test_capture (test_capture_ch),
-    .clk_out      (clk_ch_tree)
+    .clk_out      (clk_ch_tree),
+    .scan_enable  (scan_enable_ch)
   );
 
   clock_controller u_occ_sys (
@@ -71,15 +78,18 @@ module eq_detector #(
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .test_capture (test_capture_sys),
-    .clk_out      (clk_sys_tree)
+    .clk_out      (clk_sys_tree),
+    .scan_enable  (scan_enable_sys)
   );
 
   test_clock_mux u_test_mux_axi (
-    .clk_func  (clk_axi),
-    .scan_clk  (scan_clk),
-    .rst_n     (rst_sys_n),
-    .test_mode (test_mode),
-    .clk_out   (clk_axi_tree)
+    .clk_func    (clk_axi),
+    .scan_clk    (scan_clk),
+    .rst_n       (rst_sys_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .clk_out     (clk_axi_tree),
+    .scan_enable (scan_enable_axi)
   );
 
   // RESETS
@@ -126,16 +136,23 @@ module eq_detector #(
   logic [9:0]  coef_wdata;
   logic        table_request;
   logic        table_write;
+  logic        table_test;
+  logic        table_r_port;
+  logic [1:0]  table_macro;
   logic [8:0]  table_row;
   logic [31:0] table_wdata;
   logic        table_done;
   logic        table_error;
   logic [31:0] table_rdata;
+  logic        channel_memory_test;
+  logic        channel_memory_test_end;
 
   // CHANNEL STATUS
   logic        init_done;
   logic        active_table;
   logic        sweep_busy;
+  logic        copy_busy;
+  logic        table_busy;
   logic        swap_pending;
   logic [31:0] frame_count;
   logic [15:0] skipped_frames;
@@ -213,6 +230,9 @@ module eq_detector #(
   logic             loop_table_read_1;
   logic [31:0]      corr_r_rdata_0;
   logic [31:0]      corr_r_rdata_1;
+  logic             test_table_read_0;
+  logic             test_table_read_1;
+  logic [31:0]      table_word;
   logic             dec_bit_next;
   logic             dec_gate_next;
   logic             dec_frame_next;
@@ -237,6 +257,11 @@ module eq_detector #(
     .table_read_1         (loop_table_read_1),
     .table_rdata_0        (corr_r_rdata_0),
     .table_rdata_1        (corr_r_rdata_1),
+    .memory_test          (channel_memory_test),
+    .test_row             (table_row),
+    .test_read_0          (test_table_read_0),
+    .test_read_1          (test_table_read_1),
+    .table_word           (table_word),
     .dec_bit              (dec_bit_next),
     .dec_gate             (dec_gate_next),
     .dec_frame            (dec_frame_next),
@@ -279,53 +304,71 @@ module eq_detector #(
   logic        acc_rw_enable_1;
   logic [8:0]  acc_rw_address_0;
   logic [8:0]  acc_rw_address_1;
+  logic        acc_rw_write_0;
+  logic        acc_rw_write_1;
   logic [31:0] acc_rw_wdata_0;
   logic [31:0] acc_rw_wdata_1;
+  logic [31:0] acc_rw_rdata_0;
+  logic [31:0] acc_rw_rdata_1;
 
   table_adapt u_table_adapt (
-    .clk              (clk_ch_tree),
-    .rst_n            (rst_ch_sync_n),
-    .adapt_enable     (table_adapt_enable),
-    .table_step       (table_step),
-    .swap_request     (swap_request),
-    .swap_pending     (swap_pending),
-    .decision_gate    (decision_gate),
-    .decision_frame   (decision_frame),
-    .decision_index   (decision_index),
-    .decision_error   (decision_error),
-    .frame_start      (frame_start),
-    .sample_odd       (sample_odd),
-    .init_done        (init_done),
-    .active_table     (active_table),
-    .sweep_busy       (sweep_busy),
-    .frame_count      (frame_count),
-    .skipped_frames   (skipped_frames),
-    .host_request     (table_request),
-    .host_write       (table_write),
-    .host_row         (table_row),
-    .host_wdata       (table_wdata),
-    .host_done        (table_done),
-    .host_error       (table_error),
-    .host_rdata       (table_rdata),
-    .corr_rw_enable_0 (corr_rw_enable_0),
-    .corr_rw_enable_1 (corr_rw_enable_1),
-    .corr_rw_write    (corr_rw_write),
-    .corr_rw_address  (corr_rw_address),
-    .corr_rw_wdata    (corr_rw_wdata),
-    .corr_rw_rdata_0  (corr_rw_rdata_0),
-    .corr_rw_rdata_1  (corr_rw_rdata_1),
-    .acc_r_enable_0   (acc_r_enable_0),
-    .acc_r_enable_1   (acc_r_enable_1),
-    .acc_r_address_0  (acc_r_address_0),
-    .acc_r_address_1  (acc_r_address_1),
-    .acc_r_rdata_0    (acc_r_rdata_0),
-    .acc_r_rdata_1    (acc_r_rdata_1),
-    .acc_rw_enable_0  (acc_rw_enable_0),
-    .acc_rw_enable_1  (acc_rw_enable_1),
-    .acc_rw_address_0 (acc_rw_address_0),
-    .acc_rw_address_1 (acc_rw_address_1),
-    .acc_rw_wdata_0   (acc_rw_wdata_0),
-    .acc_rw_wdata_1   (acc_rw_wdata_1)
+    .clk               (clk_ch_tree),
+    .rst_n             (rst_ch_sync_n),
+    .adapt_enable      (table_adapt_enable),
+    .table_step        (table_step),
+    .swap_request      (swap_request),
+    .swap_pending      (swap_pending),
+    .decision_gate     (decision_gate),
+    .decision_frame    (decision_frame),
+    .decision_index    (decision_index),
+    .decision_error    (decision_error),
+    .frame_start       (frame_start),
+    .sample_odd        (sample_odd),
+    .init_done         (init_done),
+    .active_table      (active_table),
+    .sweep_busy        (sweep_busy),
+    .copy_busy         (copy_busy),
+    .table_busy        (table_busy),
+    .frame_count       (frame_count),
+    .skipped_frames    (skipped_frames),
+    .memory_test       (channel_memory_test),
+    .memory_test_end   (channel_memory_test_end),
+    .host_request      (table_request),
+    .host_write        (table_write),
+    .host_test         (table_test),
+    .host_r_port       (table_r_port),
+    .host_macro        (table_macro),
+    .host_row          (table_row),
+    .host_wdata        (table_wdata),
+    .host_done         (table_done),
+    .host_error        (table_error),
+    .host_rdata        (table_rdata),
+    .test_table_read_0 (test_table_read_0),
+    .test_table_read_1 (test_table_read_1),
+    .table_word        (table_word),
+    .corr_rw_enable_0  (corr_rw_enable_0),
+    .corr_rw_enable_1  (corr_rw_enable_1),
+    .corr_rw_write     (corr_rw_write),
+    .corr_rw_address   (corr_rw_address),
+    .corr_rw_wdata     (corr_rw_wdata),
+    .corr_rw_rdata_0   (corr_rw_rdata_0),
+    .corr_rw_rdata_1   (corr_rw_rdata_1),
+    .acc_r_enable_0    (acc_r_enable_0),
+    .acc_r_enable_1    (acc_r_enable_1),
+    .acc_r_address_0   (acc_r_address_0),
+    .acc_r_address_1   (acc_r_address_1),
+    .acc_r_rdata_0     (acc_r_rdata_0),
+    .acc_r_rdata_1     (acc_r_rdata_1),
+    .acc_rw_enable_0   (acc_rw_enable_0),
+    .acc_rw_enable_1   (acc_rw_enable_1),
+    .acc_rw_address_0  (acc_rw_address_0),
+    .acc_rw_address_1  (acc_rw_address_1),
+    .acc_rw_write_0    (acc_rw_write_0),
+    .acc_rw_write_1    (acc_rw_write_1),
+    .acc_rw_wdata_0    (acc_rw_wdata_0),
+    .acc_rw_wdata_1    (acc_rw_wdata_1),
+    .acc_rw_rdata_0    (acc_rw_rdata_0),
+    .acc_rw_rdata_1    (acc_rw_rdata_1)
   );
 
   // CORRECTION TABLES
@@ -354,14 +397,11 @@ module eq_detector #(
   );
 
   // ERROR ACCUMULATORS
-  // Both ports of an accumulator only ever write on RW and read on R.
-  logic [31:0] acc_rw_rdata_0;
-  logic [31:0] acc_rw_rdata_1;
-
+  // Outside memory test an accumulator only writes on RW and reads on R.
   sram_512x32 u_error_acc_0 (
     .clk        (clk_ch_tree),
     .rw_enable  (acc_rw_enable_0),
-    .rw_write   (1'b1),
+    .rw_write   (acc_rw_write_0),
     .rw_address (acc_rw_address_0),
     .rw_wdata   (acc_rw_wdata_0),
     .rw_rdata   (acc_rw_rdata_0),
@@ -373,7 +413,7 @@ module eq_detector #(
   sram_512x32 u_error_acc_1 (
     .clk        (clk_ch_tree),
     .rw_enable  (acc_rw_enable_1),
-    .rw_write   (1'b1),
+    .rw_write   (acc_rw_write_1),
     .rw_address (acc_rw_address_1),
     .rw_wdata   (acc_rw_wdata_1),
     .rw_rdata   (acc_rw_rdata_1),
@@ -383,7 +423,10 @@ module eq_detector #(
   );
 
   // HOST INTERFACE, CAPTURE AND HISTOGRAM
-  logic        capture_rw_enable;
+  logic        capture_rw_enable_0;
+  logic        capture_rw_enable_1;
+  logic        capture_rw_write_0;
+  logic        capture_rw_write_1;
   logic [8:0]  capture_rw_address;
   logic [31:0] capture_wdata_0;
   logic [31:0] capture_wdata_1;
@@ -395,6 +438,7 @@ module eq_detector #(
   logic [31:0] capture_rw_rdata_0;
   logic [31:0] capture_rw_rdata_1;
   logic        histogram_rw_enable;
+  logic        histogram_rw_write;
   logic [7:0]  histogram_rw_address;
   logic [31:0] histogram_wdata;
   logic [31:0] histogram_rw_rdata;
@@ -405,90 +449,104 @@ module eq_detector #(
   host_interface #(
     .LINEAR_TAPS (LINEAR_TAPS)
   ) u_host_interface (
-    .clk_ch               (clk_ch_tree),
-    .rst_ch_n             (rst_ch_sync_n),
-    .clk_sys              (clk_sys_tree),
-    .rst_sys_n            (rst_sys_sync_n),
-    .clk_axi              (clk_axi_tree),
-    .rst_axi_n            (rst_axi_sync_n),
-    .s_axi_awaddr         (s_axi_awaddr),
-    .s_axi_awprot         (s_axi_awprot),
-    .s_axi_awvalid        (s_axi_awvalid),
-    .s_axi_awready        (s_axi_awready),
-    .s_axi_wdata          (s_axi_wdata),
-    .s_axi_wstrb          (s_axi_wstrb),
-    .s_axi_wvalid         (s_axi_wvalid),
-    .s_axi_wready         (s_axi_wready),
-    .s_axi_bresp          (s_axi_bresp),
-    .s_axi_bvalid         (s_axi_bvalid),
-    .s_axi_bready         (s_axi_bready),
-    .s_axi_araddr         (s_axi_araddr),
-    .s_axi_arprot         (s_axi_arprot),
-    .s_axi_arvalid        (s_axi_arvalid),
-    .s_axi_arready        (s_axi_arready),
-    .s_axi_rdata          (s_axi_rdata),
-    .s_axi_rresp          (s_axi_rresp),
-    .s_axi_rvalid         (s_axi_rvalid),
-    .s_axi_rready         (s_axi_rready),
-    .irq                  (irq),
-    .eq_adapt_enable      (eq_adapt_enable),
-    .level_adapt_enable   (level_adapt_enable),
-    .table_adapt_enable   (table_adapt_enable),
-    .correction_enable    (correction_enable),
-    .swap_request         (swap_request),
-    .trim_offset          (trim_offset),
-    .trim_gain            (trim_gain),
-    .eq_step              (eq_step),
-    .level_step           (level_step),
-    .table_step           (table_step),
-    .linear_write         (linear_write),
-    .quad_write           (quad_write),
-    .level_write          (level_write),
-    .coef_index           (coef_index),
-    .coef_wdata           (coef_wdata),
-    .linear_coef          (linear_coef),
-    .quad_coef            (quad_coef),
-    .branch_levels        (branch_levels),
-    .table_request        (table_request),
-    .table_write          (table_write),
-    .table_row            (table_row),
-    .table_wdata          (table_wdata),
-    .table_done           (table_done),
-    .table_error          (table_error),
-    .table_rdata          (table_rdata),
-    .init_done            (init_done),
-    .active_table         (active_table),
-    .sweep_busy           (sweep_busy),
-    .swap_pending         (swap_pending),
-    .frame_count          (frame_count),
-    .skipped_frames       (skipped_frames),
-    .frame_start          (frame_start),
-    .sample_odd           (sample_odd),
-    .decision_sample      (decision_sample),
-    .decision_error       (decision_error),
-    .decision_metric_diff (decision_metric_diff),
-    .capture_rw_enable    (capture_rw_enable),
-    .capture_rw_address   (capture_rw_address),
-    .capture_wdata_0      (capture_wdata_0),
-    .capture_wdata_1      (capture_wdata_1),
-    .capture_r_enable_0   (capture_r_enable_0),
-    .capture_r_enable_1   (capture_r_enable_1),
-    .capture_r_address    (capture_r_address),
-    .capture_r_rdata_0    (capture_r_rdata_0),
-    .capture_r_rdata_1    (capture_r_rdata_1),
-    .histogram_rw_enable  (histogram_rw_enable),
-    .histogram_rw_address (histogram_rw_address),
-    .histogram_wdata      (histogram_wdata),
-    .histogram_r_enable   (histogram_r_enable),
-    .histogram_r_address  (histogram_r_address),
-    .histogram_r_rdata    (histogram_r_rdata)
+    .clk_ch                  (clk_ch_tree),
+    .rst_ch_n                (rst_ch_sync_n),
+    .clk_sys                 (clk_sys_tree),
+    .rst_sys_n               (rst_sys_sync_n),
+    .clk_axi                 (clk_axi_tree),
+    .rst_axi_n               (rst_axi_sync_n),
+    .s_axi_awaddr            (s_axi_awaddr),
+    .s_axi_awprot            (s_axi_awprot),
+    .s_axi_awvalid           (s_axi_awvalid),
+    .s_axi_awready           (s_axi_awready),
+    .s_axi_wdata             (s_axi_wdata),
+    .s_axi_wstrb             (s_axi_wstrb),
+    .s_axi_wvalid            (s_axi_wvalid),
+    .s_axi_wready            (s_axi_wready),
+    .s_axi_bresp             (s_axi_bresp),
+    .s_axi_bvalid            (s_axi_bvalid),
+    .s_axi_bready            (s_axi_bready),
+    .s_axi_araddr            (s_axi_araddr),
+    .s_axi_arprot            (s_axi_arprot),
+    .s_axi_arvalid           (s_axi_arvalid),
+    .s_axi_arready           (s_axi_arready),
+    .s_axi_rdata             (s_axi_rdata),
+    .s_axi_rresp             (s_axi_rresp),
+    .s_axi_rvalid            (s_axi_rvalid),
+    .s_axi_rready            (s_axi_rready),
+    .irq                     (irq),
+    .eq_adapt_enable         (eq_adapt_enable),
+    .level_adapt_enable      (level_adapt_enable),
+    .table_adapt_enable      (table_adapt_enable),
+    .correction_enable       (correction_enable),
+    .swap_request            (swap_request),
+    .trim_offset             (trim_offset),
+    .trim_gain               (trim_gain),
+    .eq_step                 (eq_step),
+    .level_step              (level_step),
+    .table_step              (table_step),
+    .linear_write            (linear_write),
+    .quad_write              (quad_write),
+    .level_write             (level_write),
+    .coef_index              (coef_index),
+    .coef_wdata              (coef_wdata),
+    .linear_coef             (linear_coef),
+    .quad_coef               (quad_coef),
+    .branch_levels           (branch_levels),
+    .table_request           (table_request),
+    .table_write             (table_write),
+    .table_test              (table_test),
+    .table_r_port            (table_r_port),
+    .table_macro             (table_macro),
+    .table_row               (table_row),
+    .table_wdata             (table_wdata),
+    .table_done              (table_done),
+    .table_error             (table_error),
+    .table_rdata             (table_rdata),
+    .channel_memory_test     (channel_memory_test),
+    .channel_memory_test_end (channel_memory_test_end),
+    .init_done               (init_done),
+    .active_table            (active_table),
+    .sweep_busy              (sweep_busy),
+    .copy_busy               (copy_busy),
+    .table_busy              (table_busy),
+    .swap_pending            (swap_pending),
+    .frame_count             (frame_count),
+    .skipped_frames          (skipped_frames),
+    .frame_start             (frame_start),
+    .sample_odd              (sample_odd),
+    .decision_sample         (decision_sample),
+    .decision_error          (decision_error),
+    .decision_metric_diff    (decision_metric_diff),
+    .capture_rw_enable_0     (capture_rw_enable_0),
+    .capture_rw_enable_1     (capture_rw_enable_1),
+    .capture_rw_write_0      (capture_rw_write_0),
+    .capture_rw_write_1      (capture_rw_write_1),
+    .capture_rw_address      (capture_rw_address),
+    .capture_wdata_0         (capture_wdata_0),
+    .capture_wdata_1         (capture_wdata_1),
+    .capture_rw_rdata_0      (capture_rw_rdata_0),
+    .capture_rw_rdata_1      (capture_rw_rdata_1),
+    .capture_r_enable_0      (capture_r_enable_0),
+    .capture_r_enable_1      (capture_r_enable_1),
+    .capture_r_address       (capture_r_address),
+    .capture_r_rdata_0       (capture_r_rdata_0),
+    .capture_r_rdata_1       (capture_r_rdata_1),
+    .histogram_rw_enable     (histogram_rw_enable),
+    .histogram_rw_write      (histogram_rw_write),
+    .histogram_rw_address    (histogram_rw_address),
+    .histogram_wdata         (histogram_wdata),
+    .histogram_rw_rdata      (histogram_rw_rdata),
+    .histogram_r_enable      (histogram_r_enable),
+    .histogram_r_address     (histogram_r_address),
+    .histogram_r_rdata       (histogram_r_rdata)
   );
 
   // CAPTURE BUFFER
   sram_512x32 u_capture_0 (
     .clk        (clk_sys_tree),
-    .rw_enable  (capture_rw_enable),
-    .rw_write   (1'b1),
+    .rw_enable  (capture_rw_enable_0),
+    .rw_write   (capture_rw_write_0),
     .rw_address (capture_rw_address),
     .rw_wdata   (capture_wdata_0),
     .rw_rdata   (capture_rw_rdata_0),
@@ -499,8 +557,8 @@ module eq_detector #(
 
   sram_512x32 u_capture_1 (
     .clk        (clk_sys_tree),
-    .rw_enable  (capture_rw_enable),
-    .rw_write   (1'b1),
+    .rw_enable  (capture_rw_enable_1),
+    .rw_write   (capture_rw_write_1),
     .rw_address (capture_rw_address),
     .rw_wdata   (capture_wdata_1),
     .rw_rdata   (capture_rw_rdata_1),
@@ -513,7 +571,7 @@ module eq_detector #(
   sram_256x32 u_histogram (
     .clk        (clk_sys_tree),
     .rw_enable  (histogram_rw_enable),
-    .rw_write   (1'b1),
+    .rw_write   (histogram_rw_write),
     .rw_address (histogram_rw_address),
     .rw_wdata   (histogram_wdata),
     .rw_rdata   (histogram_rw_rdata),

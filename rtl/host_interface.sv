@@ -1,4 +1,4 @@
-// Host side of the block: AXI4-Lite slave, registers, bridge, capture FIFO, capture buffer and histogram.
+// Host side of the block: AXI4-Lite slave, registers, bridge, capture FIFO and the clk_sys units.
 module host_interface #(
   parameter int LINEAR_TAPS = 15
 ) (
@@ -53,16 +53,23 @@ module host_interface #(
   input  logic [16*10-1:0]          branch_levels,
   output logic                      table_request,
   output logic                      table_write,
+  output logic                      table_test,
+  output logic                      table_r_port,
+  output logic [1:0]                table_macro,
   output logic [8:0]                table_row,
   output logic [31:0]               table_wdata,
   input  logic                      table_done,
   input  logic                      table_error,
   input  logic [31:0]               table_rdata,
+  output logic                      channel_memory_test,
+  output logic                      channel_memory_test_end,
 
   // CHANNEL STATUS
   input  logic                      init_done,
   input  logic                      active_table,
   input  logic                      sweep_busy,
+  input  logic                      copy_busy,
+  input  logic                      table_busy,
   input  logic                      swap_pending,
   input  logic [31:0]               frame_count,
   input  logic [15:0]               skipped_frames,
@@ -75,10 +82,15 @@ module host_interface #(
   input  logic [7:0]                decision_metric_diff,
 
   // CAPTURE MACROS
-  output logic                      capture_rw_enable,
+  output logic                      capture_rw_enable_0,
+  output logic                      capture_rw_enable_1,
+  output logic                      capture_rw_write_0,
+  output logic                      capture_rw_write_1,
   output logic [8:0]                capture_rw_address,
   output logic [31:0]               capture_wdata_0,
   output logic [31:0]               capture_wdata_1,
+  input  logic [31:0]               capture_rw_rdata_0,
+  input  logic [31:0]               capture_rw_rdata_1,
   output logic                      capture_r_enable_0,
   output logic                      capture_r_enable_1,
   output logic [8:0]                capture_r_address,
@@ -87,8 +99,10 @@ module host_interface #(
 
   // HISTOGRAM MACRO
   output logic                      histogram_rw_enable,
+  output logic                      histogram_rw_write,
   output logic [7:0]                histogram_rw_address,
   output logic [31:0]               histogram_wdata,
+  input  logic [31:0]               histogram_rw_rdata,
   output logic                      histogram_r_enable,
   output logic [7:0]                histogram_r_address,
   input  logic [31:0]               histogram_r_rdata
@@ -114,6 +128,12 @@ module host_interface #(
   logic        histogram_read_toggle;
   logic        histogram_read_ack;
   logic [31:0] histogram_read_data;
+  logic        system_memory_test;
+  logic [1:0]  system_memory_macro;
+  logic [8:0]  system_memory_row;
+  logic        test_toggle;
+  logic        test_ack;
+  logic [31:0] test_read_data;
 
   axi_slave u_axi_slave (
     .clk                   (clk_axi),
@@ -151,7 +171,12 @@ module host_interface #(
     .capture_read_data     (capture_read_data),
     .histogram_read_toggle (histogram_read_toggle),
     .histogram_read_ack    (histogram_read_ack),
-    .histogram_read_data   (histogram_read_data)
+    .histogram_read_data   (histogram_read_data),
+    .memory_test           (system_memory_test),
+    .memory_macro          (system_memory_macro),
+    .test_toggle           (test_toggle),
+    .test_ack              (test_ack),
+    .test_read_data        (test_read_data)
   );
 
   // SYSTEM REGISTERS
@@ -178,6 +203,9 @@ module host_interface #(
     .capture_start_toggle     (capture_start_toggle),
     .histogram_arm_toggle     (histogram_arm_toggle),
     .histogram_release_toggle (histogram_release_toggle),
+    .memory_test              (system_memory_test),
+    .memory_macro             (system_memory_macro),
+    .memory_row               (system_memory_row),
     .irq                      (irq)
   );
 
@@ -246,14 +274,21 @@ module host_interface #(
     .branch_levels      (branch_levels),
     .table_request      (table_request),
     .table_write        (table_write),
+    .table_test         (table_test),
+    .table_r_port       (table_r_port),
+    .table_macro        (table_macro),
     .table_row          (table_row),
     .table_wdata        (table_wdata),
     .table_done         (table_done),
     .table_error        (table_error),
     .table_rdata        (table_rdata),
+    .memory_test        (channel_memory_test),
+    .memory_test_end    (channel_memory_test_end),
     .init_done          (init_done),
     .active_table       (active_table),
     .sweep_busy         (sweep_busy),
+    .copy_busy          (copy_busy),
+    .table_busy         (table_busy),
     .swap_pending       (swap_pending),
     .frame_count        (frame_count),
     .skipped_frames     (skipped_frames)
@@ -278,6 +313,14 @@ module host_interface #(
   );
 
   // CAPTURE BUFFER
+  logic        capture_store;
+  logic [8:0]  capture_row;
+  logic [31:0] capture_word_0;
+  logic [31:0] capture_word_1;
+  logic        capture_read_0;
+  logic        capture_read_1;
+  logic [8:0]  capture_read_row;
+
   capture_buffer u_capture_buffer (
     .clk          (clk_sys),
     .rst_n        (rst_sys_n),
@@ -290,24 +333,31 @@ module host_interface #(
     .read_data    (capture_read_data),
     .busy         (capture_busy),
     .done         (capture_done),
-    .rw_enable    (capture_rw_enable),
-    .rw_address   (capture_rw_address),
-    .wdata_0      (capture_wdata_0),
-    .wdata_1      (capture_wdata_1),
-    .r_enable_0   (capture_r_enable_0),
-    .r_enable_1   (capture_r_enable_1),
-    .r_address    (capture_r_address),
+    .rw_enable    (capture_store),
+    .rw_address   (capture_row),
+    .wdata_0      (capture_word_0),
+    .wdata_1      (capture_word_1),
+    .r_enable_0   (capture_read_0),
+    .r_enable_1   (capture_read_1),
+    .r_address    (capture_read_row),
     .r_rdata_0    (capture_r_rdata_0),
     .r_rdata_1    (capture_r_rdata_1)
   );
 
   // METRIC HISTOGRAM
+  logic        histogram_read;
+  logic [7:0]  histogram_read_bin;
+  logic        histogram_write;
+  logic [7:0]  histogram_write_bin;
+  logic [31:0] histogram_count;
+
   metric_histogram u_metric_histogram (
     .clk              (clk_sys),
     .rst_n            (rst_sys_n),
     .word_valid       (word_valid),
     .word_frame_start (word[50]),
     .word_metric      (word[49:42]),
+    .memory_test      (system_memory_test),
     .arm_toggle       (histogram_arm_toggle),
     .release_toggle   (histogram_release_toggle),
     .read_toggle      (histogram_read_toggle),
@@ -316,12 +366,61 @@ module host_interface #(
     .read_data        (histogram_read_data),
     .armed            (histogram_armed),
     .frozen           (histogram_frozen),
-    .r_enable         (histogram_r_enable),
-    .r_address        (histogram_r_address),
+    .r_enable         (histogram_read),
+    .r_address        (histogram_read_bin),
     .r_rdata          (histogram_r_rdata),
-    .rw_enable        (histogram_rw_enable),
-    .rw_address       (histogram_rw_address),
-    .wdata            (histogram_wdata)
+    .rw_enable        (histogram_write),
+    .rw_address       (histogram_write_bin),
+    .wdata            (histogram_count)
+  );
+
+  // SYSTEM MEMORY TEST
+  system_memory_test u_system_memory_test (
+    .clk                      (clk_sys),
+    .rst_n                    (rst_sys_n),
+    .memory_test              (system_memory_test),
+    .macro                    (system_memory_macro),
+    .row                      (system_memory_row),
+    .write                    (access_write),
+    .r_port                   (access_word[0]),
+    .wdata                    (access_wdata),
+    .request_toggle           (test_toggle),
+    .ack                      (test_ack),
+    .read_data                (test_read_data),
+    .capture_rw_enable        (capture_store),
+    .capture_rw_address       (capture_row),
+    .capture_wdata_0          (capture_word_0),
+    .capture_wdata_1          (capture_word_1),
+    .capture_r_enable_0       (capture_read_0),
+    .capture_r_enable_1       (capture_read_1),
+    .capture_r_address        (capture_read_row),
+    .histogram_rw_enable      (histogram_write),
+    .histogram_rw_address     (histogram_write_bin),
+    .histogram_wdata          (histogram_count),
+    .histogram_r_enable       (histogram_read),
+    .histogram_r_address      (histogram_read_bin),
+    .capture_rw_enable_0      (capture_rw_enable_0),
+    .capture_rw_enable_1      (capture_rw_enable_1),
+    .capture_rw_write_0       (capture_rw_write_0),
+    .capture_rw_write_1       (capture_rw_write_1),
+    .capture_rw_address_out   (capture_rw_address),
+    .capture_rw_wdata_0       (capture_wdata_0),
+    .capture_rw_wdata_1       (capture_wdata_1),
+    .capture_rw_rdata_0       (capture_rw_rdata_0),
+    .capture_rw_rdata_1       (capture_rw_rdata_1),
+    .capture_r_enable_out_0   (capture_r_enable_0),
+    .capture_r_enable_out_1   (capture_r_enable_1),
+    .capture_r_address_out    (capture_r_address),
+    .capture_r_rdata_0        (capture_r_rdata_0),
+    .capture_r_rdata_1        (capture_r_rdata_1),
+    .histogram_rw_enable_out  (histogram_rw_enable),
+    .histogram_rw_write       (histogram_rw_write),
+    .histogram_rw_address_out (histogram_rw_address),
+    .histogram_rw_wdata       (histogram_wdata),
+    .histogram_rw_rdata       (histogram_rw_rdata),
+    .histogram_r_enable_out   (histogram_r_enable),
+    .histogram_r_address_out  (histogram_r_address),
+    .histogram_r_rdata        (histogram_r_rdata)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module metric_histogram (
   input  logic        word_valid,
   input  logic        word_frame_start,
   input  logic [7:0]  word_metric,
+  input  logic        memory_test,         // ENABLE from clk_axi, timed
 
   // HOST CONTROL AND READS FROM CLK_AXI
   input  logic        arm_toggle,
@@ -32,18 +33,22 @@ module metric_histogram (
   localparam int COUNT_BITS = 16;
 
   // FREEZE CONTROL
+  // In memory test the words are dropped, and counting restarts at a frame start
+  // afterwards, as after a release.
   logic arm_seen;
   logic release_seen;
   logic arm_event;
   logic release_event;
   logic waiting;
+  logic word_taken;
   logic freeze;
   logic count_entry;
 
   assign arm_event     = arm_toggle ^ arm_seen;
   assign release_event = release_toggle ^ release_seen;
-  assign freeze        = word_valid & word_frame_start & armed & ~frozen & ~waiting;
-  assign count_entry   = word_valid & ~frozen & (waiting ? word_frame_start : ~freeze);
+  assign word_taken    = word_valid & ~memory_test;
+  assign freeze        = word_taken & word_frame_start & armed & ~frozen & ~waiting;
+  assign count_entry   = word_taken & ~frozen & (waiting ? word_frame_start : ~freeze);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,9 +66,9 @@ module metric_histogram (
       end else if (release_event) begin
         frozen <= 1'b0;
       end
-      if (frozen & release_event) begin
+      if ((frozen & release_event) | (memory_test & ~frozen)) begin
         waiting <= 1'b1;
-      end else if (word_valid & word_frame_start) begin
+      end else if (word_taken & word_frame_start) begin
         waiting <= 1'b0;
       end
     end

@@ -15,6 +15,13 @@ module pattern_correct (
   input  logic [31:0] table_rdata_0,
   input  logic [31:0] table_rdata_1,
 
+  // MEMORY TEST READS OF THE R PORTS
+  input  logic        memory_test,
+  input  logic [8:0]  test_row,
+  input  logic        test_read_0,
+  input  logic        test_read_1,
+  output logic [31:0] table_word,          // corr_word, or the test read's word
+
   // TO BRANCH METRICS AND DECISION STAGE
   output logic [8:0]  loop_index,          // idx(m) in cycle T+1
   output logic [9:0]  loop_sample,         // y(m) in cycle T+2
@@ -34,46 +41,54 @@ module pattern_correct (
   end
 
   // STAGE 1: INDEX AND TABLE ADDRESS
-  assign table_address = {slice, slice_history[0], slice_history[1], slice_history[2], slice_history[3],
-                          slice_history[4], best_label[0], best_label[1], best_label[2]};
-  assign table_read_0  = !active_table;
-  assign table_read_1  = active_table;
+  logic [8:0] index;
+
+  assign index = {slice, slice_history[0], slice_history[1], slice_history[2], slice_history[3],
+                  slice_history[4], best_label[0], best_label[1], best_label[2]};
+
+  // In memory test the host's reads take the R ports from the loop.
+  assign table_address = memory_test ? test_row : index;
+  assign table_read_0  = memory_test ? test_read_0 : init_done && !active_table;
+  assign table_read_1  = memory_test ? test_read_1 : init_done && active_table;
 
   // The index is rebuilt from the slicer and label histories one cycle later, so the
   // address nets carry no extra load.
   assign loop_index = {slice_history[0], slice_history[1], slice_history[2], slice_history[3], slice_history[4],
                        slice_history[5], label_history[0], label_history[1], label_history[2]};
 
-  // STAGE 2: ACTIVE TABLE SELECT
-  logic       correction_on;
+  // STAGE 2: TABLE SELECT AND READ REGISTER
+  // The select follows the R port that was read, so that test reads share this register
+  // and nothing else sits between the dout1 buffers and it.
   logic       use_table_0;
   logic       use_table_1;
+  logic       correction_read;   // correction on in the read cycle T
+  logic       correction_used;
   logic [9:0] correction;
 
-  assign correction_on = correction_enable && init_done;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      use_table_0 <= 1'b0;
-      use_table_1 <= 1'b0;
+      use_table_0     <= 1'b0;
+      use_table_1     <= 1'b0;
+      correction_read <= 1'b0;
+      correction_used <= 1'b0;
     end else begin
-      use_table_0 <= correction_on && !active_table;
-      use_table_1 <= correction_on && active_table;
+      use_table_0     <= table_read_0;
+      use_table_1     <= table_read_1;
+      correction_read <= correction_enable && init_done && !memory_test;
+      correction_used <= correction_read;
     end
   end
 
-  // Only word bits 15:6 are kept. The select also forces the correction to zero while
-  // correction is off, so read data of a disabled port never reaches the metrics.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      correction <= 10'd0;
-    end else begin
-      correction <= (table_rdata_0[15:6] & {10{use_table_0}}) | (table_rdata_1[15:6] & {10{use_table_1}});
-    end
+  always_ff @(posedge clk) begin
+    table_word <= (table_rdata_0 & {32{use_table_0}}) | (table_rdata_1 & {32{use_table_1}});
   end
+
+  // The zero comes after the register, so an unknown word of an unread port never
+  // reaches the metrics.
+  assign correction = table_word[15:6] & {10{correction_used}};
 
   // SAMPLE DELAY
-  // Reset, with that of the correction and the branch metrics, keeps unknown values out of
+  // Reset, with that of correction_used and the branch metrics, keeps unknown values out of
   // the path metrics in a four-state simulation.
   logic [9:0] sample_delay [4];
 

@@ -23,6 +23,11 @@ module register_file (
   output logic        histogram_arm_toggle,
   output logic        histogram_release_toggle,
 
+  // MEMORY TEST
+  output logic        memory_test,
+  output logic [1:0]  memory_macro,
+  output logic [8:0]  memory_row,
+
   output logic        irq
 );
 
@@ -34,6 +39,8 @@ module register_file (
   localparam logic [5:0] WORD_CAPTURE_CONTROL   = 6'd3;
   localparam logic [5:0] WORD_HISTOGRAM_CONTROL = 6'd4;
   localparam logic [5:0] WORD_CHANNEL_STATUS    = 6'd5;
+  localparam logic [5:0] WORD_MEMORY_TEST       = 6'd6;
+  localparam logic [5:0] WORD_MEMORY_ADDRESS    = 6'd7;
 
   logic [1:0] irq_status;
   logic [1:0] irq_enable;
@@ -43,7 +50,10 @@ module register_file (
   logic       histogram_frozen_seen;
   logic       write_strobe;
 
-  assign error        = word > WORD_CHANNEL_STATUS;
+  // START is refused in memory test, and ENABLE while a capture runs.
+  assign error        = (word > WORD_MEMORY_ADDRESS)
+                      | write & wdata[0] & (word == WORD_CAPTURE_CONTROL) & memory_test
+                      | write & wdata[0] & (word == WORD_MEMORY_TEST) & capture_busy;
   assign write_strobe = request & write & ~error;
 
   // READ MUX
@@ -55,6 +65,8 @@ module register_file (
       WORD_CAPTURE_CONTROL:   rdata = {29'h0, capture_done, capture_busy, 1'b0};
       WORD_HISTOGRAM_CONTROL: rdata = {29'h0, 1'b0, histogram_frozen, histogram_armed};
       WORD_CHANNEL_STATUS:    rdata = {31'h0, channel_ready};
+      WORD_MEMORY_TEST:       rdata = {31'h0, memory_test};
+      WORD_MEMORY_ADDRESS:    rdata = {14'h0, memory_macro, 7'h0, memory_row};
       default:                rdata = 32'h0;
     endcase
   end
@@ -98,6 +110,23 @@ module register_file (
       end
       if (write_strobe && word == WORD_HISTOGRAM_CONTROL && wdata[2]) begin
         histogram_release_toggle <= ~histogram_release_toggle;
+      end
+    end
+  end
+
+  // MEMORY TEST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_test  <= 1'b0;
+      memory_macro <= 2'd0;
+      memory_row   <= 9'd0;
+    end else begin
+      if (write_strobe && word == WORD_MEMORY_TEST) begin
+        memory_test <= wdata[0];
+      end
+      if (write_strobe && word == WORD_MEMORY_ADDRESS) begin
+        memory_macro <= wdata[17:16];
+        memory_row   <= wdata[8:0];
       end
     end
   end

@@ -4,7 +4,9 @@ module test_clock_mux (
   input  logic scan_clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic clk_out
+  input  logic scan_en,
+  output logic clk_out,
+  output logic scan_enable
 );
 
   // TEST MODE SYNCHRONIZER
@@ -56,5 +58,8 @@ module test_clock_mux (
     .select  (clock_select),
     .clk_out (clk_out)
   );
+
+  // SCAN ENABLE
+  assign scan_enable = scan_en & clock_select;
 
 endmodule

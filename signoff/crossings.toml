@@ -83,10 +83,11 @@ reason = "The AXI registers capture on scan_clk in this mode, and the tester hol
 scheme = "other"
 modes = ["capture"]
 from = ["u_host_interface.u_axi_slave.*", "u_host_interface.u_register_file.*",
-        "u_host_interface.u_capture_buffer.*", "u_host_interface.u_metric_histogram.*"]
+        "u_host_interface.u_capture_buffer.*", "u_host_interface.u_metric_histogram.*",
+        "u_host_interface.u_system_memory_test.*", "u_capture_0.*", "u_capture_1.*", "u_histogram.*"]
 to = ["u_host_interface.u_axi_slave.*", "u_host_interface.u_register_file.*",
       "u_host_interface.u_capture_buffer.*", "u_host_interface.u_metric_histogram.*",
-      "u_capture_0.*", "u_capture_1.*", "u_histogram.*"]
+      "u_host_interface.u_system_memory_test.*", "u_capture_0.*", "u_capture_1.*", "u_histogram.*"]
 reason = "Functional clk_axi to clk_sys paths, timed synchronously in functional mode. In capture the clk_axi registers move to scan_clk, and only one of scan_clk and clk_sys pulses in a pattern, so the launching register holds its scanned value while the other domain captures."
 
 # UNREAD INPUTS

@@ -32,12 +32,14 @@ module eq_detector_tb;
   localparam logic [15:0] CAPTURE_CONTROL_ADDRESS   = 16'h000C;
   localparam logic [15:0] HISTOGRAM_CONTROL_ADDRESS = 16'h0010;
   localparam logic [15:0] CHANNEL_STATUS_ADDRESS    = 16'h0014;
+  localparam logic [15:0] SYSTEM_MEMORY_TEST_BASE   = 16'h0018;   // MEMORY_TEST, MEMORY_ADDRESS, MEMORY_RW_DATA, MEMORY_R_DATA
   localparam logic [15:0] CONTROL_ADDRESS           = 16'h0100;
   localparam logic [15:0] STATUS_ADDRESS            = 16'h0104;
   localparam logic [15:0] TRIM_ADDRESS              = 16'h0108;
   localparam logic [15:0] STEP_ADDRESS              = 16'h010C;
   localparam logic [15:0] FRAME_COUNT_ADDRESS       = 16'h0110;
   localparam logic [15:0] SKIPPED_FRAMES_ADDRESS    = 16'h0114;
+  localparam logic [15:0] CHANNEL_MEMORY_TEST_BASE  = 16'h0118;
   localparam logic [15:0] LINEAR_BASE               = 16'h0200;
   localparam logic [15:0] QUAD_BASE                 = 16'h0280;
   localparam logic [15:0] LEVEL_BASE                = 16'h02C0;
@@ -54,6 +56,11 @@ module eq_detector_tb;
   localparam logic [31:0] TABLE_ADAPT  = 32'h004;
   localparam logic [31:0] CORRECTION   = 32'h008;
   localparam logic [31:0] SWAP_REQUEST = 32'h100;
+
+  localparam logic [15:0] MEMORY_SELECT_OFFSET = 16'h4;
+  localparam logic [15:0] MEMORY_RW_OFFSET     = 16'h8;
+  localparam logic [15:0] MEMORY_R_OFFSET      = 16'hC;
+  localparam logic [31:0] MEMORY_SELECT_MASK   = 32'h0003_01FF;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -387,10 +394,13 @@ module eq_detector_tb;
 
   // BOUNDARY MODEL
   bit  model_table_adapt = 1'b0;
-  bit  model_dirty = 1'b1;
+  bit  model_memory_test = 1'b0;
+  bit  model_dirty [2] = '{1'b1, 1'b0};
+  bit  model_collecting = 1'b0;
   bit  model_active = 1'b0;
   bit  model_swap_pending = 1'b0;
   int  model_sweep_last = -1;
+  int  model_copy_last = -1;
   int  model_frame_count = 0;
   int  model_skipped = 0;
 
@@ -752,8 +762,12 @@ module eq_detector_tb;
     model_table_adapt = 1'b0;
     model_active = 1'b0;
     model_swap_pending = 1'b0;
-    model_dirty = 1'b1;
+    model_memory_test = 1'b0;
+    model_dirty[0] = 1'b1;
+    model_dirty[1] = 1'b0;
+    model_collecting = 1'b0;
     model_sweep_last = -1;
+    model_copy_last = -1;
     model_frame_count = 0;
     model_skipped = 0;
   end
@@ -775,20 +789,24 @@ module eq_detector_tb;
     if (ch_in_reset || !entry.driven || !entry.boundary || d - DECISION_DELAY <= ch_release_edge)
       return;
     model_frame_count++;
-    if (!model_table_adapt) begin
-      if (model_swap_pending && d > model_sweep_last) begin
+    if (model_memory_test) begin
+      model_dirty[model_collecting] = 1'b1;
+    end else if (!model_table_adapt) begin
+      if (model_swap_pending && d > model_sweep_last && d > model_copy_last) begin
         model_active = ~model_active;
         model_swap_pending = 1'b0;
+        model_copy_last = d + SWEEP_CYCLES;
       end
-      model_dirty = 1'b1;
-    end else if (d <= model_sweep_last) begin
+      model_dirty[model_collecting] = 1'b1;
+    end else if (d <= model_sweep_last || d <= model_copy_last) begin
       model_skipped++;
-      model_dirty = 1'b1;
+      model_dirty[model_collecting] = 1'b1;
     end else begin
-      if (!model_dirty)
+      if (!model_dirty[model_collecting])
         model_active = ~model_active;
+      model_dirty[model_collecting] = 1'b0;
+      model_collecting = ~model_collecting;
       model_sweep_last = d + SWEEP_CYCLES;
-      model_dirty = 1'b0;
     end
   endtask
 
@@ -1247,6 +1265,8 @@ module eq_detector_tb;
     read_expect(IRQ_ENABLE_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": IRQ_ENABLE"});
     read_expect(CAPTURE_CONTROL_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": CAPTURE_CONTROL"});
     read_expect(HISTOGRAM_CONTROL_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": HISTOGRAM_CONTROL"});
+    read_expect(SYSTEM_MEMORY_TEST_BASE, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": system MEMORY_TEST"});
+    read_expect(SYSTEM_MEMORY_TEST_BASE + MEMORY_SELECT_OFFSET, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": system MEMORY_ADDRESS"});
     check(irq === 1'b0, {what, ": irq high after the system reset"});
   endtask
 
@@ -1256,6 +1276,8 @@ module eq_detector_tb;
     read_expect(TRIM_ADDRESS, TRIM_RESET, 32'hFFFF_FFFF, OKAY, {what, ": TRIM"});
     read_expect(STEP_ADDRESS, STEP_RESET, 32'hFFFF_FFFF, OKAY, {what, ": STEP"});
     read_expect(SKIPPED_FRAMES_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": SKIPPED_FRAMES"});
+    read_expect(CHANNEL_MEMORY_TEST_BASE, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": channel MEMORY_TEST"});
+    read_expect(CHANNEL_MEMORY_TEST_BASE + MEMORY_SELECT_OFFSET, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": channel MEMORY_ADDRESS"});
     if (coefficients) begin
       for (int i = 0; i < LINEAR_TAPS; i++)
         read_expect(LINEAR_BASE + 16'(4 * i), (i == MAIN_TAP) ? 32'd64 : 32'd0, 32'hFFFF_FFFF, OKAY,
@@ -1292,6 +1314,14 @@ module eq_detector_tb;
       wait_cycles(distance + 8);
     marker_edge = ch_edge + lead;
     schedule_marker(marker_edge);
+  endtask
+
+  // Restarts the frame counter and waits for the restart to reach the decision stage, so that no boundary
+  // comes there before the next marker, whatever the bench writes in between.
+  task automatic restart_frames();
+    int marker_edge;
+    place_marker(30, marker_edge);
+    wait_edge(marker_edge + DECISION_DELAY + 10);
   endtask
 
   // LATENCY
@@ -1781,7 +1811,7 @@ module eq_detector_tb;
 
   // REGISTER MAP
   task automatic test_register_map();
-    logic [15:0] unmapped [$] = '{16'h0018, 16'h00FC, 16'h0118, 16'h01FC, 16'h0240, 16'h027C, 16'h0298, 16'h02BC,
+    logic [15:0] unmapped [$] = '{16'h0028, 16'h00FC, 16'h0128, 16'h01FC, 16'h0240, 16'h027C, 16'h0298, 16'h02BC,
                                   16'h0300, 16'h07FC, 16'h2400, 16'h4000, 16'h8000, 16'hFFFC};
     logic [31:0] data;
     logic [1:0]  response;
@@ -1827,6 +1857,12 @@ module eq_detector_tb;
     read_expect(TRIM_ADDRESS, TRIM_RESET, 32'hFFFF_FFFF, OKAY, "TRIM with unlisted bits");
     write_okay(CAPTURE_CONTROL_ADDRESS, 32'h0);
     read_expect(CAPTURE_CONTROL_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, "CAPTURE_CONTROL after writing 0");
+    for (int i = 0; i < 2; i++) begin
+      logic [15:0] base = (i == 0) ? SYSTEM_MEMORY_TEST_BASE : CHANNEL_MEMORY_TEST_BASE;
+      write_okay(base + MEMORY_SELECT_OFFSET, 32'hFFFF_FFFF);
+      read_expect(base + MEMORY_SELECT_OFFSET, MEMORY_SELECT_MASK, 32'hFFFF_FFFF, OKAY, "MEMORY_ADDRESS all ones");
+      write_okay(base + MEMORY_SELECT_OFFSET, 32'h0);
+    end
 
     // Coefficients and levels, which change the datapath while they differ from their reset values
     hold_checks();
@@ -2287,7 +2323,8 @@ module eq_detector_tb;
   task automatic check_frame_registers(input string what);
     read_expect(FRAME_COUNT_ADDRESS, 32'(model_frame_count), 32'hFFFF_FFFF, OKAY, {what, ": FRAME_COUNT"});
     read_expect(SKIPPED_FRAMES_ADDRESS, 32'(model_skipped), 32'hFFFF_FFFF, OKAY, {what, ": SKIPPED_FRAMES"});
-    read_expect(STATUS_ADDRESS, {29'h0, ch_edge <= model_sweep_last, model_active, 1'b1}, 32'h7, OKAY, {what, ": STATUS"});
+    read_expect(STATUS_ADDRESS, {28'h0, ch_edge <= model_copy_last, ch_edge <= model_sweep_last, model_active, 1'b1}, 32'hF, OKAY,
+                {what, ": STATUS"});
   endtask
 
   task automatic set_control(input logic [31:0] value);
@@ -2555,7 +2592,8 @@ module eq_detector_tb;
     end
     read_expect(CONTROL_ADDRESS, 32'h008, 32'hFFFF_FFFF, OKAY, "CONTROL after the swap");
     read_expect(STATUS_ADDRESS, 32'h3, 32'h7, OKAY, "STATUS after the swap");
-    read_expect(TABLE_BASE, 32'h0, 32'hFFFF_FFFF, OKAY, "row 0 of the new shadow table");
+    wait_edge(model_copy_last + 10);
+    read_expect(TABLE_BASE, 32'hABCD_0500, 32'hFFFF_FFFF, OKAY, "row 0 of the new shadow table, copied from the new active one");
 
     // Table accesses refused by TABLE_ADAPT and by sweeps. A marker first restarts the frame counter,
     // so that no boundary falls inside the steps below unless the bench places it.
@@ -2775,6 +2813,714 @@ module eq_detector_tb;
     histogram_check("after test mode", 1000, 1'b0, 2);
   endtask
 
+  // FIXED REFERENCE FOR THE ADAPTIVE LOOPS
+  // Every table row is loaded LOAD_OFFSET steps high and every level LOAD_OFFSET below its target,
+  // so that z(m) matches the levels from the start. Only an error taken against the fixed PR target
+  // can then move the rows and, behind them, the levels.
+  localparam int LOAD_OFFSET   = 12;
+  localparam int CHECKED_ROWS  = 20;
+  localparam int CHECKED_SATURATED_ROWS = 4;
+  localparam int REFERENCE_BOUNDARIES = 11;
+
+  int row_hits [512];
+
+  // idx(m) as the loop forms it while trim and coefficients hold their reset values (y = x = sample)
+  function automatic int index_of(input int m);
+    int index = 0;
+    for (int k = 0; k < 6; k++)
+      if (signed'(record[ring(m - k + 2)].sample) > 0)
+        index |= 1 << (8 - k);
+    for (int k = 6; k < 9; k++)
+      if (record[ring(m - k)].bit_value)
+        index |= 1 << (8 - k);
+    return index;
+  endfunction
+
+  task automatic count_row_hits(input int first, input int last);
+    foreach (row_hits[r])
+      row_hits[r] = 0;
+    for (int e = first; e <= last; e++)
+      if (record[ring(e)].gate)
+        row_hits[index_of(e)]++;
+  endtask
+
+  // A true 11111 always slices as 11111, and its sample saturates at 127 against a target of 128,
+  // so these rows settle one step below zero.
+  function automatic int row_target(input int row);
+    return (row[8:4] == 5'h1F) ? -1 : 0;
+  endfunction
+
+  // With TABLE_STEP 1, sum / 2^n between the mean error and twice it makes a hit row move by
+  // between half and all of its error e: delta in [32e, 64e - 1] for e > 0 and [64e, 32e] for e < 0.
+  function automatic bit update_allowed(input int old_word, input int new_word, input int target, input int hits);
+    int error = target - (old_word >>> 6);
+    if (hits == 0 || error == 0)
+      return new_word == old_word;
+    if (error > 0)
+      return new_word >= old_word + 32 * error && new_word <= old_word + 64 * error - 1;
+    return new_word >= old_word + 64 * error && new_word <= old_word + 32 * error;
+  endfunction
+
+  // Slowest approach that the step rule allows: each update removes half the error, so from 12 steps
+  // the word falls 768, 384, 192, 96, 64, 32 and the correction reaches 0 at the fifth update.
+  function automatic int slowest_correction(input int updates, input int target);
+    int word = LOAD_OFFSET * 64;
+    for (int i = 0; i < updates; i++)
+      word = word + 32 * (target - (word >>> 6));
+    return word >>> 6;
+  endfunction
+
+  task automatic load_table_rows(input int word, input string what);
+    for (int row = 0; row < 512; row++)
+      write_expect(TABLE_BASE + 16'(4 * row), 32'(word), OKAY, $sformatf("%s: row %0d", what, row));
+    for (int i = 0; i < 6; i++) begin
+      int row = random_range(0, 511);
+      read_expect(TABLE_BASE + 16'(4 * row), 32'(word), 32'hFFFF_FFFF, OKAY, $sformatf("%s: row %0d read back", what, row));
+    end
+  endtask
+
+  // Levels only step toward z(m), which stays between target - LOAD_OFFSET and the target while the rows
+  // settle (one lower for branch 15, whose saturated rows start at 115 against a level of 116).
+  task automatic check_levels(input string what, input int margin, output int distance);
+    logic [31:0] data;
+    distance = 0;
+    for (int b = 0; b < 16; b++) begin
+      int level;
+      int low = RESET_LEVEL[b] - margin - ((b == 15 && margin == LOAD_OFFSET) ? 1 : 0);
+      read_okay(LEVEL_BASE + 16'(4 * b), data, what);
+      level = int'(signed'(data));
+      distance += RESET_LEVEL[b] - level;
+      if (level < low || level > RESET_LEVEL[b])
+        fail($sformatf("%s: LEVEL[%0d] at %0d, outside %0d to %0d", what, b, level, low, RESET_LEVEL[b]));
+      else
+        pass();
+    end
+  endtask
+
+  task automatic test_fixed_reference();
+    int          swap_edge;
+    int          boundary [REFERENCE_BOUNDARIES + 2];
+    int          rows [$];
+    int          word [2][$];
+    int          updates [2][$];
+    int          level_distance [$];
+    int          distance;
+    int          settled = 0;
+    logic [31:0] data;
+    stream_random(0);
+    power_on();
+    measure_latency("fixed reference");
+    model_hold = 1'b1;
+
+    // Host load of the tables and the levels. The copy after the swap loads table 0.
+    load_table_rows(LOAD_OFFSET * 64, "fixed reference: shadow load of table 1");
+    restart_frames();
+    set_control(SWAP_REQUEST);
+    place_marker(30, swap_edge);
+    wait_edge(swap_edge + DECISION_DELAY + 20);
+    check_frame_registers("fixed reference: host swap");
+    check(model_active == 1'b1, "bench: fixed reference: the host swap was not modelled");
+    wait_edge(model_copy_last + 20);
+    check_frame_registers("fixed reference: after the copy");
+    for (int i = 0; i < 6; i++) begin
+      int row = (i == 0) ? 0 : (i == 1) ? 511 : random_range(1, 510);
+      read_expect(TABLE_BASE + 16'(4 * row), 32'(LOAD_OFFSET * 64), 32'hFFFF_FFFF, OKAY,
+                  $sformatf("fixed reference: row %0d of table 0 after the copy", row));
+    end
+    for (int b = 0; b < 16; b++) begin
+      write_okay(LEVEL_BASE + 16'(4 * b), 32'(RESET_LEVEL[b] - LOAD_OFFSET));
+      read_expect(LEVEL_BASE + 16'(4 * b), 32'(RESET_LEVEL[b] - LOAD_OFFSET), 32'hFFFF_FFFF, OKAY,
+                  $sformatf("fixed reference: LEVEL[%0d] as loaded", b));
+    end
+    write_okay(STEP_ADDRESS, 32'h0000_0140);
+    set_control(CORRECTION);
+
+    // Rows that the stream hits most, a few of them with saturated samples
+    wait_cycles(FRAME_LENGTH);
+    count_row_hits(ch_edge - FRAME_LENGTH + 50, ch_edge - 10);
+    for (int round = 0; round < 2; round++) begin
+      int wanted = (round == 0) ? CHECKED_ROWS : CHECKED_SATURATED_ROWS;
+      for (int n = 0; n < wanted; n++) begin
+        int best = -1;
+        for (int row = 0; row < 512; row++)
+          if ((row_target(row) == -round) && row_hits[row] >= 16 && (best < 0 || row_hits[row] > row_hits[best]))
+            best = row;
+        if (best < 0)
+          break;
+        rows.push_back(best);
+        row_hits[best] = 0;
+      end
+    end
+    if (rows.size() < 12) begin
+      fail($sformatf("bench: fixed reference: only %0d rows are hit often enough", rows.size()));
+      return;
+    end
+    foreach (rows[i]) begin
+      word[0].push_back(LOAD_OFFSET * 64);
+      word[1].push_back(LOAD_OFFSET * 64);
+      updates[0].push_back(0);
+      updates[1].push_back(0);
+    end
+
+    // Adaptation from the loaded state
+    restart_frames();
+    set_control(CORRECTION | TABLE_ADAPT | LEVEL_ADAPT);
+    place_marker(40, boundary[1]);
+    for (int k = 2; k <= REFERENCE_BOUNDARIES + 1; k++)
+      boundary[k] = boundary[k - 1] + FRAME_LENGTH;
+    for (int k = 1; k <= REFERENCE_BOUNDARIES; k++) begin
+      bit    table_used = model_active;
+      int    decision_edge = boundary[k] + DECISION_DELAY;
+      string what = $sformatf("fixed reference, boundary %0d", k);
+
+      wait_edge(decision_edge + 30);
+      check_frame_registers(what);
+      if (k == 1)
+        check(model_active == table_used, $sformatf("bench: %s: the boundary model gives no clear-only sweep", what));
+      else
+        check(model_active != table_used, $sformatf("bench: %s: the boundary model gives no swap", what));
+      check_levels({what, ": levels"}, LOAD_OFFSET, distance);
+      level_distance.push_back(distance);
+
+      // The sweep of boundary k updated the table that was active in frame k - 1
+      if (k >= 2)
+        count_row_hits(boundary[k - 1] + FIRST_ACCUMULATED, boundary[k] - 1);
+      wait_edge(decision_edge + SWEEP_CYCLES + 20);
+      foreach (rows[i]) begin
+        int new_word;
+        int old_word = word[(k == 1) ? !table_used : table_used][i];
+        if (ch_edge + 40 >= boundary[k + 1] + DECISION_DELAY) begin
+          fail($sformatf("bench: %s: rows still being read at the next boundary", what));
+          break;
+        end
+        read_okay(TABLE_BASE + 16'(4 * rows[i]), data, what);
+        new_word = int'(signed'(data[15:0]));
+        if (data[31:16] !== 16'h0)
+          fail($sformatf("%s: row %0d reads 0x%08h, bits 31:16 not 0", what, rows[i], data));
+        if (k == 1) begin
+          check(new_word == old_word, $sformatf("%s: row %0d of table %0d at %0d after the clear-only sweep, expected %0d",
+                                           what, rows[i], !table_used, new_word, old_word));
+          continue;
+        end
+        if (!update_allowed(old_word, new_word, row_target(rows[i]), row_hits[rows[i]]))
+          fail($sformatf("%s: row %0d of table %0d went from %0d to %0d with %0d hits, outside the step rule toward %0d",
+                         what, rows[i], table_used, old_word, new_word, row_hits[rows[i]], row_target(rows[i]) * 64));
+        else
+          pass();
+        word[table_used][i] = new_word;
+        if (row_hits[rows[i]] > 0)
+          updates[table_used][i]++;
+      end
+    end
+
+    // Both tables end at the channel's own corrections, the levels at their targets
+    for (int t = 0; t < 2; t++)
+      foreach (rows[i]) begin
+        int correction = word[t][i] >>> 6;
+        int limit = slowest_correction(updates[t][i], row_target(rows[i]));
+        if (limit == row_target(rows[i]))
+          settled++;
+        check(correction >= row_target(rows[i]) && correction <= limit,
+              $sformatf("fixed reference: row %0d of table %0d ends at correction %0d (word %0d) after %0d updates, expected %0d to %0d",
+                        rows[i], t, correction, word[t][i], updates[t][i], row_target(rows[i]), limit));
+      end
+    check(settled >= 24, $sformatf("bench: fixed reference: only %0d row trajectories had enough updates to settle", settled));
+    check_levels("fixed reference: final levels", 1, distance);
+    begin
+      string trace = "";
+      foreach (level_distance[i])
+        trace = {trace, $sformatf(" %0d", level_distance[i])};
+      $display("fixed reference: %0d rows checked, summed level distance to target %0d as loaded, then%s, finally %0d",
+               rows.size(), 16 * LOAD_OFFSET, trace, distance);
+    end
+    set_control(CORRECTION);
+    set_control(32'h0);
+  endtask
+
+  // FREEZE DURING A SWEEP
+  // An all-one stream hits row 511 alone, which the sweep reaches last, so the freeze lands before
+  // the sweep writes that row.
+  task automatic test_freeze();
+    localparam int OFFSET = -5;
+    localparam int ROW = 511;
+    int          first_edge;
+    int          second_edge;
+    int          sum = 0;
+    int          hits = 0;
+    int          expected;
+    int          other = random_range(1, 510);
+    logic [31:0] host_word = random32();
+    logic [31:0] other_word = random32();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          busy = 1'b0;
+    stream_constant(1'b1, OFFSET);
+    power_on();
+    wait_cycles(MODEL_GUARD);
+    write_okay(STEP_ADDRESS, 32'h0000_0100);
+    restart_frames();
+    set_control(CORRECTION | TABLE_ADAPT);
+    place_marker(40, first_edge);
+    second_edge = first_edge + FRAME_LENGTH;
+
+    // Sweep of the first update
+    wait_edge(second_edge - 1);
+    for (int e = first_edge + FIRST_ACCUMULATED; e < second_edge; e++) begin
+      if (!record[ring(e)].model_known || !record[ring(e)].gate)
+        fail($sformatf("bench: freeze: sample %0d has no model value", e));
+      sum += int'(signed'(record[ring(e)].err));
+      hits++;
+    end
+    expected = saturate(table_delta(sum, hits, 1), 16);
+    while (!busy && ch_edge < second_edge + DECISION_DELAY + 200) begin
+      read_register(STATUS_ADDRESS, data, response);
+      busy = response === OKAY && data[2];
+    end
+    if (!busy) begin
+      fail("freeze: STATUS.SWEEP_BUSY never rose after the boundary");
+      return;
+    end
+    wait_cycles(random_range(0, 300));
+
+    // Freeze while the sweep runs
+    set_control(CORRECTION);
+    $display("freeze: TABLE_ADAPT cleared %0d cycles before the sweep ends, row %0d due to become %0d from %0d hits",
+             model_sweep_last - ch_edge, ROW, expected, hits);
+    read_expect(STATUS_ADDRESS, {29'h0, 1'b1, model_active, 1'b1}, 32'h7, OKAY, "freeze: STATUS just after the freeze");
+    check(ch_edge + 40 < model_sweep_last, "bench: freeze: the freeze came too late in the sweep");
+    write_expect(TABLE_BASE + 16'(4 * ROW), host_word, SLVERR, "freeze: write of the swept row during the sweep");
+    write_expect(TABLE_BASE + 16'(4 * other), other_word, SLVERR, "freeze: write of another row during the sweep");
+    read_expect(TABLE_BASE + 16'(4 * ROW), 32'h0, 32'hFFFF_FFFF, SLVERR, "freeze: read during the sweep");
+    wait_edge(model_sweep_last - 60);
+    read_expect(STATUS_ADDRESS, {29'h0, 1'b1, model_active, 1'b1}, 32'h7, OKAY, "freeze: STATUS near the end of the sweep");
+    wait_edge(model_sweep_last + 10);
+    read_expect(STATUS_ADDRESS, {29'h0, 1'b0, model_active, 1'b1}, 32'h7, OKAY, "freeze: STATUS after the sweep");
+
+    // The sweep finished its row, and the refused writes left nothing
+    read_expect(TABLE_BASE + 16'(4 * ROW), {16'h0, 16'(expected)}, 32'hFFFF_FFFF, OKAY,
+                $sformatf("freeze: row %0d as the sweep left it (%0d hits, sum %0d)", ROW, hits, sum));
+    read_expect(TABLE_BASE + 16'(4 * other), 32'h0, 32'hFFFF_FFFF, OKAY, $sformatf("freeze: row %0d after its refused write", other));
+    write_expect(TABLE_BASE + 16'(4 * ROW), host_word, OKAY, "freeze: write of the swept row after the sweep");
+    write_expect(TABLE_BASE + 16'(4 * other), other_word, OKAY, "freeze: write of another row after the sweep");
+
+    // Host values through later boundaries, frozen and then with a clear-only sweep
+    for (int k = 1; k <= 4; k++) begin
+      int    boundary_edge = second_edge + k * FRAME_LENGTH;
+      string what = $sformatf("freeze: %0d boundaries later", k);
+      if (k == 4)
+        set_control(CORRECTION | TABLE_ADAPT);
+      wait_edge(boundary_edge + DECISION_DELAY + ((k == 4) ? SWEEP_CYCLES + 20 : 30));
+      check_frame_registers(what);
+      read_expect(TABLE_BASE + 16'(4 * ROW), host_word, 32'hFFFF_FFFF, OKAY, $sformatf("%s: row %0d", what, ROW));
+      read_expect(TABLE_BASE + 16'(4 * other), other_word, 32'hFFFF_FFFF, OKAY, $sformatf("%s: row %0d", what, other));
+    end
+    set_control(CORRECTION);
+    set_control(32'h0);
+  endtask
+
+  // MEMORY TEST
+  // Macros 0 to 3 are the channel side's MACRO 0 to 3, and 4 to 6 the system side's MACRO 0 to 2.
+  localparam int MACROS           = 7;
+  localparam int HOST_CORRECTION  = 3;
+
+  logic [31:0] macro_word [MACROS][512];
+  bit          macro_known [MACROS][512];
+
+  function automatic string macro_name(input int macro);
+    case (macro)
+      0:       return "u_corr_table_0";
+      1:       return "u_corr_table_1";
+      2:       return "u_error_acc_0";
+      3:       return "u_error_acc_1";
+      4:       return "u_capture_0";
+      5:       return "u_capture_1";
+      default: return "u_histogram";
+    endcase
+  endfunction
+
+  function automatic bit macro_channel(input int macro);
+    return macro < 4;
+  endfunction
+
+  function automatic logic [15:0] macro_base(input int macro);
+    return macro_channel(macro) ? CHANNEL_MEMORY_TEST_BASE : SYSTEM_MEMORY_TEST_BASE;
+  endfunction
+
+  function automatic logic [31:0] macro_select(input int macro, input int row);
+    logic [1:0] select = 2'(macro_channel(macro) ? macro : macro - 4);
+    return {14'h0, select, 7'h0, 9'(row)};
+  endfunction
+
+  function automatic int macro_rows(input int macro);
+    return (macro == 6) ? 256 : 512;
+  endfunction
+
+  // Rows 0 and the last, then every address bit set alone and cleared alone, so that an address bit
+  // that is stuck or shorted lands two of them on one row.
+  task automatic memory_test_rows(input int macro, output int rows [$]);
+    int last = macro_rows(macro) - 1;
+    rows = '{0, last};
+    for (int b = 0; (1 << b) < macro_rows(macro); b++) begin
+      rows.push_back(1 << b);
+      rows.push_back(last ^ (1 << b));
+    end
+  endtask
+
+  task automatic memory_enter(input bit channel, input string what);
+    logic [15:0] base = channel ? CHANNEL_MEMORY_TEST_BASE : SYSTEM_MEMORY_TEST_BASE;
+    if (channel && ch_edge < model_copy_last + 20)
+      wait_edge(model_copy_last + 20);
+    write_expect(base, 32'h1, OKAY, {what, ": setting MEMORY_TEST.ENABLE"});
+    if (channel)
+      model_memory_test = 1'b1;
+    read_expect(base, 32'h1, 32'hFFFF_FFFF, OKAY, {what, ": MEMORY_TEST in memory test"});
+  endtask
+
+  // Leaving channel memory test dirties both accumulators and copies the active table into the shadow.
+  // The copy ends 1,040 cycles after the cycle in which the channel side took the write, which lies
+  // before the response, so the bench's end is late by the response's crossing at most.
+  task automatic memory_leave(input bit channel, input string what);
+    logic [15:0] base = channel ? CHANNEL_MEMORY_TEST_BASE : SYSTEM_MEMORY_TEST_BASE;
+    write_expect(base, 32'h0, OKAY, {what, ": clearing MEMORY_TEST.ENABLE"});
+    if (channel) begin
+      model_memory_test = 1'b0;
+      model_dirty[0] = 1'b1;
+      model_dirty[1] = 1'b1;
+      model_copy_last = ch_edge + SWEEP_CYCLES;
+      for (int row = 0; row < 512; row++) begin
+        macro_word[!model_active][row] = macro_word[model_active][row];
+        macro_known[!model_active][row] = macro_known[model_active][row];
+      end
+    end else begin
+      for (int row = 0; row < 256; row++)
+        macro_known[6][row] = 1'b0;
+    end
+  endtask
+
+  task automatic memory_write(input int macro, input int row, input logic [31:0] value, input string what);
+    write_okay(macro_base(macro) + MEMORY_SELECT_OFFSET, macro_select(macro, row));
+    write_expect(macro_base(macro) + MEMORY_RW_OFFSET, value, OKAY, what);
+    macro_word[macro][row % macro_rows(macro)] = value;
+    macro_known[macro][row % macro_rows(macro)] = 1'b1;
+  endtask
+
+  task automatic memory_read(input int macro, input int row, input bit r_port, input string what);
+    write_okay(macro_base(macro) + MEMORY_SELECT_OFFSET, macro_select(macro, row));
+    read_expect(macro_base(macro) + (r_port ? MEMORY_R_OFFSET : MEMORY_RW_OFFSET), macro_word[macro][row % macro_rows(macro)],
+                32'hFFFF_FFFF, OKAY, what);
+  endtask
+
+  // One port of one macro: refused outside memory test, then a pattern written through RW and read
+  // back through the port, with the domain's other macros left as they were.
+  task automatic memory_part(input int macro, input bit r_port);
+    string       port_name = "RW";
+    string       what;
+    logic [15:0] base = macro_base(macro);
+    logic [15:0] data_address = base + (r_port ? MEMORY_R_OFFSET : MEMORY_RW_OFFSET);
+    int          rows [$];
+    int          probe;
+    int          first = macro_channel(macro) ? 0 : 4;
+    int          last = macro_channel(macro) ? 3 : 6;
+    if (r_port)
+      port_name = "R";
+    what = $sformatf("memory test %s %s port", macro_name(macro), port_name);
+    memory_test_rows(macro, rows);
+    probe = rows[2];
+
+    // Outside memory test
+    write_okay(base + MEMORY_SELECT_OFFSET, macro_select(macro, probe));
+    read_expect(base + MEMORY_SELECT_OFFSET, macro_select(macro, probe), 32'hFFFF_FFFF, OKAY, {what, ": MEMORY_ADDRESS"});
+    read_expect(data_address, 32'h0, 32'hFFFF_FFFF, SLVERR, {what, ": read outside memory test"});
+    write_expect(base + MEMORY_RW_OFFSET, ~macro_word[macro][probe], SLVERR, {what, ": write outside memory test"});
+    if (r_port)
+      write_expect(base + MEMORY_R_OFFSET, random32(), OKAY, {what, ": write of the read-only MEMORY_R_DATA"});
+
+    memory_enter(macro_channel(macro), what);
+    if (macro_known[macro][probe])
+      memory_read(macro, probe, 1'b0, $sformatf("%s: row %0d after the write refused outside memory test", what, probe));
+
+    // Pattern
+    foreach (rows[i]) begin
+      logic [31:0] value = random32();
+      if (i < 2)
+        value = (i == 0) ^ r_port ? 32'hFFFF_FFFF : 32'h0;
+      memory_write(macro, rows[i], value, $sformatf("%s: write of row %0d", what, rows[i]));
+    end
+    foreach (rows[i])
+      memory_read(macro, rows[i], r_port, $sformatf("%s: row %0d", what, rows[i]));
+    read_expect(base + MEMORY_SELECT_OFFSET, macro_select(macro, rows[rows.size() - 1]), 32'hFFFF_FFFF, OKAY,
+                {what, ": MEMORY_ADDRESS after test accesses"});
+    if (macro == 6) begin
+      memory_write(macro, 256 + 5, random32(), {what, ": write of row 5 with ROW bit 8 set"});
+      memory_read(macro, 5, r_port, {what, ": row 5 written with ROW bit 8 set"});
+    end
+
+    // The domain's other macros
+    for (int other = first; other <= last; other++)
+      if (other != macro)
+        for (int i = 0; i < 2; i++)
+          if (macro_known[other][rows[i] % macro_rows(other)])
+            memory_read(other, rows[i] % macro_rows(other), 1'b0,
+                        $sformatf("%s: row %0d of %s", what, rows[i] % macro_rows(other), macro_name(other)));
+
+    memory_leave(macro_channel(macro), what);
+  endtask
+
+  task automatic memory_test_channel();
+    string       what = "memory test channel side";
+    int          boundary [4];
+    int          rows [$];
+    int          word;
+    int          sum = 0;
+    int          hits = 0;
+    logic [31:0] host_word = {16'(random32()), 16'(HOST_CORRECTION * 64)};
+
+    // Shadow table refused in memory test, and entering refused during the copy that leaving starts
+    memory_enter(1'b1, what);
+    read_expect(TABLE_BASE + 16'h1C, 32'h0, 32'hFFFF_FFFF, SLVERR, {what, ": shadow table read in memory test"});
+    write_expect(TABLE_BASE + 16'h1C, random32(), SLVERR, {what, ": shadow table write in memory test"});
+    memory_leave(1'b1, what);
+    write_expect(CHANNEL_MEMORY_TEST_BASE, 32'h1, SLVERR, {what, ": setting ENABLE during the copy"});
+    read_expect(CHANNEL_MEMORY_TEST_BASE, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": MEMORY_TEST after the refused write"});
+    read_expect(STATUS_ADDRESS, {28'h0, 1'b1, 1'b0, model_active, 1'b1}, 32'hF, OKAY, {what, ": STATUS during the copy"});
+    read_expect(TABLE_BASE + 16'h1C, 32'h0, 32'hFFFF_FFFF, SLVERR, {what, ": shadow table read during the copy"});
+    read_expect(CHANNEL_MEMORY_TEST_BASE + MEMORY_RW_OFFSET, 32'h0, 32'hFFFF_FFFF, SLVERR,
+                {what, ": test read after the refused ENABLE"});
+
+    for (int macro = 0; macro < 4; macro++) begin
+      memory_part(macro, 1'b0);
+      memory_part(macro, 1'b1);
+    end
+
+    // The copy leaves the shadow holding the active table's words
+    wait_edge(model_copy_last + 20);
+    check_frame_registers({what, ": after the last copy"});
+    memory_test_rows(0, rows);
+    foreach (rows[i])
+      read_expect(TABLE_BASE + 16'(4 * rows[i]), macro_word[!model_active][rows[i]], 32'hFFFF_FFFF, OKAY,
+                  $sformatf("%s: shadow row %0d after the copy", what, rows[i]));
+
+    // The loop reads the active table as the host left it
+    memory_enter(1'b1, what);
+    memory_write(int'(model_active), 0, host_word, {what, ": active row 0 for the loop"});
+    set_control(CORRECTION);
+    hold_checks();
+    memory_leave(1'b1, what);
+    correction_old = HOST_CORRECTION;
+    correction_new = HOST_CORRECTION;
+    correction_from = 1 << 30;
+    resume_checks();
+    wait_cycles(MODEL_GUARD);
+    restart_frames();
+    capture_check({what, ": correction from the active table left in memory test"}, '{0, 1, 2, 3, 400, 1023});
+
+    // Both accumulators dirty: two clear-only sweeps, then an update of the table
+    wait_edge(model_copy_last + 20);
+    restart_frames();
+    set_control(CORRECTION | TABLE_ADAPT);
+    place_marker(40, boundary[1]);
+    for (int k = 2; k <= 3; k++) begin
+      boundary[k] = boundary[k - 1] + SWEEP_CYCLES + 60;
+      schedule_marker(boundary[k]);
+    end
+    word = int'(signed'(host_word[15:0]));
+    for (int k = 1; k <= 3; k++) begin
+      bit table_used = model_active;
+      wait_edge(boundary[k] + DECISION_DELAY + 30);
+      check_frame_registers($sformatf("%s: boundary %0d after memory test", what, k));
+      check((model_active != table_used) == (k == 3), $sformatf("bench: %s: boundary %0d not modelled as planned", what, k));
+    end
+    for (int e = boundary[2] + FIRST_ACCUMULATED; e < boundary[3]; e++) begin
+      if (!record[ring(e)].model_known)
+        fail($sformatf("bench: %s: sample %0d has no model value", what, e));
+      sum += int'(signed'(record[ring(e)].err));
+      hits++;
+    end
+    word = saturate(word + table_delta(sum, hits, 2), 16);
+    wait_edge(model_sweep_last + 20);
+    read_expect(TABLE_BASE, {16'h0, 16'(word)}, 32'hFFFF_FFFF, OKAY,
+                $sformatf("%s: row 0 updated from %0d hits at the third boundary", what, hits));
+
+    // The other rows hold test patterns, so the correction goes off before the stream changes
+    hold_checks();
+    set_control(32'h0);
+    correction_old = 0;
+    correction_new = 0;
+    resume_checks();
+  endtask
+
+  task automatic memory_test_system();
+    string       what = "memory test system side";
+    logic [31:0] capture_state;
+    for (int macro = 4; macro < MACROS; macro++) begin
+      memory_part(macro, 1'b0);
+      memory_part(macro, 1'b1);
+    end
+
+    // Capture and histogram refused in memory test, and MACRO 3 names no macro
+    memory_enter(1'b0, what);
+    read_expect(CAPTURE_BASE + 16'(4 * random_range(0, 1023)), 32'h0, 32'hFFFF_FFFF, SLVERR, {what, ": capture read in memory test"});
+    read_expect(HISTOGRAM_BASE + 16'(4 * random_range(0, 255)), 32'h0, 32'hFFFF_FFFF, SLVERR,
+                {what, ": histogram read in memory test"});
+    read_okay(CAPTURE_CONTROL_ADDRESS, capture_state, what);
+    write_expect(CAPTURE_CONTROL_ADDRESS, 32'h1, SLVERR, {what, ": START in memory test"});
+    read_expect(CAPTURE_CONTROL_ADDRESS, capture_state & 32'h4, 32'h7, OKAY, {what, ": CAPTURE_CONTROL after the refused START"});
+    for (int macro = 4; macro < MACROS; macro++)
+      memory_write(macro, 5, random32(), $sformatf("%s: row 5 of %s", what, macro_name(macro)));
+    write_okay(SYSTEM_MEMORY_TEST_BASE + MEMORY_SELECT_OFFSET, {14'h0, 2'd3, 16'h5});
+    read_expect(SYSTEM_MEMORY_TEST_BASE + MEMORY_RW_OFFSET, 32'h0, 32'hFFFF_FFFF, SLVERR, {what, ": RW read with MACRO 3"});
+    write_expect(SYSTEM_MEMORY_TEST_BASE + MEMORY_RW_OFFSET, random32(), SLVERR, {what, ": RW write with MACRO 3"});
+    read_expect(SYSTEM_MEMORY_TEST_BASE + MEMORY_R_OFFSET, 32'h0, 32'hFFFF_FFFF, SLVERR, {what, ": R read with MACRO 3"});
+    write_expect(SYSTEM_MEMORY_TEST_BASE + MEMORY_R_OFFSET, random32(), OKAY, {what, ": R write with MACRO 3"});
+    for (int macro = 4; macro < MACROS; macro++)
+      memory_read(macro, 5, 1'b0, $sformatf("%s: row 5 of %s after the accesses with MACRO 3", what, macro_name(macro)));
+    memory_leave(1'b0, what);
+
+    // Entering refused while a capture is armed, then capture and histogram in normal use
+    write_okay(CAPTURE_CONTROL_ADDRESS, 32'h1);
+    write_expect(SYSTEM_MEMORY_TEST_BASE, 32'h1, SLVERR, {what, ": setting ENABLE with a capture armed"});
+    read_expect(SYSTEM_MEMORY_TEST_BASE, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": MEMORY_TEST after the refused write"});
+    capture_check({what, ": capture after memory test"}, '{});
+    histogram_check({what, ": histogram after memory test"}, 1000, 1'b1, 2);
+    histogram_release({what, ": histogram after memory test"});
+  endtask
+
+  task automatic test_memory();
+    stream_random(2);
+    power_on();
+    for (int macro = 0; macro < MACROS; macro++)
+      for (int row = 0; row < 512; row++) begin
+        macro_word[macro][row] = 32'h0;
+        macro_known[macro][row] = macro_channel(macro);
+      end
+    measure_latency("memory test");
+    stream_constant(1'b0, 5);
+    memory_test_channel();
+    memory_test_system();
+    stream_random(2);
+    measure_latency("after memory test");
+  endtask
+
+  // HOST LOAD
+  // A host load reaches the shadow, a swap makes it active, and the copy that follows gives the
+  // other table the same words, so adaptation goes on from the load whichever table is active.
+  task automatic test_host_load();
+    localparam int OFFSET = 5;
+    localparam int CHECKED = 16;
+    int          swap_edge;
+    int          boundary [6];
+    int          refused = random_range(1, 511);
+    int          rows [$];
+    int          word [2];
+    int          table_step;
+    logic [31:0] host [512];
+    stream_random(2);
+    power_on();
+
+    // scan_en in functional mode
+    scan_en = 1'b1;
+    measure_latency("scan_en high in functional mode");
+    wait_cycles(MODEL_GUARD);
+    capture_check("scan_en high in functional mode", '{0, 1, 2, 3, 700, 1023});
+    scan_en = 1'b0;
+    stream_constant(1'b0, OFFSET);
+
+    // Copy length: a boundary in the first cycle after the copy is not skipped
+    restart_frames();
+    set_control(SWAP_REQUEST);
+    place_marker(30, swap_edge);
+    wait_edge(swap_edge + DECISION_DELAY + 40);
+    read_expect(CONTROL_ADDRESS, 32'h0, 32'h100, OKAY, "copy length: SWAP_REQUEST after the swap");
+    check_frame_registers("copy length: during the copy");
+    set_control(TABLE_ADAPT);
+    schedule_marker(swap_edge + SWEEP_CYCLES + 1);
+    wait_edge(swap_edge + SWEEP_CYCLES + 1 + DECISION_DELAY + 30);
+    check_frame_registers("copy length: boundary in the first cycle after the copy");
+    check(model_skipped == 0 && ch_edge <= model_sweep_last, "bench: copy length: the boundary was not modelled as a clear-only sweep");
+    set_control(32'h0);
+    wait_edge(model_sweep_last + 20);
+
+    // Host load of every row of the shadow table
+    foreach (host[row])
+      host[row] = random32();
+    host[0][15:0] = 16'(HOST_CORRECTION * 64);
+    for (int row = 0; row < 512; row++)
+      write_expect(TABLE_BASE + 16'(4 * row), host[row], OKAY, $sformatf("host load: row %0d", row));
+    restart_frames();
+    set_control(CORRECTION | SWAP_REQUEST);
+    place_marker(30, swap_edge);
+    correction_new = HOST_CORRECTION;
+    correction_from = swap_edge + FIRST_ACCUMULATED;
+    wait_edge(swap_edge + DECISION_DELAY + 40);
+    check_frame_registers("host load: copy after the swap");
+    read_expect(CONTROL_ADDRESS, 32'h8, 32'h10F, OKAY, "host load: CONTROL after the swap");
+
+    // Busy window: table accesses refused, and a boundary in its last cycle skipped
+    for (int i = 0; i < 3; i++) begin
+      write_expect(TABLE_BASE + 16'(4 * refused), ~host[refused], SLVERR, $sformatf("host load: write %0d during the copy", i));
+      read_expect(TABLE_BASE + 16'(4 * refused), 32'h0, 32'hFFFF_FFFF, SLVERR, $sformatf("host load: read %0d during the copy", i));
+      wait_cycles(random_range(50, 150));
+    end
+    set_control(CORRECTION | TABLE_ADAPT);
+    if (ch_edge + 20 >= swap_edge + SWEEP_CYCLES)
+      fail("bench: host load: too late for a marker in the last cycle of the copy");
+    schedule_marker(swap_edge + SWEEP_CYCLES);
+    wait_edge(swap_edge + SWEEP_CYCLES + DECISION_DELAY + 30);
+    check_frame_registers("host load: boundary in the last cycle of the copy");
+    check(model_skipped == 1, "bench: host load: the boundary in the copy was not modelled as skipped");
+
+    // Every row of the new shadow holds the host's word
+    set_control(CORRECTION);
+    for (int row = 0; row < 512; row++)
+      read_expect(TABLE_BASE + 16'(4 * row), host[row], 32'hFFFF_FFFF, OKAY, $sformatf("host load: row %0d of the copy", row));
+
+    // Adaptive swaps from the load. Only row 0 is hit, so every other row keeps the host's word.
+    rows.push_back(511);
+    for (int i = 1; i < CHECKED; i++)
+      rows.push_back(random_range(1, 510));
+    word[0] = int'(signed'(host[0][15:0]));
+    word[1] = word[0];
+    table_step = 2;
+    restart_frames();
+    set_control(CORRECTION | TABLE_ADAPT);
+    place_marker(40, boundary[1]);
+    for (int k = 2; k <= 5; k++)
+      boundary[k] = boundary[k - 1] + FRAME_LENGTH;
+    for (int k = 1; k <= 4; k++) begin
+      bit    table_used = model_active;
+      string what = $sformatf("host load: adaptive boundary %0d", k);
+      wait_edge(boundary[k] - 1);
+      if (k >= 2) begin
+        int sum = 0;
+        int hits = 0;
+        for (int e = boundary[k - 1] + FIRST_ACCUMULATED; e < boundary[k]; e++) begin
+          if (!record[ring(e)].model_known)
+            fail($sformatf("bench: %s: sample %0d has no model value", what, e));
+          sum += int'(signed'(record[ring(e)].err));
+          hits++;
+        end
+        word[table_used] = saturate(word[table_used] + table_delta(sum, hits, table_step), 16);
+        correction_old = correction_of(word[table_used]);
+        correction_new = correction_of(word[!table_used]);
+        correction_from = boundary[k] + FIRST_ACCUMULATED;
+      end
+      wait_edge(boundary[k] + DECISION_DELAY + SWEEP_CYCLES + 20);
+      check_frame_registers(what);
+      check((model_active != table_used) == (k >= 2), $sformatf("bench: %s: swap not as planned", what));
+      if (k >= 2)
+        read_expect(TABLE_BASE, {16'h0, 16'(word[table_used])}, 32'hFFFF_FFFF, OKAY,
+                    $sformatf("%s: row 0 of table %0d, updated from the host's correction", what, table_used));
+      else
+        read_expect(TABLE_BASE, host[0], 32'hFFFF_FFFF, OKAY, $sformatf("%s: row 0 after the clear-only sweep", what));
+      foreach (rows[i])
+        read_expect(TABLE_BASE + 16'(4 * rows[i]), host[rows[i]], 32'hFFFF_FFFF, OKAY,
+                    $sformatf("%s: row %0d of table %0d", what, rows[i], !model_active));
+    end
+    $display("host load: row 0 corrections %0d in table 0 and %0d in table 1 after four boundaries",
+             correction_of(word[0]), correction_of(word[1]));
+    set_control(CORRECTION);
+  endtask
+
   // CASES
   // A comma-separated list of case folders, each played from its own reset before the test itself.
   task automatic play_cases(input string list, input bit print_figures);
@@ -2806,6 +3552,10 @@ module eq_detector_tb;
       "frames":        test_frames();
       "collisions":    test_collisions();
       "testmode":      test_testmode();
+      "fixed_reference": test_fixed_reference();
+      "freeze":        test_freeze();
+      "memory_test":   test_memory();
+      "host_load":     test_host_load();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(LATENCY + 10);

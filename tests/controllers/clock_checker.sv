@@ -10,6 +10,8 @@ module clock_checker #(
   input logic clock_select,
   input logic clock_gated,
   input logic clk_out,
+  input logic scan_en,
+  input logic scan_enable,
   input logic active
 );
 
@@ -66,6 +68,19 @@ module clock_checker #(
     end
   end
 
+  // SCAN ENABLE
+  // Checked just after any of the three moves, once the AND has settled.
+  always @(scan_en or clock_select or scan_enable) begin
+    #0.001;
+    if (active) begin
+      if (scan_enable !== 1'b0 && clock_select === 1'b0) begin
+        fail("scan enable high while the functional clock is selected");
+      end else if (clock_select === 1'b1 && scan_enable !== scan_en) begin
+        fail("scan enable differs from scan_en while scan_clk is selected");
+      end
+    end
+  end
+
   // PULSE COUNTS
   always @(posedge clk_func) begin
     func_edges++;
@@ -75,6 +90,9 @@ module clock_checker #(
     if (clock_select) begin
       scan_pulses++;
     end else begin
+      if (active && scan_enable !== 1'b0) begin
+        fail("functional pulse while the scan enable is high");
+      end
       if (func_pulses < 2) begin
         func_pulse_time[func_pulses] = $realtime;
       end

@@ -45,6 +45,9 @@ module controllers_tb;
   logic clk_ch_tree;
   logic clk_sys_tree;
   logic clk_axi_tree;
+  logic scan_enable_ch;
+  logic scan_enable_sys;
+  logic scan_enable_axi;
 
   int errors = 0;
   int captures = 0;
@@ -71,7 +74,8 @@ module controllers_tb;
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .test_capture (test_capture_ch),
-    .clk_out      (clk_ch_tree)
+    .clk_out      (clk_ch_tree),
+    .scan_enable  (scan_enable_ch)
   );
 
   clock_controller u_occ_sys (
@@ -81,15 +85,18 @@ module controllers_tb;
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .test_capture (test_capture_sys),
-    .clk_out      (clk_sys_tree)
+    .clk_out      (clk_sys_tree),
+    .scan_enable  (scan_enable_sys)
   );
 
   test_clock_mux u_test_mux_axi (
-    .clk_func  (clk_axi),
-    .scan_clk  (scan_clk),
-    .rst_n     (rst_sys_n),
-    .test_mode (test_mode),
-    .clk_out   (clk_axi_tree)
+    .clk_func    (clk_axi),
+    .scan_clk    (scan_clk),
+    .rst_n       (rst_sys_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .clk_out     (clk_axi_tree),
+    .scan_enable (scan_enable_axi)
   );
 
   // CHECKERS
@@ -102,6 +109,8 @@ module controllers_tb;
     .clock_select (u_occ_ch.clock_select),
     .clock_gated  (u_occ_ch.clock_gated),
     .clk_out      (clk_ch_tree),
+    .scan_en      (scan_en),
+    .scan_enable  (scan_enable_ch),
     .active       (active)
   );
 
@@ -114,6 +123,8 @@ module controllers_tb;
     .clock_select (u_occ_sys.clock_select),
     .clock_gated  (u_occ_sys.clock_gated),
     .clk_out      (clk_sys_tree),
+    .scan_en      (scan_en),
+    .scan_enable  (scan_enable_sys),
     .active       (active)
   );
 
@@ -126,6 +137,8 @@ module controllers_tb;
     .clock_select (u_test_mux_axi.clock_select),
     .clock_gated  (u_test_mux_axi.clock_gated),
     .clk_out      (clk_axi_tree),
+    .scan_en      (scan_en),
+    .scan_enable  (scan_enable_axi),
     .active       (active)
   );
 

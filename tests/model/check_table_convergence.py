@@ -36,7 +36,7 @@ class StaleTables(RecordingTables):
         self.pending = None
 
     def boundary(self, cycle, table_adapt, table_step):
-        if not table_adapt or self.busy(cycle) or self.dirty:
+        if not table_adapt or self.busy(cycle) or self.dirty[self.collecting]:
             return super().boundary(cycle, table_adapt, table_step)
         self.frame_count += 1
         finished = self.collecting
@@ -48,8 +48,7 @@ class StaleTables(RecordingTables):
         self.pending = [list(self.sums[finished]), list(self.counts[finished])]
         self.collecting ^= 1
         self.clear_accumulator(finished)
-        self.busy_last = cycle + model.SWEEP_CYCLES
-        self.sweeping = True
+        self.start(cycle, copy=False)
         self.boundaries.append((cycle, "update", self.active))
         return "update"
 

@@ -157,10 +157,13 @@ module reset_x_tb;
       check("u_occ_ch.gate_enable", dut.u_occ_ch.gate_enable);
       check("u_occ_ch.pulse_start", dut.u_occ_ch.pulse_start);
       check("u_occ_ch.pulse_hold", dut.u_occ_ch.pulse_hold);
+      check("scan_enable_ch", dut.scan_enable_ch);
       check("init_done", dut.init_done);
       check("active_table", dut.active_table);
       check("sweep_busy", dut.sweep_busy);
+      check("copy_busy", dut.copy_busy);
       check("swap_pending", dut.swap_pending);
+      check("channel_memory_test", dut.channel_memory_test);
       check("frame_count", dut.frame_count);
       check("skipped_frames", dut.skipped_frames);
       check("frame_start", dut.frame_start);
@@ -199,8 +202,8 @@ module reset_x_tb;
       check_port("u_corr_table_1 RW", dut.corr_rw_enable_1, dut.corr_rw_write, dut.corr_rw_address);
       check_read_port("u_error_acc_0 R", dut.acc_r_enable_0);
       check_read_port("u_error_acc_1 R", dut.acc_r_enable_1);
-      check_port("u_error_acc_0 RW", dut.acc_rw_enable_0, 1'b1, dut.acc_rw_address_0);
-      check_port("u_error_acc_1 RW", dut.acc_rw_enable_1, 1'b1, dut.acc_rw_address_1);
+      check_port("u_error_acc_0 RW", dut.acc_rw_enable_0, dut.acc_rw_write_0, dut.acc_rw_address_0);
+      check_port("u_error_acc_1 RW", dut.acc_rw_enable_1, dut.acc_rw_write_1, dut.acc_rw_address_1);
     end
   end
 
@@ -211,11 +214,12 @@ module reset_x_tb;
       check("u_occ_sys.gate_enable", dut.u_occ_sys.gate_enable);
       check("u_occ_sys.pulse_start", dut.u_occ_sys.pulse_start);
       check("u_occ_sys.pulse_hold", dut.u_occ_sys.pulse_hold);
-      check_port("u_capture_0 RW", dut.capture_rw_enable, 1'b1, dut.capture_rw_address);
-      check_port("u_capture_1 RW", dut.capture_rw_enable, 1'b1, dut.capture_rw_address);
+      check("scan_enable_sys", dut.scan_enable_sys);
+      check_port("u_capture_0 RW", dut.capture_rw_enable_0, dut.capture_rw_write_0, dut.capture_rw_address);
+      check_port("u_capture_1 RW", dut.capture_rw_enable_1, dut.capture_rw_write_1, dut.capture_rw_address);
       check_read_port("u_capture_0 R", dut.capture_r_enable_0);
       check_read_port("u_capture_1 R", dut.capture_r_enable_1);
-      check_port("u_histogram RW", dut.histogram_rw_enable, 1'b1, {1'b0, dut.histogram_rw_address});
+      check_port("u_histogram RW", dut.histogram_rw_enable, dut.histogram_rw_write, {1'b0, dut.histogram_rw_address});
       check_read_port("u_histogram R", dut.histogram_r_enable);
     end
   end
@@ -225,6 +229,7 @@ module reset_x_tb;
       check("rst_axi_sync_n", dut.rst_axi_sync_n);
       check("u_test_mux_axi.clock_select", dut.u_test_mux_axi.clock_select);
       check("u_test_mux_axi.gate_enable", dut.u_test_mux_axi.gate_enable);
+      check("scan_enable_axi", dut.scan_enable_axi);
       check("s_axi_awready", s_axi_awready);
       check("s_axi_wready", s_axi_wready);
       check("s_axi_bresp", s_axi_bresp);

@@ -41,7 +41,7 @@ $(eval $(call stamp,synth,$(VERILOG_FILES) $(FLOW_DIR)/config.mk $(SDC_FILE)))
 $(eval $(call stamp,floorplan,$(COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan_swap.tcl))
 $(eval $(call stamp,pdn,$(COMMON) $(FLOW_DIR)/pdn.tcl))
 $(eval $(call stamp,place,$(COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl))
-$(eval $(call stamp,cts,$(COMMON) $(FLOW_DIR)/cts.tcl))
+$(eval $(call stamp,cts,$(COMMON) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_tree.tcl))
 $(eval $(call stamp,grt,$(COMMON) $(FLOW_DIR)/grt.tcl))
 
 # RUN-TIME VIEWS

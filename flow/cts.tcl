@@ -1,15 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 load_stage 4_place.odb
-
-# TRIAL CLOCK TREE
-# Built at the slow corner on the first floorplan, to show that the farthest
-# clk_ch registers stay within the insertion limit before the outline is
-# frozen. Clock wires are estimated on met3, where the tree is routed.
-# CLOCK ENTRY
-# The tree builder starts at each controller's mux and buffers nothing ahead
-# of it. scan_clk runs from the north pin down the column 2 to 3 gap to all
-# three controllers, about 3 mm of wire, so each of its loads gets a chain of
-# clkbuf_16 every 500 um along that path.
+set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc centre {object} {
@@ -25,14 +17,27 @@ proc new_inst {prefix} {
   error "no instance $prefix"
 }
 
-set spacing 500.0
-set pin_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
-lassign [centre $pin_buffer] from_x from_y
-set stage 0
-foreach load [[[$pin_buffer findITerm X] getNet] getITerms] {
-  if {![$load isInputSignal]} continue
-  set pin [$load getName]
-  lassign [centre [$load getInst]] to_x to_y
+# CONTROLLERS
+# Each mux drives the top level of its tree directly. mux2_8 in place of the
+# wrapper's mux2_4 takes the eight trunk buffers with 0.2 ns edges.
+set mux_master [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+foreach name {u_occ_ch.u_clock_mux.u_mux u_occ_sys.u_clock_mux.u_mux u_test_mux_axi.u_clock_mux.u_mux} {
+  [$block findInst $name] swapMaster $mux_master
+}
+
+# SCAN CLOCK TRUNKS
+# scan_clk runs from the north pin to all three controllers, up to 2.2 mm of
+# wire, so each of its loads gets a chain of clkbuf_16 every 500 um along
+# that path.
+proc clock_chain {pin spacing prefix} {
+  set driver ""
+  foreach iterm [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [centre $driver] from_x from_y
+  lassign [centre [[sta::sta_to_db_pin [get_pins $pin]] getInst]] to_x to_y
   set horizontal [expr {abs($from_x - $to_x)}]
   set length [expr {$horizontal + abs($from_y - $to_y)}]
   set stages [expr {int($length / $spacing)}]
@@ -46,32 +51,66 @@ foreach load [[[$pin_buffer findITerm X] getNet] getITerms] {
       set y [expr {$to_y + ($from_y > $to_y ? 1 : -1) * ($distance - $horizontal)}]
     }
     insert_buffer -load_pins [get_pins $pin] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-      -location [list $x $y] -buffer_name scan_clk_trunk${stage}_
-    set pin [[new_inst scan_clk_trunk${stage}_] getName]/A
-    incr stage
+      -location [list $x $y] -buffer_name ${prefix}${k}_
+    set pin [[new_inst ${prefix}${k}_] getName]/A
+  }
+  return $stages
+}
+set pin_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set chain 0
+set stages 0
+foreach load [[[$pin_buffer findITerm X] getNet] getITerms] {
+  if {[$load isInputSignal]} {
+    incr stages [clock_chain [$load getName] 500.0 scan_clk_trunk${chain}_]
+    incr chain
   }
 }
-puts "CTS scan_clk trunk of $stage buffers"
+puts "CTS scan_clk trunks of $stages buffers"
 
+# TREES
+set ::tree_cell sky130_fd_sc_hd__clkbuf_16
+set ::leaf_limit 24
+set ::level_limits {8}
+set ::top_count 8
+build_tree u_occ_ch.u_clock_mux.u_mux clk_ch_tree
+build_tree u_occ_sys.u_clock_mux.u_mux clk_sys_tree
+build_tree u_test_mux_axi.u_clock_mux.u_mux clk_axi_tree
+global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-
-set_thread_count $::env(NUM_CORES)
-clock_tree_synthesis \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
-# The clk_axi tree's root lies far from u_test_mux_axi, whose mux cannot drive
-# that wire within the slew limit. A clkbuf_16 beside the mux takes it. This
-# follows the tree builder, which skips a net that a clock buffer drives.
-set mux [$block findInst u_test_mux_axi.u_clock_mux.u_mux]
-lassign [centre $mux] x y
-insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-  -location [list $x [expr {$y + 2.72}]] -buffer_name u_test_mux_axi_root_buffer
+# BALANCE
+# Within a tree, second-level branches more than 0.3 ns early get a delay
+# buffer. The clk_sys and clk_axi trees are then delayed after their muxes
+# to the clk_ch tree's latency, since clk_sys and clk_axi are timed
+# synchronously and scan_clk runs all three in shift, and their functional
+# entries to clk_ch's. scan_clk reaches the three muxes at the same time.
+split_heavy clk_ch_tree_top 0.42 3
+split_heavy clk_sys_tree_top 0.42 3
+root_buffers u_occ_ch.u_clock_mux.u_mux clk_ch_tree
+root_buffers u_occ_sys.u_clock_mux.u_mux clk_sys_tree
+global_connect
+balance_branches clk_ch_tree_level2 0.3 3
+balance_branches clk_sys_tree_level2 0.3 3
+detailed_placement
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set muxes {u_occ_ch.u_clock_mux.u_mux u_occ_sys.u_clock_mux.u_mux u_test_mux_axi.u_clock_mux.u_mux}
+set tree_sinks [lmap mux $muxes {branch_sinks [$block findInst $mux]}]
+estimate_parasitics -placement
+set target [expr {[latest_arrival [lindex $tree_sinks 0]] - [get_property [get_pins u_occ_ch.u_clock_mux.u_mux/X] arrival_max_rise]}]
+foreach mux [lrange $muxes 1 end] sinks [lrange $tree_sinks 1 end] {
+  delay_after $mux $sinks $target 0.1 6
+}
+set entry [get_property [get_pins u_occ_ch.u_clock_mux.u_mux/A0] arrival_max_rise]
+foreach mux [lrange $muxes 1 end] {
+  delay_to $mux/A0 [list $mux/A0] $entry 0.1 4
+}
+set scan_arrivals [lmap mux $muxes {get_property [get_pins $mux/A1] arrival_max_rise}]
+set scan_target [tcl::mathfunc::max {*}$scan_arrivals]
+foreach mux $muxes {
+  delay_to $mux/A1 [list $mux/A1] $scan_target 0.1 4
+}
 detailed_placement
 check_placement -verbose
 
@@ -79,12 +118,18 @@ check_placement -verbose
 # read again with the tree in place.
 set ::clock_tree_built 1
 read_constraints
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
 # REPORTS
 estimate_parasitics -placement
+foreach clock {clk_ch clk_sys clk_axi} mux $muxes {
+  set arrivals [lmap pin [branch_sinks [$block findInst $mux]] {get_property [get_pins $pin] arrival_max_rise}]
+  puts "CTS $clock: [llength $arrivals] sinks from [format %.3f [tcl::mathfunc::min {*}$arrivals]] to\
+    [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns at the slow corner"
+}
 set report $::env(REPORTS_DIR)/5_cts_timing.rpt
 report_tns > $report
 report_wns >> $report

@@ -37,6 +37,11 @@ set die_height [expr {(6.0 * $margin + sqrt(36.0 * $margin ** 2 - 8.0 * (4.0 * $
 set row_height 2.72
 set site_width 0.46
 set die_height [expr {2.0 * $margin + $row_height * round(($die_height - 2.0 * $margin) / $row_height)}]
+puts "OUTLINE derived die [format %.2f [expr {2.0 * $die_height}]] x [format %.2f $die_height] um"
+
+# The outline was frozen with the RTL (specification, Outline). Later RTL
+# changes keep it, as long as the utilization stays near its target.
+set die_height 1581.28
 set die_width [expr {2.0 * $die_height}]
 set core_left $margin
 set core_bottom $margin
@@ -136,9 +141,10 @@ foreach {left right} [list $column_1_right $column_2 $column_2_right $column_3] 
 soft_blockage $column_3_right $lower_row $column_4 $lower_top
 
 # CLOCK ROOTS
-# Each controller's gate and mux sit at the middle of their own registers.
-# u_occ_ch is where the channel meets the column 1 to 2 gap: both the clk_ch
-# pin (west) and the scan_clk pin (north) reach it in a straight line.
+# Each controller's gate and mux sit where the longest branch of its tree is
+# shortest. The clk_ch registers run from the west zone's corners to the
+# channel's east end under column 3, and both are about 1.45 mm away from
+# the channel's middle under column 1, where u_occ_ch sits.
 # Each cell goes just east of the tap nearest to the spot, in the row there.
 proc place_fixed {name x y} {
   set block [ord::get_db_block]
@@ -165,7 +171,7 @@ proc place_fixed {name x y} {
   error "no row under $name at $x $y"
 }
 set channel_middle [expr {($lower_top + $upper_row) / 2.0}]
-set ch_root_x [expr {$column_1_right + $gap_12 / 2.0}]
+set ch_root_x [expr {$column_1 + $wide_width / 2.0}]
 set sys_root_x [expr {$column_3_right + $gap_34 / 2.0}]
 set axi_root_y [expr {($core_bottom + $lower_row) / 2.0}]
 # Each mux sits one row above its gate, since both would otherwise snap to

@@ -18,12 +18,75 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# SRAM READ PORTS
+# Each RW read register sits beside its dout0 pin, and each dout1 pin drives
+# one buffer beside it, whose input net repair must leave alone: the pins
+# can drive 27.6 fF at most. Both go 12 um outside the macro edge, just
+# beyond the halo, and the legalizer takes them to the nearest free site.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc beside_pin {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set macro [[$iterm getInst] getBBox]
+  set shape [$iterm getBBox]
+  set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+  set y [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
+  if {abs([$shape yMax] - [$macro yMax]) < abs([$shape yMin] - [$macro yMin])} {
+    set y [expr {[$macro yMax] / double($dbu) + 12.0}]
+  } else {
+    set y [expr {[$macro yMin] / double($dbu) - 15.0}]
+  }
+  list $x $y
+}
+proc move_to {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+set read_registers 0
+foreach iterm [lsort [lmap pin [get_pins -quiet */u_sram/dout0*] {sta::sta_to_db_pin $pin}]] {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  lassign [beside_pin $iterm] x y
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {$inst eq [$iterm getInst] || ![$load isInputSignal]} continue
+    move_to $inst $x $y
+    if {[[$inst getMaster] isSequential]} {
+      incr read_registers
+    }
+  }
+}
+set dout1_buffers {}
+foreach pin [get_pins -quiet */u_sram/dout1*] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  lassign [beside_pin $iterm] x y
+  set name [string map {/ _ [ _ ] {}} [get_full_name $pin]]_buffer
+  insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 -location [list $x $y] -buffer_name $name
+  lappend dout1_buffers $name
+}
+puts "PLACE $read_registers RW read registers beside their pins, [llength $dout1_buffers] dout1 buffers"
+if {[llength $dout1_buffers] == 0} {
+  error "PLACE no dout1 pins found"
+}
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+set dout1_nets {}
+foreach name $dout1_buffers {
+  foreach inst [$block getInsts] {
+    if {[string match ${name}* [$inst getName]]} {
+      lappend dout1_nets [[$inst findITerm A] getNet]
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
+set_dont_touch [get_nets [lmap net $dout1_nets {$net getName}]]
 repair_design -slew_margin 20 -cap_margin 20
 save_stage 4_1_repaired.odb
 

@@ -97,7 +97,15 @@ proc first_stage {inst} {
 }
 
 # STITCH
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Each domain's flops take its own scan enable, which is scan_en while that
+# domain's clock mux selects scan_clk and low otherwise.
+foreach domain {ch sys axi} {
+  set net [$block findNet scan_enable_$domain]
+  if {$net eq "NULL"} {
+    error "SCAN no net scan_enable_$domain in the netlist"
+  }
+  dict set scan_enable clk_$domain $net
+}
 proc q_net {inst} {
   set q [$inst findITerm Q]
   set net [$q getNet]
@@ -137,7 +145,7 @@ foreach {clock members} $chains {
 
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $cells {
-    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCE] connect [dict get $scan_enable $clock]
     [$inst findITerm SCD] connect $previous
     set previous [q_net $inst]
   }

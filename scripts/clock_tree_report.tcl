@@ -1,8 +1,10 @@
 # Insertion delay and skew of each clock domain in every mode, from the clock
 # pin through its controller to the registers and macros behind it. Skew is
 # held to its limit in every mode, insertion in the modes that run the
-# functional clocks (in shift, scan_clk's insertion is reported only). Every
-# clock pin's slew is held to the constraints' 0.5 ns limit as well.
+# functional clocks (in shift, scan_clk's insertion is reported only). The
+# sinks of domains that are timed against each other are held to the skew
+# limit together: all three trees in shift, clk_sys with clk_axi in func.
+# Every clock pin's slew is held to the constraints' 0.5 ns limit as well.
 #   make -C flow tcl SCRIPT=../scripts/clock_tree_report.tcl STAGE_DB=5_cts.odb
 # Exits with 1 when a domain is over a limit or a mode finds no registers.
 
@@ -168,6 +170,7 @@ dict for {mode files} $modes {
   load_parasitics
   sta::find_timing_cmd 1
 
+  set late_arrivals [dict create]
   dict for {controller pins} $sinks {
     foreach corner {slow fast} {
       set earliest ""
@@ -181,6 +184,7 @@ dict for {mode files} $modes {
         if {$earliest eq "" || $early < $earliest} { set earliest $early }
         if {$earliest_late eq "" || $late < $earliest_late} { set earliest_late $late }
         if {$latest eq "" || $late > $latest} { set latest $late }
+        dict lappend late_arrivals "$controller $corner" $late
       }
       if {$latest eq ""} {
         set line [format "%-8s %-15s %-9s %-6s %6d %9s %9s %7s %9s %s" $mode $controller - $corner [llength $pins] - - - - "FAIL no clock"]
@@ -199,6 +203,35 @@ dict for {mode files} $modes {
       puts $line
       puts $report $line
     }
+  }
+
+  # Domains timed against each other: in shift scan_clk runs all three trees,
+  # and in the other modes clk_sys and clk_axi paths are timed synchronously.
+  # Their sinks together are held to the skew limit.
+  set joint [dict get {func {u_occ_sys u_test_mux_axi} shift {u_occ_ch u_occ_sys u_test_mux_axi} capture {}} $mode]
+  foreach corner [expr {[llength $joint] > 0 ? {slow fast} : {}}] {
+    set arrivals {}
+    foreach controller $joint {
+      if {[dict exists $late_arrivals "$controller $corner"]} {
+        lappend arrivals {*}[dict get $late_arrivals "$controller $corner"]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      set line [format "%-8s %-15s %-9s %-6s %6s %9s %9s %7s %9s %s" $mode joint - $corner 0 - - - - "FAIL no clock"]
+      set failed 1
+    } else {
+      set earliest_late [tcl::mathfunc::min {*}$arrivals]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      set skew [expr {$latest - $earliest_late}]
+      set verdict [expr {$skew <= $skew_limit ? "ok" : "FAIL"}]
+      if {$verdict ne "ok"} {
+        set failed 1
+      }
+      set line [format "%-8s %-15s %-9s %-6s %6d %9.3f %9.3f %7.3f %9s %s" $mode [join [lmap c $joint {string map {u_occ_ u_ u_test_mux_ u_} $c}] +] \
+        [expr {$mode eq "shift" ? "scan_clk" : "sys+axi"}] $corner [llength $arrivals] $earliest_late $latest $skew - $verdict]
+    }
+    puts $line
+    puts $report $line
   }
 
   set slow_pins {}

@@ -1,0 +1,286 @@
+# Clock trees built from the placed sinks. The tree builder's binary tree took
+# seven levels of clkbuf_16 for the clk_ch registers, at 0.4 to 0.55 ns a
+# level at the slow corner. Here sinks are split by recursive bisection into
+# leaf groups of at most leaf_limit, leaf buffers into groups of the limits
+# in level_limits, and the rest into top_count groups whose buffers sit at
+# the controller's mux and drive a trunk each.
+proc group_centre {members} {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set x [expr {$x + [lindex $member 0]}]
+    set y [expr {$y + [lindex $member 1]}]
+  }
+  list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+}
+
+proc bisect {members limit} {
+  if {[llength $members] <= $limit} {
+    return [list $members]
+  }
+  set xs [lmap member $members {lindex $member 0}]
+  set ys [lmap member $members {lindex $member 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $members]
+  set half [expr {[llength $sorted] / 2}]
+  concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]
+}
+
+# Members are {x y iterm}. Each group gets a buffer at (x, y) driving a new
+# net that takes over the group's iterms; the buffers' inputs are returned as
+# the next level's members.
+proc buffer_groups {groups prefix master_name {at {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set inputs {}
+  set index 0
+  foreach members $groups {
+    lassign [expr {$at eq {} ? [group_centre $members] : $at}] x y
+    set name ${prefix}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach member $members {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend inputs [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  return $inputs
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc build_tree {mux_name prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mux [$block findInst $mux_name]
+  set root_net [[$mux findITerm X] getNet]
+  lassign [iterm_location [$mux findITerm X]] mux_x mux_y
+
+  # Each SRAM clock pin gets a buffer of its own just outside the macro, at
+  # the level of the leaf buffers, since a macro's clock pin loads a leaf net
+  # like a dozen registers.
+  set sinks {}
+  set macro_leaves {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set macro [$inst getBBox]
+      set shape [$iterm getBBox]
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
+      set outside [expr {12.0 * $dbu}]
+      if {[$shape yMax] + $outside > [$macro yMax]} {
+        set y [expr {([$macro yMax] + $outside) / $dbu}]
+      } elseif {[$shape yMin] - $outside < [$macro yMin]} {
+        set y [expr {([$macro yMin] - $outside) / $dbu}]
+      } elseif {[$shape xMax] + $outside > [$macro xMax]} {
+        set x [expr {([$macro xMax] + $outside) / $dbu}]
+      } else {
+        set x [expr {([$macro xMin] - $outside) / $dbu}]
+      }
+      set name [string map {/ _ . _} [$iterm getName]]_buffer
+      lappend macro_leaves {*}[buffer_groups [list [list [list $x $y $iterm]]] $name $::tree_cell]
+    } else {
+      lappend sinks [list {*}[iterm_location $iterm] $iterm]
+    }
+  }
+  set count [llength $sinks]
+
+  set leaves [buffer_groups [bisect $sinks $::leaf_limit] ${prefix}_leaf $::tree_cell]
+  set members [concat $leaves $macro_leaves]
+  set levels 1
+  foreach limit $::level_limits {
+    if {[llength $members] <= $::top_count} break
+    incr levels
+    set members [buffer_groups [bisect $members $limit] ${prefix}_level$levels $::tree_cell]
+  }
+  if {[llength $members] > 1} {
+    incr levels
+    set limit [expr {int(ceil([llength $members] / double($::top_count)))}]
+    set members [buffer_groups [bisect $members $limit] ${prefix}_top $::tree_cell [list $mux_x $mux_y]]
+  }
+  foreach member $members {
+    [lindex $member 2] connect $root_net
+  }
+  puts "CTS $prefix: $count sinks, [llength $leaves] leaf buffers, $levels levels below the mux, [llength $members] on the mux"
+}
+
+# BALANCE
+# Sinks of a branch: the clock pins below a buffer's output.
+proc branch_sinks {inst} {
+  set pins {}
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {__(clk)?buf_} [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+      } else {
+        lappend pins [$iterm getName]
+      }
+    }
+  }
+  return $pins
+}
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+  }
+  return $latest
+}
+# Branches whose latest sink is more than step ns early get a clkbuf_4 ahead
+# of their buffer, up to rounds times.
+proc balance_branches {prefix step rounds} {
+  set block [ord::get_db_block]
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}* [$inst getName]]} {
+      lappend branches [list $inst [branch_sinks $inst]]
+    }
+  }
+  if {[llength $branches] == 0} return
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [lmap branch $branches {latest_arrival [lindex $branch 1]}]
+    set target [tcl::mathfunc::max {*}$arrivals]
+    set added 0
+    foreach branch $branches arrival $arrivals {
+      if {$target - $arrival <= $step} continue
+      set inst [lindex $branch 0]
+      set box [$inst getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -load_pins [get_pins [$inst getName]/A] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 2.72}]] \
+        -buffer_name [$inst getName]_delay
+      incr added
+    }
+    puts "CTS $prefix balance round $round: latest [format %.3f $target] ns, [llength $branches] branches, $added delayed"
+    if {$added == 0} break
+  }
+}
+
+# Buffers ahead of a pin until its latest arrival (of the pins given) is
+# within step of the target, one clkbuf_4 at a time.
+proc delay_to {pin sinks target step rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrival [latest_arrival $sinks]
+    if {$target - $arrival <= $step} break
+    set inst [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+    set box [$inst getBBox]
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) + 2.72}]] \
+      -buffer_name [string map {/ _ . _} $pin]_delay
+  }
+  puts "CTS $pin: [format %.3f [latest_arrival $sinks]] ns against [format %.3f $target]"
+}
+
+# Buffers after a mux, driving all its loads, until the latest of the sinks
+# given arrives within step of the target after the mux.
+proc delay_after {mux sinks target step rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $mux]
+  set box [$inst getBBox]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set latency [expr {[latest_arrival $sinks] - [get_property [get_pins $mux/X] arrival_max_rise]}]
+    if {$target - $latency <= $step} break
+    set net [[$inst findITerm X] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $::tree_cell \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 2.72 * $round}]] \
+      -buffer_name [string map {. _} $mux]_delay$round
+  }
+  puts "CTS $mux: [format %.3f $latency] ns after the mux against [format %.3f $target]"
+}
+
+# A buffer whose output slew at the slow corner is over the limit less a
+# margin gives half of its loads, the farther half, to a second buffer beside
+# it, for up to rounds rounds.
+set ::split_count 0
+proc split_heavy {prefix limit rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {[split_round $prefix $limit] == 0} break
+  }
+}
+
+proc split_round {prefix limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {[get_property [get_pins [$inst getName]/X] slew_max] <= $limit} continue
+    lassign [iterm_location $output] x y
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [iterm_location $iterm] lx ly
+        lappend loads [list [expr {abs($lx - $x) + abs($ly - $y)}] $iterm]
+      }
+    }
+    if {[llength $loads] < 2} continue
+    set loads [lsort -real -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set name ${prefix}_split_[incr ::split_count]
+    set twin [odb::dbInst_create $block [$inst getMaster] $name]
+    set box [$inst getBBox]
+    $twin setLocation [$box xMin] [expr {[$box yMin] + round(2.72 * $dbu)}]
+    $twin setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$twin findITerm X] connect $net
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    foreach load $far {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr split
+  }
+  puts "CTS $prefix: $split buffers split"
+  return $split
+}
+
+
+# With the split top buffers a mux drives over twenty inputs and passes a
+# 0.5 ns edge to all of them. Root buffers beside the mux, one for every
+# twelve of its loads, take that load.
+proc root_buffers {mux_name prefix} {
+  set block [ord::get_db_block]
+  set mux [$block findInst $mux_name]
+  set root_net [[$mux findITerm X] getNet]
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list {*}[iterm_location $iterm] $iterm]
+    }
+  }
+  if {[llength $loads] <= 12} return
+  set roots [buffer_groups [bisect $loads 12] ${prefix}_root $::tree_cell [iterm_location [$mux findITerm X]]]
+  foreach root $roots {
+    [lindex $root 2] connect $root_net
+  }
+  puts "CTS $mux_name: [llength $roots] root buffers for [llength $loads] loads"
+}

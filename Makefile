@@ -8,7 +8,7 @@ export ECO_SKIP ?= the ECO round stops with DRT-1231 (runs/flow_first_pass.rst)
 FINAL_DB = build/flow/results/sky130hd/eq_detector/base/6_final.odb
 
 .PHONY: all ci cases model-check bench controllers reset-x scan-sim synth floorplan pdn place cts grt route eco final \
-        handoff early floorplan-check clock-report power-sources views signoff clean
+        handoff check-views controllers-timed early floorplan-check clock-report power-sources views signoff clean
 
 all: final
 
@@ -21,6 +21,7 @@ model-check:
 	python3 tests/model/check_index.py
 	python3 tests/model/check_table_convergence.py
 	python3 tests/model/check_frame_boundaries.py
+	python3 tests/model/check_table_copy.py
 
 # FUNCTION
 bench:
@@ -39,7 +40,7 @@ scan-sim: final
 	bash tests/scan_shift/run.sh --negative $(FINAL_DB)
 
 # FLOW STAGES
-synth floorplan pdn place cts grt route eco final views handoff:
+synth floorplan pdn place cts grt route eco final views handoff check-views controllers-timed:
 	$(FLOW) NUM_CORES=$(THREADS) $@
 
 # IR-drop feed points at both ends of every met5 strap, from the power grid
@@ -73,6 +74,10 @@ signoff: final handoff power-sources
 	bash tests/scan_shift/run.sh $(FINAL_DB) || touch $(FAILED)
 	bash tests/scan_shift/run.sh --negative $(FINAL_DB) || touch $(FAILED)
 	$(FLOW) tcl SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl STAGE_DB=6_final.odb || touch $(FAILED)
+	$(FLOW) check-views || touch $(FAILED)
+	$(FLOW) check-views NEGATIVE=--negative || touch $(FAILED)
+	$(FLOW) controllers-timed || touch $(FAILED)
+	$(FLOW) controllers-timed NEGATIVE=--negative || touch $(FAILED)
 	@test ! -e $(FAILED) || { echo "make signoff: a check failed (see above)"; exit 1; }
 
 clean:

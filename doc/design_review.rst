@@ -184,3 +184,49 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
      - note
      - Add the system memory test enable to the sampled nets.
      - the four-state simulation, once extended
+
+Closure findings
+----------------
+
+The first full pass was read against the targets, and each finding below has the change it led to and the test or run that settles it. Figures are from the run records named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - ID
+     - Finding
+     - Change
+     - Covered by
+   * - K1
+     - Clock insertion and skew over target on the first pass (clk_ch 5.38 ns and 1.22 ns at ss). The tree builder's binary tree used seven levels of clkbuf_16 below a 1.7 ns entry.
+     - u_occ_ch moved to the middle of column 1, the muxes sized to mux2_8, and the trees built from the placed sinks with three levels below the mux and balanced across domains (specification, Clock roots).
+     - Three designs in runs/clock_tree_designs.rst; the clock tree report on the final layout, with the joint rows for scan_clk in shift and clk_sys with clk_axi in func.
+   * - K2
+     - Hold in shift (-0.933 ns at ss on 42 synchronizer paths) and scan_clk port skew (1.42 ns), because the clk_axi tree was 3 ns shorter than the clk_ch tree.
+     - The three trees are delayed to one latency and scan_clk reaches the three muxes together; the routing stage repairs hold with the shift constraints read.
+     - Sign-off slack and clocks in shift; the clock tree report's joint shift row.
+   * - K3
+     - Setup -0.367 ns at ss on the half-cycle dout0 reads into u_table_adapt.
+     - RW read register in the SRAM wrappers, placed beside the dout0 pins by the placement stage (specification, Memories).
+     - Sign-off slack in func and capture; bench runs unchanged in cycle counts.
+   * - K4
+     - 197 slew misses and one capacitance miss: clock selects never repaired, long nets of u_table_adapt, SRAM clock buffer inputs, and no buffer at u_error_acc_0 dout1[1].
+     - Repair at global route with the selects' case analysis lifted; a buffer beside every dout1 pin, inserted at placement and kept by dont_touch.
+     - Sign-off electrical.
+   * - K5
+     - Clock edges of 186 ps at tt at seven capture FIFO pins behind one leaf buffer.
+     - Leaf groups of at most 24 sinks, each at its group's centre.
+     - Sign-off clocks at tt.
+   * - K6
+     - 94 antenna nets on the routed wires, and an ECO round that stopped with DRT-1231 in every attempt. The pins without access point lay under the via stacks where met4 straps meet the rails.
+     - Diodes against the detailed routes in up to five rounds inside the routing stage, fill moved to the final stage, and the ECO round moves a cell without access off the strap before routing again.
+     - Sign-off antenna; the ECO stage's log.
+   * - K7
+     - The gate-level testmode run failed on the stitched netlist: scan_en high before test_mode shifted the chains on clk_ch.
+     - Per-domain scan enables, scan_en AND the domain's clock_select (specification, Clock control).
+     - Gate-level testmode run on the final netlist; controllers' simulation with the scan-enable checks.
+   * - K8
+     - Second review of the plan, cases 2 to 5.
+     - Case 2 needed no change. Cases 3 and 5 led to memory test and the copy after a host swap. Case 4 needed no change.
+     - Bench runs fixed_reference (case 2), memory_test (case 3), freeze (case 4) and host_load (case 5).

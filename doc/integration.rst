@@ -6,7 +6,7 @@ eq_detector is the equalizer and Viterbi detector of the read channel. It is har
 Views
 -----
 
-``make handoff`` writes the hand-off set from the final database into build/views, one file per view, named eq_detector.gds, .lef and .v, eq_detector_slow.lib and _fast.lib with the matching .spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing view is written in a session of its own.
+``make handoff`` writes the hand-off set from the final database into build/views, one file per view: eq_detector.gds, .lef and .v, eq_detector_<mode>_<corner>.lib for the modes func, shift and capture at ss and ff, eq_detector_ss.spef, _tt.spef and _ff.spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing model is written in a session of its own, with one corner and one mode's constraints loaded.
 
 .. list-table::
    :header-rows: 1
@@ -16,17 +16,19 @@ Views
    * - GDS
      - layout of the routed block
    * - LEF
-     - outline, signal pins, the VDD and VSS straps on met5, obstructions
+     - outline, signal pins on their edges and layers with antenna gate and diffusion areas, the VDD and VSS straps on met5 as supply pins, obstructions on li1 to met4
    * - Liberty
-     - one view per corner, ss 100 C 1.60 V and ff -40 C 1.95 V
+     - one model per mode and corner, ss 100 C 1.60 V and ff -40 C 1.95 V, written from the routed block without driving cells on the ports
    * - Netlist
      - gate-level Verilog of the routed block, scan flops and chains included
    * - SPEF
-     - parasitics of the routed block
+     - parasitics of the routed block at ss, tt and ff (the kit's max, nom and min extraction rules)
    * - SDC
      - one file per mode: func, shift and capture
    * - Scan chain definition
-     - JSON with the scan enable port (scan_en, active high, gated inside by each domain's clock select), the shift clock (scan_clk), and for each chain its scan_in and scan_out ports, its domain and its flops in shift order from scan_in
+     - JSON with the scan enable port (scan_en, active high, gated inside by each domain's clock select), the shift clock (scan_clk), and for each chain its scan_in and scan_out ports, its domain and its flops in shift order from scan_in. The DEF carries no SCANCHAINS section.
+
+``make check-views`` reads each model into a one-instance wrapper with its mode's port constraints and compares the port-to-register slacks with the flat block's, within 0.05 ns. The models carry no on-chip variation, so with the block's 5% derates on, their input setup and hold read up to 0.32 ns optimistic at ss on the first full pass's database, and the top should keep that margin on the block's inputs.
 
 Timing figures that depend on the SRAM macros are estimates (see SRAM views).
 

@@ -76,27 +76,23 @@ report_worst_slack -min >> $report
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 set antenna_nets [check_antennas]
-puts "ECO before: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns, $antenna_nets antenna nets"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "ECO before: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns,\
+  $antenna_nets antenna nets, $electrical slew and capacitance misses"
 
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $antenna_nets == 0} {
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $antenna_nets == 0 && $electrical == 0} {
   puts "ECO nothing to repair"
   save_stage 8_eco.odb
   exit
 }
 
 # ROUND
-# Only new and resized cells are legalized, in the room that the decap and
-# fill leave once removed. Every other cell stays LOCKED until the fill is
-# back, since the legalizer inside repair_antennas otherwise moves routed
-# cells and leaves their wires behind. Setup is repaired by sizing alone,
-# because buffering builds its trees from the stored global routes, which
-# after detailed routing miss some pins (RSZ-0074).
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[string match FILLER_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
+# Only new and resized cells are legalized, in the room that routing leaves
+# (fill comes in the final stage). Every other cell stays LOCKED until the
+# diodes are in, since the legalizer inside repair_antennas otherwise moves
+# routed cells and leaves their wires behind. Setup is repaired by sizing
+# alone, because buffering builds its trees from the stored global routes,
+# which after detailed routing miss some pins (RSZ-0074).
 
 proc connections {inst} {
   set nets [lmap term [$inst getITerms] {
@@ -111,6 +107,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# Slew and capacitance are repaired with the extracted parasitics of the
+# routed nets; new nets get estimates (EST-0027).
+if {$electrical > 0} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 if {$setup_slack < 0.0} {
   repair_timing -setup -setup_margin 0.0 -sequence sizeup -verbose
 }
@@ -157,15 +158,10 @@ proc reroute_changed {block before} {
 puts "ECO [reroute_changed $block $before] new or changed cells"
 global_route -end_incremental
 
-# ANTENNAS, DECAP AND FILL
+# ANTENNAS
 # With detailed routes as the source, one round of diodes is all that the
 # checker can judge before the nets are routed again.
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-check_placement -verbose
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-# Fill may abut the tie cells, whose padding steers only legalization.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -175,12 +171,29 @@ puts "ECO [reroute_changed $block $before] new or changed cells with the diodes,
   [dict size $rerouted] nets to route again"
 
 # ROUTING ATTEMPTS
-# A pin of a net that is routed again, or of an untouched net beside it, can
-# be left without an access point (DRT-1231), which stops the router. Such
-# pins have crossed a line of the router's first tiling (every 7 gcells).
-# The nets of every cell within 5 um of the pin then lose their wires too,
-# and a new session routes the round again, up to four times.
+# A pin of a net that is routed again can be left without an access point
+# (DRT-1231), which stops the router. On the first pass every such pin lay
+# under the via stack where a met4 strap meets a rail, which blocks met1 and
+# met2 over the pin. The cell is then moved along its row until it clears the
+# strap, its nets and those of every cell within 5 um lose their wires, and a
+# new session routes the round again, up to four times.
 set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+proc strap_overlap {inst} {
+  set box [$inst getBBox]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "met4"
+            && [$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax]
+            && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
+          return [list [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+  }
+  return {}
+}
 for {set attempt 1} {1} {incr attempt} {
   write_db $edited
   set log $::env(LOG_DIR)/8_eco_route$attempt.log
@@ -196,12 +209,42 @@ for {set attempt 1} {1} {incr attempt} {
   if {$pins eq {} || $attempt == 4} {
     error "ECO routing attempt $attempt failed (see $log)"
   }
+  set moved {}
   foreach {line pin} $pins {
     set inst [$block findInst [file dirname $pin]]
     if {$inst eq "NULL"} {
       error "ECO no instance for $pin"
     }
-    puts "ECO no access to $pin: nets around it are routed again"
+    set strap [strap_overlap $inst]
+    if {$strap ne {}} {
+      set box [$inst getBBox]
+      set site [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
+      set x [expr {[lindex $strap 1] + $site}]
+      $inst setLocation [expr {($x + $site - 1) / $site * $site}] [$box yMin]
+      lappend moved $inst
+      puts "ECO no access to $pin under a strap: the cell moves east of it"
+    } else {
+      puts "ECO no access to $pin: nets around it are routed again"
+    }
+  }
+  if {[llength $moved] > 0} {
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $other] < 0} {
+        $other setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach other [$block getInsts] {
+      if {[$other getPlacementStatus] eq "LOCKED" && ![[$other getMaster] isBlock]} {
+        $other setPlacementStatus PLACED
+      }
+    }
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "ECO no instance for $pin"
+    }
     set box [$inst getBBox]
     foreach other [$block getInsts] {
       set other_box [$other getBBox]

@@ -3,6 +3,13 @@ set ::clock_tree_built 1
 load_stage 8_eco.odb
 set_propagated_clock [all_clocks]
 
+# DECAP AND FILL
+# Fill cells carry only supply rails, so they go in after routing, in every
+# gap that routing and the ECO round have left.
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+
 # METAL FILL
 # Off unless USE_FILL is 1: the foundry fills the chip, and sign-off judges
 # density only when asked to.

@@ -40,29 +40,18 @@ foreach port $held_ports {
     -buffer_name [string map {[ _ ] {}} [$bterm getName]]_pin_buffer
 }
 
-# MACRO CLOCK PINS
-# The tree builder drives the SRAM clock pins of a domain from one buffer
-# over long wires, and their slew reached 0.8 ns. Each pin gets a clkbuf_16
-# beside it, just outside the macro's halo.
-foreach pin [get_pins {*/u_sram/clk0 */u_sram/clk1}] {
-  set iterm [sta::sta_to_db_pin $pin]
-  set macro [[$iterm getInst] getBBox]
-  set shape [$iterm getBBox]
-  set x [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}]
-  set y [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]
-  set outside [expr {12.0 * $dbu}]
-  if {[$shape yMax] + $outside > [$macro yMax]} {
-    set y [expr {([$macro yMax] + $outside) / $dbu}]
-  } elseif {[$shape yMin] - $outside < [$macro yMin]} {
-    set y [expr {([$macro yMin] - $outside) / $dbu}]
-  } elseif {[$shape xMax] + $outside > [$macro xMax]} {
-    set x [expr {([$macro xMax] + $outside) / $dbu}]
-  } else {
-    set x [expr {([$macro xMin] - $outside) / $dbu}]
-  }
-  set name [string map {/ _ . _} [get_full_name $pin]]_buffer
-  insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] -buffer_name $name
-}
+# The scan enables, the clock selects, test_mode and scan_in are constant in
+# the flow's constraints, so placement left them unrepaired: each scan enable
+# drives up to 5,300 flops from one gate. They are repaired first with
+# placement estimates, since with global-route parasitics every repeater on
+# such a net recomputes the whole net, which did not end in 10 minutes.
+set held_pins [get_pins {u_occ_ch.clock_select*/Q u_occ_sys.clock_select*/Q u_test_mux_axi.clock_select*/Q}]
+unset_case_analysis $held_ports
+unset_case_analysis $held_pins
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 $held_ports
+set_case_analysis 0 $held_pins
 
 # A tie cell beside some cells breaks npc.2 unless it keeps a site free.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -81,19 +70,39 @@ report_tns > $report
 report_wns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
+
+# The held nets are lifted again, as their slew is judged with routed
+# estimates too. Margins above 20% made every repeater reroute its net and
+# the repair did not end.
 unset_case_analysis $held_ports
+unset_case_analysis $held_pins
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 $held_ports
+set_case_analysis 0 $held_pins
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 # TIMING REPAIR
-# The clock tree stage leaves setup and hold to this one, so both are
-# repaired here with global-route parasitics at the slow and fast corners.
+# The clock tree stage leaves setup and hold to this one. Extracted setup
+# slack came out 0.35 ns below the global-route figure on the first pass, so
+# setup is repaired with a 0.3 ns margin.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.0 -verbose
+repair_timing -setup -setup_margin 0.3 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# In shift, scan_clk runs every tree, and the paths into the synchronizers,
+# false between the functional clocks, join trees of different latency. Hold
+# is repaired with the shift constraints too, and the flow's are read again.
+foreach sdc {clocks environment shift scan} {
+  read_sdc $::env(CONSTRAINTS_DIR)/$sdc.sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+read_constraints
+set_propagated_clock [all_clocks]
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
@@ -112,30 +121,34 @@ report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-# ANTENNAS
+# ANTENNAS AT GLOBAL ROUTE
 # The SRAM pins carry gate area only in the run-time LEF copies.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/7_grt_antennas.rpt
 
-# DECAP AND FILL
-# Both go in before detailed routing, so that the router sees the decap
-# cells' li1. Later rounds find them by the filler prefix.
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-# Fill may abut the tie cells, whose padding steers only legalization.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
-global_connect
-
 # DETAILED ROUTING
+# Decap and fill wait for the final stage, so that diodes and ECO cells
+# still find room here.
 set drc_report $::env(REPORTS_DIR)/7_route_drc.rpt
-detailed_route \
-  -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+
+# ANTENNAS ON THE ROUTED WIRES
+# Routed wires broke the rule on 94 nets of the first pass that were clean at
+# global route. Diodes go in against the detailed routes, and the router
+# mends those nets in the same session, for up to five rounds.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+for {set round 1} {$round <= 5} {incr round} {
+  set antenna_nets [check_antennas]
+  puts "ROUTE antenna round $round: $antenna_nets nets"
+  if {$antenna_nets == 0} break
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+  check_placement -verbose
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+}
 
 set violations [drt::detailed_route_num_drvs]
 puts "ROUTE $violations routing violations"
-
 set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/7_route_antennas.rpt]
 puts "ROUTE $antenna_nets nets break the antenna rules"
 

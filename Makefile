@@ -2,9 +2,10 @@ SIGNOFF_CONFIG = signoff/eq_detector.toml
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 THREADS ?= 8
 
-# The ECO round stops with DRT-1231 in every routing attempt so far, so the
-# routed database goes to the final stage unchanged. Set ECO_SKIP= to run it.
-export ECO_SKIP ?= the ECO round stops with DRT-1231 (runs/flow_first_pass.rst)
+# The ECO round stopped with DRT-1231 in every attempt of the first pass and
+# has not yet run with its strap move, so the routed database goes to the
+# final stage unchanged. Set ECO_SKIP= to run it.
+export ECO_SKIP ?= the ECO round has not run with its strap move yet (runs/flow_second_pass.rst)
 FINAL_DB = build/flow/results/sky130hd/eq_detector/base/6_final.odb
 
 .PHONY: all ci cases model-check bench controllers reset-x scan-sim synth floorplan pdn place cts grt route eco final \

@@ -42,7 +42,7 @@ proc buffer_groups {groups prefix master_name {at {}}} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach member $members {
@@ -248,7 +248,7 @@ proc split_round {prefix limit} {
     set box [$inst getBBox]
     $twin setLocation [$box xMin] [expr {[$box yMin] + round(2.72 * $dbu)}]
     $twin setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$twin findITerm X] connect $net
     [$twin findITerm A] connect [[$inst findITerm A] getNet]

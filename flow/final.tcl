@@ -17,6 +17,17 @@ if {[info exists ::env(USE_FILL)] && $::env(USE_FILL)} {
   density_fill -rules $::env(PLATFORM_DIR)/fill.json
 }
 
+# A net that shares its name with an instance makes the Verilog netlist
+# unreadable. Such nets get a suffix, as the tree stage names them now.
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "FINAL $renamed nets renamed"
+
 global_connect
 save_stage 6_final.odb
 

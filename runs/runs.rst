@@ -116,3 +116,23 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - not run
      -
      - second_pass_attempt.rst
+   * - tree designs
+     - pass 1 placement
+     - tree stage, 16 variants
+     - not judged
+     -
+     -
+     -
+     - not run
+     -
+     - clock_tree_designs.rst
+   * - pass 2
+     - aa6efa2
+     - final layout; sign-off partial
+     - -0.12 (extracted)
+     - -0.17
+     - +0.07 (func, extracted)
+     - none
+     - 0 (router)
+     - 42,989 cells at synthesis
+     - flow_second_pass.rst

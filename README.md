@@ -4,49 +4,47 @@ eq_detector is the read channel core of an archival optical drive. It takes 8-bi
 
 ![Routed block: the equalizer in the west zone, the detector loop in the channel between the two macro rows, the host interface east of it](runs/layout_final.png)
 
-The picture is the final layout of the first full pass (runs/flow_first_pass.rst), with fill, decap, tap and diode cells left out.
+The picture is the final layout of the second pass (runs/flow_second_pass.rst), with fill, decap, tap and diode cells left out.
 
-The block is **not signed off**. The RTL is frozen at commit ad0e430 (the specification, RTL freeze), and the outline with it: 3,162.56 x 1,581.28 um. The first full pass reached GDS, and the whole sign-off ran on it in every mode at every corner. With every miss listed in signoff/pending, `make signoff` gives `SIGNOFF OPEN` (25 checks pass; gatesim, antenna, slack, clocks and electrical are open) and fails on the clock tree report (runs/flow_first_pass.rst).
+The block is **not signed off**. Four RTL changes against the freeze (commit aa6efa2) fix a setup miss, a failing gate-level test and two review findings (the specification, RTL freeze). The second pass took them to GDS with clock trees built from the placed sinks (runs/clock_tree_designs.rst). `make signoff` has not run on it, and a partial sign-off was still running when this was written. The first pass's full sign-off (SIGNOFF OPEN, runs/flow_first_pass.rst) is the last complete one.
 
 ## Targets and results
 
-Figures name the run that produced them. "pass 1" is the first full pass, commit 0ca8a32's flow on the frozen RTL, signed off with `signoff run signoff/eq_detector.toml --record` (runs/signoff.csv, runs/flow_first_pass.rst).
+"pass 1" is the first full pass (commit 0ca8a32's flow on the frozen RTL, runs/flow_first_pass.rst). "pass 2" is commit aa6efa2's RTL through the flow of commits f468343 to 3c99691 (runs/flow_second_pass.rst); its tree figures are from the clock tree report at the tree stage, its timing from the routing stage's extraction, not from sign-off.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Throughput | 1 decision per clk_ch cycle | 1.0 | sign-off bench, pass 1 | closed |
-| Sample-to-decision latency | fixed, at most 56 cycles | 52 in every run, spread 0 | sign-off bench and goals, pass 1 | closed |
-| Size | about 37,000 cells | 41,287 synthesized (39,366 logic cells) at LINEAR_TAPS = 11 | sign-off size, pass 1 | 11 taps is the nearest allowed value |
+| Throughput | 1 decision per clk_ch cycle | 1.0 | sign-off bench at RTL, commit aa6efa2 | closed |
+| Sample-to-decision latency | fixed, at most 56 cycles | 52 in every run | sign-off bench at RTL, commit aa6efa2 | closed |
+| Size | about 37,000 cells | 42,989 synthesized at LINEAR_TAPS = 11 (41,287 before the changes) | synthesis, pass 2 | 11 taps is the nearest allowed value |
 | Macro area | 1,897,900 um2 or more | 1,897,943 um2 | sign-off goals, pass 1 | closed |
-| Outline | die area at most 5,001,000 um2 (45% starting utilization, 2:1) | 44.9%, die 3,162.56 x 1,581.28 um (5,000,893 um2) | floorplan, pass 1 | frozen; a goal of the limits |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage, pass 1 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 95% | sign-off mutants, pass 1 | closed |
-| Gate-level simulation | every run on both netlists | all pass but testmode on the final netlist | sign-off gatesim, pass 1 | open: the run's test-mode entry shifts the stitched chains |
-| Equivalence, RTL match, structure, crossings | pass | pass | sign-off, pass 1 | closed |
-| Setup, every mode and corner | 0 ns or more | -0.367 ns at ss in func and capture (39 endpoints) | sign-off slack, pass 1 | open |
-| Hold, every mode and corner | 0 ns or more | func and capture +0.006 ns; shift -0.933 ns at ss (42 endpoints) | sign-off slack, pass 1 | open |
-| Slew and capacitance | Liberty and 0.5 ns | 197 slew misses at ss, 1 capacitance miss | sign-off electrical, pass 1 | open |
-| Clock edges and port skew | 150 ps at tt, skew within uncertainty | 186 ps at 7 pins; scan_clk port skew 1.42 ns in shift | sign-off clocks, pass 1 | open |
-| Clock insertion delay | 3.5 ns, pin to flop | clk_ch 5.38, clk_sys 3.64, clk_axi 2.16 ns at ss; within at ff | clock tree report, pass 1 final layout | open |
-| Clock skew per domain | 0.6 ns | clk_ch 1.22, clk_sys 0.66, clk_axi 0.02 ns at ss; within at ff | clock tree report, pass 1 final layout | open |
-| Clock tree slew | 0.5 ns | 27 tree pins over (worst 0.75 ns) | clock tree report, pass 1 final layout | open |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS clean (SRAMs as black boxes) | sign-off, pass 1 | closed; DRC density not checked |
-| Antennas | none | 94 nets | sign-off antenna, pass 1 | open |
-| Global route overflow | none | none, 18.1% of the resources | runs/flow_first_pass.rst | closed |
-| Power | (figure only) | 129.5 mW on the workload, 65.2 mW of it in the macros | sign-off power, pass 1 | measured |
-| Static IR drop | 3% per rail, fed at both ends of each met5 strap | 0.52% (9.4 mV) | sign-off ir, pass 1 | closed |
-| Scan shift through every chain | every chain shifts | SCAN_SHIFT PASS, 8 chains, 5,788 flops | tests/scan_shift on the pass 1 final layout | closed |
-| Controllers' simulation | two pulses per capture, none in shift, no glitch | CONTROLLERS PASS | tests/controllers | closed |
-| Four-state reset simulation | no unknown control output after reset | RESET_X PASS | tests/reset_x | closed |
-| Floorplan rules | utilization, pin sides, macro orientation | FLOORPLAN CHECK PASS | scripts/floorplan_check.tcl, pass 1 | closed |
+| Outline | die area at most 5,001,000 um2 (45% starting utilization, 2:1) | die 3,162.56 x 1,581.28 um (5,000,893 um2), 45.2% with the changed RTL | floorplan, pass 2 | frozen |
+| Coverage | 90% lines and branches | 100% and 100% (12 bench runs) | `make bench`, commit aa6efa2 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | `make bench`, commit aa6efa2 | closed |
+| Gate-level simulation | every run on both netlists | pass 1: all but testmode on the final netlist | sign-off gatesim, pass 1 | open: not yet run on pass 2, whose per-domain scan enables address the testmode failure |
+| Equivalence, RTL match, structure, crossings | pass | equivalence (6 of 6) and crossings (16 of 16) pass on pass 2; RTL match and structure on pass 1 | sign-off, pass 2 partial run, and pass 1 | closed for equivalence and crossings |
+| Setup, every mode and corner | 0 ns or more | -0.12 ns at ss (TNS -0.17 ns), extracted; pass 1 -0.367 ns | routing stage, pass 2 | open |
+| Hold, every mode and corner | 0 ns or more | +0.07 ns extracted (func); shift repaired to +0.05 ns at global route; pass 1 -0.933 ns in shift | routing stage, pass 2 | sign-off figure pending |
+| Slew and capacitance | Liberty and 0.5 ns | system memory test macro drivers up to 0.81 ns at global route; pass 1 197 slew misses | routing stage, pass 2 | open |
+| Clock insertion delay | 3.5 ns, pin to flop | clk_ch 3.53, clk_sys 3.51, clk_axi 3.45 ns at ss (pass 1: 5.38, 3.64, 2.16 on the final layout) | clock tree report, pass 2 tree stage | open: 0.03 ns over before routing |
+| Clock skew per domain | 0.6 ns | clk_ch 0.43, clk_sys 0.43, clk_axi 0.34 ns at ss; all three under scan_clk 0.56 ns; clk_sys with clk_axi 0.43 ns | clock tree report, pass 2 tree stage | met at the tree stage; final layout to be read |
+| Clock tree slew | 0.5 ns | 6 tree pins at 0.505 ns | clock tree report, pass 2 tree stage | open |
+| Routing, DRC, LVS | clean | 0 router violations (pass 2); DRC 0 and LVS clean on pass 1 | routing stage, pass 2; sign-off, pass 1 | DRC and LVS of pass 2 not run |
+| Antennas | none | 2 nets after five rounds of diodes (87 after routing); pass 1 94 nets | routing stage, pass 2 | open |
+| Global route overflow | none | none, 21.3% of the resources | runs/flow_second_pass.rst | closed |
+| Power | (figure only) | 129.5 mW on the workload | sign-off power, pass 1 | measured on pass 1 |
+| Static IR drop | 3% per rail, fed at both ends of each met5 strap | 0.52% (9.4 mV) | sign-off ir, pass 1 | closed on pass 1 |
+| Scan shift through every chain | every chain shifts | pass 1: SCAN_SHIFT PASS, 8 chains, 5,788 flops | tests/scan_shift, pass 1 final layout | pass 2 running at landing |
+| Controllers' simulation | two pulses per capture, none in shift, no glitch, scan enables | CONTROLLERS PASS (RTL instances); timed run on pass 1's routed controllers fails only on the scan-enable check, which that netlist predates | tests/controllers, commit aa6efa2; timed run in build on pass 1 | timed run on pass 2 not yet run |
+| Four-state reset simulation | no unknown control output after reset | RESET_X PASS | tests/reset_x, commit aa6efa2 | closed |
+| Floorplan rules | utilization, pin sides, macro orientation | FLOORPLAN CHECK PASS | scripts/floorplan_check.tcl, pass 1 | pass 2 not yet read |
 
 ## Open work
 
-- Setup on the half-cycle SRAM reads into u_table_adapt, hold in shift mode across trees, slew on the clock selects and long buffered nets, and the 94 antenna nets. A second pass with fixes for each (runs/second_pass_attempt.rst) removed every clock tree slew miss at the tree stage, but its electrical repair at global route did not end at 40% margins (over 50 minutes, then a crash), so the flow scripts stay those of the first pass. At the first pass's 20% margins, with the clock selects lifted, that repair took 80 s and cleared the selects, and shift-mode hold repair reached -0.016 ns; neither has been routed yet.
-- The clk_ch tree is over the 3.5 ns insertion and 0.6 ns skew targets at ss. Its entry (pin buffer, controller gate and mux) takes 1.7 ns before the tree starts, and the tree over 1.9 by 1.6 mm of registers needs six levels (runs/clock_entry_trials.rst).
-- The ECO round stops with DRT-1231 in every routing attempt (runs/backend_trial.rst, runs/flow_first_pass.rst), so no ECO has been applied.
-- Gate-level simulation does not exercise scan, and its testmode run cannot pass on a stitched netlist as written. The scan shift simulation covers the chains at zero delay only.
-- `make signoff` has run once in one go on the built tree (63 minutes, every stage up to date), not from a clean checkout. A clean build adds about 45 minutes of placement and 41 of routing.
+- `make signoff` on pass 2, from a clean checkout with build/ empty. A clean build takes about 5 hours at eight threads: placement 42 minutes, the routing stage 2 hours 25 minutes (its five antenna rounds alone over an hour), sign-off about an hour.
+- Setup (-0.12 ns extracted), the slew of the system memory test's macro drivers, the last 2 antenna nets and the clock insertion (0.03 ns over at ss before routing) are for the ECO round, which now repairs slew, setup and hold and moves a cell without pin access off its strap, but has not run on this pass (`ECO_SKIP` is set by default).
+- Clock insertion: three designs are recorded (runs/clock_tree_designs.rst). At 0.4 to 0.55 ns per clkbuf_16 level at ss, the entry and three levels below the mux leave little margin under 3.5 ns.
+- The controllers' timed simulation and the model check of the hand-off views have run on pass 1's database only.
 
 ## Tools
 
@@ -58,9 +56,11 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 |---|---|
 | `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants in `signoff`, the model checks, the controllers' and four-state simulations, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan rules |
 | `make cases` | writes the bench's cases in tests/cases from the reference model |
-| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to each stage; every stage saves a database in build/flow. `ECO_SKIP` (set by default, since the round fails) passes the routed database to the final stage unchanged; `ECO_SKIP=` runs the round |
-| `make handoff` | the hand-off views in build/views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
-| `make signoff` | rebuilds everything to GDS and runs `signoff`, the controllers', four-state and scan shift simulations and the clock tree report; every check runs, and the target fails if any did |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to each stage; every stage saves a database in build/flow and is redone when the checksum of its scripts or inputs changes. `ECO_SKIP` (set by default) passes the routed database to the final stage unchanged; `ECO_SKIP=` runs the round |
+| `make handoff` | the hand-off views in build/views: GDS, LEF, netlist, SPEF at ss, tt and ff, SDC per mode, a Liberty model per mode at ss and ff, scan chains |
+| `make check-views` | each model against the flat block's port slacks in its mode and corner |
+| `make controllers-timed` | the routed controllers simulated with SDF delays at ss and ff |
+| `make signoff` | rebuilds everything to GDS and runs `signoff`, the controllers' (untimed and timed), four-state and scan shift simulations, the view check and the clock tree report; every check runs, and the target fails if any did |
 
 build/ may be a link to a folder outside the checkout.
 

@@ -50,8 +50,54 @@ Final stage
 
 The first final layout's Verilog netlist named 399 clock nets like their buffers, which stopped equivalence and crossings in sign-off (yosys: "Cannot add cell clk_axi_tree_leaf_0 because a signal with the same name was already created"). The tree stage now names its nets with a _net suffix, and the final stage renames any net that shares an instance's name. Fixing the tree stage made make rebuild the tree stage and global routing before the routed database was reused, so 5_cts.odb and 6_grt.odb in the build folder are newer than 7_route.odb; the final layout comes from the routed database of commit aec17f6's tree stage with the final stage of commit 3c99691.
 
+Partial sign-off on the final layout
+------------------------------------
+
+``signoff run signoff/eq_detector.toml --only slack,clocks,electrical,antenna,routing,gatesim,equiv,crossings,goals --out build/signoff/pass2``, eight threads. Lines as reported::
+
+    PASS  crossings    16 of 16 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  electrical   25 of 29 items passed
+          slew/func/ss_100C_1v60: 351 pins over; worst u_table_adapt/_4936_/C 0.7357 ns (at most 0.5)
+          pending/capacitance/*: nothing fails under the pending row
+    OPEN  slack        61 of 66 items passed
+          setup/func/ss_100C_1v60: -0.032949 ns, 2 of 13444 endpoints miss
+          hold/shift/ss_100C_1v60: -0.068729 ns, scan_in[5] to u_error_acc_1/rw_rdata[27]$_DFFE_PP_/SCD
+          hold/shift/tt_025C_1v80: -0.12861 ns; ff_n40C_1v95: -0.10577 ns
+    PASS  routing      6 of 6 items passed
+    FAIL  clocks       15 of 19 items passed
+          slew/func/tt_025C_1v80: 364.82 ps (at most 150), 302 of 6089 pins over
+          pending/port_skew/shift/*: nothing fails under the pending row
+
+Antenna, gatesim and goals had not finished when this record was written. The scan shift simulation passes on the final layout (8 chains, 6,069 flops); its first run on this layout failed to compile its netlist in Verilator and a second run, unchanged, compiled and passed. The capacitance and shift port-skew rows left the pending list.
+
+.. list-table:: First pass against second pass, sign-off at ss unless named
+   :header-rows: 1
+
+   * - Class
+     - Pass 1
+     - Pass 2
+   * - setup
+     - -0.367 ns, 39 endpoints
+     - -0.033 ns, 2 endpoints
+   * - hold in shift
+     - -0.933 ns, 42 endpoints
+     - -0.069 ns, 2 endpoints (scan_in port)
+   * - slew over 0.5 ns
+     - 197 pins
+     - 351 pins
+   * - capacitance
+     - 1 pin
+     - none
+   * - clock edges over 150 ps at tt
+     - 7 pins
+     - 302 pins
+   * - scan_clk port skew in shift
+     - 1.42 ns
+     - within the limit
+
 Open after this pass
 --------------------
 
-- Setup -0.12 ns extracted, 2 antenna nets, slew misses on the system memory test's macro drivers (0.81 ns at global route), and clock insertion 0.03 ns over at the tree stage. The ECO round, which repairs slew, setup and hold on the routed database, has not run.
-- `make signoff` from a clean checkout has not run on this pass.
+- Setup -0.033 ns, hold in shift on the scan_in ports, 351 slew misses in the long channel-to-band nets, 302 slow clock edges at tt behind the leaf buffers (leaf groups spread too wide for 150 ps), 2 antenna nets, and clock insertion 0.03 ns over at the tree stage. The ECO round, which repairs slew, setup and hold on the routed database, has not run.
+- `make signoff` from a clean checkout has not run on this pass, and DRC, LVS, power and IR drop were not run on it.

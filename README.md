@@ -6,7 +6,7 @@ eq_detector is the read channel core of an archival optical drive. It takes 8-bi
 
 The picture is the final layout of the second pass (runs/flow_second_pass.rst), with fill, decap, tap and diode cells left out.
 
-The block is **not signed off**. Four RTL changes against the freeze (commit aa6efa2) fix a setup miss, a failing gate-level test and two review findings (the specification, RTL freeze). The second pass took them to GDS with clock trees built from the placed sinks (runs/clock_tree_designs.rst). `make signoff` has not run on it, and a partial sign-off was still running when this was written. The first pass's full sign-off (SIGNOFF OPEN, runs/flow_first_pass.rst) is the last complete one.
+The block is **not signed off**. Four RTL changes against the freeze (commit aa6efa2) fix a setup miss, a failing gate-level test and two review findings (the specification, RTL freeze). The second pass took them to GDS with clock trees built from the placed sinks (runs/clock_tree_designs.rst). `make signoff` has not run on it, and a partial sign-off (slack, clocks, electrical, routing, equivalence, crossings; antenna, gatesim and goals still running at landing) gives its figures below. The first pass's full sign-off (SIGNOFF OPEN, runs/flow_first_pass.rst) is the last complete one.
 
 ## Targets and results
 
@@ -23,21 +23,22 @@ The block is **not signed off**. Four RTL changes against the freeze (commit aa6
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | `make bench`, commit aa6efa2 | closed |
 | Gate-level simulation | every run on both netlists | pass 1: all but testmode on the final netlist | sign-off gatesim, pass 1 | open: not yet run on pass 2, whose per-domain scan enables address the testmode failure |
 | Equivalence, RTL match, structure, crossings | pass | equivalence (6 of 6) and crossings (16 of 16) pass on pass 2; RTL match and structure on pass 1 | sign-off, pass 2 partial run, and pass 1 | closed for equivalence and crossings |
-| Setup, every mode and corner | 0 ns or more | -0.12 ns at ss (TNS -0.17 ns), extracted; pass 1 -0.367 ns | routing stage, pass 2 | open |
-| Hold, every mode and corner | 0 ns or more | +0.07 ns extracted (func); shift repaired to +0.05 ns at global route; pass 1 -0.933 ns in shift | routing stage, pass 2 | sign-off figure pending |
-| Slew and capacitance | Liberty and 0.5 ns | system memory test macro drivers up to 0.81 ns at global route; pass 1 197 slew misses | routing stage, pass 2 | open |
+| Setup, every mode and corner | 0 ns or more | -0.033 ns at ss in func and capture, 2 endpoints; pass 1 -0.367 ns on 39 | sign-off slack, pass 2 partial run | open |
+| Hold, every mode and corner | 0 ns or more | func and capture met; shift -0.069 ns at ss, -0.129 ns at tt on 2 to 6 scan_in paths; pass 1 -0.933 ns in shift on 42 | sign-off slack, pass 2 partial run | open |
+| Slew and capacitance | Liberty and 0.5 ns | 351 slew misses at ss (worst 0.736 ns, u_table_adapt), no capacitance miss; pass 1 197 and 1 | sign-off electrical, pass 2 partial run | open: capacitance closed |
 | Clock insertion delay | 3.5 ns, pin to flop | clk_ch 3.53, clk_sys 3.51, clk_axi 3.45 ns at ss (pass 1: 5.38, 3.64, 2.16 on the final layout) | clock tree report, pass 2 tree stage | open: 0.03 ns over before routing |
 | Clock skew per domain | 0.6 ns | clk_ch 0.43, clk_sys 0.43, clk_axi 0.34 ns at ss; all three under scan_clk 0.56 ns; clk_sys with clk_axi 0.43 ns | clock tree report, pass 2 tree stage | met at the tree stage; final layout to be read |
 | Clock tree slew | 0.5 ns | 6 tree pins at 0.505 ns | clock tree report, pass 2 tree stage | open |
-| Routing, DRC, LVS | clean | 0 router violations (pass 2); DRC 0 and LVS clean on pass 1 | routing stage, pass 2; sign-off, pass 1 | DRC and LVS of pass 2 not run |
+| Clock edges and port skew | 150 ps at tt, skew within uncertainty | port skew met in every mode; 302 of 6,089 clock pins over 150 ps at tt (worst 365 ps); pass 1 7 pins at 186 ps, port skew 1.42 ns | sign-off clocks, pass 2 partial run | open: port skew closed |
+| Routing, DRC, LVS | clean | routing 6 of 6 (pass 2); DRC 0 and LVS clean on pass 1 | sign-off routing, pass 2 partial run; sign-off, pass 1 | DRC and LVS of pass 2 not run |
 | Antennas | none | 2 nets after five rounds of diodes (87 after routing); pass 1 94 nets | routing stage, pass 2 | open |
 | Global route overflow | none | none, 21.3% of the resources | runs/flow_second_pass.rst | closed |
 | Power | (figure only) | 129.5 mW on the workload | sign-off power, pass 1 | measured on pass 1 |
 | Static IR drop | 3% per rail, fed at both ends of each met5 strap | 0.52% (9.4 mV) | sign-off ir, pass 1 | closed on pass 1 |
-| Scan shift through every chain | every chain shifts | pass 1: SCAN_SHIFT PASS, 8 chains, 5,788 flops | tests/scan_shift, pass 1 final layout | pass 2 running at landing |
+| Scan shift through every chain | every chain shifts | SCAN_SHIFT PASS, 8 chains, 6,069 flops, on per-domain scan enables | tests/scan_shift, pass 2 final layout | closed |
 | Controllers' simulation | two pulses per capture, none in shift, no glitch, scan enables | CONTROLLERS PASS (RTL instances); timed run on pass 1's routed controllers fails only on the scan-enable check, which that netlist predates | tests/controllers, commit aa6efa2; timed run in build on pass 1 | timed run on pass 2 not yet run |
 | Four-state reset simulation | no unknown control output after reset | RESET_X PASS | tests/reset_x, commit aa6efa2 | closed |
-| Floorplan rules | utilization, pin sides, macro orientation | FLOORPLAN CHECK PASS | scripts/floorplan_check.tcl, pass 1 | pass 2 not yet read |
+| Floorplan rules | utilization, pin sides, macro orientation | FLOORPLAN CHECK PASS, 45.3% starting, 48.9% placed | scripts/floorplan_check.tcl, pass 2 placement | closed |
 
 ## Open work
 

@@ -69,7 +69,11 @@ Partial sign-off on the final layout
           slew/func/tt_025C_1v80: 364.82 ps (at most 150), 302 of 6089 pins over
           pending/port_skew/shift/*: nothing fails under the pending row
 
-Antenna, gatesim and goals had not finished when this record was written. The scan shift simulation passes on the final layout (8 chains, 6,069 flops); its first run on this layout failed to compile its netlist in Verilator and a second run, unchanged, compiled and passed. The capacitance and shift port-skew rows left the pending list.
+    OPEN  antenna      0 of 1 items passed: 2 nets on met4 at u_error_acc_1/u_sram/din0[15] and u_corr_table_1/u_sram/din0[11]
+    FAIL  gatesim      24 of 25 items passed: the testmode run passes on the stitched netlist, so its pending row goes
+    ERROR goals        no figures, since this partial run left out the checks that measure them
+
+ The scan shift simulation passes on the final layout (8 chains, 6,069 flops); its first run on this layout failed to compile its netlist in Verilator and a second run, unchanged, compiled and passed. The capacitance and shift port-skew rows left the pending list.
 
 .. list-table:: First pass against second pass, sign-off at ss unless named
    :header-rows: 1

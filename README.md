@@ -6,7 +6,7 @@ eq_detector is the read channel core of an archival optical drive. It takes 8-bi
 
 The picture is the final layout of the second pass (runs/flow_second_pass.rst), with fill, decap, tap and diode cells left out.
 
-The block is **not signed off**. Four RTL changes against the freeze (commit aa6efa2) fix a setup miss, a failing gate-level test and two review findings (the specification, RTL freeze). The second pass took them to GDS with clock trees built from the placed sinks (runs/clock_tree_designs.rst). `make signoff` has not run on it, and a partial sign-off (slack, clocks, electrical, routing, equivalence, crossings; antenna, gatesim and goals still running at landing) gives its figures below. The first pass's full sign-off (SIGNOFF OPEN, runs/flow_first_pass.rst) is the last complete one.
+The block is **not signed off**. Four RTL changes against the freeze (commit aa6efa2) fix a setup miss, a failing gate-level test and two review findings (the specification, RTL freeze). The second pass took them to GDS with clock trees built from the placed sinks (runs/clock_tree_designs.rst). `make signoff` has not run on it, and a partial sign-off (slack, clocks, electrical, antenna, routing, gatesim, equivalence, crossings) gives its figures below; the gate-level testmode run now passes on the stitched netlist. The first pass's full sign-off (SIGNOFF OPEN, runs/flow_first_pass.rst) is the last complete one.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ The block is **not signed off**. Four RTL changes against the freeze (commit aa6
 | Outline | die area at most 5,001,000 um2 (45% starting utilization, 2:1) | die 3,162.56 x 1,581.28 um (5,000,893 um2), 45.2% with the changed RTL | floorplan, pass 2 | frozen |
 | Coverage | 90% lines and branches | 100% and 100% (12 bench runs) | `make bench`, commit aa6efa2 | closed |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | `make bench`, commit aa6efa2 | closed |
-| Gate-level simulation | every run on both netlists | pass 1: all but testmode on the final netlist | sign-off gatesim, pass 1 | open: not yet run on pass 2, whose per-domain scan enables address the testmode failure |
+| Gate-level simulation | every run on both netlists | all 12 runs on both netlists, testmode on the stitched netlist included (pass 1 failed testmode) | sign-off gatesim, pass 2 partial run | closed |
 | Equivalence, RTL match, structure, crossings | pass | equivalence (6 of 6) and crossings (16 of 16) pass on pass 2; RTL match and structure on pass 1 | sign-off, pass 2 partial run, and pass 1 | closed for equivalence and crossings |
 | Setup, every mode and corner | 0 ns or more | -0.033 ns at ss in func and capture, 2 endpoints; pass 1 -0.367 ns on 39 | sign-off slack, pass 2 partial run | open |
 | Hold, every mode and corner | 0 ns or more | func and capture met; shift -0.069 ns at ss, -0.129 ns at tt on 2 to 6 scan_in paths; pass 1 -0.933 ns in shift on 42 | sign-off slack, pass 2 partial run | open |
@@ -31,7 +31,7 @@ The block is **not signed off**. Four RTL changes against the freeze (commit aa6
 | Clock tree slew | 0.5 ns | 6 tree pins at 0.505 ns | clock tree report, pass 2 tree stage | open |
 | Clock edges and port skew | 150 ps at tt, skew within uncertainty | port skew met in every mode; 302 of 6,089 clock pins over 150 ps at tt (worst 365 ps); pass 1 7 pins at 186 ps, port skew 1.42 ns | sign-off clocks, pass 2 partial run | open: port skew closed |
 | Routing, DRC, LVS | clean | routing 6 of 6 (pass 2); DRC 0 and LVS clean on pass 1 | sign-off routing, pass 2 partial run; sign-off, pass 1 | DRC and LVS of pass 2 not run |
-| Antennas | none | 2 nets after five rounds of diodes (87 after routing); pass 1 94 nets | routing stage, pass 2 | open |
+| Antennas | none | 2 nets on met4 at SRAM din0 pins (87 after routing, 2 after five rounds of diodes); pass 1 94 nets | sign-off antenna, pass 2 partial run | open |
 | Global route overflow | none | none, 21.3% of the resources | runs/flow_second_pass.rst | closed |
 | Power | (figure only) | 129.5 mW on the workload | sign-off power, pass 1 | measured on pass 1 |
 | Static IR drop | 3% per rail, fed at both ends of each met5 strap | 0.52% (9.4 mV) | sign-off ir, pass 1 | closed on pass 1 |

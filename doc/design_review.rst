@@ -76,7 +76,7 @@ The architecture was reviewed before design work by reading it against the requi
 Known weaknesses
 ----------------
 
-These were found while building and testing the block. None is fixed yet, and each stays listed until it is.
+These were found while building and testing the block. Each stays listed, and its status says when it was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -99,10 +99,10 @@ These were found while building and testing the block. None is fixed yet, and ea
      - open; listed as the one surviving mutant
    * - The testbench's testmode run raises scan_en before test_mode, which the specification allows. On the scan-stitched netlist the clk_ch edges in between shift the chains, so the capture that follows finds a cleared pipeline and the run fails there. Gate-level simulation therefore never checks scan, since the synthesized netlist has no scan multiplexers and the bench reads no scan_out.
      - medium
-     - open; listed in the sign-off pending list, and the chains are covered by the scan shift simulation at zero delay only
+     - fixed by the per-domain scan enables (K7); the testmode run passes on the second pass's stitched netlist in sign-off gatesim
    * - The clock muxes' select flops are held by case analysis in the flow, so their nets were never repaired and reached 0.91 ns of slew at ss on the first pass.
      - medium
-     - open; listed in the sign-off pending list
+     - fixed; the routing stage repairs them with the case analysis lifted (K4)
 
 Review of the changes after the RTL freeze
 ------------------------------------------
@@ -230,3 +230,7 @@ The first full pass was read against the targets, and each finding below has the
      - Second review of the plan, cases 2 to 5.
      - Case 2 needed no change. Cases 3 and 5 led to memory test and the copy after a host swap. Case 4 needed no change.
      - Bench runs fixed_reference (case 2), memory_test (case 3), freeze (case 4) and host_load (case 5).
+   * - K9
+     - The second pass's leaf groups of up to 24 sinks leave 302 clock pins over 150 ps at tt (worst 365 ps), and the long channel-to-band nets 351 slew misses at ss.
+     - open
+     - The next tree build bounds each leaf's wire as well as its sink count; the ECO round repairs slew on the routed database.

@@ -232,5 +232,5 @@ The first full pass was read against the targets, and each finding below has the
      - Bench runs fixed_reference (case 2), memory_test (case 3), freeze (case 4) and host_load (case 5).
    * - K9
      - The second pass's leaf groups of up to 24 sinks leave 302 clock pins over 150 ps at tt (worst 365 ps), and the long channel-to-band nets 351 slew misses at ss.
-     - open
-     - The next tree build bounds each leaf's wire as well as its sink count; the ECO round repairs slew on the routed database.
+     - None yet. The next tree build is to bound each leaf's wire as well as its sink count, and the ECO round repairs slew on the routed database.
+     - Sign-off clocks and electrical (open, in the pending list).

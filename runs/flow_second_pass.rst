@@ -100,6 +100,17 @@ Partial sign-off on the final layout
      - 1.42 ns
      - within the limit
 
+Clock tree report on the final layout (kit extraction, ss)::
+
+    func     u_occ_ch        clk_ch    slow     5273     3.145     3.792   0.647 FAIL
+    func     u_occ_sys       clk_sys   slow      655     3.087     3.437   0.350 ok
+    func     u_test_mux_axi  clk_axi   slow      155     2.971     3.574   0.603 FAIL
+    func     u_sys+u_axi     sys+axi   slow      810     2.971     3.574   0.603 FAIL
+    shift    u_ch+u_sys+u_axi scan_clk slow     6083     4.254     4.943   0.689 FAIL
+    func     slew at 7245 tree pins: worst 0.562 ns, 42 over 0.5 ns
+
+Routing added 0.26 ns to clk_ch's insertion and 0.22 ns to its skew over the tree stage's estimates. Every domain is within its targets at ff.
+
 Open after this pass
 --------------------
 

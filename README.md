@@ -26,9 +26,9 @@ The block is **not signed off**. Four RTL changes against the freeze (commit aa6
 | Setup, every mode and corner | 0 ns or more | -0.033 ns at ss in func and capture, 2 endpoints; pass 1 -0.367 ns on 39 | sign-off slack, pass 2 partial run | open |
 | Hold, every mode and corner | 0 ns or more | func and capture met; shift -0.069 ns at ss, -0.129 ns at tt on 2 to 6 scan_in paths; pass 1 -0.933 ns in shift on 42 | sign-off slack, pass 2 partial run | open |
 | Slew and capacitance | Liberty and 0.5 ns | 351 slew misses at ss (worst 0.736 ns, u_table_adapt), no capacitance miss; pass 1 197 and 1 | sign-off electrical, pass 2 partial run | open: capacitance closed |
-| Clock insertion delay | 3.5 ns, pin to flop | clk_ch 3.53, clk_sys 3.51, clk_axi 3.45 ns at ss (pass 1: 5.38, 3.64, 2.16 on the final layout) | clock tree report, pass 2 tree stage | open: 0.03 ns over before routing |
-| Clock skew per domain | 0.6 ns | clk_ch 0.43, clk_sys 0.43, clk_axi 0.34 ns at ss; all three under scan_clk 0.56 ns; clk_sys with clk_axi 0.43 ns | clock tree report, pass 2 tree stage | met at the tree stage; final layout to be read |
-| Clock tree slew | 0.5 ns | 6 tree pins at 0.505 ns | clock tree report, pass 2 tree stage | open |
+| Clock insertion delay | 3.5 ns, pin to flop | clk_ch 3.79, clk_sys 3.44, clk_axi 3.57 ns at ss on the final layout (3.53, 3.51, 3.45 at the tree stage; pass 1 5.38, 3.64, 2.16) | clock tree report, pass 2 final layout | open |
+| Clock skew per domain | 0.6 ns | clk_ch 0.65, clk_sys 0.35, clk_axi 0.60 ns at ss; all three under scan_clk 0.69 ns; clk_sys with clk_axi 0.60 ns (pass 1: clk_ch 1.22) | clock tree report, pass 2 final layout | open |
+| Clock tree slew | 0.5 ns | 42 tree pins over, worst 0.562 ns (pass 1: 27, worst 0.75) | clock tree report, pass 2 final layout | open |
 | Clock edges and port skew | 150 ps at tt, skew within uncertainty | port skew met in every mode; 302 of 6,089 clock pins over 150 ps at tt (worst 365 ps); pass 1 7 pins at 186 ps, port skew 1.42 ns | sign-off clocks, pass 2 partial run | open: port skew closed |
 | Routing, DRC, LVS | clean | routing 6 of 6 (pass 2); DRC 0 and LVS clean on pass 1 | sign-off routing, pass 2 partial run; sign-off, pass 1 | DRC and LVS of pass 2 not run |
 | Antennas | none | 2 nets on met4 at SRAM din0 pins (87 after routing, 2 after five rounds of diodes); pass 1 94 nets | sign-off antenna, pass 2 partial run | open |
@@ -43,8 +43,8 @@ The block is **not signed off**. Four RTL changes against the freeze (commit aa6
 ## Open work
 
 - `make signoff` on pass 2, from a clean checkout with build/ empty. A clean build takes about 5 hours at eight threads: placement 42 minutes, the routing stage 2 hours 25 minutes (its five antenna rounds alone over an hour), sign-off about an hour.
-- Setup (-0.12 ns extracted), the slew of the system memory test's macro drivers, the last 2 antenna nets and the clock insertion (0.03 ns over at ss before routing) are for the ECO round, which now repairs slew, setup and hold and moves a cell without pin access off its strap, but has not run on this pass (`ECO_SKIP` is set by default).
-- Clock insertion: three designs are recorded (runs/clock_tree_designs.rst). At 0.4 to 0.55 ns per clkbuf_16 level at ss, the entry and three levels below the mux leave little margin under 3.5 ns.
+- Setup (-0.12 ns extracted), the slew of the system memory test's macro drivers, the last 2 antenna nets and the clock insertion (3.79 ns for clk_ch on the final layout) are for the ECO round, which now repairs slew, setup and hold and moves a cell without pin access off its strap, but has not run on this pass (`ECO_SKIP` is set by default).
+- Clock insertion and skew: three designs are recorded (runs/clock_tree_designs.rst). Routing added 0.26 ns to clk_ch's insertion and 0.22 ns to its skew over the tree stage's estimates. At 0.4 to 0.55 ns per clkbuf_16 level at ss, the entry and three levels below the mux leave little margin under 3.5 ns.
 - The controllers' timed simulation and the model check of the hand-off views have run on pass 1's database only.
 
 ## Tools

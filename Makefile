@@ -2,11 +2,10 @@ SIGNOFF_CONFIG = signoff/eq_detector.toml
 FLOW = $(MAKE) --no-print-directory -f flow/Makefile
 THREADS ?= 8
 
-# The ECO round stopped with DRT-1231 in every attempt of the first pass and
-# has not yet run with its strap move, so the routed database goes to the
-# final stage unchanged. Set ECO_SKIP= to run it.
-export ECO_SKIP ?= the ECO round has not run with its strap move yet (runs/flow_second_pass.rst)
+# ECO_SKIP="reason" passes the routed database to the final stage unchanged.
+export ECO_SKIP ?=
 FINAL_DB = build/flow/results/sky130hd/eq_detector/base/6_final.odb
+ECO_FAILED = build/flow/results/sky130hd/eq_detector/base/8_eco.failed
 
 .PHONY: all ci cases model-check bench controllers reset-x scan-sim synth floorplan pdn place cts grt route eco final \
         handoff check-views controllers-timed early floorplan-check clock-report power-sources views signoff clean
@@ -79,6 +78,7 @@ signoff: final handoff power-sources
 	$(FLOW) check-views NEGATIVE=--negative || touch $(FAILED)
 	$(FLOW) controllers-timed || touch $(FAILED)
 	$(FLOW) controllers-timed NEGATIVE=--negative || touch $(FAILED)
+	@test ! -e $(ECO_FAILED) || { cat $(ECO_FAILED); touch $(FAILED); }
 	@test ! -e $(FAILED) || { echo "make signoff: a check failed (see above)"; exit 1; }
 
 clean:

@@ -14,17 +14,32 @@ proc group_centre {members} {
   list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
 }
 
-proc bisect {members limit} {
-  if {[llength $members] <= $limit} {
-    return [list $members]
-  }
+# Groups are split at the median until they hold at most limit members, and
+# then at the middle of their longer side until width plus height is at most
+# span um. A median split alone left a few far sinks in groups of otherwise
+# near ones: on the second pass 89 of 296 leaf nets spanned over 150 um (up
+# to 886 um), and their sinks saw up to 365 ps edges at tt.
+proc bisect {members limit {span {}}} {
   set xs [lmap member $members {lindex $member 0}]
   set ys [lmap member $members {lindex $member 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $members]
-  set half [expr {[llength $sorted] / 2}]
-  concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $x_min}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $y_min}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $members]
+  if {[llength $members] > $limit} {
+    set half [expr {[llength $sorted] / 2}]
+  } elseif {$span ne {} && $width + $height > $span && [llength $members] > 1} {
+    set middle [expr {$axis == 0 ? $x_min + $width / 2.0 : $y_min + $height / 2.0}]
+    set half 0
+    while {[lindex $sorted $half $axis] <= $middle} {
+      incr half
+    }
+  } else {
+    return [list $members]
+  }
+  concat [bisect [lrange $sorted 0 $half-1] $limit $span] [bisect [lrange $sorted $half end] $limit $span]
 }
 
 # Members are {x y iterm}. Each group gets a buffer at (x, y) driving a new
@@ -100,7 +115,7 @@ proc build_tree {mux_name prefix} {
   }
   set count [llength $sinks]
 
-  set leaves [buffer_groups [bisect $sinks $::leaf_limit] ${prefix}_leaf $::tree_cell]
+  set leaves [buffer_groups [bisect $sinks $::leaf_limit $::leaf_span] ${prefix}_leaf $::tree_cell]
   set members [concat $leaves $macro_leaves]
   set levels 1
   foreach limit $::level_limits {

@@ -70,6 +70,7 @@ puts "CTS scan_clk trunks of $stages buffers"
 # TREES
 set ::tree_cell sky130_fd_sc_hd__clkbuf_16
 set ::leaf_limit 24
+set ::leaf_span 150.0
 set ::level_limits {8}
 set ::top_count 8
 build_tree u_occ_ch.u_clock_mux.u_mux clk_ch_tree

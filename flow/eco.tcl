@@ -117,6 +117,55 @@ if {$setup_slack < 0.0} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# Hold in shift: the flow's constraints hold scan_in constant, so its port
+# paths are repaired with the shift constraints read. The routed second pass
+# missed hold on them by 0.069 ns at ss and by 0.129 ns at tt, a corner that
+# the flow does not load, so each scan input gets a delay cell ahead of the
+# first flop of its chain (setup there has the whole shift period), and the
+# rest of shift hold is repaired at the flow's margin.
+# read_sdc adds to the constraints in force, so the functional case
+# analysis on scan_in is lifted by hand.
+foreach sdc {clocks environment shift scan} {
+  read_sdc $::env(CONSTRAINTS_DIR)/$sdc.sdc
+}
+unset_case_analysis [get_ports {scan_in[*]}]
+set_propagated_clock [all_clocks]
+# The first flop of a chain is found through the buffers behind the port.
+proc scan_inputs_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found "[$inst getName]/SCD"
+    } elseif {[string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[scan_inputs_behind [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach port [get_ports {scan_in[*]}] {
+  set name [string map {[ _ ] {}} [get_full_name $port]]
+  set first [scan_inputs_behind [[$block findBTerm [get_full_name $port]] getNet]]
+  if {[llength $first] != 1} {
+    error "ECO $name reaches [llength $first] scan inputs, not one"
+  }
+  set box [[$block findInst [file dirname [lindex $first 0]]] getBBox]
+  # Names in the database already escape their brackets.
+  set load [get_pins [lindex $first 0]]
+  if {[llength $load] != 1} {
+    error "ECO no pin [lindex $first 0]"
+  }
+  insert_buffer -load_pins $load -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name ${name}_hold_delay
+  puts "ECO delay cell ahead of $first"
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+read_constraints
+set_propagated_clock [all_clocks]
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

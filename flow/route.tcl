@@ -94,9 +94,13 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # In shift, scan_clk runs every tree, and the paths into the synchronizers,
 # false between the functional clocks, join trees of different latency. Hold
 # is repaired with the shift constraints too, and the flow's are read again.
+# read_sdc adds to the constraints in force, so the functional case analysis
+# on scan_in is lifted by hand (the second pass left it, and missed hold on
+# the scan_in paths).
 foreach sdc {clocks environment shift scan} {
   read_sdc $::env(CONSTRAINTS_DIR)/$sdc.sdc
 }
+unset_case_analysis [get_ports {scan_in[*]}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -136,13 +140,17 @@ detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 # ANTENNAS ON THE ROUTED WIRES
 # Routed wires broke the rule on 94 nets of the first pass that were clean at
 # global route. Diodes go in against the detailed routes, and the router
-# mends those nets in the same session, for up to five rounds.
+# mends those nets in the same session. On the second pass five rounds left
+# 87, 9, 4, 3, 2 and 2 nets at 8 to 15 minutes a round, so the rounds stop
+# after three or when one gains nothing, and the ECO round takes the rest.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-for {set round 1} {$round <= 5} {incr round} {
+set previous -1
+for {set round 1} {$round <= 3} {incr round} {
   set antenna_nets [check_antennas]
   puts "ROUTE antenna round $round: $antenna_nets nets"
-  if {$antenna_nets == 0} break
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+  if {$antenna_nets == 0 || $antenna_nets == $previous} break
+  set previous $antenna_nets
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
   check_placement -verbose
   detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 }

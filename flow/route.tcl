@@ -150,7 +150,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "ROUTE antenna round $round: $antenna_nets nets"
   if {$antenna_nets == 0 || $antenna_nets == $previous} break
   set previous $antenna_nets
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 30
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
   check_placement -verbose
   detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 }

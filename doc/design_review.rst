@@ -232,5 +232,13 @@ The first full pass was read against the targets, and each finding below has the
      - Bench runs fixed_reference (case 2), memory_test (case 3), freeze (case 4) and host_load (case 5).
    * - K9
      - The second pass's leaf groups of up to 24 sinks leave 302 clock pins over 150 ps at tt (worst 365 ps), and the long channel-to-band nets 351 slew misses at ss.
-     - None yet. The next tree build is to bound each leaf's wire as well as its sink count, and the ECO round repairs slew on the routed database.
-     - Sign-off clocks and electrical (open, in the pending list).
+     - Leaf groups are split further until their width plus height is at most 150 um (runs/clock_tree_designs.rst, variant tree4: no leaf net over 150 um, was up to 886 um). The ECO round repairs slew on the routed database and now runs by default.
+     - Sign-off clocks and electrical on the release run.
+   * - K10
+     - The routing stage's hold repair in shift read the shift constraints over the functional ones, and read_sdc adds to the constraints in force, so scan_in kept its functional case analysis and its port paths were never repaired. That left hold in shift at -0.069 ns at ss and -0.129 ns at tt on the second pass.
+     - The shift repair lifts the case analysis on scan_in, and the ECO round puts a delay cell ahead of each chain's first flop and repairs hold in shift as well.
+     - Sign-off slack in shift at ss, tt and ff.
+   * - K11
+     - The ECO round on the second pass's routed database counted 3,886 cells as changed and routed 2,762 nets again for 102 new cells and 72 resized ones: the routing stage had left the supply pins of its repair buffers and diodes unconnected, and the round's own global_connect changed 3,794 cells. A 30% ratio margin on the routed wires' antenna repair had been suspected first; it was not the cause.
+     - The routing stage connects supplies before it saves, and the ECO round before it compares. Antenna repair on routed wires takes no margin, and the routing stage's rounds stop after three or when one gains nothing.
+     - Sign-off antenna; the ECO stage's log.

@@ -101,6 +101,11 @@ proc connections {inst} {
   }]
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] {*}$nets
 }
+# The routing stage's repair buffers and diodes reach the routed database
+# with their supply pins unconnected. They are connected before the cells
+# are compared, or 3,794 cells count as changed and their 2,762 signal nets
+# are routed again.
+global_connect
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [connections $inst]
@@ -209,9 +214,8 @@ global_route -end_incremental
 
 # ANTENNAS
 # With detailed routes as the source, one round of diodes is all that the
-# checker can judge before the nets are routed again. With a ratio margin of
-# 30% the round changed 3,371 more cells (diodes) on the second pass's routed
-# nets, where 2 nets broke the rule, so it repairs only those that break it.
+# checker can judge before the nets are routed again. The round repairs only
+# the nets that break the rule.
 repair_antennas sky130_fd_sc_hd__diode_2
 check_placement -verbose
 foreach inst $locked {

@@ -164,6 +164,8 @@ if {![design_is_routed]} {
   error "ROUTE unrouted nets remain"
 }
 report_design_area
+# Repair buffers and diodes get their supply pins here.
+global_connect
 save_stage 7_route.odb
 
 # REPORTS

@@ -72,3 +72,18 @@ Choice
 ------
 
 Design 2 with the controller in column 1 and heavy top buffers split is used (flow/cts.tcl). On the first pass's placement its clk_ch tree stays between 3.4 and 3.5 ns at ss, within the target but with little margin for routing, which the routed run will show.
+
+Leaf groups bounded in span (variant tree4, second pass placement)
+------------------------------------------------------------------
+
+On the second pass's final layout 302 of 6,089 clock pins saw edges over 150 ps at tt (worst 365 ps). Reading the routed database showed why: the median split kept a few far sinks in groups of otherwise near ones, so 89 of the 296 leaf nets spanned over 150 um in width plus height, and up to 886 um. Design 2 now splits a group of at most 24 sinks again at the middle of its longer side while its width plus height exceeds 150 um (flow/clock_tree.tcl, commit 41c4f90). The tree stage on a copy of the second pass's placement (variant tree4, four threads, 5 minutes) gave 426 leaf buffers (296 before) and no leaf net over 150 um. Clock tree report, placement parasitics::
+
+    func     u_occ_ch        clk_ch    slow     5273     2.965     3.375   0.410     0.695 ok
+    func     u_occ_sys       clk_sys   slow      655     2.963     3.345   0.382     0.667 ok
+    func     u_test_mux_axi  clk_axi   slow      155     2.733     3.159   0.426     0.689 ok
+    func     u_sys+u_axi     sys+axi   slow      810     2.733     3.345   0.613         - FAIL
+    shift    u_ch+u_sys+u_axi scan_clk  slow     6083     4.022     4.629   0.607         - FAIL
+    capture  u_test_mux_axi  scan_clk  slow      155     4.022     4.448   0.426     0.812 FAIL
+    func     slew at 7370 tree pins: worst 0.630 ns, 9 over 0.5 ns
+
+The second pass's tree stage had clk_ch at 3.53 ns. The joint skews are 7 and 13 ps over 0.6 ns. In capture mode the clk_axi registers run on scan_clk, which reaches u_test_mux_axi 2.14 ns after its north pin through its trunk repeaters, so that domain's insertion is 4.45 ns (4.94 ns on the second pass's final layout).

@@ -21,7 +21,7 @@ simulate() {
   for file in $rtl_files; do
     sources+=("$rtl/$file")
   done
-  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s controllers_tb -o "$out/controllers.vvp" \
+  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -I "$here" -s controllers_tb -o "$out/controllers.vvp" \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${sources[@]}" \
     "$here/clock_checker.sv" "$here/controllers_tb.sv" > "$out/compile.log" 2>&1 || {
     cat "$out/compile.log"

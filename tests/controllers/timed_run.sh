@@ -86,7 +86,7 @@ simulate() {
   rm -f "$out/sim.log"
   python3 "$here/controller_netlist.py" "$build/$corner/cells.txt" "$build/$corner/eq_detector.sdf" "$liberty" \
     "$corner" "$out" $mutant || return 1
-  iverilog -g2012 -gspecify -ginterconnect -s timed_tb -o "$out/timed.vvp" \
+  iverilog -g2012 -gspecify -ginterconnect -I "$here" -s timed_tb -o "$out/timed.vvp" \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$out/controllers_netlist.v" \
     "$here/clock_checker.sv" "$here/pulse_checker.sv" "$here/enable_checker.sv" "$here/timed_tb.sv" > "$out/compile.log" 2>&1 || {
     grep -v 'warning:' "$out/compile.log" | head -n 20

@@ -136,3 +136,23 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0 (router)
      - 42,989 cells at synthesis
      - flow_second_pass.rst
+   * - ECO on pass 2
+     - aa6efa2
+     - ECO edits; routing stopped (DRT-1231, 4 attempts)
+     - +0.019 (edits, routing-stage extraction)
+     -
+     - +0.038 before
+     - not run
+     - not routed
+     - 850 cells new or changed
+     - eco_second_pass.rst
+   * - tree4
+     - aa6efa2, pass 2 placement
+     - tree stage
+     - not judged
+     -
+     -
+     -
+     - not run
+     -
+     - clock_tree_designs.rst

@@ -57,7 +57,7 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 |---|---|
 | `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants in `signoff`, the model checks, the controllers' and four-state simulations, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan rules |
 | `make cases` | writes the bench's cases in tests/cases from the reference model |
-| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to each stage; every stage saves a database in build/flow and is redone when the checksum of its scripts or inputs changes. `ECO_SKIP` (set by default) passes the routed database to the final stage unchanged; `ECO_SKIP=` runs the round |
+| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to each stage; every stage saves a database in build/flow and is redone when the checksum of its scripts or inputs changes. The ECO round runs by default; `ECO_SKIP=reason` passes the routed database to the final stage unchanged, and so does a round that fails, which then fails `make signoff` |
 | `make handoff` | the hand-off views in build/views: GDS, LEF, netlist, SPEF at ss, tt and ff, SDC per mode, a Liberty model per mode at ss and ff, scan chains |
 | `make check-views` | each model against the flat block's port slacks in its mode and corner |
 | `make controllers-timed` | the routed controllers simulated with SDF delays at ss and ff |

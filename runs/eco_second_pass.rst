@@ -45,4 +45,15 @@ The round took 45 minutes 46 seconds. In each session the router assigned tracks
 Result
 ------
 
-The round does not route on this database, so its repairs (slew, setup, shift hold, antennas) do not reach the final layout. make signoff passes the routed database on when the round fails and then fails itself. The routing stage of the next run repairs hold in shift on the scan_in paths itself (review finding K10). The cause of the router's behaviour in its own session is being investigated on a further copy (variant eco3); the closing notes of the flow route an ECO in the same session as its edits.
+The round does not route on this database, so its repairs (slew, setup, shift hold, antennas) do not reach the final layout. make signoff passes the routed database on when the round fails and then fails itself. The routing stage of the next run repairs hold in shift on the scan_in paths itself (review finding K10). The round was then taken apart on a further copy (variant eco3, four threads, run-time copies of the script outside the repository); the findings below are from those logs.
+
+Causes found on the copy
+------------------------
+
+1. repair_antennas leaves wires in the database. After global_route -end_incremental 1,092 nets had no wires; after repair_antennas only 52 had none. The antenna checker draws a wire along the global route of each net without detailed wires (for example met2 pieces every 6.9 um on gcell centres, off the tracks) and leaves it marked ROUTED, so the router takes these as finished routes and keeps their shorts. The "226 nets without wires" above are the nets that had none even of these.
+2. Every net keeps its guides, and the router assigns tracks on all of them on top of their wires. Clearing the guides of the nets that keep their wires cut the guides from 403,322 to 4,500 to 13,000 and track assignment from about 320,000 wire pieces to 2,000 to 6,000.
+3. global_route -end_incremental strips the wires of 284 nets on no changed cell (net4004, for one, has the same six pins on the same cells in the same places). Of the nets without wires, 791 had pins unchanged against the routed database; putting their routed wires back left 301 nets to route.
+4. One pin, u_metric_histogram bin_valid[213] RESET_B (net4004), had no access point whether its net was routed from guides or kept its wire. Removing the wires of that cell's nets and of every cell within 5 um, without moving any cell, let the router past it. Why that pin has no access point was not found; pin access reports 4 pins without one in every session, as in the routing stage.
+5. Routing in the same session as the edits (as the flow's closing notes describe) changed nothing by itself: the same DRT-1231 on the same two pins as the first attempt here.
+
+With causes 1 to 4 dealt with, the routing session got past pin access and its violations fell over iterations 0 to 5 from 4,965 to 1,967, 1,316, 626, 338 and 309. It was stopped there, 15 minutes into its session, so no routed result, antenna count or violation count was obtained. Pin access alone takes 7 to 8 minutes in each session. These changes are not yet in flow/eco.tcl.

@@ -135,7 +135,8 @@ foreach sdc {clocks environment shift scan} {
 }
 unset_case_analysis [get_ports {scan_in[*]}]
 set_propagated_clock [all_clocks]
-# The first flop of a chain is found through the buffers behind the port.
+# The first flop of a chain is found through the buffers and delay cells
+# behind the port (the routing stage's hold repair may have put some there).
 proc scan_inputs_behind {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -143,7 +144,7 @@ proc scan_inputs_behind {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
       lappend found "[$inst getName]/SCD"
-    } elseif {[string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
       lappend found {*}[scan_inputs_behind [[$inst findITerm X] getNet]]
     }
   }

@@ -233,7 +233,7 @@ The first full pass was read against the targets, and each finding below has the
    * - K9
      - The second pass's leaf groups of up to 24 sinks leave 302 clock pins over 150 ps at tt (worst 365 ps), and the long channel-to-band nets 351 slew misses at ss.
      - Leaf groups are split further until their width plus height is at most 150 um (runs/clock_tree_designs.rst, variant tree4: no leaf net over 150 um, was up to 886 um). The ECO round repairs slew on the routed database and now runs by default.
-     - Sign-off clocks and electrical on the release run.
+     - Sign-off clocks and electrical on the release run: 16 clock pins over 150 ps at tt, all of them controller flops on the raw clocks (worst 200.9 ps), 236 slew misses at ss. Still open (K12, K13).
    * - K10
      - The routing stage's hold repair in shift read the shift constraints over the functional ones, and read_sdc adds to the constraints in force, so scan_in kept its functional case analysis and its port paths were never repaired. That left hold in shift at -0.069 ns at ss and -0.129 ns at tt on the second pass.
      - The shift repair lifts the case analysis on scan_in, and the ECO round puts a delay cell ahead of each chain's first flop and repairs hold in shift as well.
@@ -242,3 +242,15 @@ The first full pass was read against the targets, and each finding below has the
      - The ECO round on the second pass's routed database counted 3,886 cells as changed and routed 2,762 nets again for 102 new cells and 72 resized ones: the routing stage had left the supply pins of its repair buffers and diodes unconnected, and the round's own global_connect changed 3,794 cells. A 30% ratio margin on the routed wires' antenna repair had been suspected first; it was not the cause.
      - The routing stage connects supplies before it saves, and the ECO round before it compares. Antenna repair on routed wires takes no margin, and the routing stage's rounds stop after three or when one gains nothing.
      - Sign-off antenna; the ECO stage's log.
+   * - K12
+     - On the release run's final layout one clk_sys level-2 net reaches a leaf buffer 450 um south across the macro row: its input sees 1.819 ns at ss, clk_sys's insertion is 4.46 ns and its skew 1.56 ns, and clk_ch's skew grew from 0.41 ns at the tree stage to 0.82 ns. Leaf buffers are grouped into level-2 nets by count only.
+     - None yet. The level-2 and trunk groups are to be bounded in span as the leaves are, and kept from crossing a macro row.
+     - Clock tree report and sign-off electrical (open, in the pending list).
+   * - K13
+     - The release run's ECO round stopped before routing: its trace from each scan_in to the first flop of the chain followed buffers only, and the routing stage's shift hold repair had put a delay cell there. On a copy of the second pass the round's routing stopped with DRT-1231 four times; the causes are in runs/eco_second_pass.rst.
+     - The trace passes delay cells. The routing causes are not yet fixed in the script.
+     - The ECO stage's log (open, in the pending list).
+   * - K14
+     - Antenna: 9 nets on met4 at SRAM din0 pins remain after three rounds of diodes on the release run; one diode a pin does not protect these runs.
+     - None yet.
+     - Sign-off antenna (open, in the pending list).

@@ -80,7 +80,7 @@ What the top provides
 IR drop
 ~~~~~~~
 
-The limit is 3% of the supply per rail. Drops add across the levels, so the chip grid up to the strap ends and the block below them share that 3%. The block is analysed with each macro at 5 mW at its clock, fed at the strap ends only. The specification, Power, gives a first estimate of 0.3% for the met5 straps alone, and the sign-off analysis replaces it. The split between chip and block is an open point, and the run record gives the block's figure.
+The limit is 3% of the supply per rail. Drops add across the levels, so the chip grid up to the strap ends and the block below them share that 3%. The block is analysed with each macro at 5 mW at its clock, fed at the strap ends only (114 feed points a rail). Release 1.0 drops 0.50% (9.05 mV) at 124.6 mW on the workload, static, with ideal supplies at the feed points. The split of the 3% between chip and block is an open point.
 
 Clocks
 ------
@@ -114,6 +114,77 @@ The constraints create clk_axi on its pin with its first rising edge at 0, as fo
 Every path between clk_ch and the two system clocks crosses through the capture FIFO, the register bridge or a plain synchronizer. These paths are bounded at one clk_ch period with no hold check, so the top needs no phase or frequency relation between clk_ch and the system clocks. In capture mode clk_ch, clk_sys and scan_clk are treated as unrelated in the same way, because only one of them pulses in a pattern.
 
 Each clock pin drives a clkbuf_16 placed beside it, then its controller (u_occ_ch, u_occ_sys, u_test_mux_axi) and the tree. The block is held to an insertion delay of at most 3.5 ns from pin to flop through the controller and a skew of at most 0.6 ns per domain in every mode. Inside the block the setup uncertainty is 3% of each period, the hold uncertainty 50 ps, and cells and nets carry 5% on-chip variation. The Liberty views carry the latency that the top balances its tree to, and the run record of the routed block gives the figures.
+
+Clock latency for chip-level balancing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Measured on release 1.0 (runs/release_1_0.rst). The mean arrival at the port registers, from the clock pin, is what the port budgets count from (sign-off clocks, func mode for the functional clocks, shift mode for scan_clk):
+
+.. list-table:: Mean port-register latency (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - ss 100 C 1.60 V
+     - tt 25 C 1.80 V
+     - ff -40 C 1.95 V
+   * - clk_ch
+     - func and capture
+     - 3.03
+     - 1.68
+     - 1.11
+   * - clk_sys
+     - func and capture
+     - 2.94
+     - 1.63
+     - 1.09
+   * - clk_axi
+     - func
+     - 2.59
+     - 1.42
+     - 0.95
+   * - scan_clk
+     - shift
+     - 4.11
+     - 2.32
+     - 1.54
+   * - scan_clk
+     - capture (clk_axi registers)
+     - 3.89
+     - 2.20
+     - 1.48
+
+The earliest and latest register of each domain (clock tree report on the final layout, kit extraction):
+
+.. list-table:: Insertion delay, earliest to latest register (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - ss
+     - ff
+   * - clk_ch
+     - func, capture
+     - 2.96 to 3.78
+     - 1.08 to 1.37
+   * - clk_sys
+     - func, capture
+     - 2.90 to 4.46
+     - 1.07 to 1.62
+   * - clk_axi
+     - func
+     - 2.59 to 3.09
+     - 0.95 to 1.14
+   * - scan_clk
+     - shift, all three trees
+     - 3.90 to 5.70
+     - 1.48 to 2.10
+   * - scan_clk
+     - capture, clk_axi registers
+     - 3.90 to 4.40
+     - 1.48 to 1.67
+
+These miss the block's own targets (3.5 ns insertion and 0.6 ns skew at ss), mainly through one clk_sys branch that crosses the south macro row; the figures will move when that is fixed.
 
 Port timing
 -----------
@@ -376,7 +447,7 @@ Columns give each register's value after the edge when the controller's capture 
 Scan chains
 ~~~~~~~~~~~
 
-There are eight chains, each within one clock domain, so no lock-up latch is needed. Chains 0 to 5 cover the clk_ch domain in strips from the west edge, chain 6 the clk_sys domain and chain 7 the clk_axi domain. In the final database of the first full pass chains 0 to 5 hold 856 flops each, chain 6 holds 511 and chain 7 holds 141. Each chain's scan_in and scan_out pins are on the north edge above its area. All flops on the three trees are scan flops. The 20 flops of the controllers run on the raw clocks and are not scanned. The SRAMs are not scanned and are tested through the AXI4-Lite port. The chain definition lists the flops of each chain (the specification, Scan).
+There are eight chains, each within one clock domain, so no lock-up latch is needed. Chains 0 to 5 cover the clk_ch domain in strips from the west edge, chain 6 the clk_sys domain and chain 7 the clk_axi domain. In release 1.0 chains 0 to 4 hold 878 flops each, chain 5 holds 875, chain 6 649 and chain 7 155, 6,069 in all. Each chain's scan_in and scan_out pins are on the north edge above its area. All flops on the three trees are scan flops. The 20 flops of the controllers run on the raw clocks and are not scanned. The SRAMs are not scanned and are tested through the AXI4-Lite port. The chain definition lists the flops of each chain (the specification, Scan).
 
 SRAM views
 ----------
@@ -390,29 +461,8 @@ Open points
 
 These are not settled yet. Each entry is replaced by its figure or decision when it is.
 
-- **Open:** clock latency at the port registers, for the top's budgets. The first full pass gives these mean arrivals in func mode (ns), which will move with the next pass:
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Clock
-       - ss 100 C 1.60 V
-       - tt 25 C 1.80 V
-       - ff -40 C 1.95 V
-     * - clk_ch
-       - 4.33
-       - 2.39
-       - 1.58
-     * - clk_sys
-       - 3.21
-       - 1.76
-       - 1.17
-     * - clk_axi
-       - 2.00
-       - 1.09
-       - 0.72
-
 - **Open:** offset allowed between the rising edges of clk_sys and clk_axi at the block pins.
 - **Open:** halo that the top keeps around the block.
 - **Open:** share of the 3% IR-drop limit per rail between the chip grid and the block, with the block's power and drop from its run record.
+- **Open:** the block is not signed off. Release 1.0 leaves 9 antenna nets at SRAM din0 pins, 236 slew misses at ss, the controller flops' clock edges at tt (up to 201 ps against 150 ps), and clock insertion and skew over the block's targets (see Clock latency); signoff/pending gives each with its cause.
 - **Open:** form of the SDC handed over. The mode constraints find their reference register with a script of the sign-off installation and the built clock tree, which the top's tools may not have.

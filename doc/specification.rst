@@ -1056,7 +1056,7 @@ Each clock pin drives a clkbuf_16 placed beside it, so that the pin's driver see
 - u_occ_sys in the channel at the column 3 to 4 gap, above the clk_sys pin.
 - u_test_mux_axi in the south band at the same x (y 114), above the clk_axi pin.
 
-The trees are built by the flow from the placed registers rather than by the tree builder, whose binary tree took seven levels of clkbuf_16 for the clk_ch registers, at 0.4 to 0.55 ns a level at the slow corner. The registers are split by recursive bisection into groups of at most 24, each with a leaf buffer at its centre, and each SRAM clock pin gets a buffer of its own beside the macro. Leaf buffers are grouped by eight under a second level, and eight top buffers beside the mux drive one trunk each to those groups. clk_ch thus has three levels below its mux. Second-level branches that arrive more than 0.3 ns early get a delay buffer. The clk_sys and clk_axi trees are delayed after their muxes to the latency of the clk_ch tree, and their functional entries to that of clk_ch, so that clk_sys and clk_axi, which are timed synchronously, and the three trees under scan_clk in shift arrive together. scan_clk reaches the three muxes at the same time through its trunks. The mux cells are sized up to mux2_8 by the flow.
+The trees are built by the flow from the placed registers rather than by the tree builder, whose binary tree took seven levels of clkbuf_16 for the clk_ch registers, at 0.4 to 0.55 ns a level at the slow corner. The registers are split by recursive bisection into groups of at most 24, and further at the middle of a group's longer side while its width plus height exceeds 150 um, each with a leaf buffer at its centre, and each SRAM clock pin gets a buffer of its own beside the macro. Leaf buffers are grouped by eight under a second level, and eight top buffers beside the mux drive one trunk each to those groups. clk_ch thus has three levels below its mux. Second-level branches that arrive more than 0.3 ns early get a delay buffer. The clk_sys and clk_axi trees are delayed after their muxes to the latency of the clk_ch tree, and their functional entries to that of clk_ch, so that clk_sys and clk_axi, which are timed synchronously, and the three trees under scan_clk in shift arrive together. scan_clk reaches the three muxes at the same time through its trunks. The mux cells are sized up to mux2_8 by the flow.
 
 Power
 -----

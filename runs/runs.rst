@@ -156,3 +156,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - not run
      -
      - clock_tree_designs.rst
+   * - release 1.0
+     - aa6efa2 (flow 5992328)
+     - make signoff, clean checkout: SIGNOFF FAIL
+     - +0.020
+     - 0.0
+     - +0.030
+     - none
+     - 0
+     - 500,650 (42,989 cells at synthesis)
+     - release_1_0.rst

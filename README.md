@@ -4,48 +4,55 @@ eq_detector is the read channel core of an archival optical drive. It takes 8-bi
 
 ![Routed block: the equalizer in the west zone, the detector loop in the channel between the two macro rows, the host interface east of it](runs/layout_final.png)
 
-The picture is the final layout of the second pass (runs/flow_second_pass.rst), with fill, decap, tap and diode cells left out.
+The picture is the final layout of release 1.0 (runs/release_1_0.rst), with fill, decap, tap and diode cells left out.
 
-The block is **not signed off**. Four RTL changes against the freeze (commit aa6efa2) fix a setup miss, a failing gate-level test and two review findings (the specification, RTL freeze). The second pass took them to GDS with clock trees built from the placed sinks (runs/clock_tree_designs.rst). `make signoff` has not run on it, and a partial sign-off (slack, clocks, electrical, antenna, routing, gatesim, equivalence, crossings) gives its figures below; the gate-level testmode run now passes on the stitched netlist. The first pass's full sign-off (SIGNOFF OPEN, runs/flow_first_pass.rst) is the last complete one.
+## Status: release 1.0, not signed off
+
+Release 1.0 is commit 5992328. `make signoff` ran once on a clean checkout of it with build/ empty, at eight threads, in 218 minutes: synthesis to GDS, the hand-off views, `signoff` and the project's own checks. `signoff` gave **SIGNOFF FAIL**: 24 checks pass, among them DRC, LVS, IR drop, power, equivalence, crossings and gate-level simulation; slack failed only because two pending rows (setup and hold in shift) no longer had a miss under them, and record because the run's figures had not been recorded; antenna, clocks and electrical are open. Setup and hold are met in every mode and corner. Of the project's own checks, scan shift, the controllers' simulation (RTL and timed), the four-state reset simulation and the view check pass with their negatives failing; the clock tree report fails, and the ECO round stopped before routing, so `make signoff` failed. `signoff --release` was not run, since the verdict is not SIGNOFF PASS. The same built tree was signed off again, with the pending list updated and its figures recorded (runs/release_1_0.rst).
+
+Open, each in signoff/pending with its cause: 9 antenna nets at SRAM din0 pins, 236 slew misses at ss (worst 1.82 ns at one clk_sys leaf buffer input), 16 clock pins over 150 ps at tt, clock insertion and skew over their targets after routing (clk_sys 4.46 ns and 1.56 ns at ss), and the ECO round.
 
 ## Targets and results
 
-"pass 1" is the first full pass (commit 0ca8a32's flow on the frozen RTL, runs/flow_first_pass.rst). "pass 2" is commit aa6efa2's RTL through the flow of commits f468343 to 3c99691 (runs/flow_second_pass.rst); its tree figures are from the clock tree report at the tree stage, its timing from the routing stage's extraction, not from sign-off.
+"1.0" is the release run (make signoff on a clean checkout of commit 5992328, runs/release_1_0.rst). "pass 2" is the second pass (runs/flow_second_pass.rst), "pass 1" the first full pass (runs/flow_first_pass.rst).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Throughput | 1 decision per clk_ch cycle | 1.0 | sign-off bench at RTL, commit aa6efa2 | closed |
-| Sample-to-decision latency | fixed, at most 56 cycles | 52 in every run | sign-off bench at RTL, commit aa6efa2 | closed |
-| Size | about 37,000 cells | 42,989 synthesized at LINEAR_TAPS = 11 (41,287 before the changes) | synthesis, pass 2 | 11 taps is the nearest allowed value |
-| Macro area | 1,897,900 um2 or more | 1,897,943 um2 | sign-off goals, pass 1 | closed |
-| Outline | die area at most 5,001,000 um2 (45% starting utilization, 2:1) | die 3,162.56 x 1,581.28 um (5,000,893 um2), 45.2% with the changed RTL | floorplan, pass 2 | frozen |
-| Coverage | 90% lines and branches | 100% and 100% (12 bench runs) | `make bench`, commit aa6efa2 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | `make bench`, commit aa6efa2 | closed |
-| Gate-level simulation | every run on both netlists | all 12 runs on both netlists, testmode on the stitched netlist included (pass 1 failed testmode) | sign-off gatesim, pass 2 partial run | closed |
-| Equivalence, RTL match, structure, crossings | pass | equivalence (6 of 6) and crossings (16 of 16) pass on pass 2; RTL match and structure on pass 1 | sign-off, pass 2 partial run, and pass 1 | closed for equivalence and crossings |
-| Setup, every mode and corner | 0 ns or more | -0.033 ns at ss in func and capture, 2 endpoints; pass 1 -0.367 ns on 39 | sign-off slack, pass 2 partial run | open |
-| Hold, every mode and corner | 0 ns or more | func and capture met; shift -0.069 ns at ss, -0.129 ns at tt on 2 to 6 scan_in paths; pass 1 -0.933 ns in shift on 42 | sign-off slack, pass 2 partial run | open |
-| Slew and capacitance | Liberty and 0.5 ns | 351 slew misses at ss (worst 0.736 ns, u_table_adapt), no capacitance miss; pass 1 197 and 1 | sign-off electrical, pass 2 partial run | open: capacitance closed |
-| Clock insertion delay | 3.5 ns, pin to flop | clk_ch 3.79, clk_sys 3.44, clk_axi 3.57 ns at ss on the final layout (3.53, 3.51, 3.45 at the tree stage; pass 1 5.38, 3.64, 2.16) | clock tree report, pass 2 final layout | open |
-| Clock skew per domain | 0.6 ns | clk_ch 0.65, clk_sys 0.35, clk_axi 0.60 ns at ss; all three under scan_clk 0.69 ns; clk_sys with clk_axi 0.60 ns (pass 1: clk_ch 1.22) | clock tree report, pass 2 final layout | open |
-| Clock tree slew | 0.5 ns | 42 tree pins over, worst 0.562 ns (pass 1: 27, worst 0.75) | clock tree report, pass 2 final layout | open |
-| Clock edges and port skew | 150 ps at tt, skew within uncertainty | port skew met in every mode; 302 of 6,089 clock pins over 150 ps at tt (worst 365 ps); pass 1 7 pins at 186 ps, port skew 1.42 ns | sign-off clocks, pass 2 partial run | open: port skew closed |
-| Routing, DRC, LVS | clean | routing 6 of 6 (pass 2); DRC 0 and LVS clean on pass 1 | sign-off routing, pass 2 partial run; sign-off, pass 1 | DRC and LVS of pass 2 not run |
-| Antennas | none | 2 nets on met4 at SRAM din0 pins (87 after routing, 2 after five rounds of diodes); pass 1 94 nets | sign-off antenna, pass 2 partial run | open |
-| Global route overflow | none | none, 21.3% of the resources | runs/flow_second_pass.rst | closed |
-| Power | (figure only) | 129.5 mW on the workload | sign-off power, pass 1 | measured on pass 1 |
-| Static IR drop | 3% per rail, fed at both ends of each met5 strap | 0.52% (9.4 mV) | sign-off ir, pass 1 | closed on pass 1 |
-| Scan shift through every chain | every chain shifts | SCAN_SHIFT PASS, 8 chains, 6,069 flops, on per-domain scan enables | tests/scan_shift, pass 2 final layout | closed |
-| Controllers' simulation | two pulses per capture, none in shift, no glitch, scan enables | CONTROLLERS PASS (RTL instances); timed run on pass 1's routed controllers fails only on the scan-enable check, which that netlist predates | tests/controllers, commit aa6efa2; timed run in build on pass 1 | timed run on pass 2 not yet run |
-| Four-state reset simulation | no unknown control output after reset | RESET_X PASS | tests/reset_x, commit aa6efa2 | closed |
-| Floorplan rules | utilization, pin sides, macro orientation | FLOORPLAN CHECK PASS, 45.3% starting, 48.9% placed | scripts/floorplan_check.tcl, pass 2 placement | closed |
+| Throughput | 1 decision per clk_ch cycle | 1.0 | sign-off bench, 1.0 | closed |
+| Sample-to-decision latency | fixed, at most 56 cycles | 52 in every run | sign-off bench, 1.0 | closed |
+| Size | about 37,000 cells | 42,989 synthesized at LINEAR_TAPS = 11 (41,287 before the changes against the freeze) | sign-off size, 1.0 | 11 taps is the nearest allowed value |
+| Macro area | 1,897,900 um2 or more | 1,897,943 um2 | sign-off goals, 1.0 | closed |
+| Outline | die area at most 5,001,000 um2 | die 3,162.56 x 1,581.28 um (5,000,893 um2), 50.0% placed | sign-off goals, 1.0 | closed |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage, 1.0 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off mutants, 1.0 | closed |
+| Gate-level simulation | every run on both netlists | 24 of 24, testmode on the stitched netlist included | sign-off gatesim, 1.0 | closed |
+| Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL 6 of 6, structure 7 of 7, crossings 16 of 16 | sign-off, 1.0 | closed |
+| Setup and hold, func (82 and 80 MHz) | 0 ns or more | setup +0.020 ns at ss (+3.22 tt, +3.99 ff); hold +0.030 ns at ff (+0.332 ss, +0.100 tt) | sign-off slack, 1.0 | closed |
+| Setup and hold, capture at full speed (82 and 80 MHz) | 0 ns or more, as func | setup +0.020 ns at ss (+3.22 tt, +3.99 ff); hold +0.053 ns at ff (+0.394 ss, +0.137 tt) | sign-off slack, 1.0 | closed |
+| Setup and hold, shift | 0 ns or more | setup +1.38 ns at ss; hold +0.053 ns at ff (+0.394 ss, +0.137 tt; pass 2: -0.129 ns at tt) | sign-off slack, 1.0 | closed |
+| Slew and capacitance | Liberty and 0.5 ns | 236 slew misses at ss, worst 1.819 ns at clk_sys_tree_leaf_0/A, 1 pin at tt and ff; no capacitance miss (pass 2: 351) | sign-off electrical, 1.0 | open |
+| Clock edges | 150 ps at tt | 16 of 6,089 clock pins over: the controller flops of u_occ_ch and u_occ_sys on the raw clocks, worst 200.9 ps; no tree sink over (pass 2: 302, worst 365 ps) | sign-off clocks, 1.0 | open |
+| Port skew | within the budgets | met in every mode and corner | sign-off clocks, 1.0 | closed |
+| Clock insertion delay | 3.5 ns, pin to flop | ss: clk_ch 3.78, clk_sys 4.46, clk_axi 3.09 ns; scan_clk to the clk_axi registers in capture 4.40 ns (tree stage 3.38, 3.35, 3.16) | clock tree report, 1.0 final layout | open |
+| Clock skew per domain | 0.6 ns | ss: clk_ch 0.82, clk_sys 1.56, clk_axi 0.51 ns; clk_sys with clk_axi 1.87 ns; all three under scan_clk 1.80 ns | clock tree report, 1.0 final layout | open |
+| Clock tree slew | 0.5 ns | 25 tree pins over, worst 1.819 ns (pass 2: 42, worst 0.562) | clock tree report, 1.0 final layout | open |
+| Routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS clean | sign-off, 1.0 | closed |
+| Antennas | none | 9 nets on met4 at SRAM din0 pins (84 after routing, 9 after three rounds of diodes) | sign-off antenna, 1.0 | open |
+| Global route overflow | none | none | routing stage log, 1.0 | closed |
+| Power | (figure only) | 124.6 mW on the workload (macros 65.2 mW, clock 19.4 mW) | sign-off power, 1.0 | measured |
+| Static IR drop | 3% per rail, fed at both ends of each met5 strap | 0.50% (9.05 mV) | sign-off ir, 1.0 | closed for the block alone |
+| Scan shift through every chain | every chain shifts | SCAN_SHIFT PASS, 8 chains, 6,069 flops; negatives fail | tests/scan_shift, 1.0 | closed |
+| Controllers' simulation | two pulses per capture, none in shift, no glitch, pulse widths | CONTROLLERS PASS on the RTL instances; CONTROLLERS TIMED PASS on the routed controllers with SDF at ss and ff; negatives fail in both | tests/controllers, 1.0 | closed |
+| Four-state reset simulation | no unknown control output after reset | RESET_X PASS; negative fails | tests/reset_x, 1.0 | closed |
+| Hand-off views | each model matches the flat block | VIEWS CHECK PASS for func, shift and capture at ss and ff; a model of another mode fails | scripts/check_views.sh, 1.0 | closed |
+| Floorplan rules | utilization, pin sides, macro orientation | FLOORPLAN CHECK PASS (pass 2 placement; 1.0 has the same placement script and inputs) | scripts/floorplan_check.tcl, pass 2 | not run on 1.0 |
+| ECO round | repairs the last misses on the routed database | stopped before routing on 1.0; DRT-1231 in four attempts on a copy of pass 2 | runs/eco_second_pass.rst | open |
 
 ## Open work
 
-- `make signoff` on pass 2, from a clean checkout with build/ empty. A clean build takes about 5 hours at eight threads: placement 42 minutes, the routing stage 2 hours 25 minutes (its five antenna rounds alone over an hour), sign-off about an hour.
-- Setup (-0.12 ns extracted), the slew of the system memory test's macro drivers, the last 2 antenna nets and the clock insertion (3.79 ns for clk_ch on the final layout) are for the ECO round, which now repairs slew, setup and hold and moves a cell without pin access off its strap, but has not run on this pass (`ECO_SKIP` is set by default).
-- Clock insertion and skew: three designs are recorded (runs/clock_tree_designs.rst). Routing added 0.26 ns to clk_ch's insertion and 0.22 ns to its skew over the tree stage's estimates. At 0.4 to 0.55 ns per clkbuf_16 level at ss, the entry and three levels below the mux leave little margin under 3.5 ns.
-- The controllers' timed simulation and the model check of the hand-off views have run on pass 1's database only.
+- Clock distribution: the leaf groups are bounded in span, but the level-2 and trunk groups are bounded by count only, so one clk_sys level-2 net crosses the south macro row to a single leaf (1.82 ns edge), and routing adds 0.4 ns of skew to clk_ch over the tree stage. Those groups need the same span bound and must not cross a macro row. scan_clk reaches u_test_mux_axi 2.1 ns after its north pin, so the clk_axi registers' capture insertion is 4.4 ns.
+- The ECO round: four causes of its routing failure are known (runs/eco_second_pass.rst) and not yet in flow/eco.tcl. Without it the slew misses of the routed nets, the SRAM antenna nets and the raw-clock edges stay.
+- Antennas at SRAM din0 pins: one diode a pin is not enough on those met4 runs.
 
 ## Tools
 

@@ -63,10 +63,12 @@ ci: bench model-check controllers reset-x place early floorplan-check
 
 # SIGN-OFF
 # Every check runs, whatever the others give, and the target fails if any did.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 FAILED   = build/signoff.failed
+SIGNOFF_ARGS ?=
 signoff: final handoff power-sources
 	@rm -f $(FAILED)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || touch $(FAILED)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || touch $(FAILED)
 	bash tests/controllers/run.sh || touch $(FAILED)
 	bash tests/controllers/run.sh --negative || touch $(FAILED)
 	bash tests/reset_x/run.sh || touch $(FAILED)

@@ -1,9 +1,10 @@
 # Clock trees built from the placed sinks. The tree builder's binary tree took
 # seven levels of clkbuf_16 for the clk_ch registers, at 0.4 to 0.55 ns a
 # level at the slow corner. Here sinks are split by recursive bisection into
-# leaf groups of at most leaf_limit, leaf buffers into groups of the limits
-# in level_limits, and the rest into top_count groups whose buffers sit at
-# the controller's mux and drive a trunk each.
+# leaf groups of at most leaf_limit and leaf_span, leaf buffers by the macro
+# rows into regions and then into groups of the limits in level_limits, and
+# the rest into top_count groups whose buffers sit at the controller's mux
+# and drive a trunk each.
 proc group_centre {members} {
   set x 0.0
   set y 0.0
@@ -53,6 +54,9 @@ proc buffer_groups {groups prefix master_name {at {}}} {
   set index 0
   foreach members $groups {
     lassign [expr {$at eq {} ? [group_centre $members] : $at}] x y
+    if {$at eq {} && [over_macro $x $y]} {
+      lassign [nearest_member $members $x $y] x y
+    }
     set name ${prefix}_$index
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -69,6 +73,85 @@ proc buffer_groups {groups prefix master_name {at {}}} {
     incr index
   }
   return $inputs
+}
+
+# A group whose centre falls on a macro gets its buffer at the member nearest
+# that centre instead, since the legalizer would otherwise move it to the
+# macro's nearest edge, which may face away from the members (on the release
+# run a clk_sys level-2 buffer in the channel drove a leaf 450 um south,
+# across the macro row).
+proc over_macro {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nearest_member {members x y} {
+  set best {}
+  set best_distance {}
+  foreach member $members {
+    set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best_distance $distance
+      set best [lrange $member 0 1]
+    }
+  }
+  return $best
+}
+
+# Members split by the macro rows: those west of the macro columns, and those
+# in each band between, below or above the rows. A level-2 group within one
+# region reaches none of its members across a macro row.
+proc regions {members} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set west {}
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend west [expr {[$box xMin] / double($dbu)}]
+    lappend rows [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  if {$west eq {}} {
+    return [list $members]
+  }
+  set west [tcl::mathfunc::min {*}$west]
+  # Overlapping macro spans merge into rows.
+  set merged {}
+  foreach row [lsort -real -index 0 $rows] {
+    lassign $row low high
+    if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  set by_region [dict create]
+  foreach member $members {
+    lassign $member x y
+    if {$x < $west} {
+      set region west
+    } else {
+      set region 0
+      foreach row $merged {
+        if {$y > [lindex $row 0]} {
+          incr region
+        }
+      }
+    }
+    dict lappend by_region $region $member
+  }
+  dict values $by_region
 }
 
 proc iterm_location {iterm} {
@@ -121,7 +204,11 @@ proc build_tree {mux_name prefix} {
   foreach limit $::level_limits {
     if {[llength $members] <= $::top_count} break
     incr levels
-    set members [buffer_groups [bisect $members $limit] ${prefix}_level$levels $::tree_cell]
+    set groups {}
+    foreach region [regions $members] {
+      lappend groups {*}[bisect $region $limit]
+    }
+    set members [buffer_groups $groups ${prefix}_level$levels $::tree_cell]
   }
   if {[llength $members] > 1} {
     incr levels

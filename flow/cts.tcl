@@ -25,6 +25,38 @@ foreach name {u_occ_ch.u_clock_mux.u_mux u_occ_sys.u_clock_mux.u_mux u_test_mux_
   [$block findInst $name] swapMaster $mux_master
 }
 
+# The controllers' own registers (synchronizers and state) run on the raw
+# clock ahead of the gate, on the entry net from the clock pin's buffer. On
+# the release run their clock pins saw 190 and 201 ps edges at tt against
+# 150 ps. Each controller's registers get a clkbuf_8 of their own beside
+# them. The clock gate stays on the entry net, since it leads the tree.
+foreach controller {u_occ_ch u_occ_sys u_test_mux_axi} {
+  set gate_clock [get_pins $controller.u_clock_gate*/CLK]
+  if {[llength $gate_clock] != 1} {
+    error "CTS $controller: [llength $gate_clock] clock gate pins"
+  }
+  set entry [[sta::sta_to_db_pin $gate_clock] getNet]
+  set pins {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$entry getITerms] {
+    set inst [$iterm getInst]
+    if {![string match $controller.* [$inst getName]] || [string match $controller.u_clock_gate* [$inst getName]]
+        || [[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]} continue
+    lappend pins [get_pins [$iterm getName]]
+    lassign [centre $inst] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  if {[llength $pins] == 0} {
+    error "CTS $controller: no registers on the entry net [$entry getName]"
+  }
+  set n [llength $pins]
+  insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+    -location [list [expr {$x / $n}] [expr {$y / $n}]] -buffer_name ${controller}_register_clock
+  puts "CTS $controller: $n registers behind their own clock buffer"
+}
+
 # SCAN CLOCK TRUNKS
 # scan_clk runs from the north pin to all three controllers, up to 2.2 mm of
 # wire, so each of its loads gets a chain of clkbuf_16 every 500 um along
@@ -71,6 +103,9 @@ puts "CTS scan_clk trunks of $stages buffers"
 set ::tree_cell sky130_fd_sc_hd__clkbuf_16
 set ::leaf_limit 24
 set ::leaf_span 150.0
+# Level-2 groups keep to one region between macro rows: on the release run
+# one clk_sys group, bounded by count only, had a leaf 450 um south of the
+# rest across the macro row, and that net's far end saw a 1.82 ns edge at ss.
 set ::level_limits {8}
 set ::top_count 8
 build_tree u_occ_ch.u_clock_mux.u_mux clk_ch_tree

@@ -125,6 +125,64 @@ report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# DIODES AT THE SRAM INPUTS
+# The SRAM pins carry gate area only in the run-time LEF copies (0.06 um2 a
+# pin), so a long met4 run into one breaks the rule even with a diode: on the
+# release run 9 din0 nets were left after three rounds of one diode a pin,
+# the worst at a ratio of 11,495 against 9,610, and repair added no second
+# one. Each SRAM input whose net spans more than diode_span um (half the
+# perimeter of its pins' box) gets two diodes just outside the macro at the
+# pin, ahead of the router, and the legalizer takes them to free sites.
+set diode_span 300.0
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    set x_min {}
+    foreach other [$net getITerms] {
+      set box [$other getBBox]
+      if {$x_min eq {}} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+      }
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+      set y_max [expr {max($y_max, [$box yMax])}]
+    }
+    if {($x_max - $x_min + $y_max - $y_min) / double($dbu) <= $diode_span} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set outside [expr {round(12.0 * $dbu)}]
+    if {[$pin yMin] - [$macro yMin] < $outside} {
+      set y [expr {[$macro yMin] - $outside}]
+    } elseif {[$macro yMax] - [$pin yMax] < $outside} {
+      set y [expr {[$macro yMax] + $outside}]
+    } elseif {[$pin xMin] - [$macro xMin] < $outside} {
+      set x [expr {[$macro xMin] - $outside}]
+    } else {
+      set x [expr {[$macro xMax] + $outside}]
+    }
+    foreach k {0 1} {
+      set diode [odb::dbInst_create $block $diode_master \
+        [string map {/ _ . _ [ _ ] _} [$iterm getName]]_diode$k]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      incr diodes
+    }
+  }
+}
+puts "ROUTE $diodes diodes at SRAM inputs"
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
 # ANTENNAS AT GLOBAL ROUTE
 # The SRAM pins carry gate area only in the run-time LEF copies.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30

@@ -65,7 +65,7 @@ Causes
 - clk_sys_tree_level2_0_net drives five leaf buffers and a macro clock buffer near y = 650 um and clk_sys_tree_leaf_0 at y = 196 um, south of the macro row: leaf buffers are grouped by count only. That one branch gives the 1.82 ns edge, clk_sys's 4.46 ns and its skew. clk_ch's skew grew from 0.41 ns at the tree stage to 0.82 ns after routing on its long level-2 and trunk nets.
 - Antennas at the SRAM din0 pins: the third round of diodes left the 9 nets as they were.
 
-Recorded sign-off of the same tree
-----------------------------------
+Second sign-off of the same tree
+--------------------------------
 
-The same built tree, with the pending list of commit a77ebaf (the setup and shift-hold rows removed, the others giving this run's figures), was signed off again with --record: RECORD_RESULT.
+A second `signoff run --record` on the same built tree, with the pending list of commit a77ebaf (the setup and shift-hold rows removed, the others giving this run's figures), was started after the release run. By its twelfth minute slack passed and antenna, clocks and electrical were open as above; the machine was then replaced, the run and the built tree were lost, and it gave no verdict. runs/signoff.csv therefore still holds the first pass's figures, and the release run's figures are recorded only here.

@@ -8,7 +8,7 @@ The picture is the final layout of release 1.0 (runs/release_1_0.rst), with fill
 
 ## Status: release 1.0, not signed off
 
-Release 1.0 is commit 5992328. `make signoff` ran once on a clean checkout of it with build/ empty, at eight threads, in 218 minutes: synthesis to GDS, the hand-off views, `signoff` and the project's own checks. `signoff` gave **SIGNOFF FAIL**: 24 checks pass, among them DRC, LVS, IR drop, power, equivalence, crossings and gate-level simulation; slack failed only because two pending rows (setup and hold in shift) no longer had a miss under them, and record because the run's figures had not been recorded; antenna, clocks and electrical are open. Setup and hold are met in every mode and corner. Of the project's own checks, scan shift, the controllers' simulation (RTL and timed), the four-state reset simulation and the view check pass with their negatives failing; the clock tree report fails, and the ECO round stopped before routing, so `make signoff` failed. `signoff --release` was not run, since the verdict is not SIGNOFF PASS. The same built tree was signed off again, with the pending list updated and its figures recorded (runs/release_1_0.rst).
+Release 1.0 is commit 5992328. `make signoff` ran once on a clean checkout of it with build/ empty, at eight threads, in 218 minutes: synthesis to GDS, the hand-off views, `signoff` and the project's own checks. `signoff` gave **SIGNOFF FAIL**: 24 checks pass, among them DRC, LVS, IR drop, power, equivalence, crossings and gate-level simulation; slack failed only because two pending rows (setup and hold in shift) no longer had a miss under them, and record because the run's figures had not been recorded; antenna, clocks and electrical are open. Setup and hold are met in every mode and corner. Of the project's own checks, scan shift, the controllers' simulation (RTL and timed), the four-state reset simulation and the view check pass with their negatives failing; the clock tree report fails, and the ECO round stopped before routing, so `make signoff` failed. `signoff --release` was not run, since the verdict is not SIGNOFF PASS. A second sign-off of the same built tree, with the pending list updated and --record, was cut off when the machine was replaced and gave no verdict, so runs/signoff.csv still holds the first pass's figures (runs/release_1_0.rst).
 
 Open, each in signoff/pending with its cause: 9 antenna nets at SRAM din0 pins, 236 slew misses at ss (worst 1.82 ns at one clk_sys leaf buffer input), 16 clock pins over 150 ps at tt, clock insertion and skew over their targets after routing (clk_sys 4.46 ns and 1.56 ns at ss), and the ECO round.
 

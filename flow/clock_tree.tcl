@@ -240,12 +240,46 @@ proc branch_sinks {inst} {
   }
   return $pins
 }
+# Arrivals with placement parasitics, plus each sink's detour where one was
+# measured (see measure_detours).
+set ::detour [dict create]
 proc latest_arrival {pins} {
   set latest 0.0
   foreach pin $pins {
-    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {[dict exists $::detour $pin]} {
+      set arrival [expr {$arrival + [dict get $::detour $pin]}]
+    }
+    set latest [expr {max($latest, $arrival)}]
   }
   return $latest
+}
+
+# A trunk that crosses a macro row is routed round the macros, which the
+# placement estimate does not see: on the release placement one clk_ch
+# branch south of the macro row was 0.3 ns early with placement parasitics,
+# got a delay buffer, and was then the latest by 0.3 ns at global route.
+# The tree is routed globally once before balancing, and each sink's arrival
+# there less its arrival with placement parasitics is kept as its detour.
+proc measure_detours {pins} {
+  global_route -congestion_iterations 50 -allow_congestion
+  estimate_parasitics -global_routing
+  set routed [dict create]
+  foreach pin $pins {
+    dict set routed $pin [get_property [get_pins $pin] arrival_max_rise]
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach pin $pins {
+    set detour [expr {[dict get $routed $pin] - [get_property [get_pins $pin] arrival_max_rise]}]
+    dict set ::detour $pin $detour
+    set worst [expr {max($worst, $detour)}]
+  }
+  puts "CTS detours measured at [llength $pins] sinks, largest [format %.3f $worst] ns"
+  set listed [lsort -real -decreasing -stride 2 -index 1 $::detour]
+  foreach {pin detour} [lrange $listed 0 9] {
+    puts "CTS detour [format %.3f $detour] ns at $pin"
+  }
 }
 # Branches whose latest sink is more than step ns early get a clkbuf_4 ahead
 # of their buffer, up to rounds times.
@@ -296,6 +330,15 @@ proc delay_to {pin sinks target step rounds} {
   puts "CTS $pin: [format %.3f [latest_arrival $sinks]] ns against [format %.3f $target]"
 }
 
+# A mux output's arrival, with the detour of its functional input.
+proc mux_output_arrival {mux} {
+  set arrival [get_property [get_pins $mux/X] arrival_max_rise]
+  if {[dict exists $::detour $mux/A0]} {
+    set arrival [expr {$arrival + [dict get $::detour $mux/A0]}]
+  }
+  return $arrival
+}
+
 # Buffers after a mux, driving all its loads, until the latest of the sinks
 # given arrives within step of the target after the mux.
 proc delay_after {mux sinks target step rounds} {
@@ -305,7 +348,7 @@ proc delay_after {mux sinks target step rounds} {
   set box [$inst getBBox]
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
-    set latency [expr {[latest_arrival $sinks] - [get_property [get_pins $mux/X] arrival_max_rise]}]
+    set latency [expr {[latest_arrival $sinks] - [mux_output_arrival $mux]}]
     if {$target - $latency <= $step} break
     set net [[$inst findITerm X] getNet]
     insert_buffer -net [$net getName] -buffer_cell $::tree_cell \

@@ -127,6 +127,18 @@ split_heavy clk_sys_tree_top 0.42 3
 root_buffers u_occ_ch.u_clock_mux.u_mux clk_ch_tree
 root_buffers u_occ_sys.u_clock_mux.u_mux clk_sys_tree
 global_connect
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+# Detours are measured at the registers and macros only. At the muxes' inputs
+# the global route here gave scan_clk a 1.1 ns detour to u_test_mux_axi that
+# the routing stage's global route does not have (2.27 ns there, 2.25 ns with
+# placement parasitics), and balancing to it delayed the other two scan
+# inputs by 0.5 ns.
+measure_detours [concat {*}[lmap mux {u_occ_ch.u_clock_mux.u_mux u_occ_sys.u_clock_mux.u_mux u_test_mux_axi.u_clock_mux.u_mux} {
+  branch_sinks [$block findInst $mux]}]]
 balance_branches clk_ch_tree_level2 0.3 3
 balance_branches clk_sys_tree_level2 0.3 3
 detailed_placement
@@ -134,15 +146,15 @@ detailed_placement
 set muxes {u_occ_ch.u_clock_mux.u_mux u_occ_sys.u_clock_mux.u_mux u_test_mux_axi.u_clock_mux.u_mux}
 set tree_sinks [lmap mux $muxes {branch_sinks [$block findInst $mux]}]
 estimate_parasitics -placement
-set target [expr {[latest_arrival [lindex $tree_sinks 0]] - [get_property [get_pins u_occ_ch.u_clock_mux.u_mux/X] arrival_max_rise]}]
+set target [expr {[latest_arrival [lindex $tree_sinks 0]] - [mux_output_arrival u_occ_ch.u_clock_mux.u_mux]}]
 foreach mux [lrange $muxes 1 end] sinks [lrange $tree_sinks 1 end] {
   delay_after $mux $sinks $target 0.1 6
 }
-set entry [get_property [get_pins u_occ_ch.u_clock_mux.u_mux/A0] arrival_max_rise]
+set entry [latest_arrival [list u_occ_ch.u_clock_mux.u_mux/A0]]
 foreach mux [lrange $muxes 1 end] {
   delay_to $mux/A0 [list $mux/A0] $entry 0.1 4
 }
-set scan_arrivals [lmap mux $muxes {get_property [get_pins $mux/A1] arrival_max_rise}]
+set scan_arrivals [lmap mux $muxes {latest_arrival [list $mux/A1]}]
 set scan_target [tcl::mathfunc::max {*}$scan_arrivals]
 foreach mux $muxes {
   delay_to $mux/A1 [list $mux/A1] $scan_target 0.1 4
@@ -164,7 +176,8 @@ estimate_parasitics -placement
 foreach clock {clk_ch clk_sys clk_axi} mux $muxes {
   set arrivals [lmap pin [branch_sinks [$block findInst $mux]] {get_property [get_pins $pin] arrival_max_rise}]
   puts "CTS $clock: [llength $arrivals] sinks from [format %.3f [tcl::mathfunc::min {*}$arrivals]] to\
-    [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns at the slow corner"
+    [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns at the slow corner,\
+    [format %.3f [latest_arrival [branch_sinks [$block findInst $mux]]]] with detours"
 }
 set report $::env(REPORTS_DIR)/5_cts_timing.rpt
 report_tns > $report

@@ -87,3 +87,46 @@ On the second pass's final layout 302 of 6,089 clock pins saw edges over 150 ps 
     func     slew at 7370 tree pins: worst 0.630 ns, 9 over 0.5 ns
 
 The second pass's tree stage had clk_ch at 3.53 ns. The joint skews are 7 and 13 ps over 0.6 ns. In capture mode the clk_axi registers run on scan_clk, which reaches u_test_mux_axi 2.14 ns after its north pin through its trunk repeaters, so that domain's insertion is 4.45 ns (4.94 ns on the second pass's final layout).
+
+Level-2 groups by region and the controllers' own clock buffers (commit 59a6632, release placement)
+---------------------------------------------------------------------------------------------------
+
+These refine design 2 after the release run (runs/release_1_0.rst), on the placement that the release commit gives at eight threads, rebuilt in the working build (tree stage about 4 minutes, global route 6 minutes at eight and four threads):
+
+- A level-2 group bounded by count only joined a clk_sys leaf south of the macro row with five leaves near y = 650 um. Bounding level-2 groups in span as well, like the leaves, was tried first: at 400 um (width plus height) clk_ch had 72 level-2 branches, its mux 36 loads behind four root buffers, and the latest register at 3.78 ns at ss; at 700 um, 66 branches and 3.97 ns. More branches load the top buffers, which are then split, and the mux gets a level of root buffers. Level-2 groups now keep to one region instead: west of the macro columns, or one band between, below or above the macro rows (flow/clock_tree.tcl). That gave 54 clk_ch branches (31 loads on the mux) and the latest register at 3.66 ns. These three trials had the first version of the controllers' change below. Also, a buffer whose group centre falls on a macro now sits at the member nearest that centre.
+- The controllers' own registers ran on the entry net between the clock pin's buffer and the clock gate, 720 um long for clk_ch and 780 um for clk_sys, and missed the tt clock edge limit on the release run (190 and 201 ps). Each controller's registers now hang on a clkbuf_8 beside them (flow/cts.tcl). A first version put the clock gate behind that buffer too, which added 0.43 ns to the entry; the gate now stays on the entry net. At global route the controllers' clock pins see 0.10 and 0.11 ns edges at ss (0.23 ns on the entry net before).
+
+Clock tree report on the tree stage (placement parasitics) and at global route, ss::
+
+    stage   domain            clock     sinks   min_ns  insert_ns  skew_ns
+    tree    u_occ_ch          clk_ch     5273    2.866     3.237    0.371
+    tree    u_occ_sys         clk_sys     655    2.855     3.226    0.371
+    tree    u_test_mux_axi    clk_axi     155    2.872     3.122    0.250
+    tree    shift, all three  scan_clk   6083    4.019     4.543    0.525
+    tree    capture, clk_axi  scan_clk    155    4.174     4.424    0.250
+    grt     u_occ_ch          clk_ch     5273    2.934     3.562    0.628
+    grt     u_occ_sys         clk_sys     655    2.798     3.172    0.373
+    grt     u_test_mux_axi    clk_axi     155    2.930     3.183    0.253
+    grt     shift, all three  scan_clk   6083    4.053     4.680    0.628
+    grt     capture, clk_axi  scan_clk    155    4.322     4.576    0.253
+
+Tree pins' slew: worst 0.491 ns at the tree stage, 0.546 ns at global route (one pin). On the release run's tree stage the same report gave clk_ch 3.38, clk_sys 3.35 and clk_axi 3.16 ns.
+
+At global route clk_ch's latest registers (u_corr_table_0 rw_rdata, 124 registers over 3.3 ns) lie behind clk_ch_tree_level2_16, south of the macro row, whose trunk from the split top buffer at the controller runs 610 um south with a 0.55 ns edge. With placement parasitics that branch was more than 0.3 ns early, so balancing put a clkbuf_4 ahead of it (0.47 ns); with the global routes around the macros it is the latest. Balancing judged on placement estimates thus over-corrects the branches whose trunks cross a macro row. In capture the clk_axi registers run on scan_clk, which reaches u_test_mux_axi from the north pin through 2.4 mm of trunk after being balanced with the other two muxes for shift; that insertion (4.42 ns) stays over 3.5 ns with the pin where it is.
+
+This change went into the make signoff run of commit 59a6632 (runs/runs.rst), which shows what routing does to it.
+
+Balancing with each sink's detour (commit e445e93, same placement)
+------------------------------------------------------------------
+
+The tree stage now routes the block globally once after the trees are built and before balancing, and keeps for each register and macro the difference between its arrival with global-route parasitics and with placement parasitics (its detour). Balancing of the level-2 branches and of the three trees against each other adds that detour to each sink's arrival (flow/clock_tree.tcl, measure_detours). The largest detours, 0.36 ns, are at the u_corr_table_0 read registers south of the macro row. Detours at the muxes' inputs were measured too in a first trial: the global route of the tree stage gave scan_clk a 1.1 ns detour to u_test_mux_axi that the routing stage's global route does not have (2.27 ns there, 2.25 ns with placement parasitics), so balancing delayed the other two scan inputs by 0.5 ns and the three trees under scan_clk spread 0.74 ns at global route. The entries are now balanced on placement parasitics as before, which agree with the global route within 0.1 ns. Tree stage 8 minutes at six threads (4 before). Clock tree report at global route (six threads), ss::
+
+    mode     domain            clock     sinks   min_ns  insert_ns  skew_ns  verdict
+    func     u_occ_ch          clk_ch     5273    2.937     3.270    0.333   ok
+    func     u_occ_sys         clk_sys     655    2.789     3.172    0.384   ok
+    func     u_test_mux_axi    clk_axi     155    2.930     3.173    0.243   ok
+    func     u_sys+u_axi       sys+axi     810    2.789     3.173    0.384   ok
+    shift    all three         scan_clk   6083    4.054     4.592    0.538   ok
+    capture  u_test_mux_axi    scan_clk    155    4.350     4.592    0.243   FAIL (insertion)
+
+Tree pins' slew: worst 0.476 ns. At ff every domain is within 0.25 ns. Against the same placement without the detours (previous section): clk_ch skew 0.628 to 0.333 ns, all three under scan_clk 0.628 to 0.538 ns. The insertion of scan_clk to the clk_axi registers in capture is the only miss at global route; it follows from scan_clk's 2.25 ns trunk from the north pin, which the shift balance makes every mux wait for. This commit has not been routed.

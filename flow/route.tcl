@@ -40,6 +40,58 @@ foreach port $held_ports {
     -buffer_name [string map {[ _ ] {}} [$bterm getName]]_pin_buffer
 }
 
+# BUFFERS AT THE SRAM INPUTS
+# The SRAM pins carry gate area only in the run-time LEF copies (0.06 um2 a
+# pin), so a long met4 run into one breaks the rule whatever diodes it gets:
+# the side-area ratio that diffusion allows stops at 11,600, and 500 um of
+# met4 into 0.06 um2 reaches about 14,000. The release run kept 9 din0 nets
+# over the rule after three rounds of diodes, and two diodes at each pin
+# ahead of the router (commit 59a6632) still left 3, with those nets' pins
+# at 0.7 to 0.8 ns edges. Each SRAM input whose net spans more than 300 um
+# (half the perimeter of its pins' box) gets a buf_4 just outside the macro
+# at the pin, so that the long wire ends at a gate four times larger and the
+# pin sees a short one; repair then treats the long net like any other.
+set input_span 300.0
+set input_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    set x_min {}
+    foreach other [$net getITerms] {
+      set box [$other getBBox]
+      if {$x_min eq {}} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+      }
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+      set y_max [expr {max($y_max, [$box yMax])}]
+    }
+    if {($x_max - $x_min + $y_max - $y_min) / double($dbu) <= $input_span} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set outside [expr {round(12.0 * $dbu)}]
+    if {[$pin yMin] - [$macro yMin] < $outside} {
+      set y [expr {[$macro yMin] - $outside}]
+    } elseif {[$macro yMax] - [$pin yMax] < $outside} {
+      set y [expr {[$macro yMax] + $outside}]
+    } elseif {[$pin xMin] - [$macro xMin] < $outside} {
+      set x [expr {[$macro xMin] - $outside}]
+    } else {
+      set x [expr {[$macro xMax] + $outside}]
+    }
+    insert_buffer -load_pins [get_pins [$iterm getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name [string map {/ _ . _ [ _ ] _ \\ {}} [$iterm getName]]_input_buffer
+    incr input_buffers
+  }
+}
+puts "ROUTE $input_buffers buffers at SRAM inputs"
+
 # The scan enables, the clock selects, test_mode and scan_in are constant in
 # the flow's constraints, so placement left them unrepaired: each scan enable
 # drives up to 5,300 flops from one gate. They are repaired first with
@@ -124,64 +176,6 @@ report_wns >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-
-# DIODES AT THE SRAM INPUTS
-# The SRAM pins carry gate area only in the run-time LEF copies (0.06 um2 a
-# pin), so a long met4 run into one breaks the rule even with a diode: on the
-# release run 9 din0 nets were left after three rounds of one diode a pin,
-# the worst at a ratio of 11,495 against 9,610, and repair added no second
-# one. Each SRAM input whose net spans more than diode_span um (half the
-# perimeter of its pins' box) gets two diodes just outside the macro at the
-# pin, ahead of the router, and the legalizer takes them to free sites.
-set diode_span 300.0
-set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-set diodes 0
-global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set macro [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
-    set x_min {}
-    foreach other [$net getITerms] {
-      set box [$other getBBox]
-      if {$x_min eq {}} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
-      }
-      set x_min [expr {min($x_min, [$box xMin])}]
-      set y_min [expr {min($y_min, [$box yMin])}]
-      set x_max [expr {max($x_max, [$box xMax])}]
-      set y_max [expr {max($y_max, [$box yMax])}]
-    }
-    if {($x_max - $x_min + $y_max - $y_min) / double($dbu) <= $diode_span} continue
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set outside [expr {round(12.0 * $dbu)}]
-    if {[$pin yMin] - [$macro yMin] < $outside} {
-      set y [expr {[$macro yMin] - $outside}]
-    } elseif {[$macro yMax] - [$pin yMax] < $outside} {
-      set y [expr {[$macro yMax] + $outside}]
-    } elseif {[$pin xMin] - [$macro xMin] < $outside} {
-      set x [expr {[$macro xMin] - $outside}]
-    } else {
-      set x [expr {[$macro xMax] + $outside}]
-    }
-    foreach k {0 1} {
-      set diode [odb::dbInst_create $block $diode_master \
-        [string map {/ _ . _ [ _ ] _} [$iterm getName]]_diode$k]
-      $diode setLocation $x $y
-      $diode setPlacementStatus PLACED
-      [$diode findITerm DIODE] connect $net
-      incr diodes
-    }
-  }
-}
-puts "ROUTE $diodes diodes at SRAM inputs"
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
 
 # ANTENNAS AT GLOBAL ROUTE
 # The SRAM pins carry gate area only in the run-time LEF copies.

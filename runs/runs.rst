@@ -166,3 +166,23 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0
      - 500,650 (42,989 cells at synthesis)
      - release_1_0.rst
+   * - run 59a6632
+     - aa6efa2 (flow 59a6632)
+     - make signoff, clean checkout, ECO skipped: SIGNOFF FAIL
+     - -0.031
+     - -0.03
+     - +0.016
+     - none
+     - 0
+     - 501,345 (42,989 cells at synthesis)
+     - run_59a6632.rst
+   * - detour tree
+     - aa6efa2 (flow e445e93), working build
+     - routing stage (clock tree report only)
+     - -0.02 (routing-stage extraction)
+     -
+     - +0.05 (routing-stage extraction)
+     - none
+     - 0 (router)
+     -
+     - run_59a6632.rst

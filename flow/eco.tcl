@@ -28,7 +28,21 @@ set_global_routing_layer_adjustment met4 0.1
 # One attempt. The round must leave no more routing violations than the
 # routing stage.
 if {$routing} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/8_eco_drc.rpt -verbose 1
+  set drc_report $::env(REPORTS_DIR)/8_eco_drc.rpt
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+  # Antennas on the new routes, as in the routing stage.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set previous -1
+  for {set round 1} {$round <= 3} {incr round} {
+    set antenna_nets [check_antennas]
+    puts "ECO antenna round $round: $antenna_nets nets"
+    if {$antenna_nets == 0 || $antenna_nets == $previous} break
+    set previous $antenna_nets
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+    check_placement -verbose
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+  }
+  global_connect
   set violations [drt::detailed_route_num_drvs]
   set file [open $::env(REPORTS_DIR)/7_route_drc.rpt]
   set routed_violations [regexp -all -line {^violation type:} [read $file]]
@@ -225,6 +239,21 @@ foreach inst $locked {
 global_connect
 puts "ECO [reroute_changed $block $before] new or changed cells with the diodes,\
   [dict size $rerouted] nets to route again"
+# FULL ROUTE
+# Incremental routing of the round stopped on pins of cells that it had not
+# edited, and with those causes handled did not converge. Every signal net
+# loses its wires and the router routes the whole block again from the
+# guides, as in the routing stage.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO $destroyed nets lose their wires; the block is routed again"
 
 # ROUTING ATTEMPTS
 # A pin of a net that is routed again can be left without an access point

@@ -1,0 +1,16 @@
+ECO round with the whole block routed again
+===========================================
+
+The ECO round's incremental routing stopped with DRT-1231 on nets that it had not edited (runs/eco_second_pass.rst). Here the round keeps its edits and then removes the wires of every signal net and routes the whole block again from the guides, as the routing stage does, followed by the routing stage's antenna rounds (flow/eco.tcl, section FULL ROUTE, from the commit that adds this record). It was judged on a copy of the routed database of run 59a6632 (runs/run_59a6632.rst), in a clone of that commit with this flow/eco.tcl, six threads, 11:59 to 12:46 UTC (47 minutes), followed by an extraction with the kit's rules at ss and ff (about one minute, script outside the repository).
+
+Before the round, with the routing stage's extraction and the flow's constraints: setup -0.031 ns, hold +0.016 ns, 3 antenna nets, 523 slew and capacitance misses.
+
+Edits: repair_design at 10% margins found 143 slew and 1 capacitance violation (53 cells resized, 31 buffers on 115 nets); setup by sizing, 1 endpoint, 1 cell sized up; hold, 3 buffers; a delay cell ahead of the first flop of each of the 8 chains; 76 diodes against the global routes. 1,094 cells new or changed.
+
+Routing: 50,721 nets lost their wires. The router converged to 0 violations in its first session (no DRT-1231), and the antenna rounds left 38, 3 and 1 nets (82, 18 and 11 diodes), each detailed route again ending at 0 violations.
+
+After the round, extracted: setup +0.005 ns, hold +0.055 ns, 1 antenna net, 0 routing violations, but 1,018 slew rows over 0.5 ns at ss and 1 capacitance miss. 821 of the 1,018 rows are diode pins; the worst pins are u_host_interface.u_axi_slave wire1851/A and u_error_acc_0 din0[30] at 1.68 ns and 1.67 ns.
+
+What it shows: routing the whole block again is what lets the round finish, and its sizing and hold edits hold up after extraction. The slew misses rise because the diodes of the antenna rounds come after the round's electrical repair, on nets that are already long, and the new routes of some long nets are slower than the ones repaired. The round does not yet repair slew after its own routing. This database was not signed off.
+
+The slew misses after routing (run 59a6632) belong to 223 nets whose median span is 1,130 um, most of them driven by a buf_6 to buf_16 that repair judged sufficient on global-route estimates, and 107 of them carry diodes. A bound on every wire's length in the routing stage's repair, which shortens both the routed edges and the metal on each gate, is the next change to judge (runs/runs.rst).

@@ -111,6 +111,13 @@ detailed_placement
 global_route -end_incremental
 
 # ELECTRICAL REPAIR
+# Run 59a6632 kept 223 nets over the 0.5 ns slew limit at ss after routing,
+# with a median span of 1,130 um, most driven by a buf_6 to buf_16 that
+# repair had judged able to drive the whole run on global-route estimates;
+# 107 of them had antenna diodes as well. Repair here splits every wire
+# longer than max_wire um, which keeps both the routed edges and the metal
+# on each gate short.
+set max_wire 600
 estimate_parasitics -global_routing
 set report $::env(REPORTS_DIR)/7_route_repair.rpt
 puts "ROUTE before repair"
@@ -128,7 +135,7 @@ report_worst_slack -min >> $report
 # the repair did not end.
 unset_case_analysis $held_ports
 unset_case_analysis $held_pins
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire
 set_case_analysis 0 $held_ports
 set_case_analysis 0 $held_pins
 global_route -start_incremental

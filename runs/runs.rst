@@ -186,3 +186,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0 (router)
      -
      - run_59a6632.rst
+   * - ECO, whole block routed again
+     - aa6efa2 (flow f4a01a0), copy of run 59a6632's routed database
+     - ECO round, extracted (not signed off)
+     - +0.005 (extracted)
+     -
+     - +0.055 (extracted)
+     - none
+     - 0 (router)
+     - 1,094 cells new or changed
+     - eco_full_reroute.rst

@@ -106,9 +106,12 @@ set_case_analysis 0 $held_ports
 set_case_analysis 0 $held_pins
 
 # A tie cell beside some cells breaks npc.2 unless it keeps a site free.
+# The incremental routes allow congestion, as the global routing stage does,
+# and leave what overflow remains to the detailed router: on run d838102 one
+# of them stopped the stage with GRT-0116 after repair.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # ELECTRICAL REPAIR
 # Run 59a6632 kept 223 nets over the 0.5 ns slew limit at ss after routing,
@@ -140,7 +143,7 @@ set_case_analysis 0 $held_ports
 set_case_analysis 0 $held_pins
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # TIMING REPAIR
 # The clock tree stage leaves setup and hold to this one. Extracted setup
@@ -168,7 +171,7 @@ set_propagated_clock [all_clocks]
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
+global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/7_route_congestion.rpt
 check_placement -verbose
 

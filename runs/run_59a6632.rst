@@ -72,3 +72,8 @@ Working build with commit e445e93
 ---------------------------------
 
 The tree of commit e445e93 (balancing with each sink's detour) was routed in the working build on the same placement (seven threads; routing stage of that commit, with the two diodes at each long SRAM input). Clock tree report on its routed database, ss: clk_ch 3.349 ns and 0.433 ns of skew, clk_sys 3.112 and 0.380, clk_axi 3.123 and 0.379, clk_sys with clk_axi 0.391 ns, all three under scan_clk 0.453 ns; scan_clk to the clk_axi registers in capture 4.457 ns (FAIL); 4 tree pins over 0.5 ns, worst 0.595 ns. The routing stage left 3 antenna nets and -0.02 ns of setup with its own extraction; its report section then stopped on a Tcl error, since flow/route.tcl was edited while that session ran, after the database and the parasitics had been written. That build was not signed off.
+
+Next clean-checkout run, commit d838102
+---------------------------------------
+
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` with the ECO round skipped was started at 12:12 UTC on a clean clone of commit d838102 (the tree balanced with detours, and a buf_4 at each SRAM input whose net spans over 300 um in place of the two diodes). Synthesis, placement, the tree and global route passed (no overflow; the gap between u_corr_table and u_error_acc at 111% of its vertical tracks, as before). In the routing stage, after electrical repair (1,850 slew violations found, 338 buffers) and setup and hold repair, the incremental global route ended with congestion (GRT-0116) at 12:44, and the run stopped with no verdict. The same routing stage, with a 600 um bound on wire length added, ran through on the working build's placement (runs/runs.rst); with the run's own placement the incremental routes, which the routing stage runs without -allow_congestion unlike the global routing stage, found an overflow that stopped it. The cause in the layout was not read.

@@ -196,3 +196,23 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0 (router)
      - 1,094 cells new or changed
      - eco_full_reroute.rst
+   * - run d838102
+     - aa6efa2 (flow d838102)
+     - make signoff, clean checkout: stopped in routing (GRT-0116 in an incremental global route)
+     - not reached
+     -
+     -
+     - none at global route
+     - not run
+     -
+     - run_59a6632.rst
+   * - working build, wire bound
+     - aa6efa2 (flow e445e93 tree, routing stage with SRAM input buffers and a 600 um wire bound), working build
+     - final layout, ECO skipped; signoff --only slack, electrical, antenna, clocks, routing
+     - -0.056 (4 endpoints)
+     - -0.12
+     - +0.020
+     - none
+     - 0
+     - antennas 0 nets, slew 106 pins at ss
+     - this row; runs/run_59a6632.rst for the run it follows

@@ -244,13 +244,21 @@ The first full pass was read against the targets, and each finding below has the
      - Sign-off antenna; the ECO stage's log.
    * - K12
      - On the release run's final layout one clk_sys level-2 net reaches a leaf buffer 450 um south across the macro row: its input sees 1.819 ns at ss, clk_sys's insertion is 4.46 ns and its skew 1.56 ns, and clk_ch's skew grew from 0.41 ns at the tree stage to 0.82 ns. Leaf buffers are grouped into level-2 nets by count only.
-     - None yet. The level-2 and trunk groups are to be bounded in span as the leaves are, and kept from crossing a macro row.
-     - Clock tree report and sign-off electrical (open, in the pending list).
+     - Level-2 groups keep to one region between macro rows (a span bound was tried first and added a level of root buffers); the controllers' own registers hang on a clock buffer of their own; balancing adds each sink's detour measured at a global route of the tree stage (runs/clock_tree_designs.rst).
+     - Clock tree report on run 59a6632's final layout: insertion within 3.5 ns and skew within 0.6 ns for every domain in func and shift (clk_sys 3.15 ns and 0.38 ns), 13 tree pins over 0.5 ns (worst 0.516 ns); sign-off clocks: 0 of 6,089 pins over 150 ps at tt. scan_clk's capture insertion to the clk_axi registers (4.48 ns) stays open.
    * - K13
      - The release run's ECO round stopped before routing: its trace from each scan_in to the first flop of the chain followed buffers only, and the routing stage's shift hold repair had put a delay cell there. On a copy of the second pass the round's routing stopped with DRT-1231 four times; the causes are in runs/eco_second_pass.rst.
-     - The trace passes delay cells. The routing causes are not yet fixed in the script.
-     - The ECO stage's log (open, in the pending list).
+     - The trace passes delay cells. The round now removes every signal net's wires and routes the whole block again from the guides, then runs the routing stage's antenna rounds.
+     - On a copy of run 59a6632's routed database the round routed with 0 violations and met setup and hold, but slew rows at ss rose from 523 to 1,018, since it repairs slew only before its routing (runs/eco_full_reroute.rst; open, in the pending list).
    * - K14
-     - Antenna: 9 nets on met4 at SRAM din0 pins remain after three rounds of diodes on the release run; one diode a pin does not protect these runs.
-     - None yet.
-     - Sign-off antenna (open, in the pending list).
+     - Antenna: 9 nets on met4 at SRAM din0 pins remain after three rounds of diodes on the release run; one diode a pin does not protect these runs. With two diodes at each long SRAM input (run 59a6632) 3 remained: the run-time LEF gives each SRAM pin 0.06 um2 of gate, and the ratio that diffusion allows stops at 11,600.
+     - A buf_4 at each SRAM input whose net spans over 300 um, so that the long wire ends at a larger gate; the routing stage's repair splits every wire over 600 um.
+     - Sign-off antenna on the working build's final layout (partial sign-off): 0 nets. Not yet on a clean-checkout run.
+   * - K15
+     - Slew after routing: on run 59a6632, 523 pins over 0.5 ns at ss on 223 nets with a median span of 1,130 um, most driven by a buf_6 to buf_16 that repair had judged on global-route estimates; 335 of the rows are diode pins, since antenna repair adds diodes after electrical repair.
+     - The routing stage's repair splits every wire over 600 um.
+     - Sign-off electrical on the working build's final layout: 106 pins at ss (open, in the pending list); the diodes added after repair are not yet repaired.
+   * - K16
+     - A clean-checkout run of commit d838102 stopped in the routing stage: an incremental global route after repair ended with congestion (GRT-0116), while the global routing stage allows congestion.
+     - The routing stage's incremental global routes allow congestion too, and the detailed router takes the overflow.
+     - The routing stage rerun on that run's placement (runs/run_59a6632.rst).

@@ -14,7 +14,7 @@ The latest run on a clean checkout is commit 59a6632: `make signoff THREADS=8 SI
 
 The next clean-checkout run, of commit d838102 (a buffer at each long SRAM input in place of diodes), stopped in its routing stage: the incremental global route after timing repair ended with congestion (GRT-0116), 27 minutes in. It gave no verdict (runs/run_59a6632.rst, last section).
 
-Open, each in signoff/pending with its figure and cause: slew after routing, one setup endpoint, antennas at SRAM inputs, scan_clk's capture insertion to the clk_axi registers, clock tree slew, and the ECO round's slew repair.
+Open, each in signoff/pending with its figure and cause: slew after routing, the setup path from eq_step to the equalizer's accumulators, scan_clk's capture insertion to the clk_axi registers, clock tree slew, and the ECO round's slew repair. The antenna row left the pending list after the working build below; run 59a6632 itself had 3 antenna nets.
 
 In the working build (not a clean checkout; placement of commit 59a6632's inputs at eight threads, tree of commit e445e93, routing stage of the working tree with the SRAM input buffers and a 600 um bound on wire length, ECO round skipped), a partial sign-off (slack, electrical, antenna, clocks, routing) of the final layout gave: antennas 0 nets, slew 106 pins at ss (10 at tt, 6 at ff), setup -0.056 ns on 4 endpoints of the same path, clocks and routing passing (runs/runs.rst, row "working build, wire bound"). DRC, LVS and the other checks were not run on it.
 

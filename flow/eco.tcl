@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/antenna.tcl
 set ::clock_tree_built 1
 
 # The round is routed by this script in a session of its own for each
@@ -31,17 +32,7 @@ if {$routing} {
   set drc_report $::env(REPORTS_DIR)/8_eco_drc.rpt
   detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
   # Antennas on the new routes, as in the routing stage.
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  set previous -1
-  for {set round 1} {$round <= 3} {incr round} {
-    set antenna_nets [check_antennas]
-    puts "ECO antenna round $round: $antenna_nets nets"
-    if {$antenna_nets == 0 || $antenna_nets == $previous} break
-    set previous $antenna_nets
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
-    check_placement -verbose
-    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-  }
+  antenna_rounds ECO $drc_report
   global_connect
   set violations [drt::detailed_route_num_drvs]
   set file [open $::env(REPORTS_DIR)/7_route_drc.rpt]

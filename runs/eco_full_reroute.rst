@@ -14,3 +14,8 @@ After the round, extracted: setup +0.005 ns, hold +0.055 ns, 1 antenna net, 0 ro
 What it shows: routing the whole block again is what lets the round finish, and its sizing and hold edits hold up after extraction. The slew misses rise because the diodes of the antenna rounds come after the round's electrical repair, on nets that are already long, and the new routes of some long nets are slower than the ones repaired. The round does not yet repair slew after its own routing. This database was not signed off.
 
 The slew misses after routing (run 59a6632) belong to 223 nets whose median span is 1,130 um, most of them driven by a buf_6 to buf_16 that repair judged sufficient on global-route estimates, and 107 of them carry diodes. A bound on every wire's length in the routing stage's repair, which shortens both the routed edges and the metal on each gate, is the next change to judge (runs/runs.rst).
+
+On the working build with the 600 um wire bound
+-----------------------------------------------
+
+The same round (flow/eco.tcl of commit f4a01a0) ran on a copy of the working build's routed database (tree of commit e445e93, SRAM input buffers, 600 um wire bound; runs/runs.rst, row "working build, wire bound"), seven threads, 13:43 to 14:21 UTC (38 minutes), then the same extraction. Before: setup -0.056 ns, hold +0.050 ns, 0 antenna nets, 106 slew misses. Edits: repair_design found 56 slew violations (48 cells resized, 5 buffers on 21 nets); setup by sizing, 1 endpoint; a delay cell ahead of each chain's first flop; 14 diodes; 201 cells new or changed. The whole block was routed again, with antenna rounds after it, and left 2 antenna nets. Extracted after the round: setup -0.012 ns, hold +0.055 ns, 80 slew misses, 0 capacitance misses, 2 antenna nets. The round helps setup and slew here and costs 2 antenna nets; neither database was signed off.

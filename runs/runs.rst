@@ -216,3 +216,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0
      - antennas 0 nets, slew 106 pins at ss
      - this row; runs/run_59a6632.rst for the run it follows
+   * - ECO on the wire-bound working build
+     - aa6efa2 (flow f4a01a0 ECO), copy of the working build's routed database
+     - ECO round, extracted (not signed off)
+     - -0.012 (extracted)
+     -
+     - +0.055 (extracted)
+     - none
+     - 0 (router)
+     - 80 slew misses, 2 antenna nets
+     - eco_full_reroute.rst

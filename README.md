@@ -52,7 +52,7 @@ In the working build (not a clean checkout; placement of commit 59a6632's inputs
 | Four-state reset simulation | no unknown control output after reset | RESET_X PASS; negative fails | tests/reset_x, 59a6632 | closed |
 | Hand-off views | each model matches the flat block | VIEWS CHECK PASS for func, shift and capture at ss and ff; a model of another mode fails | scripts/check_views.sh, 59a6632 | closed |
 | Floorplan rules | utilization, pin sides, macro orientation | FLOORPLAN CHECK PASS (pass 2 placement; later runs have the same placement script and inputs) | scripts/floorplan_check.tcl, pass 2 | not run on 1.0 or 59a6632 |
-| ECO round | repairs the last misses on the routed database | routes the whole block again: on a copy of 59a6632's routed database setup -0.031 to +0.005 ns, antennas 3 to 1, 0 routing violations, but slew pins 523 to 1,018 (runs/eco_full_reroute.rst); skipped in the 59a6632 run | ECO copy of 59a6632 | open |
+| ECO round | repairs the last misses on the routed database | routes the whole block again: on a copy of 59a6632's routed database setup -0.031 to +0.005 ns, antennas 3 to 1, 0 routing violations, but slew pins 523 to 1,018; on a copy of the wire-bound working build setup -0.056 to -0.012 ns, slew misses 106 to 80, antennas 0 to 2 (runs/eco_full_reroute.rst); skipped in the 59a6632 run | ECO copies | open |
 
 ## Open work
 

@@ -77,3 +77,5 @@ Next clean-checkout run, commit d838102
 ---------------------------------------
 
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` with the ECO round skipped was started at 12:12 UTC on a clean clone of commit d838102 (the tree balanced with detours, and a buf_4 at each SRAM input whose net spans over 300 um in place of the two diodes). Synthesis, placement, the tree and global route passed (no overflow; the gap between u_corr_table and u_error_acc at 111% of its vertical tracks, as before). In the routing stage, after electrical repair (1,850 slew violations found, 338 buffers) and setup and hold repair, the incremental global route ended with congestion (GRT-0116) at 12:44, and the run stopped with no verdict. The same routing stage, with a 600 um bound on wire length added, ran through on the working build's placement (runs/runs.rst); with the run's own placement the incremental routes, which the routing stage runs without -allow_congestion unlike the global routing stage, found an overflow that stopped it. The cause in the layout was not read.
+
+The routing stage of commit adbec90 (incremental global routes with -allow_congestion, and the 600 um wire bound) was then run on that run's own global-route database, in its clone, at seven threads (13:44 to 14:33 UTC): it passed the step that had stopped, and ended with 0 routing violations and 0 antenna nets (rounds 71, 6, 1), setup -0.06 ns (TNS -0.12 ns) and hold +0.05 ns with its own extraction, and 106 slew rows over 0.5 ns in its report. The final stage and sign-off were not run on it.

@@ -12,7 +12,7 @@ Release 1.0 is commit 5992328. `make signoff` ran once on a clean checkout of it
 
 The latest run on a clean checkout is commit 59a6632: `make signoff THREADS=8 SIGNOFF_ARGS=--record` with the ECO round skipped (ECO_SKIP, with its reason), 112 minutes (runs/run_59a6632.rst). `signoff` gave **SIGNOFF FAIL**: 24 checks pass, among them DRC, LVS, IR drop, power, equivalence, crossings and gate-level simulation; slack fails on one setup endpoint at ss (-0.031 ns); clocks fails only on its stale pending row, since the tt clock edges are closed (0 of 6,089 pins over 150 ps); antenna (3 nets) and electrical (523 slew pins at ss) are open. Its figures are in runs/signoff.csv. Scan shift, the controllers' simulation (RTL and timed), the four-state reset simulation and the view check pass with their negatives failing; the clock tree report meets insertion and skew in func and shift for every domain and fails on scan_clk's insertion to the clk_axi registers in capture (4.48 ns) and 13 tree pins over 0.5 ns.
 
-The next clean-checkout run, of commit d838102 (a buffer at each long SRAM input in place of diodes), stopped in its routing stage: the incremental global route after timing repair ended with congestion (GRT-0116), 27 minutes in. It gave no verdict (runs/run_59a6632.rst, last section).
+The next clean-checkout run, of commit d838102 (a buffer at each long SRAM input in place of diodes), stopped in its routing stage: the incremental global route after timing repair ended with congestion (GRT-0116), 27 minutes in. It gave no verdict. The routing stage now lets those incremental routes allow congestion, as the global routing stage does; rerun on that run's own placement it routed with 0 violations and 0 antenna nets (runs/run_59a6632.rst, last section).
 
 Open, each in signoff/pending with its figure and cause: slew after routing, the setup path from eq_step to the equalizer's accumulators, scan_clk's capture insertion to the clk_axi registers, clock tree slew, and the ECO round's slew repair. The antenna row left the pending list after the working build below; run 59a6632 itself had 3 antenna nets.
 

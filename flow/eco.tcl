@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/antenna.tcl
+source $::env(FLOW_DIR)/repair.tcl
 set ::clock_tree_built 1
 
 # The round is routed by this script in a session of its own for each
@@ -125,6 +126,11 @@ if {$electrical > 0} {
 if {$setup_slack < 0.0} {
   repair_timing -setup -setup_margin 0.0 -sequence sizeup -verbose
 }
+# Sizing for setup loads the gates before the sized ones, so electrical
+# repair runs again after it, with the constant nets' drivers (as in the
+# routing stage).
+repair_design -slew_margin 10 -cap_margin 10
+repair_constant_nets ECO 0.5 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Hold in shift: the flow's constraints hold scan_in constant, so its port

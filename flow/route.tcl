@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/antenna.tcl
+source $::env(FLOW_DIR)/repair.tcl
 set ::clock_tree_built 1
 load_stage 6_grt.odb
 set_propagated_clock [all_clocks]
@@ -52,46 +53,57 @@ foreach port $held_ports {
 # (half the perimeter of its pins' box) gets a buf_4 just outside the macro
 # at the pin, so that the long wire ends at a gate four times larger and the
 # pin sees a short one; repair then treats the long net like any other.
-set input_span 300.0
-set input_buffers 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set macro [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
-    set x_min {}
-    foreach other [$net getITerms] {
-      set box [$other getBBox]
-      if {$x_min eq {}} {
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+# The 125 buffers of the working build all stayed within 26 um of their
+# pins, but repair later drove 10 unbuffered pins from 300 to 410 um away,
+# and the two nets that the ECO round left over the rule on that build were
+# of that kind (corr_table addr0 pins, 366 and 371 um), so the inputs are
+# buffered again after repair (below). A bound of 100 um (282 buffers) cost
+# 0.3 ns of setup on global-route estimates after repair, on the corr_table
+# read-modify-write paths.
+proc buffer_sram_inputs {label input_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set input_buffers 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+      set x_min {}
+      foreach other [$net getITerms] {
+        set box [$other getBBox]
+        if {$x_min eq {}} {
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+        }
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set y_min [expr {min($y_min, [$box yMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+        set y_max [expr {max($y_max, [$box yMax])}]
       }
-      set x_min [expr {min($x_min, [$box xMin])}]
-      set y_min [expr {min($y_min, [$box yMin])}]
-      set x_max [expr {max($x_max, [$box xMax])}]
-      set y_max [expr {max($y_max, [$box yMax])}]
+      if {($x_max - $x_min + $y_max - $y_min) / double($dbu) <= $input_span} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set outside [expr {round(12.0 * $dbu)}]
+      if {[$pin yMin] - [$macro yMin] < $outside} {
+        set y [expr {[$macro yMin] - $outside}]
+      } elseif {[$macro yMax] - [$pin yMax] < $outside} {
+        set y [expr {[$macro yMax] + $outside}]
+      } elseif {[$pin xMin] - [$macro xMin] < $outside} {
+        set x [expr {[$macro xMin] - $outside}]
+      } else {
+        set x [expr {[$macro xMax] + $outside}]
+      }
+      insert_buffer -load_pins [get_pins [$iterm getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [string map {/ _ . _ [ _ ] _ \\ {}} [$iterm getName]]_input_buffer
+      incr input_buffers
     }
-    if {($x_max - $x_min + $y_max - $y_min) / double($dbu) <= $input_span} continue
-    set pin [$iterm getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set outside [expr {round(12.0 * $dbu)}]
-    if {[$pin yMin] - [$macro yMin] < $outside} {
-      set y [expr {[$macro yMin] - $outside}]
-    } elseif {[$macro yMax] - [$pin yMax] < $outside} {
-      set y [expr {[$macro yMax] + $outside}]
-    } elseif {[$pin xMin] - [$macro xMin] < $outside} {
-      set x [expr {[$macro xMin] - $outside}]
-    } else {
-      set x [expr {[$macro xMax] + $outside}]
-    }
-    insert_buffer -load_pins [get_pins [$iterm getName]] -buffer_cell sky130_fd_sc_hd__buf_4 \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name [string map {/ _ . _ [ _ ] _ \\ {}} [$iterm getName]]_input_buffer
-    incr input_buffers
   }
+  puts "$label $input_buffers buffers at SRAM inputs"
 }
-puts "ROUTE $input_buffers buffers at SRAM inputs"
+buffer_sram_inputs ROUTE 300.0
 
 # The scan enables, the clock selects, test_mode and scan_in are constant in
 # the flow's constraints, so placement left them unrepaired: each scan enable
@@ -169,6 +181,24 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 read_constraints
 set_propagated_clock [all_clocks]
+
+# ELECTRICAL REPAIR AFTER TIMING REPAIR
+# Setup repair sizes gates up, and a larger gate loads the one before it:
+# on the wire-bound working build 92 pins were over the slew limit on
+# global-route estimates after timing repair, and 65 of them sat on nets
+# that tie cells hold constant, which repair_design skips (flow/repair.tcl). Electrical repair runs
+# again, the constant nets' drivers are sized, SRAM inputs that repair
+# left on nets over 300 um get their buffer, setup is recovered by sizing
+# alone (no new wires), and the electrical repair closes what that sizing
+# broke. Run on that build's database, this took the slew misses from 92 to
+# 0 and setup from +0.11 to +0.04 ns on estimates after legalization.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire
+repair_constant_nets ROUTE 0.5 20
+buffer_sram_inputs ROUTE 300.0
+repair_timing -setup -setup_margin 0.3 -sequence sizeup -verbose
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire
+repair_constant_nets ROUTE 0.5 20
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 global_route -start_incremental
 detailed_placement

@@ -253,8 +253,15 @@ source $::env(FLOW_DIR)/scan_swap.tcl
 # second fence for the clk_sys and clk_axi logic east of column 3 packed the
 # metric histogram around its macro and left 27,000 global-route overflows
 # there (run final2), for no gain in the clk_sys tree, so that side is free.
+# The adaptation step register (eq_step) feeds the shifter of every
+# coefficient lane of the equalizer's adaptation across the whole west zone,
+# and nothing else but the register read-back, which has most of a cycle
+# to spare. Placed with the host interface at the zone's east edge, its path
+# to the far lanes missed setup by 0.03 to 0.06 ns at ss (runs 59a6632 and
+# the wire-bound working build), so it joins the west fence.
 set regions [list \
-  west [list $core_left $core_bottom $column_1 $core_top] {^(u_input_trim|u_volterra_eq|u_eq_adapt)[./]}]
+  west [list $core_left $core_bottom $column_1 $core_top] \
+    {^((u_input_trim|u_volterra_eq|u_eq_adapt)[./]|u_host_interface\.u_channel_registers/eq_step)}]
 
 foreach {name box pattern} $regions {
   set region [odb::dbRegion_create $block $name]

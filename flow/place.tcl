@@ -1,6 +1,38 @@
 source $::env(FLOW_DIR)/load.tcl
 load_stage 3_pdn.odb
 
+# STEP REGISTER FANOUT
+# Synthesis buffered each eq_step bit as a chain: on the wire-bound working
+# build the failing path to g_coef[15] passed 12 buffers in series below
+# the register after the wire repeaters, about 3.9 ns at ss. The chains are
+# removed before placement, so that repair builds the trees from the placed
+# lanes.
+proc buffers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+      lappend found {*}[buffers_below [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+set step_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_host_interface.u_channel_registers/eq_step*} [$inst getName]]} {
+    lappend step_buffers {*}[buffers_below [[$inst findITerm Q] getNet]]
+  }
+}
+puts "PLACE [llength $step_buffers] synthesis buffers below eq_step"
+# remove_buffers with no instances removes every buffer, so the list is
+# checked first.
+if {[llength $step_buffers] == 0} {
+  error "PLACE no buffers found below eq_step"
+}
+remove_buffers {*}$step_buffers
+
 # GLOBAL PLACEMENT
 # Routability mode inflates cells beside the macros too far, so the density
 # target alone spreads them. Timing-driven mode weighs nets by the slow-corner

@@ -1,6 +1,6 @@
 .PHONY: route eco final
 
-$(eval $(call stamp,route,$(COMMON) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/repair.tcl))
+$(eval $(call stamp,route,$(COMMON) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/clock_tree.tcl))
 $(eval $(call stamp,eco,$(COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/repair.tcl))
 $(eval $(call stamp,final,$(COMMON) $(FLOW_DIR)/final.tcl))
 

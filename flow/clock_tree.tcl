@@ -368,15 +368,27 @@ proc split_heavy {prefix limit rounds} {
   }
 }
 
-proc split_round {prefix limit} {
+# With routed set, the round reads global-route estimates and judges each
+# net at its slowest pin, as the routing stage does after its repair.
+proc split_round {prefix limit {routed 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  estimate_parasitics -placement
+  if {$routed} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
   set split 0
   foreach inst [$block getInsts] {
     if {![string match ${prefix}* [$inst getName]]} continue
     set output [$inst findITerm X]
-    if {[get_property [get_pins [$inst getName]/X] slew_max] <= $limit} continue
+    set worst 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {$routed || [$iterm isOutputSignal]} {
+        set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+      }
+    }
+    if {$worst <= $limit} continue
     lassign [iterm_location $output] x y
     set loads {}
     foreach iterm [[$output getNet] getITerms] {
@@ -407,6 +419,7 @@ proc split_round {prefix limit} {
   puts "CTS $prefix: $split buffers split"
   return $split
 }
+
 
 
 # With the split top buffers a mux drives over twenty inputs and passes a

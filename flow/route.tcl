@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/antenna.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 set ::clock_tree_built 1
 load_stage 6_grt.odb
 set_propagated_clock [all_clocks]
@@ -201,6 +202,22 @@ repair_constant_nets ROUTE 0.5 20
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 global_route -start_incremental
+# CLOCK TRUNKS
+# The tree stage splits its top buffers on placement estimates. After this
+# stage's repair, on a trial placement with the eq_step fence, four
+# top-level clock nets still had 0.52 to 0.58 ns edges at level-2 inputs on
+# global-route estimates, and the wire-bound working build's routed trunks
+# reached 0.52 ns at a split buffer's output and 0.64 ns at a far level-2
+# input. Any tree buffer whose net has an edge over 0.42 ns here gives its
+# farther loads to a twin beside it (flow/clock_tree.tcl), which makes that
+# branch earlier by the load it sheds. A lower threshold in the tree stage
+# (0.36 ns on placement estimates, 36 buffers split) had moved the tree
+# stage's global route to a 0.59 ns detour on one branch (0.27 ns without),
+# which then set every branch's target.
+set ::split_count [llength [$block getInsts]]
+foreach prefix {clk_ch_tree clk_sys_tree clk_axi_tree} {
+  split_round $prefix 0.42 1
+}
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/7_route_congestion.rpt

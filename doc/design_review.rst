@@ -253,12 +253,32 @@ The first full pass was read against the targets, and each finding below has the
    * - K14
      - Antenna: 9 nets on met4 at SRAM din0 pins remain after three rounds of diodes on the release run; one diode a pin does not protect these runs. With two diodes at each long SRAM input (run 59a6632) 3 remained: the run-time LEF gives each SRAM pin 0.06 um2 of gate, and the ratio that diffusion allows stops at 11,600.
      - A buf_4 at each SRAM input whose net spans over 300 um, so that the long wire ends at a larger gate; the routing stage's repair splits every wire over 600 um.
-     - Sign-off antenna on the working build's final layout (partial sign-off): 0 nets. Not yet on a clean-checkout run.
+     - Sign-off antenna on the working build's final layout (partial sign-off): 0 nets. On a clean checkout: run aaa0356 2 nets (after its ECO round), run 4d3e58f 0 nets (with the second buffering of K20).
    * - K15
      - Slew after routing: on run 59a6632, 523 pins over 0.5 ns at ss on 223 nets with a median span of 1,130 um, most driven by a buf_6 to buf_16 that repair had judged on global-route estimates; 335 of the rows are diode pins, since antenna repair adds diodes after electrical repair.
      - The routing stage's repair splits every wire over 600 um.
-     - Sign-off electrical on the working build's final layout: 106 pins at ss (open, in the pending list); the diodes added after repair are not yet repaired.
+     - Sign-off electrical on the working build's final layout: 106 pins at ss; on clean checkouts, run aaa0356 80 pins and run 4d3e58f 3 pins (with K17, K18 and K21; open, in the pending list).
    * - K16
      - A clean-checkout run of commit d838102 stopped in the routing stage: an incremental global route after repair ended with congestion (GRT-0116), while the global routing stage allows congestion.
      - The routing stage's incremental global routes allow congestion too, and the detailed router takes the overflow.
      - The routing stage rerun on that run's placement (runs/run_59a6632.rst).
+   * - K17
+     - Slew on constant nets: 67 of the 106 slew misses of the wire-bound working build lay on nets that tie cells hold constant across module boundaries (the system memory test's write-data gates, two survivor buffers). repair_design skips constant nets; sign-off measures their edges.
+     - The routing stage and the ECO round size up the driver of each constant net over the limit less the margin (flow/repair.tcl).
+     - On that build's global routes: 65 pins cleared by 22 drivers (runs/repair_trials.rst). Run 4d3e58f: no slew miss on such a net; 3 pins over at ss in all (runs/run_4d3e58f.rst).
+   * - K18
+     - Timing repair after electrical repair: setup repair sized gates up and left 92 pins over the slew limit on global-route estimates in the routing stage.
+     - Electrical repair runs again after timing repair, setup is recovered by sizing alone, and electrical repair closes what that sizing broke; the ECO round repairs slew after its sizing as well.
+     - On the working build's global routes: 92 to 0 misses, setup +0.11 to +0.04 ns (runs/repair_trials.rst). After detailed routing, a trial with a 100 um SRAM input bound still had 45 pins over at ss with the stage's extraction, on nets routed about 3.5 times their span; run 4d3e58f's routing stage left 5, and its ECO round 3 (open: two behind a clkbuf_2 of the round's own repair, in the pending list).
+   * - K19
+     - The eq_step register, placed with the host interface, drives the shifters of every coefficient lane across the west zone; synthesis buffered it in chains. Its paths missed setup on the second pass (-0.033 ns), on run 59a6632 (-0.031 ns) and on the wire-bound working build (-0.056 ns); release 1.0 met them by 0.020 ns.
+     - The register joins the west fence, and the synthesis buffers directly below it are removed before placement.
+     - Before the routing stage's repair on global routes: -1.52 to -0.97 ns on those paths (runs/repair_trials.rst). Run 4d3e58f: setup +0.020 ns at ss, the eq_step paths no longer the worst.
+   * - K20
+     - SRAM input nets that repair lengthens after the input buffers go in: on the working build 10 unbuffered inputs spanned 300 to 410 um after repair, and the ECO round's two antenna nets were of that kind.
+     - The routing stage buffers the SRAM inputs again after its repair, at the same 300 um bound (a 100 um bound from the start cost 0.3 ns of setup).
+     - Run 4d3e58f: 0 antenna nets after the routing stage and after the ECO round (run aaa0356: 2).
+   * - K21
+     - Clock tree trunks: top-level clock nets at 0.52 to 0.64 ns after routing, judged only at the splitting buffer's output and on placement estimates in the tree stage.
+     - The routing stage splits any tree buffer whose net has an edge over 0.42 ns on its global routes, after its repair. A top net that drives a single delay buffer across the zone cannot be split this way (0.57 ns on a trial's global routes).
+     - Run 4d3e58f: one tree pin over 0.5 ns, clk_ch_tree_level2_18/A at 0.547 ns (aaa0356: 6, worst 0.646 ns); open, in the pending list.

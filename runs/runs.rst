@@ -226,3 +226,53 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0 (router)
      - 80 slew misses, 2 antenna nets
      - eco_full_reroute.rst
+   * - run aaa0356
+     - aa6efa2 (flow aaa0356)
+     - make signoff, clean checkout, ECO round run: SIGNOFF FAIL (25 passed; antenna failed; slack, electrical open)
+     - -0.012 (1 endpoint)
+     - -0.012
+     - +0.019
+     - none
+     - 0
+     - antennas 2 nets, slew 80 pins at ss; 124.0 mW
+     - run_aaa0356.rst
+   * - repair trials at global route
+     - aa6efa2 (flow aaa0356 and later), copies of global-routed databases
+     - routing stage up to its antenna repair, global-route estimates
+     - +0.04 (estimate, kept variant)
+     -
+     - +0.04 (estimate)
+     - none
+     - not run
+     - slew misses 92 to 4 on estimates
+     - repair_trials.rst
+   * - trial, 100 um input bound
+     - aa6efa2 (flow 524a47d with a 100 um SRAM input bound, eq_step fence), trial placement
+     - routing stage, extracted (not signed off)
+     - -0.26 (extracted)
+     - -1.37
+     - +0.04 (extracted)
+     - none
+     - 0 (router)
+     - 0 antenna nets; 45 slew pins over at ss, several on nets routed about 3.5 times their span
+     - repair_trials.rst
+   * - run 4d3e58f
+     - aa6efa2 (flow 4d3e58f)
+     - make signoff, clean checkout, ECO round run: SIGNOFF FAIL (26 passed; slack failed on a stale pending row only; electrical open)
+     - +0.020
+     - 0
+     - +0.009
+     - none
+     - 0
+     - antennas 0 nets, slew 3 pins at ss; 124.4 mW; 502,309
+     - run_4d3e58f.rst
+   * - run 4d3e58f without the ECO round
+     - aa6efa2 (flow 4d3e58f), copy of that run's routed database
+     - final layout with ECO_SKIP; signoff --only slack, electrical, antenna, clocks, routing
+     - -0.053 (3 endpoints)
+     - -0.061
+     - +0.008
+     - none
+     - 0
+     - antennas 0 nets, slew 5 pins at ss
+     - run_4d3e58f.rst

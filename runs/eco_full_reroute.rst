@@ -19,3 +19,13 @@ On the working build with the 600 um wire bound
 -----------------------------------------------
 
 The same round (flow/eco.tcl of commit f4a01a0) ran on a copy of the working build's routed database (tree of commit e445e93, SRAM input buffers, 600 um wire bound; runs/runs.rst, row "working build, wire bound"), seven threads, 13:43 to 14:21 UTC (38 minutes), then the same extraction. Before: setup -0.056 ns, hold +0.050 ns, 0 antenna nets, 106 slew misses. Edits: repair_design found 56 slew violations (48 cells resized, 5 buffers on 21 nets); setup by sizing, 1 endpoint; a delay cell ahead of each chain's first flop; 14 diodes; 201 cells new or changed. The whole block was routed again, with antenna rounds after it, and left 2 antenna nets. Extracted after the round: setup -0.012 ns, hold +0.055 ns, 80 slew misses, 0 capacitance misses, 2 antenna nets. The round helps setup and slew here and costs 2 antenna nets; neither database was signed off.
+
+A second round on run 4d3e58f's result
+--------------------------------------
+
+After run 4d3e58f (runs/run_4d3e58f.rst), the round ran once more on a copy of that run's ECO'ed database, with sign-off's own ss and ff extraction of its final layout as parasitics (flow/eco.tcl of that commit, six threads, about 18:25 to 19:02 UTC), then the final stage and signoff --only slack, electrical, antenna, clocks, routing. Before: setup +0.020 ns, hold +0.061 ns, 0 antenna nets, 3 slew misses. Edits: repair_design found 18 slew violations (13 cells resized, 1 buffer on 6 nets), then 4 after its sizing; a further delay cell ahead of each chain's first flop (the round adds them unconditionally). The whole block was routed again, 0 violations, antenna rounds 20 and 0 nets. Sign-off after it: antenna passes, routing and clocks pass, setup -0.007 ns on one endpoint (u_corr_table_1 rw_rdata[2] to u_table_adapt corr_rw_wdata[2]), 4 slew pins at ss (worst u_axi_slave wire1576/A at 1.666 ns, with a diode), 1 capacitance miss (wire7268/X, 91.2 fF against 81.5). A second round does not converge: each routing of the whole block makes other long nets than the ones it repaired.
+
+Routing only the changed nets, again
+------------------------------------
+
+On a copy of run 4d3e58f's routed database, the round with the full route left out (the 294 nets of its 139 new or changed cells lose their wires and are routed again; flow/eco.tcl of that commit with that section removed, seven threads, 19:11 to 19:22 UTC) stopped as on the second pass: the first routing attempt with DRT-1231 at u_detector_loop.u_branch_metric level_accumulator[0] RESET_B, a cell that the round had not edited, under a met4 strap; after the round moved that cell east of the strap, the second attempt with DRT-0206 (pins that their guides do not reach, on nets such as capture_wdata_1[10]). The make target then passed the routed database on unchanged, as it is written to. The whole-block route stays.

@@ -276,3 +276,23 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0
      - antennas 0 nets, slew 5 pins at ss
      - run_4d3e58f.rst
+   * - second ECO round on run 4d3e58f
+     - aa6efa2 (flow 4d3e58f), copy of that run's ECO'ed database
+     - ECO round again, final layout; signoff --only slack, electrical, antenna, clocks, routing
+     - -0.007 (1 endpoint)
+     - -0.007
+     - +0.008
+     - none
+     - 0
+     - antennas 0 nets, slew 4 pins at ss (worst 1.666 ns), 1 capacitance miss
+     - eco_full_reroute.rst
+   * - ECO routing only changed nets, on run 4d3e58f
+     - aa6efa2 (flow 4d3e58f, full route left out), copy of that run's routed database
+     - ECO round: stopped in routing (DRT-1231, then DRT-0206)
+     - not reached
+     -
+     -
+     - none
+     - not run
+     - 139 cells new or changed, 294 nets
+     - eco_full_reroute.rst

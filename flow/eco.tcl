@@ -183,6 +183,16 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 read_constraints
 set_propagated_clock [all_clocks]
 
+# NEW NETS
+# The extracted parasitics hold only the routed nets, so the round's own
+# repeaters are judged without their wires (EST-0027): on run 4d3e58f one of
+# them, a clkbuf_2, came to drive 324 um of routed wire at 0.67 ns. After
+# the edits, every net is estimated from the placement and electrical
+# repair runs once more.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+repair_constant_nets ECO 0.5 20
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -29,3 +29,8 @@ Routing only the changed nets, again
 ------------------------------------
 
 On a copy of run 4d3e58f's routed database, the round with the full route left out (the 294 nets of its 139 new or changed cells lose their wires and are routed again; flow/eco.tcl of that commit with that section removed, seven threads, 19:11 to 19:22 UTC) stopped as on the second pass: the first routing attempt with DRT-1231 at u_detector_loop.u_branch_metric level_accumulator[0] RESET_B, a cell that the round had not edited, under a met4 strap; after the round moved that cell east of the strap, the second attempt with DRT-0206 (pins that their guides do not reach, on nets such as capture_wdata_1[10]). The make target then passed the routed database on unchanged, as it is written to. The whole-block route stays.
+
+New nets judged on placement estimates
+--------------------------------------
+
+The round reads extracted parasitics, which hold only the routed nets, so its own repeaters were judged without their wires (EST-0027): on run 4d3e58f one of them, a clkbuf_2, came to drive 324 um of routed wire at 0.67 ns. With every net estimated from the placement after the round's edits and one more electrical repair at 20% margins (flow/eco.tcl, section NEW NETS, from the commit that adds this section; 14 violations found, 5 cells resized, 10 buffers), the round ran on a copy of run 4d3e58f's routed database (eight threads, 19:23 to 19:59 UTC), with the final stage and signoff --only slack, electrical, antenna, clocks, routing after it. 157 cells new or changed; the whole block routed again with 0 violations; antenna rounds 35, 2 and 0 nets. Sign-off: slack passes (setup +0.042 ns at ss, hold +0.009 ns at ff), antenna, clocks and routing pass; electrical is open on one pin, clk_ch_tree_level2_18/A at 0.536 ns at ss. Not yet run on a clean checkout.

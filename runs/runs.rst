@@ -296,3 +296,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - not run
      - 139 cells new or changed, 294 nets
      - eco_full_reroute.rst
+   * - ECO with new nets on placement estimates, on run 4d3e58f
+     - aa6efa2 (flow of the commit that adds this row), copy of run 4d3e58f's routed database
+     - ECO round, final layout; signoff --only slack, electrical, antenna, clocks, routing
+     - +0.042
+     - 0
+     - +0.009
+     - none
+     - 0
+     - antennas 0 nets, slew 1 pin at ss (clock trunk input, 0.536 ns)
+     - eco_full_reroute.rst

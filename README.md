@@ -54,7 +54,7 @@ Open, each in signoff/pending with its figure and cause: 3 slew pins at ss (two 
 
 ## Open work
 
-- The ECO round repairs slew before it routes the whole block again and judges its new nets on estimates: on run 4d3e58f one repeater of its own repair, a clkbuf_2, drives 324 um of routed wire (2 of the 3 slew pins at ss). A check of slew after its routing, and a repair of what it finds, would close them; a second round on that result made other long nets (setup -0.007 ns, 4 slew pins), and routing only the changed nets stopped with DRT-1231 and DRT-0206 again (runs/eco_full_reroute.rst).
+- The ECO round repairs slew before it routes the whole block again and judges its new nets on estimates: on run 4d3e58f one repeater of its own repair, a clkbuf_2, drives 324 um of routed wire (2 of the 3 slew pins at ss). A check of slew after its routing, and a repair of what it finds, would close them; a second round on that result made other long nets (setup -0.007 ns, 4 slew pins), and routing only the changed nets stopped with DRT-1231 and DRT-0206 again (runs/eco_full_reroute.rst). The round now judges its new nets on placement estimates and repairs them once more: on a copy of run 4d3e58f's routed database (partial sign-off, not a clean checkout) that left setup +0.042 ns, 0 antenna nets and one slew pin, the clock trunk input at 0.536 ns.
 - One clk_ch trunk input is at 0.547 ns after routing; the routing stage splits a tree buffer only where its net has several loads.
 - scan_clk reaches u_test_mux_axi about 2.2 ns after its north pin and waits for the other two muxes in shift, so the clk_axi registers' capture insertion is 4.5 ns; the pin's place or a separate capture path for clk_axi would change that.
 - Setup at ss is met by 0.020 ns; the worst paths before the ECO round were the corr_table read-modify-write paths through u_table_adapt, with about 3.6 ns of wire repeaters between the read registers, the logic and the write registers.

@@ -282,3 +282,7 @@ The first full pass was read against the targets, and each finding below has the
      - Clock tree trunks: top-level clock nets at 0.52 to 0.64 ns after routing, judged only at the splitting buffer's output and on placement estimates in the tree stage.
      - The routing stage splits any tree buffer whose net has an edge over 0.42 ns on its global routes, after its repair. A top net that drives a single delay buffer across the zone cannot be split this way (0.57 ns on a trial's global routes).
      - Run 4d3e58f: one tree pin over 0.5 ns, clk_ch_tree_level2_18/A at 0.547 ns (aaa0356: 6, worst 0.646 ns); open, in the pending list.
+   * - K22
+     - The ECO round reads extracted parasitics, which hold only the routed nets, so its own repeaters were judged without their wires: on run 4d3e58f a clkbuf_2 of its repair drove 324 um of routed wire at 0.67 ns (2 of the run's 3 slew pins). A second round, or routing only the changed nets, did not serve (runs/eco_full_reroute.rst).
+     - After its edits the round estimates every net from the placement and repairs slew once more.
+     - On a copy of run 4d3e58f's routed database: one slew pin left (the clock trunk input, K21), setup +0.042 ns, 0 antenna nets. Not yet on a clean checkout.

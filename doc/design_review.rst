@@ -116,7 +116,7 @@ These were found while building and testing the block. Each stays listed, and it
 Review of the changes after the RTL freeze
 ------------------------------------------
 
-The four changes listed under RTL freeze in the specification (the RW read register in the SRAM wrappers, the per-domain scan enables, memory test and the copy after a host swap) were reviewed against the requirements by reading the specification and the interface notes as changed. The review read that text only. It did not read the RTL or the testbench, and no simulation or run was made for it, so none of the findings below is covered by a test yet. The resolutions of C1 to C5 and C7 change the text of the two documents.
+The four changes listed under RTL freeze in the specification (the RW read register in the SRAM wrappers, the per-domain scan enables, memory test and the copy after a host swap) were reviewed against the requirements by reading the specification and the interface notes as changed. The review read that text only, not the RTL or the testbench. Directed cases for C1, C2, C3, C5, C7, C8 and C10 were then written from the two documents and run on the RTL, the testbench in Verilator and the controllers' and four-state simulations in Icarus, and the last column names the run and the check for each. C4 and C9 rest on placed and routed timing and are not covered by these runs. Each new testbench check was also run once on a copy of the RTL, kept outside the repository, with a fault of its row's kind, and failed there: no refusal when a boundary applies a host swap (C1), no copy when channel memory test ends (C2), a histogram that takes words for three clk_sys cycles after ENABLE is set (C3), SLVERR for a write of MEMORY_R_DATA (C5) and no forwarding of the oldest accumulator result in flight (C7). The negatives of C8 and C10 are part of their scripts. The resolutions of C1 to C5, C7 and C8 change the text of the two documents.
 
 We found nothing wrong in these areas: the new register offsets (free, inside their regions, no overlap), the copy's use of the ports within its own 1,040 cycles (the loop reads the active table on R, the copy reads it on RW and writes only the shadow), the dirty flags through memory test (two clear-only sweeps, then an update sweep, as both documents say), the channel test access count (request in R, port request in R+2, macro edge R+3, read register R+4, answer R+5), entering channel memory test with a record in flight, the scan enables when test_mode and scan_en change in either order and around a capture, the case values per mode, the system ENABLE crossing as a level between the synchronous clk_axi and clk_sys, and the latency, which none of the changes touches.
 
@@ -135,21 +135,21 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
      - Take every refusal condition and the shadow select in the port request cycle R+2, and say so in both documents.
 
        Resolution. The specification (Host access to the tables) and the interface notes (Shadow table) now take every refusal condition and the shadow select in the port request cycle. The shadow is the table that is shadow after a boundary in that cycle, so the write of the failing case, whose port request falls in the copy's first cycle, ends with SLVERR.
-     - not yet; a collisions case with a shadow read and write taken 0, 1 and 2 cycles before a swap boundary and an update-sweep boundary
+     - Bench collisions run, boundary tries. The bridge hides cycle R, so each shadow read or write puts its AXI handshake at a chosen offset from the boundary cycle, in half-cycle steps that move the port request from three cycles before the boundary to three after: 15 reads and 15 writes at a swap boundary, 30 reads and 4 writes at an update-sweep boundary. Each try checks the response, the read data against both tables, and the shadow row after the copy or sweep, and the outcomes must not step back in order of offset. Passed. Reads and writes are refused from the offset at which an update-sweep read returns the new shadow, a band of 0.74 cycles, and OKAY writes before it reach both tables.
    * - C2
      - Memory test (Leaving) says normal use resumes with no preparation beyond a loaded active table, but the shadow table keeps the test pattern. With TABLE_ADAPT at 1 the two clear-only sweeps pass, and at the third boundary under step 4 of Boundaries the tables swap, so the test pattern corrects a whole frame of 1,932 samples and then adapts only from errors measured under it. This is the failure that the copy was added to remove.
      - must fix before RTL
      - Start a copy of the active table into the shadow when channel memory test ends, with COPY_BUSY set and counted as busy.
 
        Resolution. Leaving channel memory test starts a copy of 1,040 cycles from the first cycle after memory test, with COPY_BUSY at 1 (specification, Copy, Boundaries and Memory test; interface notes, STATUS and Memory test).
-     - not yet; a frames case that leaves memory test with different tables and TABLE_ADAPT at 1
+     - Bench memory_test run, case "leaving memory test with TABLE_ADAPT at 1". The tables are left with different words in 20 rows (in row 0, which the loop reads, a correction of 3 in the active table and -24 in the shadow), STATUS shows COPY_BUSY, a shadow read is refused and a boundary is skipped during the copy, and the shadow then holds the active words. Two clear-only boundaries follow, then a swap to the copy, and the frame captured from that boundary matches the model with the active correction at positions 0 to 47, 300 and 1023. Passed.
    * - C3
      - Memory test (Entering) gives the earliest system test request as the cycle four clk_sys edges after ENABLE is set, but no text places a test toggle against its handshake or against the write before it, and the AXI4-Lite section lets a read accepted with the ENABLE write follow it at once. If that read's toggle turns at the next clk_axi edge, its R-port request falls in the same cycle as the last histogram write request, and by Memories it returns the old count. A test write on RW followed at once by an R read of the same row has the same gap.
      - should fix
      - State the clk_axi edge at which a test toggle turns relative to its handshake and to a preceding write, and show at least two clk_sys cycles from any write request to a later test read of that macro.
 
        Resolution. The specification (Memory test, Entering) gives the toggle edge and the bound, and the clk_sys side now holds a test request until the cycle that begins four clk_sys edges after ENABLE is set, two cycles after the last histogram write request. The interface notes (Memory test) repeat the timing.
-     - not yet; a memory test case with a read accepted in the same cycle as the ENABLE write, during counting
+     - Bench memory_test run, case "system ENABLE written with a test read". While every FIFO word counts in bin 255, a histogram test read through R and one through RW, each accepted in the same clk_axi cycle as the write that sets ENABLE, return the final count, which later reads through both ports repeat. Passed (92 and 97).
    * - C4
      - Memory test (Timing) says R port reads are registered by the user, and Memories keeps the R port unregistered for the loop, but no text says which register takes a test read of a table. A second register or a mux in front of corr_word either adds a load on dout1, where SRAM pins allows one buffer per pin, or lengthens the half-cycle table read inside the four-cycle loop that the requirements call fixed.
      - should fix
@@ -163,7 +163,7 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
      - State which rule wins for that write.
 
        Resolution. A write of MEMORY_R_DATA ends with OKAY whatever ENABLE and MACRO hold, as for any read-only register (interface notes, Memory test).
-     - not yet; a register case with MACRO at 3
+     - Bench memory_test run, checks "R write with MACRO 3" (ENABLE at 1) and "R write with ENABLE 0 and MACRO 3": both end with OKAY, RW accesses with MACRO 3 end with SLVERR, and row 5 of every system macro is unchanged. Passed.
    * - C6
      - The integration notes (What the top provides) still ask for scan_en held low in functional operation because it drives every scan enable directly, which Clock control and Tester timing now contradict.
      - should fix
@@ -177,12 +177,14 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
      - Give the outcome of a read one cycle after a write to the same row once, as new data or as free.
 
        Resolution. Memories now says that a read requested in any cycle after the write returns the new word, and one in the same cycle is undefined and forwarded by the users.
-     - not yet
+     - Bench memory_test run. In the case of C2 the gate pattern makes the accumulator hit row 0 at gaps of one to four cycles for 567 records, and the row read through both ports in memory test holds the exact count and sum (sram_512x32). The histogram frame frozen after memory test, with every word in one bin, is read back in full (sram_256x32). Passed.
    * - C8
      - Static timing under Clock control leaves the path from each clock_select register to its scan enable untimed. When test mode ends with scan_en high, the select falls at edge E and the gate passes an edge about two periods later, so the enable tree of chains 0 to 5 must settle in that time, and the controllers' simulation has no tree. It is harmless only because both resets follow the fall of test_mode.
      - note
      - Say that the resets make this move harmless, or give the path a maximum delay of one functional period.
-     - not yet
+
+       Resolution. The resets make the move harmless, and the path gets no maximum delay. The registers hold scan data when test mode ends, the tester asserts both resets after test_mode has fallen, and a reset clears the select at once, so a domain's enable has at least the reset's minimum length to settle before its registers are released (specification, Clock control, Static timing).
+     - Controllers' simulation. Both resets follow every exit from test mode at one of 16 delays, and a functional pulse less than the domain's minimum reset length after a select fall with scan_en high must be followed by a reset of that domain. Passed, with 48 such exits for each controller. With --negative the same sessions without the resets (+exit_resets=0) fail on this check.
    * - C9
      - Memories and SRAM pins place each RW read register beside the dout0 pins, with data valid until shortly after the capturing edge. With no wire between pin and register, the hold check of these 224 registers at ff rests on the macro's minimum output delay from a typical-only view, against a skew budget of 0.6 ns.
      - note
@@ -192,7 +194,7 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
      - Four-state simulation samples channel_memory_test but not the system memory test enable, which stops the histogram and capture on clk_sys, so a missing reset there goes unseen.
      - note
      - Add the system memory test enable to the sampled nets.
-     - the four-state simulation, once extended
+     - Four-state simulation, which now samples system_memory_test on clk_axi. Passed. With --negative a copy of the RTL whose enable has lost its reset fails on system_memory_test.
 
 Closure findings
 ----------------

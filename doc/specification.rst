@@ -691,12 +691,12 @@ Case analysis on the output of each clock_select register picks the path of each
 
 gate_enable needs no case value. The gate is timed as open, and its enable is checked against the raw clock at the gate.
 
-The same case values set the scan enables. In shift each enable is scan_en, and the paths from the scan_en port to the scan flip-flops are timed to scan_clk as before. In func all three enables are constant 0 through their selects, so the scan flip-flops do not depend on scan_en there. In capture scan_enable_ch and scan_enable_sys are constant 0 through their selects, and scan_enable_axi, whose select stays at 1, is 0 through the capture value of scan_en. The path from a clock_select register to its enable is constant in every mode and is not timed. The sequencing above makes its moves safe.
+The same case values set the scan enables. In shift each enable is scan_en, and the paths from the scan_en port to the scan flip-flops are timed to scan_clk as before. In func all three enables are constant 0 through their selects, so the scan flip-flops do not depend on scan_en there. In capture scan_enable_ch and scan_enable_sys are constant 0 through their selects, and scan_enable_axi, whose select stays at 1, is 0 through the capture value of scan_en. The path from a clock_select register to its enable is constant in every mode and is not timed. The sequencing above makes its moves safe except when test mode ends with scan_en high. The enable then falls with the select at edge E and the gate passes the next functional edge at E+2, so an enable tree that settles later than two functional periods lets that edge reach flip-flops that still shift. We accept this because the resets make it harmless. The registers hold scan data when test mode ends, and the tester asserts both resets after test_mode has fallen (see Tester timing), which returns every domain to its reset state whatever such an edge loaded. A reset also clears the select at once, so a domain's enable is 0 from the assertion on and has at least the minimum length of the reset (see Resets) to settle before the domain's registers are released. The path therefore gets no maximum delay.
 
 Verification
 ~~~~~~~~~~~~
 
-The controllers' simulation (Icarus, with the kit's cell models) runs u_occ_ch, u_occ_sys and u_test_mux_axi together. Each session enters test mode, shifts, captures once for each domain and leaves test mode again. The test_mode and scan_en edges of a session fall at one of 16 phase steps of one reference clock, and every phase is run against clk_ch, clk_sys and clk_axi, with test_mode and scan_en moving together or one after the other. That gives 96 sessions and 288 captures. The tester holds scan_clk low for the minimum times above.
+The controllers' simulation (Icarus, with the kit's cell models) runs u_occ_ch, u_occ_sys and u_test_mux_axi together. Each session enters test mode, shifts, captures once for each domain and leaves test mode again, and both resets follow the fall of test_mode after a delay that grows with the phase step, so that they come before, between and after the select moves. The test_mode and scan_en edges of a session fall at one of 16 phase steps of one reference clock, and every phase is run against clk_ch, clk_sys and clk_axi, with test_mode and scan_en moving together or one after the other. That gives 96 sessions and 288 captures. The tester holds scan_clk low for the minimum times above.
 
 It fails on any of these:
 
@@ -708,8 +708,9 @@ It fails on any of these:
 - a functional-mode pulse count that differs from the raw clock's, with scan_en toggling, and after resets released at 16 phases
 - a scan enable that is high while its select is 0, or differs from scan_en while its select is 1
 - a functional pulse at a controller output while its scan enable is high
+- a functional pulse at a controller output less than the minimum reset length of its domain after its select fell with scan_en high, unless a reset of that domain follows
 
-tests/controllers/run.sh runs it in about a second and ends with CONTROLLERS PASS or CONTROLLERS FAIL. With --negative it runs three patches that break a copy of the RTL, and the clean RTL with a tester hold of four cycles in place of six, and each of them must fail.
+tests/controllers/run.sh runs it in about a second and ends with CONTROLLERS PASS or CONTROLLERS FAIL. With --negative it runs three patches that break a copy of the RTL, the clean RTL with a tester hold of four cycles in place of six, and the clean RTL leaving test mode without the resets (+exit_resets=0), and each of them must fail.
 
 Resets
 ------
@@ -772,10 +773,11 @@ The four-state simulation (Icarus) starts the whole block with every register an
 
 - every output port
 - the three clock trees, the synchronized resets, the controllers' registers and the three scan enables
+- the system memory test enable (system_memory_test), which stops the histogram and capture
 - the channel control and status nets of the top level (enables, steps, trim, coefficient and table requests and answers, init_done, active_table, sweep_busy, copy_busy, swap_pending, the channel memory test enable channel_memory_test, the frame counters, and the gate and frame bits of the trim, equalizer and decision stages)
 - each SRAM port's enable, and the address and write control of every read-write port while it is enabled
 
-It fails on any unknown value, or when init_done is not set at the end. tests/reset_x/run.sh takes the RTL in the order of the design description and ends with RESET_X PASS or RESET_X FAIL, and +rst_ch_ns and +rst_sys_ns set other reset lengths. With --negative it runs a copy of the RTL whose dec_gate port register has lost its reset, which must fail on dec_gate.
+It fails on any unknown value, or when init_done is not set at the end. tests/reset_x/run.sh takes the RTL in the order of the design description and ends with RESET_X PASS or RESET_X FAIL, and +rst_ch_ns and +rst_sys_ns set other reset lengths. With --negative it runs two copies of the RTL, one whose dec_gate port register has lost its reset and one whose system memory test enable has lost its reset, and each must fail on that signal.
 
 Targets
 -------

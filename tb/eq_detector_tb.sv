@@ -256,6 +256,8 @@ module eq_detector_tb;
   initial begin
     #1;
     read_options();
+    if (test_name == "collisions")
+      watchdog_ns = 3_000_000.0;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
@@ -360,6 +362,7 @@ module eq_detector_tb;
   int  stream_mode = STREAM_IDLE;
   bit  stream_gate = 1'b0;
   bit  gate_toggles = 1'b0;   // gate alternates from sample to sample
+  logic [15:0] gate_pattern = 16'h0;   // when not 0, gate of sample e is bit e mod 16
   int  stream_noise = 0;
   int  stream_offset = 0;
   int  pending_mode = -1;
@@ -472,6 +475,8 @@ module eq_detector_tb;
       run_left--;
       generated = 1'b1;
       gate = gate_toggles ? e[0] : stream_gate;
+      if (gate_pattern != 16'h0)
+        gate = stream_gate && gate_pattern[e % 16];
     end else begin
       frame = 1'b0;
     end
@@ -2701,9 +2706,259 @@ module eq_detector_tb;
     set_control(32'h0);
     write_okay(LEVEL_BASE + 16'h18, 32'd64);
     stream_gate = 1'b1;
+
+    // Shadow reads and writes around a swap boundary and an update-sweep boundary
+    collisions_at_boundaries();
   endtask
 
   logic [1:0] model_response;
+
+  // SHADOW ACCESS AT A BOUNDARY
+  // The bridge crossing hides the cycle R in which the channel side takes an access. Each try
+  // therefore puts the AXI handshake at a chosen offset from the boundary cycle Dm, and the tries
+  // are judged together in order of that offset, where the outcome may only move forward.
+  localparam int BOUNDARY_BEFORE  = 0;   // port request before Dm, on the old shadow
+  localparam int BOUNDARY_AT      = 1;   // port request in Dm, on the new shadow
+  localparam int BOUNDARY_REFUSED = 2;
+
+  typedef struct {
+    bit  sweep;
+    bit  writing;
+    real offset;   // handshake after the start of cycle Dm, in clk_ch cycles
+    int  outcome;
+  } boundary_try_t;
+
+  boundary_try_t boundary_tries [$];
+  logic [31:0]   table_row_word [2][512];
+  real           axi_rise_time = 0.0;
+
+  always @(posedge clk_axi)
+    axi_rise_time = $realtime;
+
+  // Picks the marker among the next 60 samples whose boundary cycle has a clk_axi edge closest to
+  // the wanted offset, and returns the time of that edge.
+  task automatic boundary_marker(input real offset, output int marker_edge, output real handshake_time);
+    real best = 1.0e9;
+    for (int m = ch_edge + 30; m < ch_edge + 90; m++) begin
+      real wanted = edge_time(m + DECISION_DELAY) + offset * ch_period;
+      real rise = axi_rise_time + AXI_PERIOD * $ceil((wanted - axi_rise_time) / AXI_PERIOD - 0.5);
+      real distance = (rise > wanted) ? rise - wanted : wanted - rise;
+      if (distance < best) begin
+        best = distance;
+        marker_edge = m;
+        handshake_time = rise;
+      end
+    end
+    schedule_marker(marker_edge);
+  endtask
+
+  function automatic string boundary_name(input int outcome);
+    case (outcome)
+      BOUNDARY_BEFORE: return "before";
+      BOUNDARY_AT:     return "at";
+      default:         return "refused";
+    endcase
+  endfunction
+
+  // One shadow read or write whose handshake lies offset cycles after the start of cycle Dm.
+  task automatic boundary_try(input bit sweep, input bit writing, input real offset);
+    int            marker_edge;
+    int            boundary_edge;
+    int            row = random_range(1, 511);
+    bit            table_before = model_active;
+    real           handshake_time;
+    logic [31:0]   shadow_word = random32();
+    logic [31:0]   write_word = random32();
+    logic [31:0]   active_word;
+    logic [31:0]   expected;
+    access_t       result;
+    boundary_try_t entry;
+    string         what;
+    string         boundary_kind = "swap";
+    string         access_kind = "read";
+    string         finished = "copy";
+    if (sweep) begin
+      boundary_kind = "update-sweep";
+      finished = "sweep";
+    end
+    if (writing)
+      access_kind = "write";
+    what = $sformatf("%s boundary: %s at offset %0.2f", boundary_kind, access_kind, offset);
+
+    // Shadow row set apart from the active one, with no boundary before the planned one
+    if (ch_edge < model_copy_last + 5 || ch_edge < model_sweep_last + 5)
+      wait_edge(((model_copy_last > model_sweep_last) ? model_copy_last : model_sweep_last) + 5);
+    if (samples_to_auto_boundary() < 400) begin
+      if (sweep)
+        fail($sformatf("bench: %s: a boundary of the stream's own would come first", what));
+      restart_frames();
+    end
+    active_word = table_row_word[model_active][row];
+    if (shadow_word == active_word)
+      shadow_word = ~shadow_word;
+    if (sweep)
+      set_control(32'h0);
+    write_okay(TABLE_BASE + 16'(4 * row), shadow_word);
+    table_row_word[!model_active][row] = shadow_word;
+    set_control(sweep ? TABLE_ADAPT : SWAP_REQUEST);
+
+    // The access, with its handshake at the chosen clk_axi edge
+    boundary_marker(offset, marker_edge, handshake_time);
+    boundary_edge = marker_edge + DECISION_DELAY;
+    #(handshake_time - AXI_PERIOD - 0.5 - $realtime);
+    if (writing)
+      axi_write_access(TABLE_BASE + 16'(4 * row), write_word, 0, 0, 0, result);
+    else
+      axi_read_access(TABLE_BASE + 16'(4 * row), 0, 0, result);
+    if (result.status != ACCESS_DONE) begin
+      fail($sformatf("%s: the access did not complete", what));
+      return;
+    end
+
+    // The boundary and what the two tables hold after its sweep or copy
+    wait_edge(boundary_edge + 5);
+    check(model_active != table_before, $sformatf("bench: %s: the boundary was not modelled as a swap", what));
+    wait_edge(((model_copy_last > model_sweep_last) ? model_copy_last : model_sweep_last) + 5);
+    entry.sweep = sweep;
+    entry.writing = writing;
+    entry.offset = (result.request_time - edge_time(boundary_edge)) / ch_period;
+    entry.outcome = BOUNDARY_REFUSED;
+    if (writing) begin
+      if (sweep)
+        check(result.response === SLVERR, $sformatf("%s: answered %s with TABLE_ADAPT at 1", what, response_name(result.response)));
+      else if (result.response === OKAY)
+        entry.outcome = BOUNDARY_BEFORE;
+      else
+        check(result.response === SLVERR, $sformatf("%s: answered %s", what, response_name(result.response)));
+      if (entry.outcome == BOUNDARY_BEFORE)
+        table_row_word[model_active][row] = write_word;
+      if (!sweep)
+        table_row_word[!model_active][row] = table_row_word[model_active][row];
+    end else begin
+      if (result.response === OKAY && result.data === shadow_word)
+        entry.outcome = BOUNDARY_BEFORE;
+      else if (result.response === OKAY && result.data === active_word)
+        entry.outcome = BOUNDARY_AT;
+      else if (result.response !== SLVERR || result.data !== 32'h0)
+        fail($sformatf("%s: answered %s with 0x%08h, expected 0x%08h from the old shadow, 0x%08h from the new one, or SLVERR with 0",
+                       what, response_name(result.response), result.data, shadow_word, active_word));
+      if (!sweep)
+        table_row_word[!model_active][row] = table_row_word[model_active][row];
+    end
+    expected = table_row_word[!model_active][row];
+    read_expect(TABLE_BASE + 16'(4 * row), expected, 32'hFFFF_FFFF, OKAY,
+                $sformatf("%s (%s): shadow row %0d after the %s", what, response_name(result.response), row, finished));
+    check_frame_registers(what);
+    boundary_tries.push_back(entry);
+  endtask
+
+  // Outcomes of one kind of try, in order of offset
+  task automatic boundary_order(input bit sweep, input bit writing, input bit [2:0] wanted);
+    boundary_try_t tries [$];
+    bit [2:0]      seen = 3'b000;
+    real           at_low = 1.0e9;
+    real           at_high = -1.0e9;
+    string         what = "swap boundary";
+    string         kind = "reads";
+    string         line = "";
+    if (sweep)
+      what = "update-sweep boundary";
+    if (writing)
+      kind = "writes";
+    what = {what, " ", kind};
+    foreach (boundary_tries[i])
+      if (boundary_tries[i].sweep == sweep && boundary_tries[i].writing == writing)
+        tries.push_back(boundary_tries[i]);
+    tries.sort() with (item.offset);
+    foreach (tries[i]) begin
+      seen[tries[i].outcome] = 1'b1;
+      line = {line, $sformatf(" %0.2f:%s", tries[i].offset, boundary_name(tries[i].outcome))};
+      if (i > 0 && tries[i].outcome < tries[i - 1].outcome)
+        fail($sformatf("%s: %s at offset %0.2f after %s at %0.2f", what, boundary_name(tries[i].outcome), tries[i].offset,
+                       boundary_name(tries[i - 1].outcome), tries[i - 1].offset));
+      if (tries[i].outcome == BOUNDARY_AT) begin
+        at_low = (tries[i].offset < at_low) ? tries[i].offset : at_low;
+        at_high = (tries[i].offset > at_high) ? tries[i].offset : at_high;
+      end
+    end
+    $display("%s, offset:outcome%s", what, line);
+    check(seen == wanted, $sformatf("%s: outcomes seen %b, expected %b (bit 0 before, 1 at, 2 refused)", what, seen, wanted));
+    check(at_high - at_low < 1.0, $sformatf("%s: new shadow read from offset %0.2f to %0.2f, more than one cycle", what, at_low, at_high));
+  endtask
+
+  task automatic collisions_at_boundaries();
+    real offsets [$];
+    int  marker_edge;
+    hold_checks();
+    correction_old = 0;
+    correction_new = 0;
+    correction_from = 1 << 30;
+    set_control(32'h0);
+    stream_constant(1'b0, 0);
+    resume_checks();
+
+    // Known rows in both tables: a host load and the copy after its swap
+    wait_edge(((model_copy_last > model_sweep_last) ? model_copy_last : model_sweep_last) + 5);
+    restart_frames();
+    for (int row = 0; row < 512; row++)
+      table_row_word[0][row] = 32'h0;
+    for (int row = 1; row < 512; row++) begin
+      table_row_word[!model_active][row] = {row[15:0], row[15:0]} ^ 32'h5A5A_0000;
+      write_okay(TABLE_BASE + 16'(4 * row), table_row_word[!model_active][row]);
+    end
+    set_control(SWAP_REQUEST);
+    place_marker(30, marker_edge);
+    wait_edge(marker_edge + DECISION_DELAY + 5);
+    wait_edge(model_copy_last + 5);
+    check_frame_registers("boundary accesses: host load");
+    for (int row = 1; row < 512; row++)
+      table_row_word[!model_active][row] = table_row_word[model_active][row];
+
+    // Host swaps. The port request comes about ten cycles after the handshake, so these offsets put
+    // it from three cycles before Dm to three after.
+    for (real offset = -13.5; offset <= -6.49; offset += 0.5)
+      offsets.push_back(offset);
+    foreach (offsets[i]) begin
+      boundary_try(1'b0, 1'b0, offsets[i]);
+      boundary_try(1'b0, 1'b1, offsets[i]);
+    end
+
+    // Update sweeps: boundaries with TABLE_ADAPT at 1 until the collecting accumulator is clean
+    set_control(TABLE_ADAPT);
+    for (int k = 0; k < 3 && model_dirty[model_collecting]; k++) begin
+      place_marker(30, marker_edge);
+      wait_edge(marker_edge + DECISION_DELAY + 5);
+      wait_edge(model_sweep_last + 5);
+    end
+    check(!model_dirty[model_collecting], "bench: boundary accesses: the collecting accumulator stays dirty");
+    foreach (offsets[i]) begin
+      boundary_try(1'b1, 1'b0, offsets[i]);
+      boundary_try(1'b1, 1'b0, offsets[i] + 0.25);
+    end
+    for (int i = 0; i < offsets.size(); i += 4)
+      boundary_try(1'b1, 1'b1, offsets[i]);
+    set_control(32'h0);
+
+    boundary_order(1'b0, 1'b0, 3'b101);
+    boundary_order(1'b0, 1'b1, 3'b101);
+    boundary_order(1'b1, 1'b0, 3'b111);
+    boundary_order(1'b1, 1'b1, 3'b100);
+
+    // A swap read in the cycle whose sweep read returns the new shadow is refused
+    begin
+      real before_high = -1.0e9;
+      real after_low = 1.0e9;
+      foreach (boundary_tries[i])
+        if (!boundary_tries[i].writing) begin
+          if (boundary_tries[i].outcome == BOUNDARY_BEFORE && boundary_tries[i].offset > before_high)
+            before_high = boundary_tries[i].offset;
+          if (boundary_tries[i].outcome != BOUNDARY_BEFORE && boundary_tries[i].offset < after_low)
+            after_low = boundary_tries[i].offset;
+        end
+      check(before_high < after_low, $sformatf("boundary reads: swap and update-sweep reads disagree on the boundary cycle (%0.2f, %0.2f)",
+                                               before_high, after_low));
+    end
+  endtask
 
   // TEST MODE
   task automatic scan_shift(input int cycles);
@@ -3375,6 +3630,8 @@ module eq_detector_tb;
     for (int macro = 4; macro < MACROS; macro++)
       memory_read(macro, 5, 1'b0, $sformatf("%s: row 5 of %s after the accesses with MACRO 3", what, macro_name(macro)));
     memory_leave(1'b0, what);
+    write_expect(SYSTEM_MEMORY_TEST_BASE + MEMORY_R_OFFSET, random32(), OKAY, {what, ": R write with ENABLE 0 and MACRO 3"});
+    write_expect(SYSTEM_MEMORY_TEST_BASE + MEMORY_RW_OFFSET, random32(), SLVERR, {what, ": RW write with ENABLE 0 and MACRO 3"});
 
     // Entering refused while a capture is armed, then capture and histogram in normal use
     write_okay(CAPTURE_CONTROL_ADDRESS, 32'h1);
@@ -3383,6 +3640,183 @@ module eq_detector_tb;
     capture_check({what, ": capture after memory test"}, '{});
     histogram_check({what, ": histogram after memory test"}, 1000, 1'b1, 2);
     histogram_release({what, ": histogram after memory test"});
+    memory_enable_with_read();
+  endtask
+
+  // LEAVING MEMORY TEST WITH TABLE ADAPTATION ON
+  // No frame may be corrected with the words left in the shadow, also after the third boundary
+  // swaps to the copy. The gate pattern hits one accumulator row at gaps of one to four cycles.
+  localparam int          PATTERN_CORRECTION = -24;
+  localparam logic [15:0] GATE_GAPS = 16'h1C4B;   // gated positions 0, 1, 3, 6, 10, 11, 12
+
+  function automatic int last_boundary(input int first, input int last);
+    for (int e = last; e >= first; e--)
+      if (record[ring(e)].boundary)
+        return e;
+    return -1;
+  endfunction
+
+  task automatic memory_leave_adapting();
+    string       what = "leaving memory test with TABLE_ADAPT at 1";
+    int          rows [$];
+    int          boundary [4];
+    int          skipped;
+    int          word;
+    int          sum = 0;
+    int          hits = 0;
+    int          last_gated;
+    bit          table_used;
+    logic [31:0] host_word = {16'(random32()), 16'(HOST_CORRECTION * 64)};
+    logic [31:0] pattern_word = {16'(random32()), 16'(PATTERN_CORRECTION * 64)};
+    logic [31:0] accumulated;
+    gate_pattern = GATE_GAPS;
+    wait_edge(((model_copy_last > model_sweep_last) ? model_copy_last : model_sweep_last) + 20);
+
+    // Different words in the two tables, row 0 being the one that the all-zero stream reads
+    memory_enter(1'b1, what);
+    memory_test_rows(0, rows);
+    foreach (rows[i]) begin
+      memory_write(int'(model_active), rows[i], (rows[i] == 0) ? host_word : random32(),
+                   $sformatf("%s: active row %0d", what, rows[i]));
+      memory_write(int'(!model_active), rows[i], (rows[i] == 0) ? pattern_word : ~macro_word[model_active][rows[i]],
+                   $sformatf("%s: shadow row %0d", what, rows[i]));
+    end
+    set_control(CORRECTION | TABLE_ADAPT);
+    hold_checks();
+    memory_leave(1'b1, what);
+    correction_old = HOST_CORRECTION;
+    correction_new = HOST_CORRECTION;
+    correction_from = 1 << 30;
+    resume_checks();
+
+    // The copy counts as busy: status, host access and a boundary
+    read_expect(STATUS_ADDRESS, {28'h0, 1'b1, 1'b0, model_active, 1'b1}, 32'hF, OKAY, {what, ": STATUS during the copy"});
+    read_expect(TABLE_BASE + 16'(4 * rows[2]), 32'h0, 32'hFFFF_FFFF, SLVERR, {what, ": shadow read during the copy"});
+    skipped = model_skipped;
+    place_marker(40, boundary[0]);
+    wait_edge(boundary[0] + DECISION_DELAY + 20);
+    check(model_skipped == skipped + 1, $sformatf("bench: %s: the boundary in the copy was not modelled as skipped", what));
+    check_frame_registers({what, ": boundary during the copy"});
+    wait_edge(model_copy_last + 20);
+    foreach (rows[i])
+      read_expect(TABLE_BASE + 16'(4 * rows[i]), macro_word[model_active][rows[i]], 32'hFFFF_FFFF, OKAY,
+                  $sformatf("%s: shadow row %0d after the copy", what, rows[i]));
+
+    // Two clear-only sweeps, then the capture's marker swaps to the copy
+    place_marker(40, boundary[1]);
+    boundary[2] = boundary[1] + SWEEP_CYCLES + 60;
+    schedule_marker(boundary[2]);
+    table_used = model_active;
+    for (int k = 1; k <= 2; k++) begin
+      wait_edge(boundary[k] + DECISION_DELAY + 30);
+      check_frame_registers($sformatf("%s: boundary %0d after memory test", what, k));
+    end
+    check(model_active == table_used, $sformatf("bench: %s: a clear-only boundary was modelled as a swap", what));
+    wait_edge(model_sweep_last + 20);
+    capture_check({what, ": frame after the swap to the copy"}, '{0, 1, 40, 41, 42, 43, 44, 45, 46, 47, 300, 1023}, 1'b0);
+    boundary[3] = last_boundary(boundary[2] + 1, ch_edge);
+    check(model_active != table_used, $sformatf("bench: %s: the third boundary was not modelled as a swap", what));
+
+    // The update at the third boundary, from the frame before it
+    for (int e = boundary[2] + FIRST_ACCUMULATED; e < boundary[3]; e++)
+      if (record[ring(e)].gate) begin
+        if (!record[ring(e)].model_known)
+          fail($sformatf("bench: %s: sample %0d has no model value", what, e));
+        sum += int'(signed'(record[ring(e)].err));
+        hits++;
+      end
+    word = saturate(int'(signed'(host_word[15:0])) + table_delta(sum, hits, 2), 16);
+    wait_edge(model_sweep_last + 20);
+    read_expect(TABLE_BASE, {16'h0, 16'(word)}, 32'hFFFF_FFFF, OKAY,
+                $sformatf("%s: row 0 of the table used before the swap, updated from %0d hits", what, hits));
+
+    // The accumulator collecting since the third boundary, read in memory test after the gate falls
+    stream_gate = 1'b0;
+    last_gated = ch_edge + 1;
+    wait_cycles(DECISION_DELAY + 10);
+    check(last_boundary(boundary[3] + 1, ch_edge) < 0, $sformatf("bench: %s: a boundary came after the swap", what));
+    sum = 0;
+    hits = 0;
+    for (int e = boundary[3] + FIRST_ACCUMULATED; e < last_gated; e++)
+      if (record[ring(e)].gate) begin
+        if (!record[ring(e)].model_known)
+          fail($sformatf("bench: %s: accumulated sample %0d has no model value", what, e));
+        sum += int'(signed'(record[ring(e)].err));
+        hits++;
+      end
+    accumulated = {12'(hits), 20'(sum)};
+    $display("%s: accumulator %0d row 0 expected with %0d hits and a sum of %0d", what, model_collecting, hits, sum);
+    memory_enter(1'b1, what);
+    write_okay(CHANNEL_MEMORY_TEST_BASE + MEMORY_SELECT_OFFSET, macro_select(2 + int'(model_collecting), 0));
+    read_expect(CHANNEL_MEMORY_TEST_BASE + MEMORY_RW_OFFSET, accumulated, 32'hFFFF_FFFF, OKAY,
+                $sformatf("%s: accumulator %0d row 0 through RW after %0d hits at gaps of 1 to 4", what, model_collecting, hits));
+    read_expect(CHANNEL_MEMORY_TEST_BASE + MEMORY_R_OFFSET, accumulated, 32'hFFFF_FFFF, OKAY,
+                $sformatf("%s: accumulator %0d row 0 through R", what, model_collecting));
+    write_okay(CHANNEL_MEMORY_TEST_BASE + MEMORY_SELECT_OFFSET, macro_select(2 + int'(model_collecting), 1));
+    read_expect(CHANNEL_MEMORY_TEST_BASE + MEMORY_RW_OFFSET, 32'h0, 32'hFFFF_FFFF, OKAY,
+                $sformatf("%s: accumulator %0d row 1, never hit", what, model_collecting));
+    gate_pattern = 16'h0;
+    stream_gate = 1'b1;
+    hold_checks();
+    set_control(32'h0);
+    memory_leave(1'b1, what);
+    correction_old = 0;
+    correction_new = 0;
+    resume_checks();
+  endtask
+
+  // ENABLE WRITTEN WITH A TEST READ
+  // A histogram test read accepted with the write that sets the system ENABLE, while every word
+  // increments the same bin, must return the final count.
+  task automatic memory_enable_with_read();
+    string what = "system ENABLE written with a test read";
+    int    same [2] = '{0, 0};
+    for (int attempt = 0; attempt < 12 && (same[0] == 0 || same[1] == 0); attempt++) begin
+      bit          r_port = attempt[0];
+      int          frame_edge;
+      int          bin;
+      int          low;
+      int          high;
+      access_t     write_result;
+      access_t     read_result;
+      logic [31:0] final_count;
+      string       port = "RW";
+      if (r_port)
+        port = "R";
+      place_marker(20, frame_edge);
+      wait_edge(frame_edge + DECISION_DELAY + 150 + random_range(0, 40));
+      bin = int'(record[ring(ch_edge - 80)].metric_difference);
+      write_okay(SYSTEM_MEMORY_TEST_BASE + MEMORY_SELECT_OFFSET, macro_select(6, bin));
+      axi_drive_point();
+      fork
+        axi_write_access(SYSTEM_MEMORY_TEST_BASE, 32'h1, 0, 0, 0, write_result, 1'b1);
+        axi_read_access(SYSTEM_MEMORY_TEST_BASE + (r_port ? MEMORY_R_OFFSET : MEMORY_RW_OFFSET), 0, 0, read_result, 1'b1);
+      join
+      check(write_result.response === OKAY, $sformatf("%s: ENABLE write answered %s", what, response_name(write_result.response)));
+      read_okay(SYSTEM_MEMORY_TEST_BASE + MEMORY_RW_OFFSET, final_count, {what, ": final count through RW"});
+      read_expect(SYSTEM_MEMORY_TEST_BASE + MEMORY_R_OFFSET, final_count, 32'hFFFF_FFFF, OKAY, {what, ": final count through R"});
+      low = histogram_count(frame_edge, FRAME_LENGTH, bin, edge_at(write_result.request_time) - 40);
+      high = histogram_count(frame_edge, FRAME_LENGTH, bin, edge_at(write_result.request_time) + 2);
+      check(int'(final_count) >= low && int'(final_count) <= high && low > 0,
+            $sformatf("%s: bin %0d holds %0d after ENABLE, expected %0d to %0d", what, bin, final_count, low, high));
+      if (read_result.request_edge < write_result.request_edge) begin
+        check(read_result.response === SLVERR && read_result.data === 32'h0,
+              $sformatf("%s: %s read accepted before the write answered %s with 0x%08h", what, port,
+                        response_name(read_result.response), read_result.data));
+      end else begin
+        check(read_result.response === OKAY && read_result.data === final_count,
+              $sformatf("%s: %s read of bin %0d accepted %0d clk_axi edges after the write answered %s with %0d, expected the final count %0d",
+                        what, port, bin, read_result.request_edge - write_result.request_edge, response_name(read_result.response),
+                        read_result.data, final_count));
+        if (read_result.request_edge == write_result.request_edge)
+          same[r_port]++;
+        $display("%s: %s read of bin %0d accepted %0d clk_axi edges after the write returned %0d, final count %0d", what, port, bin,
+                 read_result.request_edge - write_result.request_edge, read_result.data, final_count);
+      end
+      memory_leave(1'b0, what);
+    end
+    check(same[0] > 0 && same[1] > 0, $sformatf("%s: accepted in the same cycle %0d times through RW and %0d through R", what,
+                                                 same[0], same[1]));
   endtask
 
   task automatic test_memory();
@@ -3396,6 +3830,7 @@ module eq_detector_tb;
     measure_latency("memory test");
     stream_constant(1'b0, 5);
     memory_test_channel();
+    memory_leave_adapting();
     memory_test_system();
     stream_random(2);
     measure_latency("after memory test");

@@ -23,7 +23,7 @@ simulate() {
   done
   iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -I "$here" -s controllers_tb -o "$out/controllers.vvp" \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${sources[@]}" \
-    "$here/clock_checker.sv" "$here/controllers_tb.sv" > "$out/compile.log" 2>&1 || {
+    "$here/clock_checker.sv" "$here/exit_checker.sv" "$here/controllers_tb.sv" > "$out/compile.log" 2>&1 || {
     cat "$out/compile.log"
     echo "CONTROLLERS FAIL: compile"
     return 1
@@ -34,7 +34,7 @@ simulate() {
 }
 
 if [ "${1:-}" != "--negative" ]; then
-  simulate "$root/rtl" "$build/clean"
+  simulate "$root/rtl" "$build/clean" "$@"
   exit $?
 fi
 
@@ -57,6 +57,17 @@ for patch in "$here"/*.patch; do
     echo "NEGATIVE $name: failed as expected"
   fi
 done
+
+echo "== exit_without_resets"
+if simulate "$root/rtl" "$build/negative/exit_without_resets" +exit_resets=0; then
+  echo "NEGATIVE exit_without_resets: passed, expected a failure"
+  status=1
+elif ! grep -q 'while the scan enable settled' "$build/negative/exit_without_resets/sim.log"; then
+  echo "NEGATIVE exit_without_resets: failed, but not on the exit check"
+  status=1
+else
+  echo "NEGATIVE exit_without_resets: failed as expected"
+fi
 
 echo "== hold_four_cycles"
 if simulate "$root/rtl" "$build/negative/hold_four_cycles" +hold_cycles=4; then

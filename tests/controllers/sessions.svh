@@ -139,6 +139,7 @@
     clear_counts();
     wait_phase(reference, phase);
     test_mode = mode;
+    test_mode_changed(mode, phase);
     if (variant == 0) begin
       scan_en = mode;
     end

@@ -22,6 +22,10 @@ module timed_tb;
     end
   endtask
 
+  // The exit resets and their checks belong to the untimed bench.
+  task automatic test_mode_changed(input logic mode, input int phase);
+  endtask
+
   // DESIGN
   logic ch_tree, ch_select, ch_gated, ch_scan, ch_leaf, ch_enable;
   logic sys_tree, sys_select, sys_gated, sys_scan, sys_leaf, sys_enable;

@@ -230,6 +230,7 @@ module reset_x_tb;
       check("u_test_mux_axi.clock_select", dut.u_test_mux_axi.clock_select);
       check("u_test_mux_axi.gate_enable", dut.u_test_mux_axi.gate_enable);
       check("scan_enable_axi", dut.scan_enable_axi);
+      check("system_memory_test", dut.u_host_interface.system_memory_test);
       check("s_axi_awready", s_axi_awready);
       check("s_axi_wready", s_axi_wready);
       check("s_axi_bresp", s_axi_bresp);

@@ -59,7 +59,7 @@ The block is a rectangle of 3,162.56 um by 1,581.28 um (5.001 mm2). The specific
    * - North
      - scan_clk, test_mode, test_capture_ch, test_capture_sys, scan_en, scan_in[7:0], scan_out[7:0]
      - met2
-     - scan_clk midway between the two controllers, and each chain's pair above the area that the chain covers
+     - scan_clk above the gap between columns 1 and 2, 20 um east of its middle (x = 1,121.3 um), and each chain's pair above the area that the chain covers
 
 Supplies
 ~~~~~~~~
@@ -373,6 +373,22 @@ Edges are rising edges of the controller's clock, counted from the port edge. Th
    * - 5
      - hold scan_clk low for 6 clk_sys cycles, then shift
      - the chains shift
+
+.. list-table:: Exit from test mode
+   :header-rows: 1
+
+   * - Step
+     - Tester
+     - Block
+   * - 1
+     - with scan_en high, both capture selects low, then scan_clk low
+     - the chains hold their last shift
+   * - 2
+     - test_mode low, with scan_en high or low
+     - each controller closes its gate and moves its select back to its functional clock
+   * - 3
+     - rst_ch_n and rst_sys_n low for at least their minimum lengths, then high
+     - every domain returns to its reset state. A reset clears the select at once, so each scan enable is low before the registers are released.
 
 .. list-table:: Capture window of u_occ_ch or u_occ_sys
    :header-rows: 1

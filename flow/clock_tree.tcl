@@ -262,7 +262,7 @@ proc latest_arrival {pins} {
 # The tree is routed globally once before balancing, and each sink's arrival
 # there less its arrival with placement parasitics is kept as its detour.
 proc measure_detours {pins} {
-  global_route -congestion_iterations 50 -allow_congestion
+  route_globally -congestion_iterations 50 -allow_congestion
   estimate_parasitics -global_routing
   set routed [dict create]
   foreach pin $pins {

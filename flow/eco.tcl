@@ -173,12 +173,14 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_constant_nets ECO 0.5 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Hold in shift: the flow's constraints hold scan_in constant, so its port
-# paths are repaired with the shift constraints read. The routed second pass
-# missed hold on them by 0.069 ns at ss and by 0.129 ns at tt, a corner that
-# the flow does not load, so each scan input gets a delay cell ahead of the
-# first flop of its chain (setup there has the whole shift period), and the
-# rest of shift hold is repaired at the flow's margin.
+# HOLD IN SHIFT
+# The flow's constraints hold scan_in constant, so its port paths are
+# repaired here with the shift constraints read. A chain's first flop whose
+# shift hold is under the flow's margin plus 0.1 ns at either loaded corner
+# gets a delay cell ahead of it (setup there has the whole shift period).
+# The 0.1 ns is for the tt corner, which the flow does not load: on the
+# routed second pass these paths missed hold by 0.069 ns at ss and by
+# 0.129 ns at tt. The rest of shift hold is repaired at the flow's margin.
 # read_sdc adds to the constraints in force, so the functional case
 # analysis on scan_in is lifted by hand.
 foreach sdc {clocks environment shift scan} {
@@ -202,23 +204,35 @@ proc scan_inputs_behind {net} {
   return $found
 }
 set dbu [$block getDbUnitsPerMicron]
+set shift_hold_limit [expr {$::env(HOLD_SLACK_MARGIN) + 0.1}]
+set delayed 0
 foreach port [get_ports {scan_in[*]}] {
   set name [string map {[ _ ] {}} [get_full_name $port]]
   set first [scan_inputs_behind [[$block findBTerm [get_full_name $port]] getNet]]
   if {[llength $first] != 1} {
     error "ECO $name reaches [llength $first] scan inputs, not one"
   }
-  set box [[$block findInst [file dirname [lindex $first 0]]] getBBox]
   # Names in the database already escape their brackets.
   set load [get_pins [lindex $first 0]]
   if {[llength $load] != 1} {
     error "ECO no pin [lindex $first 0]"
   }
+  set slack [get_property $load slack_min]
+  if {![string is double -strict $slack]} {
+    error "ECO no hold slack at $first"
+  }
+  if {$slack >= $shift_hold_limit} {
+    puts "ECO $name: shift hold [format %.3f $slack] ns at $first, no delay cell"
+    continue
+  }
+  set box [[$block findInst [file dirname [lindex $first 0]]] getBBox]
   insert_buffer -load_pins $load -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
     -buffer_name ${name}_hold_delay
-  puts "ECO delay cell ahead of $first"
+  incr delayed
+  puts "ECO $name: shift hold [format %.3f $slack] ns at $first, delay cell ahead of it"
 }
+puts "ECO $delayed delay cells ahead of the chains' first flops"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 read_constraints
 set_propagated_clock [all_clocks]
@@ -285,7 +299,7 @@ foreach inst $locked {
 }
 global_connect
 puts "ECO [reroute_changed $block $before] new or changed cells with the diodes,\
-  [dict size $rerouted] nets to route again"
+  [dict size $rerouted] nets on them"
 # FULL ROUTE
 # Incremental routing of the round stopped on pins of cells that it had not
 # edited, and with those causes handled did not converge. Every signal net

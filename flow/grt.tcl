@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 set_thread_count $::env(NUM_CORES)
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+route_globally -congestion_iterations 50 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/6_grt_congestion.rpt
 
 # REPORTS

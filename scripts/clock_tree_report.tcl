@@ -1,8 +1,6 @@
 # Insertion delay and skew of each clock domain in every mode, from the clock
-# pin through its controller to the registers and macros behind it. Skew is
-# held to its limit in every mode, insertion in the modes that run the
-# functional clocks (in shift, scan_clk's insertion is reported only). The
-# sinks of domains that are timed against each other are held to the skew
+# pin through its controller to the registers and macros behind it, each
+# held to its limit in every mode. The sinks of domains that are timed against each other are held to the skew
 # limit together: all three trees in shift, clk_sys with clk_axi in func.
 # Every clock pin's slew is held to the constraints' 0.5 ns limit as well.
 #   make -C flow tcl SCRIPT=../scripts/clock_tree_report.tcl STAGE_DB=5_cts.odb
@@ -192,8 +190,7 @@ dict for {mode files} $modes {
       } else {
         set skew [expr {$latest - $earliest_late}]
         set derated_spread [expr {$latest - $earliest}]
-        set inserted_ok [expr {$mode eq "shift" || $latest <= $insertion_limit}]
-        set verdict [expr {$inserted_ok && $skew <= $skew_limit ? "ok" : "FAIL"}]
+        set verdict [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "ok" : "FAIL"}]
         if {$verdict ne "ok"} {
           set failed 1
         }
@@ -230,6 +227,21 @@ dict for {mode files} $modes {
       set line [format "%-8s %-15s %-9s %-6s %6d %9.3f %9.3f %7.3f %9s %s" $mode [join [lmap c $joint {string map {u_occ_ u_ u_test_mux_ u_} $c}] +] \
         [expr {$mode eq "shift" ? "scan_clk" : "sys+axi"}] $corner [llength $arrivals] $earliest_late $latest $skew - $verdict]
     }
+    puts $line
+    puts $report $line
+  }
+
+  # Arrival at each controller's mux inputs, for the trunks' share
+  foreach controller {u_occ_ch u_occ_sys u_test_mux_axi} {
+    set arrivals [lmap input {A0 A1} {
+      set pin [get_pins -quiet $controller.u_clock_mux.u_mux/$input]
+      if {[llength $pin] != 1} {
+        puts "CLOCK TREE FAIL: no mux input $controller $input"
+        exit 1
+      }
+      format %.3f [get_property $pin arrival_max_rise]
+    }]
+    set line [format "%-8s mux %-15s A0 %s ns, A1 %s ns at the slow corner" $mode $controller {*}$arrivals]
     puts $line
     puts $report $line
   }

@@ -305,3 +305,15 @@ The first full pass was read against the targets, and each finding below has the
      - SRAM input nets gain antenna diodes after electrical repair, and the ECO round routes every net again after its repair: on run 94ff883 u_corr_table_1 addr0[4] went from 0.477 ns on the routing stage's extraction to 0.502 ns at sign-off, with eleven diodes on 466 um of wire behind a buf_6.
      - The ECO round sizes up the driver of each SRAM input net over 0.4 ns on the extraction, within its family, before its second electrical repair.
      - Commit c9f52ee on run de1aeeb's routed build: 5 drivers sized, SIGNOFF PASS, worst SRAM address pin 0.411 ns at ss (runs/run_c9f52ee.rst).
+   * - K25
+     - scan_clk's insertion to the clk_axi registers in capture was 4.41 ns on commit c9f52ee, and 4.40 to 4.44 ns to every tree in shift, where the clock tree report did not hold it. The pin sat midway between the clk_ch and clk_sys roots, 1.7 to 2.4 mm from the three muxes, each reached through clkbuf_16 stages every 500 um on default wire (2.1 ns), and the clk_sys and clk_axi trees were padded after their muxes to clk_ch's latency, which scan_clk then passed as well.
+     - The pin moves above the gap between columns 1 and 2. Its buffer drives a hub in the channel with one clkbuf_16 per controller, u_occ_ch's mux is one 400 um stage from the hub, and the trunks to the other two muxes take one repeater halfway, with the wide rule at routing. No tree is padded after its mux: clk_sys and clk_axi meet through a delay on the earlier functional input, and in shift each scan input is delayed until its arrival plus its tree's latency meets the latest. The clock tree report holds insertion in shift as well (specification, Clock roots).
+     - Clock tree report on the final layout of run 31fc87c (runs/run_31fc87c.rst); run 609332b for the same distribution without K27.
+   * - K26
+     - The global router stopped with GRT-0228 (an edge's usage of 65535 against a limit of 3,000) on three of four tree-stage trials of the new scan_clk distribution that reached it, each time at the same edge beside u_corr_table_1's south-west corner, with or without the wide rule on the trunks. The count wraps below zero in the router's rip-up. On the last trial's tree a lower capacity around that edge and a critical-net share of 0 stopped at the same edge, met1's adjustment at 0.46 stopped at another, and met3's adjustment at 0.11 in place of 0.1 routed.
+     - A full global route that stops with GRT-0228 or GRT-0229 is run again with met3's adjustment 0.01 higher, up to three times (flow/load.tcl). The incremental global routes of the routing stage and the ECO round have no such retry.
+     - Global routing stage logs of runs 609332b and 31fc87c: one retry each, then routed.
+   * - K27
+     - On a trial route of commit 609332b's placement (the scan_clk pin moved, so the placer's result moved too), the table read-modify-write paths into u_table_adapt's corr_rw_wdata registers missed setup by 0.35 ns with the routing stage's extraction (c9f52ee: 0.07 ns), launched at 3.23 ns and captured at 2.75 ns. Those registers write the tables half a cycle later with over 8 ns to spare.
+     - Useful skew: each leaf group of these registers more than 0.14 ns early gets its own clkbuf_4 in the tree stage, delayed towards the clk_ch tree's latest register.
+     - Sign-off slack of run 31fc87c (runs/run_31fc87c.rst); run 609332b without it.

@@ -135,47 +135,6 @@ balance_branches clk_ch_tree_level2 0.3 3
 balance_branches clk_sys_tree_level2 0.3 3
 detailed_placement
 
-# USEFUL SKEW
-# The table read-modify-write paths end at u_table_adapt's corr_rw_wdata
-# registers, which write the tables half a cycle later with over 8 ns to
-# spare at ss. These paths set setup at ss on every run (+0.007 to +0.042 ns
-# on the clean checkouts), and after routing a trial placement with the
-# scan_clk pin moved they missed by 0.35 ns, launched at 3.23 ns and captured
-# at 2.75 ns. Their registers get a buffer of their own on each leaf net,
-# delayed towards the clk_ch tree's latest register. A clkbuf_4 there adds
-# about 0.28 ns, so a group gets its buffer when it is more than half of that
-# early, and further delays only while it stays under the latest register.
-estimate_parasitics -placement
-set ch_latest [latest_arrival [branch_sinks [$block findInst u_occ_ch.u_clock_mux.u_mux]]]
-set write_groups [dict create]
-foreach inst [$block getInsts] {
-  if {![string match {u_table_adapt/corr_rw_wdata*} [$inst getName]]} continue
-  set clock [$inst findITerm CLK]
-  dict lappend write_groups [[$clock getNet] getName] [get_pins [$clock getName]]
-}
-if {[dict size $write_groups] == 0} {
-  error "CTS no corr_rw_wdata registers"
-}
-set group 0
-dict for {net pins} $write_groups {
-  set arrival [latest_arrival $pins]
-  puts "CTS [llength $pins] corr_rw_wdata registers on $net at [format %.3f $arrival] ns"
-  if {$ch_latest - $arrival <= 0.14} continue
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [centre [[sta::sta_to_db_pin $pin] getInst]] cx cy
-    set x [expr {$x + $cx}]
-    set y [expr {$y + $cy}]
-  }
-  set n [llength $pins]
-  set name clk_ch_tree_write_skew[incr group]_
-  insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
-    -location [list [expr {$x / $n}] [expr {$y / $n}]] -buffer_name $name
-  delay_to [[new_inst $name] getName]/A $pins $ch_latest 0.28 4
-}
-detailed_placement
-
 # clk_sys and clk_axi are timed synchronously, so the functional input of
 # the earlier of the two is delayed to the other's latest register. The
 # delay goes ahead of the mux and not after it, where scan_clk would pass it

@@ -118,6 +118,59 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# USEFUL SKEW
+# On run 609332b the table read-modify-write paths into u_table_adapt's
+# corr_rw_wdata registers missed setup by 0.355 ns on the routing stage's
+# extraction, launched at 3.23 ns and captured at 2.75 ns, and sizing cannot
+# win that back. Those registers write the tables half a cycle later with
+# over 8 ns to spare. A register under 0 ns of setup whose own output paths
+# have 1 ns more slack than it misses by gets its clock through clkbuf_4
+# cells of its own, beside it on its leaf net, one for every 0.25 ns of the
+# miss plus 0.1 ns. Hold into it is repaired below with the rest.
+set late [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+  set data [$inst findITerm D]
+  set output [$inst findITerm Q]
+  set clock [$inst findITerm CLK]
+  if {$data eq "NULL" || $output eq "NULL" || $clock eq "NULL"} continue
+  set slack [get_property [get_pins [$data getName]] slack_max]
+  if {![string is double -strict $slack] || $slack >= 0.0} continue
+  set ahead [get_property [get_pins [$output getName]] slack_max]
+  if {![string is double -strict $ahead] || $ahead < 1.0 - $slack} {
+    puts "ECO [$inst getName] misses setup by [format %.3f [expr {-$slack}]] ns with no room after it"
+    continue
+  }
+  dict lappend late [[$clock getNet] getName] [list $inst $slack [$clock getName]]
+}
+set skewed 0
+dict for {net members} $late {
+  set worst [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+  set cells [expr {int(ceil((0.1 - $worst) / 0.25))}]
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    set box [[lindex $member 0] getBBox]
+    set x [expr {$x + [$box xMin] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {$y + [$box yMin] / double([$block getDbUnitsPerMicron])}]
+  }
+  set location [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  set pins [lmap member $members {get_pins [lindex $member 2]}]
+  for {set cell 1} {$cell <= $cells} {incr cell} {
+    set name [string map {/ _ . _ \\ {} [ _ ] _ \$ _} $net]_skew$cell
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location $location -buffer_name $name
+    foreach candidate [$block getInsts] {
+      if {[string match ${name}* [$candidate getName]]} {
+        set pins [get_pins [$candidate getName]/A]
+      }
+    }
+  }
+  incr skewed [llength $members]
+  puts "ECO [llength $members] registers on $net, worst setup [format %.3f $worst] ns: $cells clkbuf_4 ahead of their clock"
+}
+puts "ECO useful skew for $skewed registers"
+
 # Slew and capacitance are repaired with the extracted parasitics of the
 # routed nets; new nets get estimates (EST-0027).
 if {$electrical > 0} {

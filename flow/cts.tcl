@@ -58,41 +58,46 @@ foreach controller {u_occ_ch u_occ_sys u_test_mux_axi} {
 }
 
 # SCAN CLOCK TRUNKS
-# In shift and capture, scan_clk's insertion is its arrival at a mux plus that
-# tree's latency, and clk_ch's tree below its mux takes 2.2 ns of the 3.5 ns
-# at ss. A clkbuf_16 stage costs about 0.45 ns at ss on 400 um and 0.62 ns
-# on 1.1 mm, so scan_clk travels in few, long stages. The pin buffer drives a
-# hub in the channel below the pin, with one clkbuf_16 for each controller
-# there. A trunk longer than 1.2 mm gets one repeater halfway along the
-# channel.
-set pin_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
-set scan_net [[$pin_buffer findITerm X] getNet]
-lassign [centre $pin_buffer] hub_x
-lassign [centre [$block findInst u_occ_ch.u_clock_mux.u_mux]] ignored hub_y
-set scan_loads [lsearch -all -inline -not -exact [lmap iterm [$scan_net getITerms] {
-  expr {[$iterm isInputSignal] ? [$iterm getName] : ""}
-}] ""]
-if {[llength $scan_loads] != 3} {
-  error "CTS scan_clk's pin buffer drives [llength $scan_loads] inputs, not the three muxes"
-}
-set trunk 0
-foreach load $scan_loads {
-  set controller [lindex [split [file dirname $load] .] 0]
-  lassign [centre [[sta::sta_to_db_pin [get_pins $load]] getInst]] to_x to_y
-  set length [expr {abs($to_x - $hub_x) + abs($to_y - $hub_y)}]
-  if {$length > 1200.0} {
-    set half [expr {$length / 2.0}]
-    set along [expr {min($half, abs($to_x - $hub_x))}]
-    set x [expr {$hub_x + ($to_x > $hub_x ? $along : -$along)}]
-    set y [expr {$hub_y + ($to_y > $hub_y ? 1 : -1) * ($half - $along)}]
-    insert_buffer -load_pins [get_pins $load] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-      -location [list $x $y] -buffer_name scan_clk_repeater_${controller}_
-    set load [[new_inst scan_clk_repeater_${controller}_] getName]/A
+# scan_clk runs from the north pin to all three controllers, up to 2.2 mm of
+# wire, so each of its loads gets a chain of clkbuf_16 every 500 um along
+# that path.
+proc clock_chain {pin spacing prefix} {
+  set driver ""
+  foreach iterm [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
   }
-  insert_buffer -load_pins [get_pins $load] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-    -location [list $hub_x [expr {$hub_y + 2.72 * [incr trunk]}]] -buffer_name scan_clk_hub_${controller}_
-  puts "CTS scan_clk trunk to $controller: [format %.0f $length] um from the hub"
+  lassign [centre $driver] from_x from_y
+  lassign [centre [[sta::sta_to_db_pin [get_pins $pin]] getInst]] to_x to_y
+  set horizontal [expr {abs($from_x - $to_x)}]
+  set length [expr {$horizontal + abs($from_y - $to_y)}]
+  set stages [expr {int($length / $spacing)}]
+  for {set k 1} {$k <= $stages} {incr k} {
+    set distance [expr {$k * $length / ($stages + 1)}]
+    if {$distance <= $horizontal} {
+      set x [expr {$to_x + ($from_x > $to_x ? $distance : -$distance)}]
+      set y $to_y
+    } else {
+      set x $from_x
+      set y [expr {$to_y + ($from_y > $to_y ? 1 : -1) * ($distance - $horizontal)}]
+    }
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+      -location [list $x $y] -buffer_name ${prefix}${k}_
+    set pin [[new_inst ${prefix}${k}_] getName]/A
+  }
+  return $stages
 }
+set pin_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set chain 0
+set stages 0
+foreach load [[[$pin_buffer findITerm X] getNet] getITerms] {
+  if {[$load isInputSignal]} {
+    incr stages [clock_chain [$load getName] 500.0 scan_clk_trunk${chain}_]
+    incr chain
+  }
+}
+puts "CTS scan_clk trunks of $stages buffers"
 
 # TREES
 set ::tree_cell sky130_fd_sc_hd__clkbuf_16
@@ -113,7 +118,10 @@ set_propagated_clock [all_clocks]
 
 # BALANCE
 # Within a tree, second-level branches more than 0.3 ns early get a delay
-# buffer.
+# buffer. The clk_sys and clk_axi trees are then delayed after their muxes
+# to the clk_ch tree's latency, since clk_sys and clk_axi are timed
+# synchronously and scan_clk runs all three in shift, and their functional
+# entries to clk_ch's. scan_clk reaches the three muxes at the same time.
 split_heavy clk_ch_tree_top 0.42 3
 split_heavy clk_sys_tree_top 0.42 3
 root_buffers u_occ_ch.u_clock_mux.u_mux clk_ch_tree
@@ -135,37 +143,21 @@ balance_branches clk_ch_tree_level2 0.3 3
 balance_branches clk_sys_tree_level2 0.3 3
 detailed_placement
 
-# clk_sys and clk_axi are timed synchronously, so the functional input of
-# the earlier of the two is delayed to the other's latest register. The
-# delay goes ahead of the mux and not after it, where scan_clk would pass it
-# as well.
 set muxes {u_occ_ch.u_clock_mux.u_mux u_occ_sys.u_clock_mux.u_mux u_test_mux_axi.u_clock_mux.u_mux}
 set tree_sinks [lmap mux $muxes {branch_sinks [$block findInst $mux]}]
 estimate_parasitics -placement
-lassign [lrange $muxes 1 2] sys_mux axi_mux
-lassign [lrange $tree_sinks 1 2] sys_sinks axi_sinks
-set sys_latest [latest_arrival $sys_sinks]
-set axi_latest [latest_arrival $axi_sinks]
-puts "CTS latest register: clk_sys [format %.3f $sys_latest] ns, clk_axi [format %.3f $axi_latest] ns"
-delay_to $axi_mux/A0 $axi_sinks $sys_latest 0.1 8
-delay_to $sys_mux/A0 $sys_sinks $axi_latest 0.1 8
-
-# In shift scan_clk runs all three trees, which are not of one latency. Each
-# scan input is delayed until scan_clk's arrival there plus its tree's
-# latency from the mux input meets the latest of the three. A clkbuf_4 adds
-# about 0.28 ns there. One goes in only where the input is more than 0.2 ns
-# early, because on a trial placement a step of 0.1 ns made u_occ_ch's input
-# 0.12 ns late and clk_ch's tree the latest by that much, while 0.16 ns early
-# leaves the three trees within 0.56 ns of each other.
-estimate_parasitics -placement
-set through [lmap mux $muxes sinks $tree_sinks {
-  expr {[latest_arrival $sinks] - [get_property [get_pins $mux/A0] arrival_max_rise]}
-}]
-set scan_latest [tcl::mathfunc::max {*}[lmap mux $muxes latency $through {
-  expr {[latest_arrival [list $mux/A1]] + $latency}
-}]]
-foreach mux $muxes latency $through {
-  delay_to $mux/A1 [list $mux/A1] [expr {$scan_latest - $latency}] 0.2 8
+set target [expr {[latest_arrival [lindex $tree_sinks 0]] - [mux_output_arrival u_occ_ch.u_clock_mux.u_mux]}]
+foreach mux [lrange $muxes 1 end] sinks [lrange $tree_sinks 1 end] {
+  delay_after $mux $sinks $target 0.1 6
+}
+set entry [latest_arrival [list u_occ_ch.u_clock_mux.u_mux/A0]]
+foreach mux [lrange $muxes 1 end] {
+  delay_to $mux/A0 [list $mux/A0] $entry 0.1 4
+}
+set scan_arrivals [lmap mux $muxes {latest_arrival [list $mux/A1]}]
+set scan_target [tcl::mathfunc::max {*}$scan_arrivals]
+foreach mux $muxes {
+  delay_to $mux/A1 [list $mux/A1] $scan_target 0.1 4
 }
 detailed_placement
 check_placement -verbose
@@ -186,10 +178,6 @@ foreach clock {clk_ch clk_sys clk_axi} mux $muxes {
   puts "CTS $clock: [llength $arrivals] sinks from [format %.3f [tcl::mathfunc::min {*}$arrivals]] to\
     [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns at the slow corner,\
     [format %.3f [latest_arrival [branch_sinks [$block findInst $mux]]]] with detours"
-}
-foreach mux $muxes {
-  puts "CTS $mux: A0 at [format %.3f [get_property [get_pins $mux/A0] arrival_max_rise]] ns,\
-    A1 at [format %.3f [get_property [get_pins $mux/A1] arrival_max_rise]] ns at the slow corner"
 }
 set report $::env(REPORTS_DIR)/5_cts_timing.rpt
 report_tns > $report

@@ -193,10 +193,7 @@ proc pin_at {name layer x y} {
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 pin_at clk_ch met3 0 $channel_middle
-# scan_clk comes down the gap between columns 1 and 2, the nearest way into
-# the channel for u_occ_ch's mux, whose tree leaves the least time for the
-# trunk. It sits 20 um east of the gap's middle, clear of chain 3's pins.
-pin_at scan_clk met2 [expr {$column_1 + $wide_width + $gap_12 / 2.0 + 20.0}] $die_height
+pin_at scan_clk met2 [expr {($ch_root_x + $sys_root_x) / 2.0}] $die_height
 pin_at clk_sys met2 $sys_root_x 0
 pin_at clk_axi met2 [expr {$sys_root_x + 20.0}] 0
 

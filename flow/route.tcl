@@ -230,10 +230,6 @@ foreach prefix {clk_ch_tree clk_sys_tree clk_axi_tree} {
 foreach prefix {clk_ch_tree clk_sys_tree clk_axi_tree} {
   widen_far_trunks $prefix 1200.0
 }
-# Every scan_clk trunk runs 400 um to 1.1 mm. Given the rule before the
-# global routing stage, the router failed on an edge's usage count
-# (GRT-0228) while it removed overflow, so the rule is given here.
-widen_far_trunks scan_clk_ 0.0
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/7_route_congestion.rpt

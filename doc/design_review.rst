@@ -105,12 +105,24 @@ These were found while building and testing the block. Each stays listed, and it
      - fixed; the routing stage repairs them with the case analysis lifted (K4)
    * - The ECO round puts a delay cell ahead of each chain's first flop every time it runs, and routes the whole block again, which made other long nets when a second round ran on its own result (runs/eco_full_reroute.rst). It is built to run once on a routed database.
      - low
-     - open
+     - partly fixed: a delay cell now goes in only where shift hold at that flop is under the flow's margin plus 0.1 ns, with the slack logged (two of eight chains on run 609332b). The round still routes every signal net again, so it is a second full routing pass, and a second round on its own result was not run again
    * - Setup at ss and hold at ff close with 0.016 ns and 0.005 ns to spare on commit c9f52ee, on the corr_table read-modify-write paths and on paths that hold repair left at its margin. A route that moves by a few picoseconds can break either.
      - medium
      - open
-   * - scan_clk's insertion to the clk_axi registers in capture is 4.41 ns against 3.5 ns (pending list, clock_insertion).
+   * - scan_clk's insertion to the clk_axi registers in capture is 4.41 ns against 3.5 ns, and to every tree in shift 4.40 to 4.44 ns (pending list, clock_insertion).
      - medium
+     - open; one designed distribution met it on run 609332b (3.45 ns) but moved the placement, which broke setup and one clk_ch trunk (K25)
+   * - The tree stage measures each sink's detour on one global route, and one large detour delays nearly every branch: with buf_16 in place of clkbuf_16 for three trunk buffers the largest detour went from 0.31 to 0.58 ns and balancing delayed 55 of 57 clk_ch branches (runs/run_609332b.rst).
+     - medium
+     - open
+   * - The global router's usage wrap (K26) is retried only in full global routes. The incremental global routes of the routing stage and the ECO round would stop the run.
+     - low
+     - open
+   * - The bench's C1 boundary tries place the AXI handshake at offsets that rest on the present bridge latency (about ten cycles from handshake to port request), which the specification does not state. The bench fails rather than passes if that latency moves.
+     - low
+     - open
+   * - From the ports the bench cannot see C3's hold of the system test request, nor confirm that C7's read one cycle after a write occurs (it drives gaps of one to four cycles and checks exact results). The timed controllers' run does not model the exit resets of C8.
+     - low
      - open
 
 Review of the changes after the RTL freeze
@@ -306,14 +318,14 @@ The first full pass was read against the targets, and each finding below has the
      - The ECO round sizes up the driver of each SRAM input net over 0.4 ns on the extraction, within its family, before its second electrical repair.
      - Commit c9f52ee on run de1aeeb's routed build: 5 drivers sized, SIGNOFF PASS, worst SRAM address pin 0.411 ns at ss (runs/run_c9f52ee.rst).
    * - K25
-     - scan_clk's insertion to the clk_axi registers in capture was 4.41 ns on commit c9f52ee, and 4.40 to 4.44 ns to every tree in shift, where the clock tree report did not hold it. The pin sat midway between the clk_ch and clk_sys roots, 1.7 to 2.4 mm from the three muxes, each reached through clkbuf_16 stages every 500 um on default wire (2.1 ns), and the clk_sys and clk_axi trees were padded after their muxes to clk_ch's latency, which scan_clk then passed as well.
-     - The pin moves above the gap between columns 1 and 2. Its buffer drives a hub in the channel with one clkbuf_16 per controller, u_occ_ch's mux is one 400 um stage from the hub, and the trunks to the other two muxes take one repeater halfway, with the wide rule at routing. No tree is padded after its mux: clk_sys and clk_axi meet through a delay on the earlier functional input, and in shift each scan input is delayed until its arrival plus its tree's latency meets the latest. The clock tree report holds insertion in shift as well (specification, Clock roots).
-     - Clock tree report on the final layout of run 31fc87c (runs/run_31fc87c.rst); run 609332b for the same distribution without K27.
+     - scan_clk's insertion to the clk_axi registers in capture is 4.41 ns on commit c9f52ee, and 4.40 to 4.44 ns to every tree in shift, where the clock tree report did not hold it until now. The pin sits midway between the clk_ch and clk_sys roots, 1.7 to 2.4 mm from the three muxes, each reached through clkbuf_16 stages every 500 um (2.1 ns), and the clk_sys and clk_axi trees are padded after their muxes to clk_ch's latency, which scan_clk passes as well.
+     - Tried on commit 609332b: the pin above the column 1 to 2 gap, a hub in the channel with one clkbuf_16 per controller and a repeater on the two long trunks, and delays ahead of the muxes only. The clock tree report now holds insertion in shift as well.
+     - Run 609332b (runs/run_609332b.rst): scan_clk's capture insertion 3.45 ns, but the moved placement left one clk_ch trunk at 0.864 ns (clk_ch 3.60 ns, skew 0.98 ns) and setup at -0.058 ns. Still open on the release flow, which keeps c9f52ee's trunks (pending list, clock_insertion).
    * - K26
-     - The global router stopped with GRT-0228 (an edge's usage of 65535 against a limit of 3,000) on three of four tree-stage trials of the new scan_clk distribution that reached it, each time at the same edge beside u_corr_table_1's south-west corner, with or without the wide rule on the trunks. The count wraps below zero in the router's rip-up. On the last trial's tree a lower capacity around that edge and a critical-net share of 0 stopped at the same edge, met1's adjustment at 0.46 stopped at another, and met3's adjustment at 0.11 in place of 0.1 routed.
+     - The global router stopped with GRT-0228 (an edge's usage of 65535 against a limit of 3,000) on three of four tree-stage trials of the new distribution that reached it, each time at the same edge beside u_corr_table_1's south-west corner, with or without the wide rule on the trunks. The count wraps below zero in the router's rip-up. On the last trial's tree a lower capacity around that edge and a critical-net share of 0 stopped at the same edge, met1's adjustment at 0.46 stopped at another, and met3's adjustment at 0.11 in place of 0.1 routed.
      - A full global route that stops with GRT-0228 or GRT-0229 is run again with met3's adjustment 0.01 higher, up to three times (flow/load.tcl). The incremental global routes of the routing stage and the ECO round have no such retry.
-     - Global routing stage logs of runs 609332b and 31fc87c: one retry each, then routed.
+     - Global routing stage log of run 609332b: one retry, then routed.
    * - K27
-     - On a trial route of commit 609332b's placement (the scan_clk pin moved, so the placer's result moved too), the table read-modify-write paths into u_table_adapt's corr_rw_wdata registers missed setup by 0.35 ns with the routing stage's extraction (c9f52ee: 0.07 ns), launched at 3.23 ns and captured at 2.75 ns. Those registers write the tables half a cycle later with over 8 ns to spare.
-     - Useful skew: each leaf group of these registers more than 0.14 ns early gets its own clkbuf_4 in the tree stage, delayed towards the clk_ch tree's latest register.
-     - Sign-off slack of run 31fc87c (runs/run_31fc87c.rst); run 609332b without it.
+     - On run 609332b the table read-modify-write paths into u_table_adapt's corr_rw_wdata registers missed setup by 0.355 ns on the routing stage's extraction (c9f52ee: 0.071 ns), launched at 3.23 ns and captured at 2.75 ns. Those registers write the tables half a cycle later with over 8 ns to spare. A useful skew for them in the tree stage judged them on placement estimates, where they were only 0.1 to 0.3 ns early, and raised clk_ch's latest register by 0.1 ns.
+     - Useful skew in the ECO round: a register under 0 ns of setup whose output paths have 1 ns more slack than it misses by gets its clock through clkbuf_4 cells of its own, one for every 0.25 ns of the miss plus 0.1 ns.
+     - Sign-off slack of the release run (runs/release_1_1.rst): one register on c9f52ee's routed database.

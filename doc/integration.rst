@@ -59,7 +59,7 @@ The block is a rectangle of 3,162.56 um by 1,581.28 um (5.001 mm2). The specific
    * - North
      - scan_clk, test_mode, test_capture_ch, test_capture_sys, scan_en, scan_in[7:0], scan_out[7:0]
      - met2
-     - scan_clk above the gap between columns 1 and 2, 20 um east of its middle (x = 1,121.3 um), and each chain's pair above the area that the chain covers
+     - scan_clk midway between the two controllers (x = 1,658.4 um), and each chain's pair above the area that the chain covers
 
 Supplies
 ~~~~~~~~

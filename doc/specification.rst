@@ -1045,7 +1045,7 @@ Ports
      - clk_sys under u_occ_sys, clk_axi 20 um east of it, the rest under columns 3 and 4
    * - North
      - scan_clk, test_mode, test_capture_ch, test_capture_sys, scan_en, scan_in[7:0], scan_out[7:0]
-     - scan_clk above the gap between columns 1 and 2, 20 um east of its middle; each chain's pins above the middle of its own strip
+     - scan_clk midway between the two controllers; each chain's pins above the middle of its own strip
 
 Port pins are on met3 on the west and east edges and on met2 on the north and south edges.
 
@@ -1058,14 +1058,7 @@ Each clock pin drives a clkbuf_16 placed beside it, so that the pin's driver see
 - u_occ_sys in the channel at the column 3 to 4 gap, above the clk_sys pin.
 - u_test_mux_axi in the south band at the same x (y 114), above the clk_axi pin.
 
-The trees are built by the flow from the placed registers rather than by the tree builder, whose binary tree took seven levels of clkbuf_16 for the clk_ch registers, at 0.4 to 0.55 ns a level at the slow corner. The registers are split by recursive bisection into groups of at most 24, and further at the middle of a group's longer side while its width plus height exceeds 150 um, each with a leaf buffer at its centre, and each SRAM clock pin gets a buffer of its own beside the macro. Leaf buffers are grouped by eight under a second level, and eight top buffers beside the mux drive one trunk each to those groups. clk_ch thus has three levels below its mux. Second-level branches that arrive more than 0.3 ns early get a delay buffer. The mux cells are sized up to mux2_8 by the flow.
-
-The trees are balanced by delays ahead of the muxes, never after them, so that no tree is longer than it needs to be:
-
-- clk_sys and clk_axi are timed synchronously, so the functional input of the earlier of the two is delayed until their latest registers meet. clk_ch is asynchronous to both and is not delayed.
-- In shift scan_clk runs all three trees. Each mux's scan input is delayed until scan_clk's arrival there plus that tree's latency meets the latest of the three.
-
-scan_clk's insertion is therefore its arrival at a mux plus that tree's latency, and the clk_ch tree below its mux takes about 2.3 ns at ss. A buffer stage costs about 0.45 ns at ss on 400 um of wire and 0.6 ns on 1.1 mm, so scan_clk is carried in few, long stages. Its pin buffer drives 770 um down the gap between columns 1 and 2 to a hub in the channel, with one clkbuf_16 for each controller. From there u_occ_ch's mux is 400 um away, and the trunks to u_occ_sys (1.48 mm) and u_test_mux_axi (2.17 mm) take one clkbuf_16 repeater halfway along the channel. The routing stage gives every scan_clk trunk twice the default width and spacing.
+The trees are built by the flow from the placed registers rather than by the tree builder, whose binary tree took seven levels of clkbuf_16 for the clk_ch registers, at 0.4 to 0.55 ns a level at the slow corner. The registers are split by recursive bisection into groups of at most 24, and further at the middle of a group's longer side while its width plus height exceeds 150 um, each with a leaf buffer at its centre, and each SRAM clock pin gets a buffer of its own beside the macro. Leaf buffers are grouped by eight under a second level, and eight top buffers beside the mux drive one trunk each to those groups. clk_ch thus has three levels below its mux. Second-level branches that arrive more than 0.3 ns early get a delay buffer. The clk_sys and clk_axi trees are delayed after their muxes to the latency of the clk_ch tree, and their functional entries to that of clk_ch, so that clk_sys and clk_axi, which are timed synchronously, and the three trees under scan_clk in shift arrive together. scan_clk reaches the three muxes at the same time through its trunks. The mux cells are sized up to mux2_8 by the flow.
 
 Power
 -----
@@ -1099,7 +1092,7 @@ IR drop is analysed with the supply fed only at the two ends of each met5 strap,
 Routing and repair
 ------------------
 
-The global routing stage routes the placed trees and logic. The routing stage repairs slew, capacitance and hold on the global routes, in shift as well as in func, widens the long clock and scan_clk trunks and routes the block in detail. The ECO round then reads the extraction of that route and repairs what it still misses: setup by sizing, slew and capacitance, the edges of SRAM inputs over 0.4 ns, and shift hold at the first flop of a chain whose slack is under the flow's hold margin plus 0.1 ns. After the edits and their diodes, every signal net loses its wires and the block is routed a second time from the global routes, because incremental routing of the edits stopped on pins of cells that the round had not touched. The ECO round is therefore a repair step followed by a second full routing pass.
+The global routing stage routes the placed trees and logic. The routing stage repairs slew, capacitance and hold on the global routes, in shift as well as in func, widens the long clock trunks and routes the block in detail. The ECO round then reads the extraction of that route and repairs what it still misses: setup by a clock delay for registers that miss it and have room after them, then by sizing, slew and capacitance, the edges of SRAM inputs over 0.4 ns, and shift hold at the first flop of a chain whose slack is under the flow's hold margin plus 0.1 ns. After the edits and their diodes, every signal net loses its wires and the block is routed a second time from the global routes, because incremental routing of the edits stopped on pins of cells that the round had not touched. The ECO round is therefore a repair step followed by a second full routing pass.
 
 Scan
 ----

@@ -356,3 +356,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0
      - antennas 0 nets; no slew or capacitance miss; 124.3 mW; 502,403
      - run_c9f52ee.rst
+   * - run 609332b
+     - aa6efa2 (flow 609332b)
+     - make signoff, clean checkout, stopped in sign-off after slack and electrical failed: scan_clk from a hub below the column 1 to 2 gap
+     - -0.058
+     - -0.058
+     - met
+     - none (one retry of GRT-0228)
+     - 0 router violations; DRC not finished
+     - 22 slew pins (worst 0.883 ns); scan_clk capture insertion 3.45 ns, clk_ch 3.60 ns and skew 0.98 ns
+     - run_609332b.rst

@@ -90,7 +90,10 @@ These were found while building and testing the block. Each stays listed, and it
      - open; the index definition is as specified, and the model's index check gives the figure
    * - rst_ch_n falling in the clk_axi cycle in which the AXI slave takes a channel answer changes the error flag that it samples asynchronously, so that response is OKAY or SLVERR at random and its register can go metastable.
      - low
-     - open; the bench accepts either response for an access in flight at a channel reset
+     - open on release 1.1; the bench accepts either response for an access in flight at a channel reset. The ECO that fixes it has its text, RTL and bench patches and passed the bench on RTL, and is not yet built (Review of the channel reset ECO)
+   * - The ECO bench's new resets_bridge cases make the SRAM models report a write and a read of the same row at once 399 times, against 3 in the released bench, with or without the RTL change. The cause has not been looked into.
+     - low
+     - open
    * - test_capture_ch and test_capture_sys reach the controllers without a synchronizer and rely on the tester rule that they change only while scan_en is high.
      - low
      - open; stated in the specification's tester timing
@@ -207,6 +210,66 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
      - note
      - Add the system memory test enable to the sampled nets.
      - Four-state simulation, which now samples system_memory_test on clk_axi. Passed. With --negative a copy of the RTL whose enable has lost its reset fails on system_memory_test.
+
+Review of the channel reset ECO
+-------------------------------
+
+A functional ECO on release 1.1 gives one outcome to a channel access in flight when rst_ch_n falls (Known weaknesses, the response that is OKAY or SLVERR at random). Its specification text, kept with the RTL and testbench patches of the ECO until the ECO is built, was reviewed against the requirements before any RTL was written. The review read that text and the sections around it, not the RTL, the testbench or any run. The RTL change that followed removes the asynchronous set of the error flag in channel_registers and holds the flag with the read data, adding no flop. The bench patch was written from the text by an engineer who did not write the RTL change. On the release 1.1 RTL eight of its cases fail (responses due in the two edges before F come back SLVERR in place of the channel's answer), and with the RTL change every bench run passes (Verilator, on a copy). Gate-level simulation, equivalence, crossings, coverage and mutants have not been run on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Resolution
+     - Covered by
+   * - E1
+     - A CONTROL write whose first cycle is F-1 turns its request toggle at F, up to 75 ns after rst_ch_n falls, and no text said the channel side ignores it after its reset, so it could be carried out after the reset.
+     - must fix before RTL
+     - Stated: the channel side starts no access from the fall of rst_ch_n until the init sweep ends, and copies the synchronized request toggle in cycles 2 to 519, so such a request is dropped. The released bridge already does this.
+     - not yet; a CONTROL write at F-3 to F with a 37.5 ns reset
+   * - E2
+     - The realigned acknowledge toggle can reach clk_axi up to 100 ns after the realignment, and no text bounded the cycles from realignment to READY, so the first access after READY could take a stale acknowledge.
+     - must fix before RTL
+     - Stated with init-sweep cycle numbers: the toggle is final by cycle 6 and the ready flag rises at the end of cycle 520.
+     - ECO bench, resets_bridge: accesses at the edge before READY rises and at that edge
+   * - E3
+     - The interface notes still said rst_ch_n flushes the bridge's host side through its own synchronizer, which could act one edge away from F.
+     - must fix before RTL
+     - Stated: for rst_ch_n the host side's only view is READY's fall, which ends a waiting access with SLVERR and clears nothing else.
+     - text only
+   * - E4
+     - Which of the second or third clk_axi edge after the fall is F stays random, so one response edge stays random at the ports.
+     - should fix
+     - Stated, with the case in which F is certainly the second edge and the internal READY net to probe.
+     - ECO bench, resets_bridge: every cycle from handshake to response for reads and writes, with the fall clear of clk_axi edges
+   * - E5
+     - The integration notes still say an access while rst_ch_n is low ends with SLVERR.
+     - should fix
+     - Interface notes reworded; the integration notes follow when the ECO is built.
+     - not yet
+   * - E6
+     - No text said the slave registers BRESP, RRESP and RDATA and holds them while VALID waits.
+     - should fix
+     - Stated; the slave already does so.
+     - not yet; RREADY and BREADY held low across a following access and a channel reset
+   * - E7
+     - Release 1.1's behaviour had three wordings and no complete table.
+     - should fix
+     - One comparison table by response edge in the specification.
+     - ECO bench on the release 1.1 RTL: 8 cases fail; with the RTL change: pass
+   * - E8
+     - "An answer that the host takes by F" mixed host and slave.
+     - note
+     - Reworded to the response rising at F or earlier.
+     - text only
+   * - E9
+     - F was undefined while READY is already 0, and a reset in the cycle that raises the ready flag can give a one-cycle READY pulse.
+     - note
+     - F defined for each access; row 1 applies while READY is 0.
+     - not yet; a second rst_ch_n around the end of the init sweep
 
 Closure findings
 ----------------

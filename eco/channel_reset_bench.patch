@@ -1,0 +1,495 @@
+--- a/tb/eq_detector_tb.sv
++++ b/tb/eq_detector_tb.sv
+@@ -256,7 +256,7 @@
+   initial begin
+     #1;
+     read_options();
+-    if (test_name == "collisions")
++    if (test_name == "collisions" || test_name == "resets_bridge")
+       watchdog_ns = 3_000_000.0;
+     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+     #(watchdog_ns);
+@@ -825,6 +825,7 @@
+     real         request_time;   // address handshake
+     real         response_time;  // response handshake
+     int          request_edge;   // clk_axi edge of the address handshake
++    int          response_edge;  // clk_axi edge at which the response valid rose, with ready already high
+     int          cycles;
+   } access_t;
+ 
+@@ -909,6 +910,7 @@
+     write_outcome.request_time = -1.0;
+     write_outcome.response_time = -1.0;
+     write_outcome.request_edge = -1;
++    write_outcome.response_edge = -1;
+     if (!write_from_edge)
+       axi_drive_point();
+     forever begin
+@@ -942,6 +944,7 @@
+         response_done = 1'b1;
+         write_outcome.response = s_axi_bresp;
+         write_outcome.response_time = $realtime + AXI_PERIOD / 2.0;
++        write_outcome.response_edge = axi_edge;
+       end
+       axi_drive_point();
+       cycle++;
+@@ -979,6 +982,7 @@
+     read_outcome.request_time = -1.0;
+     read_outcome.response_time = -1.0;
+     read_outcome.request_edge = -1;
++    read_outcome.response_edge = -1;
+     if (!read_from_edge)
+       axi_drive_point();
+     forever begin
+@@ -1007,6 +1011,7 @@
+         read_outcome.response = s_axi_rresp;
+         read_outcome.data = s_axi_rdata;
+         read_outcome.response_time = $realtime + AXI_PERIOD / 2.0;
++        read_outcome.response_edge = axi_edge;
+       end
+       axi_drive_point();
+       cycle++;
+@@ -2123,17 +2128,17 @@
+   logic [31:0] table_shadow [512];
+   logic [31:0] step_value = STEP_RESET;
+ 
+-  task automatic bridge_reset_point(input int kind, input int operation, input real offset, input string what);
++  task automatic bridge_reset_point(input int operation, input real offset, input string what);
+     int          row = random_range(0, 511);
+     logic [15:0] address = (operation < 2) ? STEP_ADDRESS : TABLE_BASE + 16'(4 * row);
+     logic [31:0] old = (operation < 2) ? step_value : table_shadow[row];
+-    logic [31:0] reset_value = (operation < 2) ? STEP_RESET : 32'h0;
+     logic [31:0] value = (operation < 2) ? (random32() & 32'h777) : random32();
+     bit          writing = (operation % 2 == 0);
+     access_t     result;
+     access_t     after;
+     access_t     again;
+-    real         length = (kind == 0) ? CH_RESET_MIN + random_real(0.0, 8.0) : SYS_RESET_MIN + random_real(0.0, 8.0);
++    logic [31:0] expected_low = old;
++    logic [31:0] expected_high = old;
+     fork
+       begin
+         if (writing)
+@@ -2144,10 +2149,7 @@
+       begin
+         axi_drive_point();
+         #(offset);
+-        if (kind == 0)
+-          pulse_channel_reset(length);
+-        else
+-          pulse_system_reset(length);
++        pulse_system_reset(SYS_RESET_MIN + random_real(0.0, 8.0));
+       end
+     join
+ 
+@@ -2156,69 +2158,324 @@
+       return;
+     end
+ 
+-    if (kind == 0) begin
+-      real init_end = ch_release_time + real'(INIT_CYCLES) * ch_period;
+-      bit  within_reset = result.request_time >= ch_fall_time + 2.0 * AXI_PERIOD && result.request_time < init_end - 20.0 * ch_period;
+-      if (result.status != ACCESS_DONE)
+-        fail($sformatf("%s: the access did not complete", what));
+-      else if (within_reset && result.response !== SLVERR)
+-        fail($sformatf("%s: access accepted %0.1f ns after rst_ch_n fell answered %s, expected SLVERR", what,
+-                       result.request_time - ch_fall_time, response_name(result.response)));
+-      else if (!writing && result.response === SLVERR && result.data !== 32'h0)
+-        fail($sformatf("%s: SLVERR read returned 0x%08h, expected 0", what, result.data));
+-      else if (!writing && result.response === OKAY && result.data !== old && result.data !== reset_value)
+-        fail($sformatf("%s: OKAY read returned 0x%08h, expected 0x%08h or the reset value", what, result.data, old));
+-      else if (result.response !== OKAY && result.response !== SLVERR)
+-        fail($sformatf("%s: response %s", what, response_name(result.response)));
+-      else
+-        pass();
+-      wait_channel_ready(what);
+-      read_expect(address, reset_value, 32'hFFFF_FFFF, OKAY, {what, ": value after the channel reset"});
+-      step_value = STEP_RESET;
+-      foreach (table_shadow[i])
+-        table_shadow[i] = 32'h0;
++    first_cycle_read(address, after);
++    if (after.status != ACCESS_DONE || after.response !== OKAY || after.cycles > 4) begin
++      fail($sformatf("%s: read after rst_sys_n answered %s after waiting %0d cycles", what, response_name(after.response),
++                     after.cycles));
++      return;
++    end
++    if (writing && result.status == ACCESS_DONE) begin
++      if (result.response !== OKAY)
++        fail($sformatf("%s: write completed before rst_sys_n with %s", what, response_name(result.response)));
++      expected_low = value;
++      expected_high = value;
++    end else if (writing) begin
++      expected_high = value;
++    end else if (result.status == ACCESS_DONE && (result.response !== OKAY || result.data !== old)) begin
++      fail($sformatf("%s: read completed before rst_sys_n with %s and 0x%08h, expected OKAY and 0x%08h", what,
++                     response_name(result.response), result.data, old));
++    end
++    if (after.data !== expected_low && after.data !== expected_high)
++      fail($sformatf("%s: 0x%04h reads 0x%08h after rst_sys_n, expected 0x%08h%s", what, address, after.data, expected_low,
++                     expected_low != expected_high ? $sformatf(" or 0x%08h", expected_high) : ""));
++    else
++      pass();
++    wait_axi_cycles(30);
++    axi_read_access(address, 0, 0, again);
++    if (again.status != ACCESS_DONE || again.response !== OKAY || again.data !== after.data)
++      fail($sformatf("%s: 0x%04h reads 0x%08h, then 0x%08h 30 cycles later", what, address, after.data, again.data));
++    if (operation < 2)
++      step_value = after.data;
++    else
++      table_shadow[row] = after.data;
++    write_expect(address, value ^ 32'h5, OKAY, {what, ": write after the system reset"});
++    read_expect(address, value ^ 32'h5, 32'hFFFF_FFFF, OKAY, {what, ": read after the system reset"});
++    if (operation < 2)
++      step_value = value ^ 32'h5;
++    else
++      table_shadow[row] = value ^ 32'h5;
++  endtask
++
++  // CHANNEL RESET DURING A CHANNEL ACCESS
++  // Each try repeats a reference access 20 clk_axi cycles later, which is 41 clk_ch cycles less 5 ps, so
++  // without the reset the tried access would answer at the reference's edge. Starts are taken only where
++  // no clk_ch edge comes within 50 ps of a clk_axi edge, so that the 5 ps cannot move a crossing.
++  localparam int  PHASE_REPEAT = 20;
++  localparam real PHASE_MARGIN = 0.05;
++
++  // 2,439 clk_axi cycles are exactly 5,000 clk_ch cycles
++  localparam int  ALIGNED_CYCLES = 2439;
++
++  // An edge named by its offset from edge H, F, R or U
++  function automatic string relative_edge(input string name, input int offset);
++    if (offset > 0)
++      return $sformatf("%s+%0d", name, offset);
++    if (offset < 0)
++      return $sformatf("%s-%0d", name, -offset);
++    return name;
++  endfunction
++
++  function automatic string access_name(input bit writing, input bit table_access, input int row);
++    string operation = "read";
++    if (writing)
++      operation = "write";
++    if (table_access && row < 0)
++      return {operation, " of a table row"};
++    if (table_access)
++      return $sformatf("%s of table row %0d", operation, row);
++    return {operation, " of STEP"};
++  endfunction
++
++  function automatic real axi_edge_time(input int n);
++    return SYS_PERIOD / 2.0 + real'(n - 1) * AXI_PERIOD;
++  endfunction
++
++  // Nearest distance between a rising edge of clk_ch and one of clk_axi within the given span
++  function automatic real edge_clearance(input real start, input real stop);
++    real nearest = AXI_PERIOD;
++    for (int e = edge_at(start); edge_time(e) <= stop; e++) begin
++      real offset = edge_time(e) - SYS_PERIOD / 2.0;
++      real distance = offset - AXI_PERIOD * $floor(offset / AXI_PERIOD);
++      if (distance > AXI_PERIOD / 2.0)
++        distance = AXI_PERIOD - distance;
++      if (distance < nearest)
++        nearest = distance;
++    end
++    return nearest;
++  endfunction
++
++  // A time in the middle of the clk_axi cycle that begins at edge n, at least 2 ns from a clk_ch edge.
++  // READY's synchronizer then takes the fall at edge n + 1, so READY falls at edge F = n + 2.
++  function automatic real fall_time_in(input int n);
++    real t = axi_edge_time(n) + AXI_PERIOD / 2.0;
++    real since = t - edge_time(edge_at(t));
++    if (since < 2.0)
++      t = t + 3.0;
++    else if (ch_period - since < 2.0)
++      t = t - 3.0;
++    return t;
++  endfunction
++
++  task automatic start_access(input bit writing, input logic [15:0] address, input logic [31:0] value, output access_t result);
++    if (writing)
++      axi_write_access(address, value, 0, 0, 0, result, 1'b1);
++    else
++      axi_read_access(address, 0, 0, result, 1'b1);
++  endtask
++
++  // rst_ch_n falls in the cycle that begins at edge H + offset, where H is the edge of the handshake.
++  // The access's first cycle begins at H + 1, and R is the edge at which the reference answered.
++  task automatic channel_reset_in_flight(input bit writing, input bit table_access, input int offset, output int latency);
++    int          row = random_range(0, 511);
++    logic [15:0] address = table_access ? TABLE_BASE + 16'(4 * row) : STEP_ADDRESS;
++    logic [31:0] reset_value = table_access ? 32'h0 : STEP_RESET;
++    logic [31:0] old = table_access ? random32() : (random32() & 32'h777);
++    logic [31:0] value = table_access ? random32() : (random32() & 32'h777);
++    string       what = $sformatf("rst_ch_n in cycle %s of a %s", relative_edge("H", offset), access_name(writing, table_access, row));
++    access_t     reference;
++    access_t     result;
++    int          start;
++    int          handshake;
++    int          first;
++    int          ready_fall;
++    int          answer;
++    int          expected_edge;
++    logic [1:0]  expected_response;
++    logic [31:0] expected_data;
++    string       rule;
++
++    write_okay(address, old);
++
++    // Reference access
++    do
++      axi_drive_point();
++    while (edge_clearance(axi_edge_time(axi_edge), axi_edge_time(axi_edge + 2 * PHASE_REPEAT)) < PHASE_MARGIN);
++    start = axi_edge;
++    start_access(writing, address, writing ? old : 32'h0, reference);
++    latency = reference.response_edge - reference.request_edge;
++    if (reference.status != ACCESS_DONE || reference.response !== OKAY || (!writing && reference.data !== old)) begin
++      fail($sformatf("%s: reference access answered %s with 0x%08h, expected OKAY%s", what, response_name(reference.response),
++                     reference.data, writing ? "" : $sformatf(" with 0x%08h", old)));
++      return;
++    end
++
++    // Tried access
++    while (axi_edge < start + PHASE_REPEAT)
++      @(posedge clk_axi);
++    #1;
++    handshake = reference.request_edge + PHASE_REPEAT;
++    fork
++      start_access(writing, address, value, result);
++      begin
++        #(fall_time_in(handshake + offset) - $realtime);
++        pulse_channel_reset(CH_RESET_MIN + random_real(0.0, 8.0));
++      end
++    join
++
++    // Expected outcome
++    first = handshake + 1;
++    ready_fall = handshake + offset + 2;
++    answer = handshake + latency;
++    if (first >= ready_fall) begin
++      rule = "first cycle at F or later";
++      expected_response = SLVERR;
++      expected_data = 32'h0;
++      expected_edge = first + 1;
++    end else if (answer <= ready_fall) begin
++      rule = "answer by F";
++      expected_response = OKAY;
++      expected_data = writing ? 32'h0 : old;
++      expected_edge = answer;
+     end else begin
+-      logic [31:0] expected_low = old;
+-      logic [31:0] expected_high = old;
+-      first_cycle_read(address, after);
+-      if (after.status != ACCESS_DONE || after.response !== OKAY || after.cycles > 4) begin
+-        fail($sformatf("%s: read after rst_sys_n answered %s after waiting %0d cycles", what, response_name(after.response),
+-                       after.cycles));
+-        return;
++      rule = "no answer by F";
++      expected_response = SLVERR;
++      expected_data = 32'h0;
++      expected_edge = ready_fall + 1;
++    end
++
++    if (result.status != ACCESS_DONE)
++      fail($sformatf("%s: the access %s", what, result.status == ACCESS_HUNG ? "hung" : "was cut"));
++    else if (result.request_edge != handshake)
++      fail($sformatf("%s: handshake at %s, not at the reference's phase", what, relative_edge("H", result.request_edge - handshake)));
++    else if (result.response !== expected_response || (!writing && result.data !== expected_data)
++             || result.response_edge != expected_edge)
++      fail($sformatf("%s, F = %s, R = %s (%s): answered %s%s at %s, expected %s%s at %s", what, relative_edge("H", offset + 2),
++                     relative_edge("H", latency), rule, response_name(result.response),
++                     writing ? "" : $sformatf(" with 0x%08h", result.data), relative_edge("H", result.response_edge - handshake),
++                     response_name(expected_response), writing ? "" : $sformatf(" with 0x%08h", expected_data),
++                     relative_edge("H", expected_edge - handshake)));
++    else
++      pass();
++
++    wait_channel_ready(what);
++    read_expect(address, reset_value, 32'hFFFF_FFFF, OKAY, {what, ": value after the channel reset"});
++  endtask
++
++  // Every cycle from the one in which the request is presented to the one in which the response is taken
++  task automatic channel_reset_sweep(input bit writing, input bit table_access);
++    int latency = 0;
++    int offset = -1;
++    do begin
++      channel_reset_in_flight(writing, table_access, offset, latency);
++      offset++;
++    end while (offset <= latency && offset < 40);
++    $display("rst_ch_n in every cycle from H-1 to %s of a %s", relative_edge("H", latency), access_name(writing, table_access, -1));
++  endtask
++
++  // FIRST ACCESS AFTER READY RISES
++  // Every channel reset here falls a whole number of ALIGNED_CYCLES after the first, so READY rises at the
++  // same edge U after each of them. CHANNEL_STATUS reads at every first-cycle edge around it find U, taking
++  // READY in the first cycle of the read as a channel access does.
++  int ready_base_edge;
++  int ready_resets;
++  int ready_rise;
++  real ready_fall_offset;
++  real ready_reset_length;
++
++  task automatic aligned_channel_reset();
++    int edge_number = ready_base_edge + ready_resets * ALIGNED_CYCLES;
++    ready_resets++;
++    if (axi_edge >= edge_number) begin
++      fail($sformatf("aligned channel reset %0d: edge %0d already passed", ready_resets, edge_number));
++      return;
++    end
++    while (axi_edge < edge_number)
++      @(posedge clk_axi);
++    #(ready_fall_offset);
++    pulse_channel_reset(ready_reset_length);
++  endtask
++
++  // Presents an access so that its first cycle begins at the given edge after the last aligned reset
++  task automatic access_from(input int first, input bit writing, input logic [15:0] address, input logic [31:0] value,
++                             output access_t result);
++    int edge_number = ready_base_edge + (ready_resets - 1) * ALIGNED_CYCLES + first - 2;
++    if (axi_edge > edge_number) begin
++      fail($sformatf("access at %s: edge %0d already passed", relative_edge("U", first - ready_rise), edge_number));
++      result.status = ACCESS_ABORTED;
++      return;
++    end
++    while (axi_edge < edge_number)
++      @(posedge clk_axi);
++    if ($realtime < axi_edge_time(edge_number) + 1.0)
++      #(axi_edge_time(edge_number) + 1.0 - $realtime);
++    start_access(writing, address, value, result);
++    if (result.request_edge != edge_number + 1)
++      fail($sformatf("access at %s: handshake %0d cycles late", relative_edge("U", first - ready_rise),
++                     result.request_edge - edge_number - 1));
++  endtask
++
++  task automatic find_ready_rise();
++    int      last_low = -1;
++    int      first_high = 1 << 30;
++    int      predicted;
++    access_t result;
++    for (int phase = 0; phase < 4; phase++) begin
++      aligned_channel_reset();
++      predicted = axi_edge - (ready_base_edge + (ready_resets - 1) * ALIGNED_CYCLES)
++                  + int'(real'(INIT_CYCLES) * ch_period / AXI_PERIOD);
++      for (int first = predicted - 24 + phase; first < predicted + 60; first += 4) begin
++        access_from(first, 1'b0, CHANNEL_STATUS_ADDRESS, 32'h0, result);
++        if (result.status != ACCESS_DONE || result.response !== OKAY) begin
++          fail($sformatf("CHANNEL_STATUS read %0d cycles after the aligned reset answered %s", first, response_name(result.response)));
++          break;
++        end
++        if (result.data[0] && first < first_high)
++          first_high = first;
++        if (!result.data[0] && first > last_low)
++          last_low = first;
++        if (result.data[0])
++          break;
+       end
+-      if (writing && result.status == ACCESS_DONE) begin
+-        if (result.response !== OKAY)
+-          fail($sformatf("%s: write completed before rst_sys_n with %s", what, response_name(result.response)));
+-        expected_low = value;
+-        expected_high = value;
+-      end else if (writing) begin
+-        expected_high = value;
+-      end else if (result.status == ACCESS_DONE && (result.response !== OKAY || result.data !== old)) begin
+-        fail($sformatf("%s: read completed before rst_sys_n with %s and 0x%08h, expected OKAY and 0x%08h", what,
+-                       response_name(result.response), result.data, old));
+-      end
+-      if (after.data !== expected_low && after.data !== expected_high)
+-        fail($sformatf("%s: 0x%04h reads 0x%08h after rst_sys_n, expected 0x%08h%s", what, address, after.data, expected_low,
+-                       expected_low != expected_high ? $sformatf(" or 0x%08h", expected_high) : ""));
++      wait_channel_ready("aligned channel reset");
++    end
++    ready_rise = first_high;
++    $display("READY rises at edge U, %0d clk_axi edges after the aligned reset falls", ready_rise);
++    check(last_low >= 0 && last_low == first_high - 1,
++          $sformatf("CHANNEL_STATUS reads after aligned resets: READY 0 up to edge %0d and 1 from edge %0d", last_low, first_high));
++  endtask
++
++  // One access with its first cycle at U - 1 and one at U, each after its own aligned reset
++  task automatic access_at_ready_rise(input bit writing, input bit table_access);
++    int          row = random_range(0, 511);
++    logic [15:0] address = table_access ? TABLE_BASE + 16'(4 * row) : STEP_ADDRESS;
++    logic [31:0] reset_value = table_access ? 32'h0 : STEP_RESET;
++    string       kind = access_name(writing, table_access, row);
++    access_t     result;
++    for (int early = 1; early >= 0; early--) begin
++      logic [31:0] value = table_access ? random32() : (random32() & 32'h777);
++      string       what = $sformatf("%s with its first cycle at %s", kind, relative_edge("U", -early));
++      logic [1:0]  expected_response = early ? SLVERR : OKAY;
++      logic [31:0] expected_data = early ? 32'h0 : reset_value;
++      aligned_channel_reset();
++      access_from(ready_rise - early, writing, address, value, result);
++      if (result.status != ACCESS_DONE || result.response !== expected_response || (!writing && result.data !== expected_data))
++        fail($sformatf("%s: answered %s%s, expected %s%s", what, response_name(result.response),
++                       writing ? "" : $sformatf(" with 0x%08h", result.data), response_name(expected_response),
++                       writing ? "" : $sformatf(" with 0x%08h", expected_data)));
+       else
+         pass();
+-      wait_axi_cycles(30);
+-      axi_read_access(address, 0, 0, again);
+-      if (again.status != ACCESS_DONE || again.response !== OKAY || again.data !== after.data)
+-        fail($sformatf("%s: 0x%04h reads 0x%08h, then 0x%08h 30 cycles later", what, address, after.data, again.data));
+-      if (operation < 2)
+-        step_value = after.data;
+-      else
+-        table_shadow[row] = after.data;
+-      write_expect(address, value ^ 32'h5, OKAY, {what, ": write after the system reset"});
+-      read_expect(address, value ^ 32'h5, 32'hFFFF_FFFF, OKAY, {what, ": read after the system reset"});
+-      if (operation < 2)
+-        step_value = value ^ 32'h5;
+-      else
+-        table_shadow[row] = value ^ 32'h5;
++      wait_channel_ready(what);
++      read_expect(address, (writing && !early) ? value : reset_value, 32'hFFFF_FFFF, OKAY, {what, ": value read back"});
+     end
+   endtask
+ 
++  task automatic channel_reset_at_ready_rise();
++    axi_drive_point();
++    ready_base_edge = axi_edge + 8;
++    ready_resets = 0;
++    ready_fall_offset = fall_time_in(ready_base_edge) - axi_edge_time(ready_base_edge);
++    ready_reset_length = CH_RESET_MIN + random_real(0.0, 8.0);
++    begin
++      real rise = axi_edge_time(ready_base_edge) + ready_fall_offset + ready_reset_length;
++      real since = rise - edge_time(edge_at(rise));
++      if (since < 2.0 || ch_period - since < 2.0)
++        ready_reset_length = ready_reset_length + 4.0;
++    end
++    find_ready_rise();
++    for (int operation = 0; operation < 4; operation++)
++      access_at_ready_rise(operation % 2 == 0, operation >= 2);
++  endtask
++
+   task automatic test_resets_bridge();
+     access_t result;
+     int      write_cycles;
+@@ -2235,14 +2492,21 @@
+     read_cycles = result.cycles;
+     $display("bridge: a channel write takes %0d clk_axi cycles and a read %0d", write_cycles, read_cycles);
+     span = real'((write_cycles > read_cycles ? write_cycles : read_cycles) + 5) * AXI_PERIOD;
+-    for (int kind = 0; kind < 2; kind++)
+-      for (int operation = 0; operation < 4; operation++)
+-        for (int i = 0; i < points; i++) begin
+-          real offset = (real'(i) + random_real(0.0, 1.0)) * span / real'(points);
+-          bridge_reset_point(kind, operation, offset,
+-                             $sformatf("%s during a %s of %s, %0.1f ns in", kind == 0 ? "rst_ch_n" : "rst_sys_n",
+-                                       operation % 2 == 0 ? "write" : "read", operation < 2 ? "STEP" : "a table row", offset));
+-        end
++    for (int operation = 0; operation < 4; operation++)
++      for (int i = 0; i < points; i++) begin
++        real offset = (real'(i) + random_real(0.0, 1.0)) * span / real'(points);
++        bridge_reset_point(operation, offset,
++                           $sformatf("rst_sys_n during a %s of %s, %0.1f ns in", operation % 2 == 0 ? "write" : "read",
++                                     operation < 2 ? "STEP" : "a table row", offset));
++      end
++
++    for (int operation = 0; operation < 4; operation++)
++      channel_reset_sweep(operation % 2 == 0, operation >= 2);
++    channel_reset_at_ready_rise();
++
++    step_value = STEP_RESET;
++    foreach (table_shadow[i])
++      table_shadow[i] = 32'h0;
+     write_okay(STEP_ADDRESS, STEP_RESET);
+     check_channel_defaults("after the bridge sweep", 1'b0);
+     measure_latency("after the bridge sweep");

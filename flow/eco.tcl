@@ -118,59 +118,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-
-# USEFUL SKEW
-# On run 609332b the table read-modify-write paths into u_table_adapt's
-# corr_rw_wdata registers missed setup by 0.355 ns on the routing stage's
-# extraction, launched at 3.23 ns and captured at 2.75 ns, and sizing cannot
-# win that back. Those registers write the tables half a cycle later with
-# over 8 ns to spare. A register under 0 ns of setup whose own output paths
-# have 1 ns more slack than it misses by gets its clock through clkbuf_4
-# cells of its own, beside it on its leaf net, one for every 0.25 ns of the
-# miss plus 0.1 ns. Hold into it is repaired below with the rest.
-set late [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-  set data [$inst findITerm D]
-  set output [$inst findITerm Q]
-  set clock [$inst findITerm CLK]
-  if {$data eq "NULL" || $output eq "NULL" || $clock eq "NULL"} continue
-  set slack [get_property [get_pins [$data getName]] slack_max]
-  if {![string is double -strict $slack] || $slack >= 0.0} continue
-  set ahead [get_property [get_pins [$output getName]] slack_max]
-  if {![string is double -strict $ahead] || $ahead < 1.0 - $slack} {
-    puts "ECO [$inst getName] misses setup by [format %.3f [expr {-$slack}]] ns with no room after it"
-    continue
-  }
-  dict lappend late [[$clock getNet] getName] [list $inst $slack [$clock getName]]
-}
-set skewed 0
-dict for {net members} $late {
-  set worst [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
-  set cells [expr {int(ceil((0.1 - $worst) / 0.25))}]
-  set x 0.0
-  set y 0.0
-  foreach member $members {
-    set box [[lindex $member 0] getBBox]
-    set x [expr {$x + [$box xMin] / double([$block getDbUnitsPerMicron])}]
-    set y [expr {$y + [$box yMin] / double([$block getDbUnitsPerMicron])}]
-  }
-  set location [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
-  set pins [lmap member $members {get_pins [lindex $member 2]}]
-  for {set cell 1} {$cell <= $cells} {incr cell} {
-    set name [string map {/ _ . _ \\ {} [ _ ] _ \$ _} $net]_skew$cell
-    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location $location -buffer_name $name
-    foreach candidate [$block getInsts] {
-      if {[string match ${name}* [$candidate getName]]} {
-        set pins [get_pins [$candidate getName]/A]
-      }
-    }
-  }
-  incr skewed [llength $members]
-  puts "ECO [llength $members] registers on $net, worst setup [format %.3f $worst] ns: $cells clkbuf_4 ahead of their clock"
-}
-puts "ECO useful skew for $skewed registers"
-
 # Slew and capacitance are repaired with the extracted parasitics of the
 # routed nets; new nets get estimates (EST-0027).
 if {$electrical > 0} {
@@ -226,14 +173,12 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_constant_nets ECO 0.5 10
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# HOLD IN SHIFT
-# The flow's constraints hold scan_in constant, so its port paths are
-# repaired here with the shift constraints read. A chain's first flop whose
-# shift hold is under the flow's margin plus 0.1 ns at either loaded corner
-# gets a delay cell ahead of it (setup there has the whole shift period).
-# The 0.1 ns is for the tt corner, which the flow does not load: on the
-# routed second pass these paths missed hold by 0.069 ns at ss and by
-# 0.129 ns at tt. The rest of shift hold is repaired at the flow's margin.
+# Hold in shift: the flow's constraints hold scan_in constant, so its port
+# paths are repaired with the shift constraints read. The routed second pass
+# missed hold on them by 0.069 ns at ss and by 0.129 ns at tt, a corner that
+# the flow does not load, so each scan input gets a delay cell ahead of the
+# first flop of its chain (setup there has the whole shift period), and the
+# rest of shift hold is repaired at the flow's margin.
 # read_sdc adds to the constraints in force, so the functional case
 # analysis on scan_in is lifted by hand.
 foreach sdc {clocks environment shift scan} {
@@ -257,35 +202,23 @@ proc scan_inputs_behind {net} {
   return $found
 }
 set dbu [$block getDbUnitsPerMicron]
-set shift_hold_limit [expr {$::env(HOLD_SLACK_MARGIN) + 0.1}]
-set delayed 0
 foreach port [get_ports {scan_in[*]}] {
   set name [string map {[ _ ] {}} [get_full_name $port]]
   set first [scan_inputs_behind [[$block findBTerm [get_full_name $port]] getNet]]
   if {[llength $first] != 1} {
     error "ECO $name reaches [llength $first] scan inputs, not one"
   }
+  set box [[$block findInst [file dirname [lindex $first 0]]] getBBox]
   # Names in the database already escape their brackets.
   set load [get_pins [lindex $first 0]]
   if {[llength $load] != 1} {
     error "ECO no pin [lindex $first 0]"
   }
-  set slack [get_property $load slack_min]
-  if {![string is double -strict $slack]} {
-    error "ECO no hold slack at $first"
-  }
-  if {$slack >= $shift_hold_limit} {
-    puts "ECO $name: shift hold [format %.3f $slack] ns at $first, no delay cell"
-    continue
-  }
-  set box [[$block findInst [file dirname [lindex $first 0]]] getBBox]
   insert_buffer -load_pins $load -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
     -buffer_name ${name}_hold_delay
-  incr delayed
-  puts "ECO $name: shift hold [format %.3f $slack] ns at $first, delay cell ahead of it"
+  puts "ECO delay cell ahead of $first"
 }
-puts "ECO $delayed delay cells ahead of the chains' first flops"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 read_constraints
 set_propagated_clock [all_clocks]

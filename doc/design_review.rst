@@ -108,7 +108,7 @@ These were found while building and testing the block. Each stays listed, and it
      - fixed; the routing stage repairs them with the case analysis lifted (K4)
    * - The ECO round puts a delay cell ahead of each chain's first flop every time it runs, and routes the whole block again, which made other long nets when a second round ran on its own result (runs/eco_full_reroute.rst). It is built to run once on a routed database.
      - low
-     - partly fixed: a delay cell now goes in only where shift hold at that flop is under the flow's margin plus 0.1 ns, with the slack logged (two of eight chains on run 609332b). The round still routes every signal net again, so it is a second full routing pass, and a second round on its own result was not run again
+     - open. The round routes every signal net again, so it is a repair step followed by a second full routing pass. A delay cell only where shift hold at the flop is under the flow's margin plus 0.1 ns, with the slack logged, ran on run 609332b (two of eight chains) and on a copy of c9f52ee's routed database (chains 2 and 3 at 0.044 and 0.060 ns, the others 0.227 to 0.413 ns); the release flow keeps a delay cell on every chain, because the changed edits moved the whole second route (runs/eco_trials.rst)
    * - Setup at ss and hold at ff close with 0.016 ns and 0.005 ns to spare on commit c9f52ee, on the corr_table read-modify-write paths and on paths that hold repair left at its margin. A route that moves by a few picoseconds can break either.
      - medium
      - open
@@ -390,5 +390,5 @@ The first full pass was read against the targets, and each finding below has the
      - Global routing stage log of run 609332b: one retry, then routed.
    * - K27
      - On run 609332b the table read-modify-write paths into u_table_adapt's corr_rw_wdata registers missed setup by 0.355 ns on the routing stage's extraction (c9f52ee: 0.071 ns), launched at 3.23 ns and captured at 2.75 ns. Those registers write the tables half a cycle later with over 8 ns to spare. A useful skew for them in the tree stage judged them on placement estimates, where they were only 0.1 to 0.3 ns early, and raised clk_ch's latest register by 0.1 ns.
-     - Useful skew in the ECO round: a register under 0 ns of setup whose output paths have 1 ns more slack than it misses by gets its clock through clkbuf_4 cells of its own, one for every 0.25 ns of the miss plus 0.1 ns.
-     - Sign-off slack of the release run (runs/release_1_1.rst): one register on c9f52ee's routed database.
+     - Tried in the ECO round and not kept: a register under 0 ns of setup with 1 ns more slack after it than it misses by got its clock through clkbuf_4 cells of its own. On a copy of c9f52ee's routed database it delayed one register, but the block routed again to setup -0.074 ns on three other corr_rw_wdata endpoints and three slew pins at 0.5 ns, where c9f52ee's round gave +0.016 ns and none (runs/eco_trials.rst).
+     - The release flow keeps c9f52ee's round; setup stays at the margin that its route leaves (Known weaknesses).

@@ -1092,7 +1092,7 @@ IR drop is analysed with the supply fed only at the two ends of each met5 strap,
 Routing and repair
 ------------------
 
-The global routing stage routes the placed trees and logic. The routing stage repairs slew, capacitance and hold on the global routes, in shift as well as in func, widens the long clock trunks and routes the block in detail. The ECO round then reads the extraction of that route and repairs what it still misses: setup by a clock delay for registers that miss it and have room after them, then by sizing, slew and capacitance, the edges of SRAM inputs over 0.4 ns, and shift hold at the first flop of a chain whose slack is under the flow's hold margin plus 0.1 ns. After the edits and their diodes, every signal net loses its wires and the block is routed a second time from the global routes, because incremental routing of the edits stopped on pins of cells that the round had not touched. The ECO round is therefore a repair step followed by a second full routing pass.
+The global routing stage routes the placed trees and logic. The routing stage repairs slew, capacitance and hold on the global routes, in shift as well as in func, widens the long clock trunks and routes the block in detail. The ECO round then reads the extraction of that route and repairs what it still misses: setup by sizing, slew and capacitance, the edges of SRAM inputs over 0.4 ns, and hold in func and in shift, with a delay cell ahead of the first flop of every chain. After the edits and their diodes, every signal net loses its wires and the block is routed a second time from the global routes, because incremental routing of the edits stopped on pins of cells that the round had not touched. The ECO round is therefore a repair step followed by a second full routing pass.
 
 Scan
 ----

@@ -36,7 +36,7 @@ This run did not start from an empty build/, so it is not the clean-checkout run
 Clean checkout
 --------------
 
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit c9f52ee with build/ empty started at 00:13 UTC on 26 December. Its routing stage and ECO round gave the same figures as the run above (ECO round: 5 SRAM input drivers sized, 167 cells new or changed with the diodes, 373 nets routed again, 0 violations, antenna rounds 52, 2 and 0 nets), and sign-off gave its verdict at 02:14 UTC:
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of commit c9f52ee with build/ empty started at 00:13 UTC on 26 December. Its routing stage and ECO round gave the same figures as the run above (ECO round: 5 SRAM input drivers sized, 167 cells new or changed with the diodes and 373 nets on them; every one of the 51,192 signal nets then lost its wires and the block was routed a second time, with 0 violations, antenna rounds 52, 2 and 0 nets), and sign-off gave its verdict at 02:14 UTC:
 
 ``SIGNOFF PASS eq_detector: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record``
 

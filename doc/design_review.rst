@@ -108,7 +108,7 @@ These were found while building and testing the block. Each stays listed, and it
      - fixed; the routing stage repairs them with the case analysis lifted (K4)
    * - The ECO round puts a delay cell ahead of each chain's first flop every time it runs, and routes the whole block again, which made other long nets when a second round ran on its own result (runs/eco_full_reroute.rst). It is built to run once on a routed database.
      - low
-     - open. The round routes every signal net again, so it is a repair step followed by a second full routing pass. A delay cell only where shift hold at the flop is under the flow's margin plus 0.1 ns, with the slack logged, ran on run 609332b (two of eight chains) and on a copy of c9f52ee's routed database (chains 2 and 3 at 0.044 and 0.060 ns, the others 0.227 to 0.413 ns); the release flow keeps a delay cell on every chain, because the changed edits moved the whole second route (runs/eco_trials.rst)
+     - open. The round routes every signal net again, so it is a repair step followed by a second full routing pass. A delay cell only where shift hold at the flop is under the flow's margin plus 0.1 ns, with the slack logged, ran on run 609332b (two of eight chains) and on a copy of c9f52ee's routed database (chains 2 and 3 at 0.044 and 0.060 ns, the others 0.227 to 0.413 ns), where the second route then left one setup path at -0.032 ns; the release flow keeps a delay cell on every chain (runs/eco_trials.rst)
    * - Setup at ss and hold at ff close with 0.016 ns and 0.005 ns to spare on commit c9f52ee, on the corr_table read-modify-write paths and on paths that hold repair left at its margin. A route that moves by a few picoseconds can break either.
      - medium
      - open
@@ -171,7 +171,7 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
      - Say that a test read of a table uses the corr_word register with its select taken from MACRO in memory test, and that the zero correction is applied after that register.
 
        Resolution. Stated in the specification (Table read; Memory test, Timing).
-     - not yet; placed timing of the loop's table read
+     - Sign-off timing of release 1.1 (runs/release_1_1.rst), func at ss: the paths from the tables' dout1 pins to u_pattern_correct's table_word registers meet setup by C4_SLACK at worst (C4_ENDPOINT), an estimate since the SRAM view is typical only. The test read takes the same register.
    * - C5
      - The interface notes (Memory test) give two outcomes for a write of MEMORY_R_DATA with ENABLE at 1 and MACRO at 3 on the system side: SLVERR under "any access to them ... while MACRO is 3", and OKAY under "a write of MEMORY_R_DATA while ENABLE is 1 is ignored".
      - should fix
@@ -204,7 +204,7 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
      - Memories and SRAM pins place each RW read register beside the dout0 pins, with data valid until shortly after the capturing edge. With no wire between pin and register, the hold check of these 224 registers at ff rests on the macro's minimum output delay from a typical-only view, against a skew budget of 0.6 ns.
      - note
      - Mark their hold slack as an estimate and keep each register on the same clock branch as its macro's clk0.
-     - hold in every mode at ff, as an estimate
+     - Sign-off timing of release 1.1 (runs/release_1_1.rst), func at ff: the 224 RW read registers' hold from dout0 is met by C9_SLACK at worst (C9_ENDPOINT), an estimate since the SRAM view is typical only. The macro launches on the falling edge of its clock, so the hold check against the rising edge before it has half a period to spare.
    * - C10
      - Four-state simulation samples channel_memory_test but not the system memory test enable, which stops the histogram and capture on clk_sys, so a missing reset there goes unseen.
      - note
@@ -214,7 +214,7 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
 Review of the channel reset ECO
 -------------------------------
 
-A functional ECO on release 1.1 gives one outcome to a channel access in flight when rst_ch_n falls (Known weaknesses, the response that is OKAY or SLVERR at random). Its specification text, kept with the RTL and testbench patches of the ECO until the ECO is built, was reviewed against the requirements before any RTL was written. The review read that text and the sections around it, not the RTL, the testbench or any run. The RTL change that followed removes the asynchronous set of the error flag in channel_registers and holds the flag with the read data, adding no flop. The bench patch was written from the text by an engineer who did not write the RTL change. On the release 1.1 RTL eight of its cases fail (responses due in the two edges before F come back SLVERR in place of the channel's answer), and with the RTL change every bench run passes (Verilator, on a copy). Gate-level simulation, equivalence, crossings, coverage and mutants have not been run on the change.
+A functional ECO on release 1.1 gives one outcome to a channel access in flight when rst_ch_n falls (Known weaknesses, the response that is OKAY or SLVERR at random). Its specification text, kept with the RTL and testbench patches of the ECO until the ECO is built, was reviewed against the requirements before any RTL was written. The review read that text and the sections around it, not the RTL, the testbench or any run. The RTL change that followed removes the asynchronous set of the error flag in channel_registers and holds the flag with the read data, adding no flop. The bench patch was written from the text by an engineer who did not write the RTL change. On the release 1.1 RTL eight of its cases fail (responses due in the two edges before F come back SLVERR in place of the channel's answer), and with the RTL change every bench run passes (Verilator, on a copy). Gate-level simulation, crossings, coverage and mutants have not been run on the change. The ECO's build script swaps the error flop in place (sdfstp_4 to sdfxtp_4, same name, same scan connection, no set pin), since the hold mux in front of it already gives the new next state. A yosys proof of the released module with the set tied inactive against the patched one closes 614 of 614 points and fails on the error flag with the set left on. Its first build on a copy of the release's database reached 0 routing violations after one DRT-1231 retry that routed one untouched net again; its final stage, sign-off and clock tree report had not run when this was written.
 
 .. list-table::
    :header-rows: 1

@@ -32,4 +32,12 @@ The skewed register met setup, but the second route lengthened three other corr_
 Slack-based delay cells alone
 -----------------------------
 
-Not yet finished when this record was written.
+The same round without the useful skew put delay cells ahead of chains 2 and 3 only (shift hold 0.044 and 0.060 ns; the other chains 0.227 to 0.413 ns) and changed 153 cells with the diodes. Every net was routed again with 0 violations and 0 antenna nets. Partial sign-off::
+
+    PASS  electrical   28 of 28 items passed
+    FAIL  slack        64 of 66 items passed
+            fail setup/func/ss_100C_1v60: -0.031551 ns (at least 0), u_corr_table_1/rw_rdata[2]$_DFFE_PP_/Q to
+            u_table_adapt/corr_rw_wdata[2]$_SDFF_PP0_/D; 1 of 13444 endpoints miss, by 0.03155 ns in all
+    PASS  antenna, routing, clocks
+
+Six fewer delay cells changed the second route enough to move one corr_rw_wdata path from +0.016 ns to -0.032 ns. Every hold item of the slack check passed, shift included. The release flow keeps a delay cell on every chain.

@@ -1,0 +1,162 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/antenna.tcl
+
+# The round is routed in a session of its own for each attempt (ECO_ROUTE
+# set), from the edited database, since a router that has stopped leaves a
+# broken state in its session.
+set edited $::env(RESULTS_DIR)/8_eco_edit.odb
+set locked_list $::env(RESULTS_DIR)/8_eco_locked.txt
+set routing [info exists ::env(ECO_ROUTE)]
+if {$routing} {
+  read_db $edited
+} else {
+  read_db $::env(ECO_START)
+}
+read_constraints
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+# ROUTING RESOURCES
+# As in the routing stage, for the incremental routes.
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+# DETAILED ROUTING
+if {$routing} {
+  set drc_report $::env(REPORTS_DIR)/8_eco_drc.rpt
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+  antenna_rounds ECO $drc_report
+
+  set file [open $locked_list]
+  foreach name [split [string trim [read $file]] "\n"] {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
+  close $file
+  global_connect
+
+  set violations [drt::detailed_route_num_drvs]
+  puts "ECO $violations routing violations"
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/8_eco_antennas.rpt]
+  puts "ECO $antenna_nets nets break the antenna rules"
+  if {![design_is_routed]} {
+    error "ECO unrouted nets remain"
+  }
+  if {$violations > 0} {
+    error "ECO the round left $violations routing violations"
+  }
+  save_stage 8_eco.odb
+  exit
+}
+
+# ERROR FLAG
+# The patched RTL only takes the set away from the error flag. Its next
+# state is unchanged, which eco/flow/equivalence.tcl proves on the two
+# synthesized modules, so the routed cone in front of D stays as it is and
+# the flop alone becomes a plain scan flop of the same drive. It keeps its
+# instance name, so that the scan chain definition and the clock tree's
+# sinks stay those of the release.
+set flop_name {u_host_interface.u_channel_registers/error$_DFFE_PN1P_}
+set flop [$block findInst $flop_name]
+if {$flop eq "NULL" || [[$flop getMaster] getName] ne "sky130_fd_sc_hd__sdfstp_4"} {
+  error "ECO $flop_name is not the released sdfstp_4"
+}
+set location [$flop getLocation]
+set orient [$flop getOrient]
+set connections {}
+set changed_nets {}
+foreach iterm [$flop getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set pin [[$iterm getMTerm] getName]
+  lappend connections $pin $net
+  if {![$net isSpecial]} {
+    lappend changed_nets $net
+  }
+}
+puts "ECO $flop_name at $location $orient, signal nets: [lmap net $changed_nets {$net getName}]"
+
+global_route -start_incremental
+
+odb::dbInst_destroy $flop
+set flop [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_4] $flop_name]
+foreach {pin net} $connections {
+  if {$pin eq "SET_B"} {
+    puts "ECO set pin left off [$net getName]"
+    continue
+  }
+  [$flop findITerm $pin] connect $net
+}
+$flop setOrient $orient
+$flop setLocation {*}$location
+$flop setPlacementStatus PLACED
+global_connect
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ne $flop && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+puts "ECO [$flop getName] now [[$flop getMaster] getName] at [$flop getLocation]"
+
+# Every net of the flop, the reset net that lost its pin too, loses its
+# wires, since the new cell's pins lie elsewhere.
+foreach net $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO [llength $changed_nets] nets to route: [lmap net $changed_nets {$net getName}]"
+global_route -end_incremental
+
+# TIMING AT THE FLOP
+# Global-route estimates for the new flop's paths only. The released
+# database's extracted timing stands for the rest.
+estimate_parasitics -global_routing
+report_checks -path_delay max -to [get_pins $flop_name/D] -corner slow -format end
+report_checks -path_delay min -to [get_pins $flop_name/D] -corner fast -format end
+report_checks -path_delay max -from [get_pins $flop_name/CLK] -corner slow -format end
+report_checks -path_delay min -from [get_pins $flop_name/CLK] -corner fast -format end
+
+# ROUTING ATTEMPTS
+# A pin of a net that was not touched can be left without an access point
+# (DRT-1231), which stops the router. That pin's net then loses its wires
+# too, and a new session routes the round again, up to four times.
+set file [open $locked_list w]
+puts $file [join [lmap inst $locked {$inst getName}] "\n"]
+close $file
+for {set attempt 1} {1} {incr attempt} {
+  write_db $edited
+  set log $::env(LOG_DIR)/8_eco_route$attempt.log
+  puts "ECO routing attempt $attempt, log $log"
+  set failed [catch {
+    exec env ECO_ROUTE=$attempt openroad -no_init -threads $::env(NUM_CORES) -exit \
+      $::env(ECO_SCRIPT) |& tee $log >@ stdout
+  }]
+  if {!$failed} break
+  set file [open $log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$pins eq {} || $attempt == 4} {
+    error "ECO routing attempt $attempt failed (see $log)"
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    puts "ECO $pin has no access point, [$net getName] loses its wires"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+file delete $edited

@@ -171,7 +171,7 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
      - Say that a test read of a table uses the corr_word register with its select taken from MACRO in memory test, and that the zero correction is applied after that register.
 
        Resolution. Stated in the specification (Table read; Memory test, Timing).
-     - Sign-off timing of release 1.1 (runs/release_1_1.rst), func at ss: the paths from the tables' dout1 pins to u_pattern_correct's table_word registers meet setup by C4_SLACK at worst (C4_ENDPOINT), an estimate since the SRAM view is typical only. The test read takes the same register.
+     - Sign-off timing of release 1.1 (runs/release_1_1.rst), func at ss: the paths from the tables' dout1 pins to u_pattern_correct's table_word registers meet setup by +0.54 ns at worst (table_word[20] from u_corr_table_0 dout1[20]), an estimate since the SRAM view is typical only. The test read takes the same register.
    * - C5
      - The interface notes (Memory test) give two outcomes for a write of MEMORY_R_DATA with ENABLE at 1 and MACRO at 3 on the system side: SLVERR under "any access to them ... while MACRO is 3", and OKAY under "a write of MEMORY_R_DATA while ENABLE is 1 is ignored".
      - should fix
@@ -204,7 +204,7 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
      - Memories and SRAM pins place each RW read register beside the dout0 pins, with data valid until shortly after the capturing edge. With no wire between pin and register, the hold check of these 224 registers at ff rests on the macro's minimum output delay from a typical-only view, against a skew budget of 0.6 ns.
      - note
      - Mark their hold slack as an estimate and keep each register on the same clock branch as its macro's clk0.
-     - Sign-off timing of release 1.1 (runs/release_1_1.rst), func at ff: the 224 RW read registers' hold from dout0 is met by C9_SLACK at worst (C9_ENDPOINT), an estimate since the SRAM view is typical only. The macro launches on the falling edge of its clock, so the hold check against the rising edge before it has half a period to spare.
+     - Sign-off timing of release 1.1 (runs/release_1_1.rst), func at ff: the 224 RW read registers' hold from dout0 is met by +6.41 ns at worst (u_corr_table_0 rw_rdata[8]), an estimate since the SRAM view is typical only. The macro launches on the falling edge of its clock, so the hold check against the rising edge before it has half a period to spare.
    * - C10
      - Four-state simulation samples channel_memory_test but not the system memory test enable, which stops the histogram and capture on clk_sys, so a missing reset there goes unseen.
      - note

@@ -118,7 +118,7 @@ Each clock pin drives a clkbuf_16 placed beside it, then its controller (u_occ_c
 Clock latency for chip-level balancing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Measured on release 1.0 (runs/release_1_0.rst). The mean arrival at the port registers, from the clock pin, is what the port budgets count from (sign-off clocks, func mode for the functional clocks, shift mode for scan_clk):
+Measured on release 1.1 (runs/release_1_1.rst). The mean arrival at the port registers, from the clock pin, is what the port budgets count from (sign-off clocks, func mode for the functional clocks, shift and capture modes for scan_clk):
 
 .. list-table:: Mean port-register latency (ns)
    :header-rows: 1
@@ -130,29 +130,29 @@ Measured on release 1.0 (runs/release_1_0.rst). The mean arrival at the port reg
      - ff -40 C 1.95 V
    * - clk_ch
      - func and capture
-     - 3.03
-     - 1.68
-     - 1.11
+     - 2.93
+     - 1.62
+     - 1.07
    * - clk_sys
      - func and capture
-     - 2.94
-     - 1.63
-     - 1.09
+     - 2.77
+     - 1.53
+     - 1.03
    * - clk_axi
      - func
-     - 2.59
-     - 1.42
-     - 0.95
+     - 2.67
+     - 1.46
+     - 0.98
    * - scan_clk
      - shift
-     - 4.11
-     - 2.32
-     - 1.54
+     - 4.03
+     - 2.29
+     - 1.52
    * - scan_clk
      - capture (clk_axi registers)
-     - 3.89
-     - 2.20
-     - 1.48
+     - 3.99
+     - 2.25
+     - 1.52
 
 The earliest and latest register of each domain (clock tree report on the final layout, kit extraction):
 
@@ -165,26 +165,26 @@ The earliest and latest register of each domain (clock tree report on the final 
      - ff
    * - clk_ch
      - func, capture
-     - 2.96 to 3.78
-     - 1.08 to 1.37
+     - 2.82 to 3.25
+     - 1.03 to 1.19
    * - clk_sys
      - func, capture
-     - 2.90 to 4.46
-     - 1.07 to 1.62
+     - 2.63 to 3.09
+     - 0.97 to 1.15
    * - clk_axi
      - func
-     - 2.59 to 3.09
-     - 0.95 to 1.14
+     - 2.75 to 3.08
+     - 1.00 to 1.13
    * - scan_clk
      - shift, all three trees
-     - 3.90 to 5.70
-     - 1.48 to 2.10
+     - 3.97 to 4.44
+     - 1.49 to 1.68
    * - scan_clk
      - capture, clk_axi registers
-     - 3.90 to 4.40
-     - 1.48 to 1.67
+     - 4.08 to 4.41
+     - 1.55 to 1.67
 
-These miss the block's own targets (3.5 ns insertion and 0.6 ns skew at ss), mainly through one clk_sys branch that crosses the south macro row; the figures will move when that is fixed.
+scan_clk misses the block's 3.5 ns insertion target in shift and in capture (the specification's targets; open in the release notes), while every domain meets the 0.6 ns skew target. The scan_clk pin is on the north edge midway between the two controllers (x = 1,658.4 um).
 
 Port timing
 -----------

@@ -366,3 +366,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0 router violations; DRC not finished
      - 22 slew pins (worst 0.883 ns); scan_clk capture insertion 3.45 ns, clk_ch 3.60 ns and skew 0.98 ns
      - run_609332b.rst
+   * - release 1.1
+     - aa6efa2 (flow fb267a5)
+     - make signoff, clean checkout, ECO round run: SIGNOFF PASS (28 passed); clock tree report fails on scan_clk's insertion, so not signed off
+     - +0.016
+     - 0
+     - +0.005
+     - none
+     - 0
+     - antennas 0 nets; no slew or capacitance miss; scan_clk 4.40 to 4.44 ns; 124.3 mW; 502,403
+     - release_1_1.rst

@@ -8,7 +8,8 @@ FINAL_DB = build/flow/results/sky130hd/eq_detector/base/6_final.odb
 ECO_FAILED = build/flow/results/sky130hd/eq_detector/base/8_eco.failed
 
 .PHONY: all ci cases model-check bench controllers reset-x scan-sim synth floorplan pdn place cts grt route eco final \
-        handoff check-views controllers-timed early floorplan-check clock-report power-sources views signoff clean
+        handoff release-handoff check-views controllers-timed early floorplan-check clock-report power-sources views \
+        eco-build signoff clean
 
 all: final
 
@@ -40,8 +41,23 @@ scan-sim: final
 	bash tests/scan_shift/run.sh --negative $(FINAL_DB)
 
 # FLOW STAGES
-synth floorplan pdn place cts grt route eco final views handoff check-views controllers-timed:
+synth floorplan pdn place cts grt route eco final views:
 	$(FLOW) NUM_CORES=$(THREADS) $@
+
+# RELEASES
+# Release 1.1 is the frozen flow's layout, and its views go to
+# build/views_1_1. Release 1.2 is the channel reset ECO on that layout
+# (eco/eco.mk), and make handoff writes its views to build/views.
+RELEASE_FLOW = $(FLOW) NUM_CORES=$(THREADS) VIEWS_OUT=$(CURDIR)/build/views_1_1
+ECO_MAKE     = $(MAKE) --no-print-directory -f eco/eco.mk THREADS=$(THREADS)
+release-handoff check-views controllers-timed:
+	$(RELEASE_FLOW) $(subst release-,,$@)
+
+eco-build:
+	$(ECO_MAKE) eco-build
+
+handoff:
+	$(ECO_MAKE) eco-handoff
 
 # IR-drop feed points at both ends of every met5 strap, from the power grid
 power-sources: pdn
@@ -62,11 +78,13 @@ clock-report: final
 ci: bench model-check controllers reset-x place early floorplan-check
 
 # SIGN-OFF
-# Every check runs, whatever the others give, and the target fails if any did.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# Release 1.1's configuration and the project's checks on its layout, then the
+# channel reset ECO's (eco/eco.mk, eco-checks). Every check runs, whatever the
+# others give, and the target fails if any did. SIGNOFF_ARGS=--record writes
+# each run's figures to runs/signoff.csv.
 FAILED   = build/signoff.failed
 SIGNOFF_ARGS ?=
-signoff: final handoff power-sources
+signoff: final release-handoff power-sources
 	@rm -f $(FAILED)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || touch $(FAILED)
 	bash tests/controllers/run.sh || touch $(FAILED)
@@ -76,12 +94,13 @@ signoff: final handoff power-sources
 	bash tests/scan_shift/run.sh $(FINAL_DB) || touch $(FAILED)
 	bash tests/scan_shift/run.sh --negative $(FINAL_DB) || touch $(FAILED)
 	$(FLOW) tcl SCRIPT=$(CURDIR)/scripts/clock_tree_report.tcl STAGE_DB=6_final.odb || touch $(FAILED)
-	$(FLOW) check-views || touch $(FAILED)
-	$(FLOW) check-views NEGATIVE=--negative || touch $(FAILED)
-	$(FLOW) controllers-timed || touch $(FAILED)
-	$(FLOW) controllers-timed NEGATIVE=--negative || touch $(FAILED)
+	$(RELEASE_FLOW) check-views || touch $(FAILED)
+	$(RELEASE_FLOW) check-views NEGATIVE=--negative || touch $(FAILED)
+	$(RELEASE_FLOW) controllers-timed || touch $(FAILED)
+	$(RELEASE_FLOW) controllers-timed NEGATIVE=--negative || touch $(FAILED)
 	@test ! -e $(ECO_FAILED) || { cat $(ECO_FAILED); touch $(FAILED); }
+	$(ECO_MAKE) eco-checks SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || touch $(FAILED)
 	@test ! -e $(FAILED) || { echo "make signoff: a check failed (see above)"; exit 1; }
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/eco build/views build/views_1_1

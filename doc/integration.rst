@@ -6,7 +6,7 @@ eq_detector is the equalizer and Viterbi detector of the read channel. It is har
 Views
 -----
 
-``make handoff`` writes the hand-off set from the final database into build/views, one file per view: eq_detector.gds, .lef and .v, eq_detector_<mode>_<corner>.lib for the modes func, shift and capture at ss and ff, eq_detector_ss.spef, _tt.spef and _ff.spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing model is written in a session of its own, with one corner and one mode's constraints loaded.
+``make handoff`` writes the hand-off set of release 1.2, the channel reset ECO's final database, into build/views, one file per view: eq_detector.gds, .lef and .v, eq_detector_<mode>_<corner>.lib for the modes func, shift and capture at ss and ff, eq_detector_ss.spef, _tt.spef and _ff.spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing model is written in a session of its own, with one corner and one mode's constraints loaded.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,8 @@ Views
      - one file per mode: func, shift and capture
    * - Scan chain definition
      - JSON with the scan enable port (scan_en, active high, gated inside by each domain's clock select), the shift clock (scan_clk), and for each chain its scan_in and scan_out ports, its domain and its flops in shift order from scan_in. The DEF carries no SCANCHAINS section.
+
+make signoff also writes release 1.1's set, from the frozen flow's final database, into build/views_1_1.
 
 ``make check-views`` reads each model into a one-instance wrapper with its mode's port constraints and compares the port-to-register slacks with the flat block's, within 0.05 ns. The models carry no on-chip variation, so with the block's 5% derates on, their input setup and hold read up to 0.32 ns optimistic at ss on the first full pass's database, and the top should keep that margin on the block's inputs.
 
@@ -263,7 +265,8 @@ The minimum lengths come from flushing the far side of the capture FIFO when one
 The bus behaves as follows around the resets (the interface notes, Resets):
 
 - While rst_sys_n is low, and until its release reaches clk_axi, AWREADY, WREADY, ARREADY, BVALID and RVALID are low and no transfer is accepted. The ready outputs stay low in the first clk_axi cycle after the release and are high from the second. An access presented from the first cycle is accepted then.
-- An access to the channel regions (0x0100 to 0x0FFF) while rst_ch_n is low, or before the init sweep has ended, ends with SLVERR and read data 0, and writes nothing. Software waits for CHANNEL_STATUS.READY (0x014 bit 0) before it programs the channel. The system registers, the capture buffer and the histogram answer as usual.
+- An access to the channel regions (0x0100 to 0x0FFF) whose first cycle finds CHANNEL_STATUS.READY (0x014 bit 0) at 0 ends with SLVERR and read data 0, and writes nothing. READY falls at the second or third clk_axi edge after rst_ch_n falls and rises when the init sweep has ended. Software waits for READY before it programs the channel. The system registers, the capture buffer and the histogram answer as usual.
+- A channel access in progress when rst_ch_n falls gets the channel side's answer if its BVALID or RVALID rises by the edge at which READY falls, and SLVERR one edge later otherwise (the interface notes, Channel access and rst_ch_n). Release 1.1 could give either response at that edge.
 - A channel access in flight when rst_sys_n falls is not answered. If the channel side had already started it, it completes there.
 
 Test mode

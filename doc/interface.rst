@@ -146,6 +146,8 @@ The slave takes one write and one read at a time. A write needs both AWVALID and
 
 A write whose address and data have both been accepted is carried out before a read waiting at the same time, so a read accepted in the same cycle as the last of them returns the written value. A read accepted before the write data is carried out first.
 
+BRESP, RRESP and RDATA are registers of the slave. They are loaded at the clk_axi edge at which BVALID or RVALID rises and hold until the handshake on B or R. An access is finished at that edge. The slave can then start a read while BVALID waits for BREADY, or a write while RVALID waits for RREADY, but the next write waits until BVALID has fallen and the next read until RVALID has fallen.
+
 While rst_sys_n is low, or its synchronized release has not yet reached clk_axi, AWREADY, WREADY and ARREADY are low, and BVALID and RVALID are low. No transfer is accepted while the logic behind the port is in reset. The ready outputs are low in the first clk_axi cycle after the release reaches clk_axi and high from the second, and an access presented from the first cycle is accepted then.
 
 Register map
@@ -402,8 +404,10 @@ Accesses that meet
      - SLVERR, with read data 0, and nothing is written
    * - Write and read channels in the same cycle
      - the write is carried out first
-   * - Any channel-region access while rst_ch_n is low, or before the init sweep ends
+   * - Any channel-region access whose first cycle finds CHANNEL_STATUS.READY at 0, which is from F (the second or third clk_axi edge after rst_ch_n falls) until the init sweep has ended
      - SLVERR, with read data 0, and nothing is written
+   * - Channel-region access in progress when rst_ch_n falls
+     - the channel side's answer if BVALID or RVALID rises at F or earlier, and SLVERR at F+1 otherwise (see Resets)
    * - Any access while rst_sys_n is low
      - not accepted: the ready signals are low
 
@@ -425,8 +429,45 @@ There are two resets, each asserted asynchronously and released synchronously in
      - the clk_sys and clk_axi domains, the FIFO read side and the bridge's host side; a request in flight in the bridge is dropped on the channel side
      - 75 ns (three clk_axi periods)
 
-Each reset reaches the other side of the capture FIFO and of the register bridge through a plain two-stage synchronizer and flushes that side synchronously. The pointer and toggle synchronizers have three stages, so the flush arrives before any stale pointer or toggle. Data held in a crossing is not reset.
+Each reset reaches the other side of the capture FIFO through a plain two-stage synchronizer and flushes that side synchronously, and rst_sys_n reaches the bridge's channel side the same way. The pointer and toggle synchronizers have three stages, so the flush arrives before any stale pointer or toggle. Data held in a crossing is not reset.
 
-An access to a channel region in the first cycle after rst_ch_n rises ends with SLVERR until CHANNEL_STATUS.READY is 1. The bridge sees a channel reset through READY, which stays low until the init sweep ends, so the bridge sets no bound on the reset length. A channel access in flight when rst_sys_n falls is not answered, and if the channel side had already started it, it completes there.
+The bridge's host side has no flush of its own for rst_ch_n. It sees a channel reset only as the fall of READY (CHANNEL_STATUS.READY), which ends a waiting channel access with SLVERR and clears no register, toggle or response on the clk_axi side. READY stays low until the init sweep ends, so the bridge sets no bound on the reset length.
+
+A channel access in flight when rst_sys_n falls is not answered, and if the channel side had already started it, it completes there.
 
 Capture and histogram reads, system test accesses, START, FREEZE_ARM and RELEASE cross from clk_axi to clk_sys as toggles on timed paths, and the system MEMORY_TEST.ENABLE as a level. clk_sys copies each toggle at every edge, so it sees a change for exactly one cycle, whichever edge samples it first. A read or test access is answered two clk_sys edges later by a data register and an acknowledge toggle that change together.
+
+Channel access and rst_ch_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave checks READY in the first cycle of an access, and a channel-region access that finds it at 0 ends with SLVERR. When no other access is in progress, the first cycle begins at the clk_axi edge after the request's handshake (for a write, the later of the AW and W handshakes).
+
+For an access whose first cycle finds READY at 1, F is the clk_axi edge at which READY next falls. When rst_ch_n falls while READY is 1, F is the second or third clk_axi edge after the fall. The second edge is certain when rst_ch_n falls before a clk_axi edge by more than the delay from the rst_ch_n pin to the channel side's ready flag plus the setup time of the synchronizer's first stage. In RTL simulation that delay is zero, so F is the second edge whenever the fall lies between two edges. F is not visible at the ports, because a read of CHANNEL_STATUS waits behind the channel access, and a testbench takes it from READY at clk_axi (u_host_interface.u_register_bridge.host_ready).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Access
+     - Response
+     - Channel side
+   * - first cycle finds READY at 0
+     - SLVERR at the end of the first cycle, read data 0
+     - not reached
+   * - first cycle finds READY at 1, and BVALID or RVALID rises at F or earlier
+     - the channel side's answer, as without the reset
+     - answered before the reset
+   * - first cycle finds READY at 1, and no response has risen by F
+     - SLVERR, with BVALID or RVALID rising at F+1, read data 0
+     - a write is carried out before the reset or not at all
+   * - first cycle begins at the edge at which READY rises again, or later
+     - as usual
+     - carried out
+
+An answer whose response rises at F or earlier is the one the channel side gave before the reset, so a read answered with OKAY returns the value from before the reset. A request that the channel side has not started when rst_ch_n falls is dropped there and never acts after the reset. Once READY is 1 again every channel register holds its reset value and every table row is 0, whatever an access in flight wrote.
+
+A write answered with OKAY shortly before a channel reset is therefore erased by it. Software that can meet a channel reset waits for READY and reads back the channel registers that it programmed before it relies on them.
+
+A reset while READY is already 0, during the init sweep, restarts the sweep and changes nothing at clk_axi. A reset in the clk_ch cycle in which the ready flag rises can raise READY for one clk_axi cycle or not at all. An access whose first cycle sees that pulse has F at the edge where READY falls again and ends with SLVERR at F+1.
+
+These outcomes differ from release 1.1 as the specification lists (Changes against release 1.1). No other access changes.

@@ -749,7 +749,7 @@ In test mode the synchronizer is bypassed and its output follows the port. Scan 
 Minimum length
 ~~~~~~~~~~~~~~
 
-Asynchronous assertion and the synchronizers need no more than the flip-flops' reset pulse width. The length is set by the capture FIFO when one side is reset alone. After rst_ch_n falls, the read side sees the write side stop within three clk_sys edges and clears its pointer at the fourth. That pointer must be settled before the write side's pointer synchronizer first samples it, which is more than two clk_ch periods after rst_ch_n rises, since that synchronizer is held by rst_ch_sync_n. With about 1 ns for clock-to-output and setup, rst_ch_n must stay low for at least 4 x 12.5 - 2 x 12.195 + 1 = 26.6 ns. The same reasoning with the sides swapped gives 4 x 12.195 - 2 x 12.5 + 1 = 24.8 ns for rst_sys_n. The register bridge sets no bound. After rst_sys_n its clk_axi side first samples the channel side more than 50 ns after the port rises, when the channel side has long cleared its toggles, and after rst_ch_n the channel side realigns its toggles with the host side's before its ready flag rises at the end of the init sweep.
+Asynchronous assertion and the synchronizers need no more than the flip-flops' reset pulse width. The length is set by the capture FIFO when one side is reset alone. After rst_ch_n falls, the read side sees the write side stop within three clk_sys edges and clears its pointer at the fourth. That pointer must be settled before the write side's pointer synchronizer first samples it, which is more than two clk_ch periods after rst_ch_n rises, since that synchronizer is held by rst_ch_sync_n. With about 1 ns for clock-to-output and setup, rst_ch_n must stay low for at least 4 x 12.5 - 2 x 12.195 + 1 = 26.6 ns. The same reasoning with the sides swapped gives 4 x 12.195 - 2 x 12.5 + 1 = 24.8 ns for rst_sys_n. The register bridge sets no bound. After rst_sys_n its clk_axi side first samples the channel side more than 50 ns after the port rises, when the channel side has long cleared its toggles, and after rst_ch_n the channel side realigns its toggles with the host side's more than 500 cycles before its ready flag rises (see Channel reset during an access).
 
 We specify three periods of the slowest clock that takes each reset directly or through a flush synchronizer in the capture FIFO, which leaves at least 10 ns over the bound.
 
@@ -765,6 +765,37 @@ We specify three periods of the slowest clock that takes each reset directly or 
    * - rst_sys_n
      - 24.8 ns
      - 75 ns (three clk_axi periods)
+
+Channel reset during an access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk_axi side learns of a channel reset only from the fall of READY, which is the channel side's ready flag (u_register_bridge.channel_ready) after the two-stage u_ready_sync. This is the host side's only flush for rst_ch_n. It ends a waiting channel access with SLVERR and clears no host register or toggle. Until READY falls, the slave ends a channel access only on the channel side's acknowledge.
+
+The answer to an access is the error flag and read data of u_channel_registers. Both are loaded at the clk_ch edge at which done rises, one cycle before the bridge turns the acknowledge toggle, and both hold until the channel side answers its next request. Neither has a reset, so rst_ch_n cannot change an answer while the slave takes it. A reset at the edge that loads an answer can corrupt it, but the acknowledge toggle then never turns for that answer. The reset clears the acknowledge toggle at the same time as the ready flag, and the toggle's three synchronizer stages bring that change to clk_axi no earlier than READY's fall, where it ends the access with SLVERR. An answer that reaches the slave before READY falls is therefore the one that the channel side gave before the reset.
+
+From the fall of rst_ch_n until the init sweep has ended, the channel side starts no access. With cycle 0 the first cycle after reset, the bridge's channel side runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Bridge channel side
+   * - while rst_ch_n is low
+     - ready flag, request record (request_seen) and acknowledge toggle at 0, request synchronizer held
+   * - 0 and 1
+     - request record and acknowledge toggle stay at 0 until host_alive rises
+   * - 2 to 519
+     - request record and acknowledge toggle copy the synchronized request toggle in every cycle, so a request that arrives is dropped without an access
+   * - end of 519
+     - init_done rises, and requests are served from cycle 520
+   * - end of 520
+     - the ready flag rises
+
+The host turns its last request toggle at F at the latest, where F is the edge at which READY falls, less than 75 ns after rst_ch_n falls. With rst_ch_n at its minimum length the request synchronizer delivers that toggle by cycle 6, even with a metastable first stage, so the acknowledge toggle takes its final value by the end of cycle 6. That is more than 500 cycles (6 us) before the ready flag rises, and READY rises at clk_axi two or three edges after the flag. The host side's synchronized acknowledge then already matches its request toggle, so the first access after READY rises ends only on its own answer. A longer reset only moves the last toggle earlier against cycle 0.
+
+A reset while READY is 0 restarts the init sweep and changes nothing at clk_axi. A reset in the cycle in which the ready flag rises can raise READY for a single clk_axi cycle. An access that sees it in its first cycle turns its toggle at the edge where READY falls again, and that toggle is dropped as above.
+
+Every clk_axi edge at which a channel access can end thus has one outcome, which the interface notes (Resets, Channel access and rst_ch_n) list. Whatever a write in flight did on the channel side, the reset returns the channel registers to their reset values and the init sweep clears the tables.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -822,6 +853,37 @@ The changes below are made against the freeze. None of them moves the outline or
    * - A copy of the active table into the shadow table after every host swap and at the end of channel memory test.
      - Design review finding: a host load reached one table only, and the next adaptive swap made the stale table active again.
      - Table adaptation (Boundaries, Copy, Host access to the tables)
+
+Changes against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block was released as release 1.1. Its RTL and scripts stay as they are, and the change below is made as an ECO on its routed database. The error flag of u_channel_registers loses its asynchronous set and is loaded and held with the read data. No cycle count changes, and an access that does not meet a channel reset ends as in release 1.1.
+
+The reason is a weakness listed in the design review (Known weaknesses). In release 1.1 the slave sampled that flag directly, and rst_ch_n set it asynchronously, so a response registered just after the fall could be either answer and its register could go metastable.
+
+The outcomes of a channel access whose first cycle finds READY at 1 and which meets rst_ch_n are as follows, with e0 the last clk_axi edge before rst_ch_n falls, e1, e2 and e3 the three edges after it, and F (e2 or e3) the edge at which READY falls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - BVALID or RVALID rises at
+     - Release 1.1
+     - With the ECO
+   * - e0 or earlier
+     - the channel side's answer
+     - the channel side's answer
+   * - e1
+     - the channel side's answer, or SLVERR with read data 0 when the reset sets the flag before e1, and the response register can go metastable
+     - the channel side's answer
+   * - e2 up to F
+     - SLVERR, read data 0
+     - the channel side's answer
+   * - F+1
+     - SLVERR, read data 0
+     - SLVERR, read data 0
+
+Accesses whose first cycle finds READY at 0 end with SLVERR in both. Whether F is e2 or e3 is still set by the first stage of u_ready_sync, so a response that would rise at e3 is the answer or SLVERR at random unless rst_ch_n falls early enough in its clk_axi cycle (interface notes, Resets). The ECO removes the metastable response register and the SLVERR for answers given before the reset, not that choice.
 
 Memories
 --------

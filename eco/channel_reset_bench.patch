@@ -82,7 +82,7 @@
        end
      join
  
-@@ -2156,69 +2158,324 @@
+@@ -2156,67 +2158,660 @@
        return;
      end
  
@@ -155,7 +155,7 @@
 +  // 2,439 clk_axi cycles are exactly 5,000 clk_ch cycles
 +  localparam int  ALIGNED_CYCLES = 2439;
 +
-+  // An edge named by its offset from edge H, F, R or U
++  // An edge named by its offset from edge H, F, R, U or A
 +  function automatic string relative_edge(input string name, input int offset);
 +    if (offset > 0)
 +      return $sformatf("%s+%0d", name, offset);
@@ -436,13 +436,11 @@
 -      read_expect(address, value ^ 32'h5, 32'hFFFF_FFFF, OKAY, {what, ": read after the system reset"});
 -      if (operation < 2)
 -        step_value = value ^ 32'h5;
--      else
--        table_shadow[row] = value ^ 32'h5;
 +      wait_channel_ready(what);
 +      read_expect(address, (writing && !early) ? value : reset_value, 32'hFFFF_FFFF, OKAY, {what, ": value read back"});
-     end
-   endtask
- 
++    end
++  endtask
++
 +  task automatic channel_reset_at_ready_rise();
 +    axi_drive_point();
 +    ready_base_edge = axi_edge + 8;
@@ -460,10 +458,347 @@
 +      access_at_ready_rise(operation % 2 == 0, operation >= 2);
 +  endtask
 +
++  // FALL TIMES CLEAR OF BOTH CLOCKS
++  function automatic real channel_clearance(input real t);
++    real since = t - edge_time(edge_at(t));
++    return (since < ch_period - since) ? since : ch_period - since;
++  endfunction
++
++  // A fall in the clk_axi cycle that begins at edge n, at least 3 ns from its clk_axi edges, with the
++  // fall and the rise of a reset of the given length at least 2 ns from any clk_ch edge
++  function automatic real clear_fall_time(input int n, input real length);
++    for (int step = 0; step <= 38; step++) begin
++      real t = axi_edge_time(n) + 3.0 + 0.5 * real'(step);
++      if (channel_clearance(t) >= 2.0 && channel_clearance(t + length) >= 2.0)
++        return t;
++    end
++    return -1.0;
++  endfunction
++
++  // CONTROL WRITE AROUND F
++  // rst_ch_n falls for exactly its minimum length so that the write's first cycle is F - early. Its
++  // request toggle then reaches the channel side during the reset or just after it, where it must be
++  // dropped, so CONTROL reads its reset value once READY is back. Each first cycle is tried twice, with an
++  // odd number of channel accesses that find READY at 1 between the two writes, so that the host's request
++  // toggle is left at each level once.
++  localparam logic [31:0] CONTROL_ENABLES = EQ_ADAPT | LEVEL_ADAPT | TABLE_ADAPT | CORRECTION;
++
++  task automatic control_write_near_fall(input int early, input int attempt);
++    string   what = $sformatf("CONTROL write %0d with its first cycle at %s and rst_ch_n low for %0.1f ns",
++                              attempt, relative_edge("F", -early), CH_RESET_MIN);
++    access_t result;
++    int      handshake;
++    int      ready_fall;
++    real     fall;
++
++    axi_drive_point();
++    handshake = axi_edge + 1;
++    ready_fall = handshake + 1 + early;
++    fall = clear_fall_time(ready_fall - 2, CH_RESET_MIN);
++    if (fall < 0.0) begin
++      fail($sformatf("%s: no fall time clear of both clocks", what));
++      return;
++    end
++    fork
++      start_access(1'b1, CONTROL_ADDRESS, CONTROL_ENABLES, result);
++      begin
++        #(fall - $realtime);
++        pulse_channel_reset(CH_RESET_MIN);
++      end
++    join
++
++    if (result.status != ACCESS_DONE)
++      fail($sformatf("%s: the access %s", what, result.status == ACCESS_HUNG ? string'("hung") : string'("was cut")));
++    else if (result.request_edge != handshake)
++      fail($sformatf("%s: handshake at %s, expected at H", what, relative_edge("H", result.request_edge - handshake)));
++    else if (result.response !== SLVERR || result.response_edge != ready_fall + 1)
++      fail($sformatf("%s: answered %s at %s, expected SLVERR at F+1", what, response_name(result.response),
++                     relative_edge("F", result.response_edge - ready_fall)));
++    else
++      pass();
++
++    wait_channel_ready(what);
++    read_expect(CONTROL_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": CONTROL after READY"});
++  endtask
++
++  // HELD RESPONSES
++  // The first access is answered and waits with its ready low. A channel access of the other direction
++  // follows while it waits and is held the same way, and rst_ch_n falls either after both answers or in
++  // the follower's first cycle. Both responses must keep the values with which their valid rose.
++  localparam int HOLD_FIRST    = 64;   // clk_axi cycles from the first access's start to its ready
++  localparam int HOLD_FOLLOWER = 40;   // the same for the follower
++
++  typedef struct {
++    bit          valid_seen;
++    int          valid_edge;    // clk_axi edge at which valid rose
++    logic [1:0]  response;
++    logic [31:0] data;
++    bit          held;
++    bit          taken;
++  } held_response_t;
++
++  held_response_t held_write;
++  held_response_t held_read;
++  int             follower_handshake;
++  bit             follower_address_done;
++  bit             follower_data_done;
++
++  function automatic void watch_response(inout held_response_t watched, input logic valid, input logic ready,
++                                         input logic [1:0] response, input logic [31:0] data);
++    if (watched.taken)
++      return;
++    if (!watched.valid_seen && valid) begin
++      watched.valid_seen = 1'b1;
++      watched.valid_edge = axi_edge;
++      watched.response = response;
++      watched.data = data;
++    end else if (watched.valid_seen && (!valid || response !== watched.response || data !== watched.data)) begin
++      watched.held = 1'b0;
++    end
++    if (valid && ready)
++      watched.taken = 1'b1;
++  endfunction
++
++  task automatic watch_held_responses(input bit write_first);
++    int cycles = 0;
++    held_write = '{valid_seen: 1'b0, valid_edge: -1, response: 2'bxx, data: 32'h0, held: 1'b1, taken: 1'b0};
++    held_read = '{valid_seen: 1'b0, valid_edge: -1, response: 2'bxx, data: 32'h0, held: 1'b1, taken: 1'b0};
++    follower_handshake = -1;
++    follower_address_done = 1'b0;
++    follower_data_done = 1'b0;
++    while (!(held_write.taken && held_read.taken) && cycles < HOLD_FIRST + 2 * AXI_TIMEOUT) begin
++      @(negedge clk_axi);
++      cycles++;
++      watch_response(held_write, s_axi_bvalid, s_axi_bready, s_axi_bresp, 32'h0);
++      watch_response(held_read, s_axi_rvalid, s_axi_rready, s_axi_rresp, s_axi_rdata);
++
++      // Follower handshake
++      if (follower_handshake < 0 && write_first && s_axi_arvalid && s_axi_arready)
++        follower_handshake = axi_edge + 1;
++      if (follower_handshake < 0 && !write_first) begin
++        if (s_axi_awvalid && s_axi_awready)
++          follower_address_done = 1'b1;
++        if (s_axi_wvalid && s_axi_wready)
++          follower_data_done = 1'b1;
++        if (follower_address_done && follower_data_done)
++          follower_handshake = axi_edge + 1;
++      end
++    end
++  endtask
++
++  task automatic check_held_response(input string what, input held_response_t watched, input bit writing,
++                                     input logic [1:0] expected_response, input logic [31:0] expected_data,
++                                     input int expected_edge);
++    string name = writing ? string'("BVALID") : string'("RVALID");
++    if (!watched.valid_seen || !watched.taken)
++      fail($sformatf("%s: %s never %s", what, name, watched.valid_seen ? string'("taken") : string'("rose")));
++    else if (!watched.held)
++      fail($sformatf("%s: %s or its %s changed while it waited", what, name,
++                     writing ? string'("BRESP") : string'("RRESP and RDATA")));
++    else if (watched.response !== expected_response || (!writing && watched.data !== expected_data))
++      fail($sformatf("%s: %s rose with %s%s, expected %s%s", what, name, response_name(watched.response),
++                     writing ? "" : $sformatf(" and 0x%08h", watched.data), response_name(expected_response),
++                     writing ? "" : $sformatf(" and 0x%08h", expected_data)));
++    else if (expected_edge >= 0 && watched.valid_edge != expected_edge)
++      fail($sformatf("%s: %s rose at %s, expected at %s", what, name, relative_edge("H", watched.valid_edge - follower_handshake),
++                     relative_edge("H", expected_edge - follower_handshake)));
++    else
++      pass();
++  endtask
++
++  task automatic held_responses(input bit write_first, input bit reset_in_follower);
++    logic [31:0] step_old = random32() & 32'h777;
++    logic [31:0] step_new = random32() & 32'h777;
++    logic [31:0] trim_new = {16'h0, 8'(random_range(48, 80)), 8'(random_range(-6, 6))};
++    string       first_name = write_first ? string'("STEP write") : string'("STEP read");
++    string       follower_name = write_first ? string'("STEP read") : string'("TRIM write");
++    string       fall_name = reset_in_follower ? string'("in the follower's first cycle") : string'("after both answers");
++    string       what = $sformatf("%s answered and held, %s follows, rst_ch_n %s", first_name, follower_name, fall_name);
++    access_t     first;
++    access_t     follower;
++    bit          waiting;
++    int          ready_fall = -1;
++    logic [1:0]  follower_response = reset_in_follower ? SLVERR : OKAY;
++    logic [31:0] follower_data = reset_in_follower ? 32'h0 : step_new;
++
++    write_okay(STEP_ADDRESS, step_old);
++    write_okay(TRIM_ADDRESS, TRIM_RESET);
++    axi_drive_point();
++    fork
++      watch_held_responses(write_first);
++
++      // First access
++      if (write_first)
++        axi_write_access(STEP_ADDRESS, step_new, 0, 0, HOLD_FIRST, first, 1'b1);
+       else
+-        table_shadow[row] = value ^ 32'h5;
++        axi_read_access(STEP_ADDRESS, 0, HOLD_FIRST, first, 1'b1);
++
++      // Follower, presented at the first drive point after the first access's valid rose
++      begin
++        wait (write_first ? held_write.valid_seen : held_read.valid_seen);
++        axi_drive_point();
++        if (write_first)
++          axi_read_access(STEP_ADDRESS, 0, HOLD_FOLLOWER, follower, 1'b1);
++        else
++          axi_write_access(TRIM_ADDRESS, trim_new, 0, 0, HOLD_FOLLOWER, follower, 1'b1);
++      end
++
++      // Channel reset
++      begin
++        real fall;
++        int  fall_cycle;
++        if (reset_in_follower) begin
++          wait (follower_handshake >= 0);
++          fall_cycle = follower_handshake + 1;
++        end else begin
++          wait (write_first ? held_read.valid_seen : held_write.valid_seen);
++          fall_cycle = axi_edge + 2;
++        end
++        ready_fall = fall_cycle + 2;
++        fall = clear_fall_time(fall_cycle, CH_RESET_MIN + 4.0);
++        while (axi_edge < fall_cycle)
++          @(posedge clk_axi);
++        #(fall - $realtime);
++        if (write_first)
++          waiting = s_axi_bvalid && !s_axi_bready && (reset_in_follower || (s_axi_rvalid && !s_axi_rready));
++        else
++          waiting = s_axi_rvalid && !s_axi_rready && (reset_in_follower || (s_axi_bvalid && !s_axi_bready));
++        pulse_channel_reset(CH_RESET_MIN + 4.0);
++      end
++    join
++
++    check(waiting, $sformatf("%s: the responses were not waiting when rst_ch_n fell", what));
++    if (write_first) begin
++      check_held_response({what, ": write"}, held_write, 1'b1, OKAY, 32'h0, -1);
++      check_held_response({what, ": read"}, held_read, 1'b0, follower_response, follower_data,
++                          reset_in_follower ? ready_fall + 1 : -1);
++    end else begin
++      check_held_response({what, ": read"}, held_read, 1'b0, OKAY, step_old, -1);
++      check_held_response({what, ": write"}, held_write, 1'b1, follower_response, 32'h0,
++                          reset_in_follower ? ready_fall + 1 : -1);
+     end
++    check(first.status == ACCESS_DONE && follower.status == ACCESS_DONE, $sformatf("%s: an access did not complete", what));
++
++    wait_channel_ready(what);
++    read_expect(STEP_ADDRESS, STEP_RESET, 32'hFFFF_FFFF, OKAY, {what, ": STEP after READY"});
++    read_expect(TRIM_ADDRESS, TRIM_RESET, 32'hFFFF_FFFF, OKAY, {what, ": TRIM after READY"});
++  endtask
++
++  // SECOND CHANNEL RESET AROUND THE END OF INIT
++  // Cycle 0 begins at the second clk_ch edge after rst_ch_n rises, so the ready flag rises READY_FLAG_EDGE
++  // clk_ch edges after the last edge before that rise. In RTL simulation READY then rises at the second
++  // clk_axi edge after the flag. The first reset is placed so that the flag's edge lies 5 to 7.5 ns before
++  // a clk_axi edge A, and a probe access has its first cycle at A + 1, the first cycle in which READY could
++  // be 1. The second reset falls in init cycle 300, in cycle 520 before the flag rises, or in cycle 521
++  // before or after A. Only the last raises READY, for the probe's first cycle alone.
++  // Resets that are not tied to the flag's edge move a quarter clk_ch period off a rising edge, because
++  // the decision monitor samples at the falling edge and a reset there races it.
++  localparam int READY_FLAG_EDGE = 2 + INIT_CYCLES + 1;
++
++  function automatic string second_reset_name(input int kind);
++    case (kind)
++      0:       return "in init cycle 300";
++      1:       return "in cycle 520, before the ready flag rises";
++      2:       return "as the ready flag rises, before the next clk_axi edge";
++      default: return "as the ready flag rises, after the next clk_axi edge";
++    endcase
++  endfunction
++
++  task automatic second_channel_reset(input int kind, input bit writing);
++    string       probe_name = writing ? string'("CONTROL write") : string'("STEP read");
++    string       what = $sformatf("second rst_ch_n %s, probe %s", second_reset_name(kind), probe_name);
++    real         first_length = CH_RESET_MIN + random_real(0.0, 8.0);
++    real         second_length = CH_RESET_MIN + random_real(0.0, 8.0);
++    real         flag_time;
++    real         gap;
++    real         second_fall;
++    int          release_edge;
++    int          probe_edge;
++    int          expected_edge;
++    logic [31:0] value = random32() & 32'h777;
++    access_t     result;
++
++    // First reset
++    axi_drive_point();
++    release_edge = ch_edge + 8;
++    forever begin
++      flag_time = edge_time(release_edge + READY_FLAG_EDGE);
++      probe_edge = int'($floor((flag_time - SYS_PERIOD / 2.0) / AXI_PERIOD)) + 2;
++      gap = axi_edge_time(probe_edge) - flag_time;
++      if (gap >= 5.0 && gap <= 7.5)
++        break;
++      release_edge++;
++    end
++    #(edge_time(release_edge) + ch_period / 4.0 - first_length - $realtime);
++    pulse_channel_reset(first_length);
++    check(ch_release_edge == release_edge, $sformatf("%s: rst_ch_n rose after clk_ch edge %0d, planned %0d", what,
++                                                     ch_release_edge, release_edge));
++
++    // Second reset and probe
++    case (kind)
++      0:       second_fall = edge_time(release_edge + 2 + 300) + ch_period / 4.0;
++      1:       second_fall = flag_time - ch_period / 4.0;
++      2:       second_fall = flag_time + gap / 2.0;
++      default: second_fall = axi_edge_time(probe_edge) + (ch_period - gap) / 2.0;
++    endcase
++    fork
++      begin
++        while (axi_edge < probe_edge - 1)
++          @(posedge clk_axi);
++        #1;
++        start_access(writing, writing ? CONTROL_ADDRESS : STEP_ADDRESS, writing ? CONTROL_ENABLES : 32'h0, result);
++      end
++      begin
++        #(second_fall - $realtime);
++        pulse_channel_reset(second_length);
++      end
++    join
++
++    // READY found at 0 ends the probe at A + 2, and the one-cycle pulse at A + 3, which is F + 1
++    expected_edge = (kind == 3) ? probe_edge + 3 : probe_edge + 2;
++    if (result.status != ACCESS_DONE)
++      fail($sformatf("%s: the probe %s", what, result.status == ACCESS_HUNG ? string'("hung") : string'("was cut")));
++    else if (result.request_edge != probe_edge)
++      fail($sformatf("%s: probe handshake at %s, expected at A", what, relative_edge("A", result.request_edge - probe_edge)));
++    else if (result.response !== SLVERR || (!writing && result.data !== 32'h0) || result.response_edge != expected_edge)
++      fail($sformatf("%s: probe answered %s%s at %s, expected SLVERR%s at %s", what, response_name(result.response),
++                     writing ? "" : $sformatf(" with 0x%08h", result.data), relative_edge("A", result.response_edge - probe_edge),
++                     writing ? "" : $sformatf(" with 0"), relative_edge("A", expected_edge - probe_edge)));
++    else
++      pass();
++
++    // State after READY
++    wait_channel_ready(what);
++    read_expect(CONTROL_ADDRESS, 32'h0, 32'hFFFF_FFFF, OKAY, {what, ": CONTROL after READY"});
++    read_expect(STEP_ADDRESS, STEP_RESET, 32'hFFFF_FFFF, OKAY, {what, ": STEP after READY"});
++    write_okay(STEP_ADDRESS, value);
++    read_expect(STEP_ADDRESS, value, 32'hFFFF_FFFF, OKAY, {what, ": STEP written after READY"});
++    write_okay(STEP_ADDRESS, STEP_RESET);
++  endtask
++
++  task automatic channel_reset_edges();
++    // A write at F finds READY at 0 and turns no toggle, so a read between the two keeps the count odd.
++    for (int early = 3; early >= 0; early--) begin
++      control_write_near_fall(early, 1);
++      if (early == 0)
++        read_expect(STEP_ADDRESS, STEP_RESET, 32'hFFFF_FFFF, OKAY, "STEP between the CONTROL writes at F");
++      control_write_near_fall(early, 2);
++    end
++    $display("CONTROL writes with their first cycle at F-3 to F, rst_ch_n low for %0.1f ns", CH_RESET_MIN);
++
++    for (int order = 0; order < 4; order++)
++      held_responses(order % 2 == 1, order >= 2);
++    $display("responses held with RREADY and BREADY low across a following access and rst_ch_n");
++
++    for (int kind = 0; kind < 4; kind++)
++      for (int writing = 1; writing >= 0; writing--)
++        second_channel_reset(kind, writing[0]);
++    $display("second rst_ch_n around the end of the init sweep");
+   endtask
+ 
    task automatic test_resets_bridge();
-     access_t result;
-     int      write_cycles;
-@@ -2235,14 +2492,21 @@
+@@ -2235,14 +2830,22 @@
      read_cycles = result.cycles;
      $display("bridge: a channel write takes %0d clk_axi cycles and a read %0d", write_cycles, read_cycles);
      span = real'((write_cycles > read_cycles ? write_cycles : read_cycles) + 5) * AXI_PERIOD;
@@ -486,6 +821,7 @@
 +    for (int operation = 0; operation < 4; operation++)
 +      channel_reset_sweep(operation % 2 == 0, operation >= 2);
 +    channel_reset_at_ready_rise();
++    channel_reset_edges();
 +
 +    step_value = STEP_RESET;
 +    foreach (table_shadow[i])

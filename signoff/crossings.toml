@@ -47,7 +47,7 @@ scheme = "qualified"
 from = ["u_host_interface.u_channel_registers.rdata", "u_host_interface.u_channel_registers.error"]
 to = ["u_host_interface.u_axi_slave.s_axi_rdata", "u_host_interface.u_axi_slave.s_axi_rresp",
       "u_host_interface.u_axi_slave.s_axi_bresp"]
-reason = "Answer held by the channel registers. rdata and error are loaded one cycle before the acknowledge toggle turns and change only at the next request, and the AXI slave takes them when the synchronized acknowledge matches its request. When channel_ready has been lost the slave answers SLVERR with zero data and ignores both."
+reason = "Answer held by the channel registers. rdata and error are loaded one cycle before the acknowledge toggle turns and change only at the next request, and the AXI slave takes them when the synchronized acknowledge matches its request. When channel_ready has been lost the slave answers SLVERR with zero data and ignores both. With the channel reset ECO neither has a reset, so rst_ch_n does not change them while the slave takes them. In release 1.1 rst_ch_n sets error asynchronously."
 
 # RESETS IN FUNCTIONAL MODE
 [[crossing]]

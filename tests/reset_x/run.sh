@@ -3,7 +3,9 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/reset_x
-build=$root/build/clocking/reset_x
+# An ECO's patched copy names its own file list and output folder (eco/eco.mk).
+design_json=${RESET_X_DESIGN:-$root/design.json}
+build=${RESET_X_OUT:-$root/build/clocking/reset_x}
 
 negative=0
 if [ "${1:-}" = "--negative" ]; then
@@ -50,7 +52,10 @@ done
 
 # RTL in design.json order
 mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-  "$root/design.json")
+  "$design_json")
+
+# The patches name rtl/FILE, which lies under the list's own folder.
+rtl_dir=$(dirname "${rtl_files[0]}")
 
 # simulate ROOT OUT_DIR [PLUSARGS...]: prints the summary, returns 0 on RESET_X PASS
 simulate() {
@@ -103,10 +108,10 @@ for patch in "$here"/*.patch; do
   name=$(basename "$patch" .patch)
   copy=$build/negative/$name
   rm -rf "$copy"
-  mkdir -p "$copy/rtl"
-  cp "$root"/rtl/*.sv "$copy/rtl/"
+  mkdir -p "$copy/$rtl_dir"
+  cp "$root/$rtl_dir"/*.sv "$copy/$rtl_dir/"
   echo "== $name"
-  if ! patch -s -p1 -d "$copy" < "$patch"; then
+  if ! patch -s -p1 -d "$copy/$(dirname "$rtl_dir")" < "$patch"; then
     echo "NEGATIVE $name: patch does not apply"
     status=1
     continue

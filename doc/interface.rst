@@ -146,7 +146,7 @@ The slave takes one write and one read at a time. A write needs both AWVALID and
 
 A write whose address and data have both been accepted is carried out before a read waiting at the same time, so a read accepted in the same cycle as the last of them returns the written value. A read accepted before the write data is carried out first.
 
-BRESP, RRESP and RDATA are registers of the slave. They are loaded at the clk_axi edge at which BVALID or RVALID rises and hold until the handshake on B or R. An access is finished at that edge. The slave can then start a read while BVALID waits for BREADY, or a write while RVALID waits for RREADY, but the next write waits until BVALID has fallen and the next read until RVALID has fallen.
+BRESP, RRESP and RDATA are registers of the slave. They are loaded at the clk_axi edge at which BVALID or RVALID rises and hold until the handshake on B or R. An access is finished at that edge. The slave can then start a read while BVALID waits for BREADY, or a write while RVALID waits for RREADY, but AWREADY and WREADY stay low from their handshakes until the B handshake, and ARREADY from its handshake until the R handshake, so the next write is taken only after BVALID has fallen and the next read only after RVALID has fallen.
 
 While rst_sys_n is low, or its synchronized release has not yet reached clk_axi, AWREADY, WREADY and ARREADY are low, and BVALID and RVALID are low. No transfer is accepted while the logic behind the port is in reset. The ready outputs are low in the first clk_axi cycle after the release reaches clk_axi and high from the second, and an access presented from the first cycle is accepted then.
 
@@ -442,7 +442,7 @@ Channel access and rst_ch_n
 
 The slave checks READY in the first cycle of an access, and a channel-region access that finds it at 0 ends with SLVERR. When no other access is in progress, the first cycle begins at the clk_axi edge after the request's handshake (for a write, the later of the AW and W handshakes).
 
-For an access whose first cycle finds READY at 1, F is the clk_axi edge at which READY next falls. When rst_ch_n falls while READY is 1, F is the second or third clk_axi edge after the fall. The second edge is certain when rst_ch_n falls before a clk_axi edge by more than the delay from the rst_ch_n pin to the channel side's ready flag plus the setup time of the synchronizer's first stage. In RTL simulation that delay is zero, so F is the second edge whenever the fall lies between two edges. F is not visible at the ports, because a read of CHANNEL_STATUS waits behind the channel access, and a testbench takes it from READY at clk_axi (u_host_interface.u_register_bridge.host_ready).
+For an access whose first cycle finds READY at 1, F is the clk_axi edge at which READY next falls. When rst_ch_n falls while READY is 1, F is the second or third clk_axi edge after the fall. The second edge is certain when rst_ch_n falls before a clk_axi edge by more than the delay from the rst_ch_n pin to the channel side's ready flag plus the setup time of the synchronizer's first stage. In RTL simulation that delay is zero, so F is the second edge whenever the fall lies between two edges. F is not visible at the ports, because a read of CHANNEL_STATUS waits behind the channel access. A testbench that works at the ports places the fall between two clk_axi edges and takes F as the second, and one that probes takes it from READY at clk_axi (u_host_interface.u_register_bridge.host_ready).
 
 .. list-table::
    :header-rows: 1
@@ -468,6 +468,6 @@ An answer whose response rises at F or earlier is the one the channel side gave 
 
 A write answered with OKAY shortly before a channel reset is therefore erased by it. Software that can meet a channel reset waits for READY and reads back the channel registers that it programmed before it relies on them.
 
-A reset while READY is already 0, during the init sweep, restarts the sweep and changes nothing at clk_axi. A reset in the clk_ch cycle in which the ready flag rises can raise READY for one clk_axi cycle or not at all. An access whose first cycle sees that pulse has F at the edge where READY falls again and ends with SLVERR at F+1.
+A reset while READY is already 0, during the init sweep, restarts the sweep and changes nothing at clk_axi. A reset in the clk_ch cycle that begins at the edge where the ready flag rises (cycle 521 of the specification's count) can raise READY for one clk_axi cycle or not at all. An access whose first cycle sees that pulse has F at the edge where READY falls again and ends with SLVERR at F+1.
 
 These outcomes differ from release 1.1 as the specification lists (Changes against release 1.1). No other access changes.

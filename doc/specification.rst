@@ -773,7 +773,7 @@ The clk_axi side learns of a channel reset only from the fall of READY, which is
 
 The answer to an access is the error flag and read data of u_channel_registers. Both are loaded at the clk_ch edge at which done rises, one cycle before the bridge turns the acknowledge toggle, and both hold until the channel side answers its next request. Neither has a reset, so rst_ch_n cannot change an answer while the slave takes it. A reset at the edge that loads an answer can corrupt it, but the acknowledge toggle then never turns for that answer. The reset clears the acknowledge toggle at the same time as the ready flag, and the toggle's three synchronizer stages bring that change to clk_axi no earlier than READY's fall, where it ends the access with SLVERR. An answer that reaches the slave before READY falls is therefore the one that the channel side gave before the reset.
 
-From the fall of rst_ch_n until the init sweep has ended, the channel side starts no access. With cycle 0 the first cycle after reset, the bridge's channel side runs as follows:
+From the fall of rst_ch_n until the init sweep has ended, the channel side starts no access. With cycle 0 the clk_ch cycle that begins when the synchronized reset releases (the second clk_ch edge after rst_ch_n rises), the bridge's channel side runs as follows:
 
 .. list-table::
    :header-rows: 1
@@ -793,7 +793,7 @@ From the fall of rst_ch_n until the init sweep has ended, the channel side start
 
 The host turns its last request toggle at F at the latest, where F is the edge at which READY falls, less than 75 ns after rst_ch_n falls. With rst_ch_n at its minimum length the request synchronizer delivers that toggle by cycle 6, even with a metastable first stage, so the acknowledge toggle takes its final value by the end of cycle 6. That is more than 500 cycles (6 us) before the ready flag rises, and READY rises at clk_axi two or three edges after the flag. The host side's synchronized acknowledge then already matches its request toggle, so the first access after READY rises ends only on its own answer. A longer reset only moves the last toggle earlier against cycle 0.
 
-A reset while READY is 0 restarts the init sweep and changes nothing at clk_axi. A reset in the cycle in which the ready flag rises can raise READY for a single clk_axi cycle. An access that sees it in its first cycle turns its toggle at the edge where READY falls again, and that toggle is dropped as above.
+A reset while READY is 0 restarts the init sweep and changes nothing at clk_axi. A reset in cycle 521, which begins at the edge where the ready flag rises, can raise READY for a single clk_axi cycle. An access that sees it in its first cycle turns its toggle at the edge where READY falls again, and that toggle is dropped as above.
 
 Every clk_axi edge at which a channel access can end thus has one outcome, which the interface notes (Resets, Channel access and rst_ch_n) list. Whatever a write in flight did on the channel side, the reset returns the channel registers to their reset values and the init sweep clears the tables.
 

@@ -111,6 +111,9 @@ if {$flop eq "NULL" || [[$flop getMaster] getName] ne "sky130_fd_sc_hd__sdfstp_4
   error "ECO $flop_name is not the released sdfstp_4"
 }
 set location [$flop getLocation]
+set outline [$flop getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set outline [lmap value [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] {expr {$value / double($dbu)}}]
 set orient [$flop getOrient]
 set connections {}
 set changed_nets {}
@@ -154,7 +157,14 @@ check_placement -verbose
 puts "ECO [$flop getName] now [[$flop getMaster] getName] at [$flop getLocation]"
 
 # Every net of the flop, the reset net that lost its pin too, loses its
-# wires, since the new cell's pins lie elsewhere.
+# wires, since the new cell's pins lie elsewhere. So do the nets on li1 or
+# met1 over the old cell. On a build with the kept nets fixed, two of them
+# shorted the new cell's met1, and the router did not see it.
+foreach net [nets_over $outline {li1 met1} 0.3] {
+  if {$net ni $changed_nets} {
+    lappend changed_nets $net
+  }
+}
 foreach net $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

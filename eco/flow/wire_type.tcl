@@ -89,3 +89,54 @@ proc set_wire_type {net type} {
     error "ECO [$net getName]: the copy of its wire differs"
   }
 }
+
+# NETS OVER A CELL
+# Nets with a wire on the given layers within spacing of a box, in microns.
+# A cell swapped in place has its own shapes on li1 and met1, which the wires
+# that passed over the old cell can short.
+proc nets_over {box layers spacing} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set margin [expr {round($spacing * $dbu)}]
+  set x1 [expr {$x1 - $margin}]
+  set y1 [expr {$y1 - $margin}]
+  set x2 [expr {$x2 + $margin}]
+  set y2 [expr {$y2 + $margin}]
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    $decoder begin $wire
+    set previous {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+                    $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+        set previous {}
+        continue
+      }
+      if {$op == $::odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      } else {
+        continue
+      }
+      if {[[$decoder getLayer] getName] ni $layers} {
+        set previous $point
+        continue
+      }
+      if {$previous eq {}} {
+        set previous $point
+      }
+      lassign $previous px py
+      lassign $point qx qy
+      if {min($px, $qx) <= $x2 && max($px, $qx) >= $x1 && min($py, $qy) <= $y2 && max($py, $qy) >= $y1} {
+        lappend found $net
+        break
+      }
+      set previous $point
+    }
+  }
+  return $found
+}

@@ -90,8 +90,8 @@ These were found while building and testing the block. Each stays listed, and it
      - open; the index definition is as specified, and the model's index check gives the figure
    * - rst_ch_n falling in the clk_axi cycle in which the AXI slave takes a channel answer changes the error flag that it samples asynchronously, so that response is OKAY or SLVERR at random and its register can go metastable.
      - low
-     - open on release 1.1; the bench accepts either response for an access in flight at a channel reset. The ECO that fixes it has its text, RTL and bench patches and passed the bench on RTL, and is not yet built (Review of the channel reset ECO)
-   * - The ECO bench's new resets_bridge cases make the SRAM models report a write and a read of the same row at once 399 times, against 3 in the released bench, with or without the RTL change. The cause has not been looked into.
+     - fixed in release 1.2 by the channel reset ECO (Review of the channel reset ECO). Release 1.1 keeps it, and its bench accepts either response there
+   * - The ECO bench's resets_bridge cases make the SRAM models report a write and a read of the same row at once 511 times, against 3 in release 1.1's bench, with or without the RTL change. The cause has not been looked into.
      - low
      - open
    * - test_capture_ch and test_capture_sys reach the controllers without a synchronizer and rely on the tester rule that they change only while scan_en is high.
@@ -114,7 +114,7 @@ These were found while building and testing the block. Each stays listed, and it
      - open
    * - scan_clk's insertion to the clk_axi registers in capture is 4.41 ns against 3.5 ns, and to every tree in shift 4.40 to 4.44 ns (pending list, clock_insertion).
      - medium
-     - open; one designed distribution met it on run 609332b (3.45 ns) but moved the placement, which broke setup and one clk_ch trunk (K25)
+     - listed as missed after three designs (K25): run 609332b met it at 3.45 ns but moved the placement, design B met it at 3.27 ns on the release placement but missed setup by 0.049 ns and clk_axi's skew and slew on one trunk, and design C missed it (runs/scan_clk_b.rst, runs/scan_clk_c.rst)
    * - The tree stage measures each sink's detour on one global route, and one large detour delays nearly every branch: with buf_16 in place of clkbuf_16 for three trunk buffers the largest detour went from 0.31 to 0.58 ns and balancing delayed 55 of 57 clk_ch branches (runs/run_609332b.rst).
      - medium
      - open
@@ -125,6 +125,15 @@ These were found while building and testing the block. Each stays listed, and it
      - low
      - open
    * - From the ports the bench cannot see C3's hold of the system test request, nor confirm that C7's read one cycle after a write occurs (it drives gaps of one to four cycles and checks exact results). The timed controllers' run does not model the exit resets of C8.
+     - low
+     - open
+   * - In every routing session of the channel reset ECO the router finds no access point on u_branch_metric's level_accumulator[0] RESET_B pin, which the release's router reached, and stops (DRT-1231). The ECO script strips that pin's net (net3561, a reset net) and routes it again in a new session.
+     - low
+     - open; the record of release 1.2 lists the net among those routed again
+   * - The router reports no violation between a net that it holds fixed and a cell that the ECO swaps. The ECO script therefore strips the nets on li1 and met1 over the swapped cell, and sign-off routing, DRC and LVS are what would catch a short that this misses.
+     - low
+     - open
+   * - The ECO bench cannot see at the ports whether a write queued behind a waiting response has its address taken (E6), nor the host's request toggle level that decides a dropped request's effect (E1), so each E1 case runs twice, once at each toggle level.
      - low
      - open
 
@@ -214,7 +223,7 @@ We found nothing wrong in these areas: the new register offsets (free, inside th
 Review of the channel reset ECO
 -------------------------------
 
-A functional ECO on release 1.1 gives one outcome to a channel access in flight when rst_ch_n falls (Known weaknesses, the response that is OKAY or SLVERR at random). Its specification text, kept with the RTL and testbench patches of the ECO until the ECO is built, was reviewed against the requirements before any RTL was written. The review read that text and the sections around it, not the RTL, the testbench or any run. The RTL change that followed removes the asynchronous set of the error flag in channel_registers and holds the flag with the read data, adding no flop. The bench patch was written from the text by an engineer who did not write the RTL change. On the release 1.1 RTL eight of its cases fail (responses due in the two edges before F come back SLVERR in place of the channel's answer), and with the RTL change every bench run passes (Verilator, on a copy). Gate-level simulation, crossings, coverage and mutants have not been run on the change. The ECO's build script swaps the error flop in place (sdfstp_4 to sdfxtp_4, same name, same scan connection, no set pin), since the hold mux in front of it already gives the new next state. A yosys proof of the released module with the set tied inactive against the patched one closes 614 of 614 points and fails on the error flag with the set left on. Its first build on a copy of the release's database reached 0 routing violations after one DRT-1231 retry that routed one untouched net again; its final stage, sign-off and clock tree report had not run when this was written.
+A functional ECO on release 1.1 gives one outcome to a channel access in flight when rst_ch_n falls (Known weaknesses, the response that is OKAY or SLVERR at random). Its specification text, now part of the specification (Channel reset during an access, Changes against release 1.1) and the interface notes (Channel access and rst_ch_n), was reviewed against the requirements before any RTL was written. The review read that text and the sections around it, not the RTL, the testbench or any run. The RTL change that followed removes the asynchronous set of the error flag in channel_registers and holds the flag with the read data, adding no flop. The bench patch was written from the text by engineers who did not write the RTL change, the cases for E1, E6 and E9 after the others. On the release 1.1 RTL eight of its cases fail (responses due in the two edges before F come back SLVERR in place of the channel's answer), and the E1, E6 and E9 cases pass there as well, since release 1.1 already behaves as those rows state. With the RTL change every bench run passes. The ECO's build script swaps the error flop in place (sdfstp_4 to sdfxtp_4, same name, same scan connection, no set pin), since the hold mux in front of it already gives the new next state. A yosys proof of the released module with the set tied inactive against the patched one closes 614 of 614 points and fails on the error flag with the set left on. Release 1.2's run (runs/release_1_2.rst) built the ECO on release 1.1's database and signed it off with its own configuration, which runs gate-level simulation of the ECO netlist, crossings, coverage and mutants on the patched RTL, and ran the four-state simulation on the patched RTL and the scan shift, timed controllers', view and clock tree checks on its layout.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +238,7 @@ A functional ECO on release 1.1 gives one outcome to a channel access in flight 
      - A CONTROL write whose first cycle is F-1 turns its request toggle at F, up to 75 ns after rst_ch_n falls, and no text said the channel side ignores it after its reset, so it could be carried out after the reset.
      - must fix before RTL
      - Stated: the channel side starts no access from the fall of rst_ch_n until the init sweep ends, and copies the synchronized request toggle in cycles 2 to 519, so such a request is dropped. The released bridge already does this.
-     - not yet; a CONTROL write at F-3 to F with a 37.5 ns reset
+     - ECO bench, resets_bridge: CONTROL writes with all four enables whose first cycle is F-3, F-2, F-1 and F, with rst_ch_n low for 37.5 ns, each twice so that the host's request toggle is left at each level once. Each ends with SLVERR at F+1, and CONTROL reads 0 after READY. Passes on release 1.1's RTL and with the change, and fails on a copy whose bridge starts requests before init_done.
    * - E2
      - The realigned acknowledge toggle can reach clk_axi up to 100 ns after the realignment, and no text bounded the cycles from realignment to READY, so the first access after READY could take a stale acknowledge.
      - must fix before RTL
@@ -248,13 +257,13 @@ A functional ECO on release 1.1 gives one outcome to a channel access in flight 
    * - E5
      - The integration notes still say an access while rst_ch_n is low ends with SLVERR.
      - should fix
-     - Interface notes reworded; the integration notes follow when the ECO is built.
-     - not yet
+     - Interface notes and integration notes (Resets) reworded.
+     - text only
    * - E6
      - No text said the slave registers BRESP, RRESP and RDATA and holds them while VALID waits.
      - should fix
      - Stated; the slave already does so.
-     - not yet; RREADY and BREADY held low across a following access and a channel reset
+     - ECO bench, resets_bridge: a read answered and waiting with a write behind it, and a write answered and waiting with a read behind it, each with the reset after both answers and in the follower's first cycle. VALID, RESP and RDATA must hold each cycle until the handshake, and the follower ends as the table says. Passes on both RTLs, and fails on a copy whose slave reloads RRESP and RDATA while RVALID waits.
    * - E7
      - Release 1.1's behaviour had three wordings and no complete table.
      - should fix
@@ -269,7 +278,7 @@ A functional ECO on release 1.1 gives one outcome to a channel access in flight 
      - F was undefined while READY is already 0, and a reset in the cycle that raises the ready flag can give a one-cycle READY pulse.
      - note
      - F defined for each access; row 1 applies while READY is 0.
-     - not yet; a second rst_ch_n around the end of the init sweep
+     - ECO bench, resets_bridge: a second reset in init cycle 300, in cycle 520, and in cycle 521 before and after the clk_axi edge that would first see the ready flag, with a CONTROL write and a STEP read whose first cycle follows that edge. SLVERR comes at the edge after, or one edge later where READY pulses. Passes on both RTLs, and the case in cycle 521 before the edge fails on a copy whose ready flag loses its asynchronous clear.
 
 Closure findings
 ----------------
@@ -383,7 +392,7 @@ The first full pass was read against the targets, and each finding below has the
    * - K25
      - scan_clk's insertion to the clk_axi registers in capture is 4.41 ns on commit c9f52ee, and 4.40 to 4.44 ns to every tree in shift, where the clock tree report did not hold it until now. The pin sits midway between the clk_ch and clk_sys roots, 1.7 to 2.4 mm from the three muxes, each reached through clkbuf_16 stages every 500 um (2.1 ns), and the clk_sys and clk_axi trees are padded after their muxes to clk_ch's latency, which scan_clk passes as well.
      - Tried on commit 609332b: the pin above the column 1 to 2 gap, a hub in the channel with one clkbuf_16 per controller and a repeater on the two long trunks, and delays ahead of the muxes only. The clock tree report now holds insertion in shift as well.
-     - Run 609332b (runs/run_609332b.rst): scan_clk's capture insertion 3.45 ns, but the moved placement left one clk_ch trunk at 0.864 ns (clk_ch 3.60 ns, skew 0.98 ns) and setup at -0.058 ns. Still open on the release flow, which keeps c9f52ee's trunks (pending list, clock_insertion).
+     - Run 609332b (runs/run_609332b.rst): scan_clk's capture insertion 3.45 ns, but the moved placement left one clk_ch trunk at 0.864 ns (clk_ch 3.60 ns, skew 0.98 ns) and setup at -0.058 ns. Design B (runs/scan_clk_b.rst), the release pin and placement with one clkbuf_16 per mux at the pin driving its trunk in one stage and the trees not padded: 3.27 ns in shift and capture, with setup at -0.049 ns, clk_axi's skew at 0.63 ns and two slew pins on one clk_axi trunk. Design C (runs/scan_clk_c.rst), the release trees with design B's trunks: 3.91 ns at the tree stage, not routed. The release flow keeps c9f52ee's trunks, and the target is listed as missed (pending list, clock_insertion).
    * - K26
      - The global router stopped with GRT-0228 (an edge's usage of 65535 against a limit of 3,000) on three of four tree-stage trials of the new distribution that reached it, each time at the same edge beside u_corr_table_1's south-west corner, with or without the wide rule on the trunks. The count wraps below zero in the router's rip-up. On the last trial's tree a lower capacity around that edge and a critical-net share of 0 stopped at the same edge, met1's adjustment at 0.46 stopped at another, and met3's adjustment at 0.11 in place of 0.1 routed.
      - A full global route that stops with GRT-0228 or GRT-0229 is run again with met3's adjustment 0.01 higher, up to three times (flow/load.tcl). The incremental global routes of the routing stage and the ECO round have no such retry.

@@ -34,6 +34,11 @@ make signoff also writes release 1.1's set, from the frozen flow's final databas
 
 Timing figures that depend on the SRAM macros are estimates (see SRAM views).
 
+Changes from release 1.1
+------------------------
+
+Release 1.2 is release 1.1 with the channel reset ECO (the specification, Changes against release 1.1). An integrator of release 1.1 changes nothing at the pins. The outline, the pins, their order and shapes, the LEF abstract, the scan chain definition, the SDC files and the clock trees are those of release 1.1. The timing models differ from release 1.1's in the cell area they state and, in the shift and capture models at ff, in rst_ch_n's setup to clk_ch, which is 12 ps shorter because the reset net lost the flop's set pin. The GDS, the netlist and the SPEF are new files, since one flop inside the block and the wires of 16 nets around it changed. Software sees the responses of the interface notes (Channel access and rst_ch_n) for a channel access in progress when rst_ch_n falls.
+
 Outline and pins
 ----------------
 
@@ -120,7 +125,7 @@ Each clock pin drives a clkbuf_16 placed beside it, then its controller (u_occ_c
 Clock latency for chip-level balancing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Measured on release 1.1 (runs/release_1_1.rst). The mean arrival at the port registers, from the clock pin, is what the port budgets count from (sign-off clocks, func mode for the functional clocks, shift and capture modes for scan_clk):
+Measured on release 1.1 (runs/release_1_1.rst). Release 1.2's clock tree report gives the same figures (runs/release_1_2.rst). The mean arrival at the port registers, from the clock pin, is what the port budgets count from (sign-off clocks, func mode for the functional clocks, shift and capture modes for scan_clk):
 
 .. list-table:: Mean port-register latency (ns)
    :header-rows: 1

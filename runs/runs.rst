@@ -376,3 +376,33 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0
      - antennas 0 nets; no slew or capacitance miss; scan_clk 4.40 to 4.44 ns; 124.3 mW; 502,403
      - release_1_1.rst
+   * - scan_clk design B
+     - aa6efa2 (release 1.1 flow with runs/scan_clk_b.patch)
+     - tree stage to final stage on release 1.1's placement, ECO round run; sign-off slack, electrical, clocks, routing and antenna only
+     - -0.049
+     - -0.049
+     - +0.039
+     - none
+     - 0 router violations; DRC not run
+     - scan_clk 3.27 ns in shift and capture; clk_axi skew 0.63 ns; 2 slew pins (worst 0.643 ns)
+     - scan_clk_b.rst
+   * - scan_clk design C
+     - aa6efa2 (release 1.1 flow with runs/scan_clk_c.patch)
+     - global route on release 1.1's placement, not routed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - scan_clk 3.76 to 3.91 ns at the tree stage
+     - scan_clk_c.rst
+   * - release 1.2
+     - aa6efa2 and eco/channel_reset.patch (flow 130036f)
+     - make signoff, clean checkout: release 1.1 rebuilt unchanged (SIGNOFF PASS, 28) and the channel reset ECO on it (SIGNOFF PASS, 29); clock tree report fails on scan_clk on both, so not signed off
+     - +0.018
+     - 0
+     - +0.005
+     - none
+     - 0
+     - ECO: 1 cell changed, 1 diode, 16 nets with new wires; 502,398
+     - release_1_2.rst

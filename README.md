@@ -2,11 +2,28 @@
 
 eq_detector is the read channel core of an archival optical drive. It takes 8-bit ADC samples at 82 MHz, equalizes them with an adaptive Volterra filter (11 linear taps and six second-order terms, sign-error LMS), removes mark-length asymmetry with a 512-entry correction table that adapts frame by frame, and detects one bit per cycle with a 10-state Viterbi detector for a PR(1,2,2,2,1) target and a d=1 code. A clk_sys side keeps a capture buffer and a metric histogram, and an AXI4-Lite slave gives the host access to everything. The block is implemented flat in sky130hd with seven OpenRAM macros.
 
-![Routed block: the equalizer in the west zone, the detector loop in the channel between the two macro rows, the host interface east of it](runs/layout_release_1_1.png)
+![Routed block: the equalizer in the west zone, the detector loop in the channel between the two macro rows, the host interface east of it](runs/layout_release_1_2.png)
 
-The picture is the final layout of release 1.1 (runs/release_1_1.rst), with fill, decap, tap and diode cells left out; release 1.0's layout is runs/layout_final.png.
+The picture is the final layout of release 1.2 (runs/release_1_2.rst), with fill, decap, tap and diode cells left out; release 1.1's is runs/layout_release_1_1.png and release 1.0's runs/layout_final.png.
 
-## Status: release 1.1 (commit fb267a5), not signed off (SIGNOFF PASS, clock tree report open)
+## Status: release 1.2 (commit 130036f), not signed off (SIGNOFF PASS for both layouts, clock tree report open)
+
+Release 1.2 is release 1.1 with the channel reset ECO, which gives a channel access in progress when rst_ch_n falls one defined AXI response (the specification, Changes against release 1.1). `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 130036f with build/ empty rebuilt release 1.1's database unchanged, built the ECO on it and ran both sign-off configurations and the project's scripts on both layouts (runs/release_1_2.rst). The sign-off command gave **SIGNOFF PASS** for both: 28 checks for release 1.1's layout, with every figure as on release 1.1, and 29 for the ECO layout with signoff/eq_detector_eco.toml. Every project script passed on both layouts except the clock tree report, whose scan_clk rows are release 1.1's (4.40 to 4.44 ns against 3.5 ns), since the ECO leaves the clock trees as they were. make signoff therefore exited with an error, release 1.2 is not signed off, and `signoff run --release` was not run. The target is listed as missed in signoff/pending.
+
+The ECO is a script on release 1.1's routed database (eco/, signoff/eq_detector_eco.toml). It synthesizes the patched RTL, proves its next-state logic against the released netlist, swaps the error flop of channel_registers in place for a scan flop without set, routes the nets that changed with every other net held as it was, and runs the released final stage.
+
+| | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Cells changed | | 1 (sdfstp_4 to sdfxtp_4, same place and name) |
+| Cells added, removed, moved | | 0, 0, 0, and one antenna diode |
+| Nets with new wires | | 16 by the DEF comparison (15 rerouted by sign-off's frozen check), all in the channel around the flop but one (runs/release_1_2.rst) |
+| Cell area | 502,403 um2 | 502,398 um2 |
+| Setup at ss (func, capture) | +0.0164 ns | +0.0177 ns |
+| Hold at ff (func) | +0.0053 ns | +0.0053 ns |
+| Hold at ff (shift) | +0.0654 ns | +0.0652 ns |
+| Clock trees | | unchanged (sign-off frozen, clock_tree; clock tree report) |
+
+### Release 1.1 (commit fb267a5), as recorded at its release
 
 Release 1.1 is `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit fb267a5 with build/ empty (runs/release_1_1.rst). The sign-off command gave **SIGNOFF PASS** with 28 checks, and every project script passed except the clock tree report, which holds scan_clk's insertion to 3.5 ns in shift and in capture: scan_clk reaches the clk_axi registers 4.41 ns after its pin in capture and every tree 4.40 to 4.44 ns after it in shift. make signoff therefore exited with an error, and release 1.1 is not signed off. The target stays in signoff/pending with its cause.
 
@@ -14,48 +31,54 @@ Release 1.1 has the flow of commit c9f52ee, whose clean-checkout run gave the sa
 
 Release 1.0 (commit 5992328, runs/release_1_0.rst) gave SIGNOFF FAIL and stays recorded as it was.
 
+### scan_clk's insertion
+
+Three designs of the scan_clk distribution, each with a run record, did not give a layout that meets every target, so the target is listed as missed in signoff/pending, and both releases keep release 1.1's trunks (4.40 to 4.44 ns). Design A moved the pin (run 609332b, runs/run_609332b.rst). Design B, one clkbuf_16 per mux at the pin driving its trunk in one stage with the trees not padded, met it at 3.27 ns on release 1.1's placement but missed setup by 0.049 ns, clk_axi's skew (0.63 ns) and the slew limit on one clk_axi trunk (runs/scan_clk_b.rst). Design C, release 1.1's trees with design B's trunks, missed it at the tree stage (runs/scan_clk_c.rst).
+
 ## Targets and results
 
-"1.1" is the release run (runs/release_1_1.rst), "1.0" release 1.0's run (runs/release_1_0.rst). Other runs are named in runs/runs.rst.
+"1.2" is the release 1.2 run (runs/release_1_2.rst) with the sign-off of the ECO layout (signoff/eq_detector_eco.toml) and the project's checks on it; the same run rebuilt release 1.1 and gave release 1.1's figures again. "1.1" is release 1.1's run (runs/release_1_1.rst), "1.0" release 1.0's (runs/release_1_0.rst). Other runs are named in runs/runs.rst.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Throughput | 1 decision per clk_ch cycle | 1.0 | sign-off bench, 1.1 | closed |
-| Sample-to-decision latency | fixed, at most 56 cycles | 52 in every run | sign-off bench, 1.1 | closed |
-| Size | about 37,000 cells | 42,989 synthesized at LINEAR_TAPS = 11 | sign-off size, 1.1 | 11 taps is the nearest allowed value |
-| Macro area | 1,897,900 um2 or more | 1,897,943 um2 | sign-off goals, 1.1 | closed |
-| Outline | die area at most 5,001,000 um2 | die 3,162.56 x 1,581.28 um (5,000,893 um2) | sign-off goals, 1.1 | closed |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage, 1.1 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off mutants, 1.1 | closed |
-| Gate-level simulation | every run on both netlists | 24 of 24, the new collisions, memory_test and resets cases included | sign-off gatesim, 1.1 | closed |
-| Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL 6 of 6, structure 7 of 7, crossings 16 of 16 | sign-off, 1.1 | closed |
-| Setup, func and capture at full speed (82 and 80 MHz) | 0 ns or more | +0.016 ns at ss, +2.77 tt, +3.73 ff (609332b: -0.058 ns) | sign-off slack, 1.1 | closed, thin |
-| Hold, func and capture | 0 ns or more | +0.005 ns at ff, +0.068 tt, +0.289 ss | sign-off slack, 1.1 | closed, thin |
-| Setup and hold, shift | 0 ns or more | setup +1.15 ns at ss; hold +0.065 ns at ff | sign-off slack, 1.1 | closed |
-| Slew and capacitance | Liberty and 0.5 ns | no pin over at any corner; worst SRAM address pin 0.411 ns at ss (609332b: 22 pins, worst 0.883 ns; 1.0: 236) | sign-off electrical, 1.1 | closed |
-| Clock edges | 150 ps at tt | no clock pin over, worst 125.5 ps | sign-off clocks, 1.1 | closed |
-| Port skew | within the budgets | met in every mode and corner | sign-off clocks, 1.1 | closed |
-| Clock insertion delay | 3.5 ns, pin to flop, in every mode | ss: clk_ch 3.25, clk_sys 3.09, clk_axi 3.08 ns; scan_clk in shift 4.40 to 4.44 ns, to the clk_axi registers in capture 4.41 ns (609332b: scan_clk 3.37 to 3.55, capture 3.45, clk_ch 3.60; 1.0: 3.78, 4.46, 3.09, 4.40) | clock tree report, 1.1 final layout | open (scan_clk) |
-| Clock skew per domain | 0.6 ns | ss: clk_ch 0.42, clk_sys 0.47, clk_axi 0.33 ns; clk_sys with clk_axi 0.47 ns; all three under scan_clk 0.47 ns (609332b: clk_ch 0.98) | clock tree report, 1.1 final layout | closed |
-| Clock tree slew | 0.5 ns | no tree pin over, worst 0.476 ns (609332b: 3 over, worst 0.864 ns) | clock tree report, 1.1 final layout | closed |
-| Routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS clean | sign-off, 1.1 | closed |
-| Antennas | none | 0 nets | sign-off antenna, 1.1 | closed |
+| Throughput | 1 decision per clk_ch cycle | 1.0 | sign-off bench, 1.1 and 1.2 | closed |
+| Sample-to-decision latency | fixed, at most 56 cycles | 52 in every run | sign-off bench, 1.1 and 1.2 | closed |
+| Size | about 37,000 cells | 42,984 synthesized at LINEAR_TAPS = 11 (1.1: 42,989) | sign-off size, 1.2 | 11 taps is the nearest allowed value |
+| Macro area | 1,897,900 um2 or more | 1,897,943 um2 | sign-off goals, 1.1 and 1.2 | closed |
+| Outline | die area at most 5,001,000 um2 | die 3,162.56 x 1,581.28 um (5,000,893 um2) | sign-off goals, 1.1 and 1.2 | closed |
+| Coverage | 90% lines and branches | 100% and 100% | sign-off coverage, 1.1 and 1.2 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off mutants, 1.1 and 1.2 | closed |
+| Gate-level simulation | every run on both netlists | 24 of 24 on the ECO netlists, with the channel reset cases | sign-off gatesim, 1.2 | closed |
+| Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL 6 of 6, structure 7 of 7, crossings 16 of 16 | sign-off, 1.1 and 1.2 | closed |
+| Setup, func and capture at full speed (82 and 80 MHz) | 0 ns or more | +0.018 ns at ss, +2.77 tt, +3.73 ff (1.1: +0.016; 609332b: -0.058; scan_clk design B: -0.049) | sign-off slack, 1.2 | closed, thin |
+| Hold, func and capture | 0 ns or more | +0.005 ns at ff, +0.068 tt, +0.289 ss | sign-off slack, 1.1 and 1.2 | closed, thin |
+| Setup and hold, shift | 0 ns or more | setup +1.15 ns at ss; hold +0.065 ns at ff | sign-off slack, 1.1 and 1.2 | closed |
+| Slew and capacitance | Liberty and 0.5 ns | no pin over at any corner; worst SRAM address pin 0.411 ns at ss (609332b: 22 pins, worst 0.883 ns; 1.0: 236) | sign-off electrical, 1.1 and 1.2 | closed |
+| Clock edges | 150 ps at tt | no clock pin over, worst 125.5 ps | sign-off clocks, 1.1 and 1.2 | closed |
+| Port skew | within the budgets | met in every mode and corner | sign-off clocks, 1.1 and 1.2 | closed |
+| Clock insertion delay | 3.5 ns, pin to flop, in every mode | ss: clk_ch 3.25, clk_sys 3.09, clk_axi 3.08 ns; scan_clk in shift 4.40 to 4.44 ns, to the clk_axi registers in capture 4.41 ns (609332b: scan_clk 3.37 to 3.55, capture 3.45, clk_ch 3.60; design B: scan_clk 3.27; 1.0: 3.78, 4.46, 3.09, 4.40) | clock tree report, 1.1 and 1.2 final layouts | missed after three designs (scan_clk) |
+| Clock skew per domain | 0.6 ns | ss: clk_ch 0.42, clk_sys 0.47, clk_axi 0.33 ns; clk_sys with clk_axi 0.47 ns; all three under scan_clk 0.47 ns (609332b: clk_ch 0.98; design B: clk_axi 0.63) | clock tree report, 1.1 and 1.2 final layouts | closed |
+| Clock tree slew | 0.5 ns | no tree pin over, worst 0.476 ns (609332b: 3 over, worst 0.864 ns; design B: 2 over, worst 0.643 ns) | clock tree report, 1.1 and 1.2 final layouts | closed |
+| Routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS clean | sign-off, 1.1 and 1.2 | closed |
+| Antennas | none | 0 nets | sign-off antenna, 1.1 and 1.2 | closed |
 | Global route overflow | none | none | global routing stage log, 1.1 | closed |
-| Power | (figure only) | 124.3 mW on the workload | sign-off power, 1.1 | measured |
-| Static IR drop | 3% per rail, fed at both ends of each met5 strap | 0.498% (8.97 mV) | sign-off ir, 1.1 | closed for the block alone |
-| Scan shift through every chain | every chain shifts | SCAN_SHIFT PASS, 8 chains, 6,069 flops; negatives fail | tests/scan_shift, 1.1 | closed |
+| Power | (figure only) | 124.3 mW on the workload | sign-off power, 1.1 and 1.2 | measured |
+| Static IR drop | 3% per rail, fed at both ends of each met5 strap | 0.498% (8.97 mV) | sign-off ir, 1.1 and 1.2 | closed for the block alone |
+| Scan shift through every chain | every chain shifts | SCAN_SHIFT PASS, 8 chains, 6,069 flops; negatives fail | tests/scan_shift, 1.1 and 1.2 | closed |
 | Controllers' simulation | two pulses per capture, none in shift, no glitch, pulse widths, exit resets | CONTROLLERS PASS on the RTL instances, with the exit-reset check; CONTROLLERS TIMED PASS on the routed controllers with SDF at ss and ff; negatives fail in both | tests/controllers, 1.1 | closed |
-| Four-state reset simulation | no unknown control output after reset | RESET_X PASS, with the system memory test enable sampled; both negatives fail | tests/reset_x, 1.1 | closed |
-| Hand-off views | each model matches the flat block | VIEWS CHECK PASS for func, shift and capture at ss and ff; a model of another mode fails | scripts/check_views.sh, 1.1 | closed |
+| Four-state reset simulation | no unknown control output after reset | RESET_X PASS, with the system memory test enable sampled; both negatives fail | tests/reset_x, 1.1 and 1.2 | closed |
+| Hand-off views | each model matches the flat block | VIEWS CHECK PASS for func, shift and capture at ss and ff; a model of another mode fails | scripts/check_views.sh, 1.1 and 1.2 | closed |
 | Floorplan rules | utilization, pin sides, macro orientation | FLOORPLAN CHECK PASS in CI on the placed database (the release run's placement equals c9f52ee's by checksum) | scripts/floorplan_check.tcl, make ci | closed |
+| Channel reset ECO: cells | added 0, removed 0, resized at most 1, moved 0 | 0, 0, 1 (the error flop), 0, and one antenna diode; frozen 12 of 12 against release 1.1 (ports, pins, outline, placement, clock tree, netlist, logic, base layers but the listed cells, met5) | sign-off frozen and goals, 1.2 | closed |
+| Channel reset ECO: outcome at rst_ch_n | one response per clk_axi edge of a channel access | the bench's resets_bridge run passes with the E1, E4, E6 and E9 cases; 8 of its cases fail on release 1.1's RTL | sign-off bench, 1.2 | closed |
 | ECO round | repairs the last misses on the routed database, then routes every signal net again (a second full routing pass) | 0 violations and 0 antenna nets after the second pass; setup -0.071 to +0.016 ns, slew misses 13 to 0 | ECO stage log and sign-off, 1.1 | closed |
 
 ## Open work
 
-- scan_clk's insertion, 4.40 to 4.44 ns in shift and 4.41 ns to the clk_axi registers in capture. The distribution of run 609332b met it but moved the placement; the next designs keep the placement as it is (the pin and its trunks placed after it) or carry the clk_ch tree's far twins on wide wire before routing (runs/run_609332b.rst).
-- Setup at ss is met by 0.016 ns and hold at ff by 0.005 ns. The worst setup paths are the corr_table read-modify-write paths into u_table_adapt's corr_rw_wdata registers, and any change to the ECO round's edits moves them, since the round routes every net again (runs/eco_trials.rst).
+- scan_clk's insertion, 4.40 to 4.44 ns in shift and 4.41 ns to the clk_axi registers in capture on both releases, is listed as missed after three designs. Design B met it at 3.27 ns on release 1.1's placement, and its remaining misses (setup by 0.049 ns on a corr_rw_wdata path, one clk_axi trunk's edge at 0.64 ns and clk_axi's skew at 0.63 ns) are what a next release would take up (runs/scan_clk_b.rst).
+- Setup at ss is met by 0.018 ns and hold at ff by 0.005 ns. The worst setup paths are the corr_table read-modify-write paths into u_table_adapt's corr_rw_wdata registers, and any change to the ECO round's edits moves them, since the round routes every net again (runs/eco_trials.rst).
 - The ECO round puts a delay cell ahead of every chain's first flop. Cells only where shift hold asks for them were written and run on copies, and are not in the release flow (runs/eco_trials.rst).
-- A functional ECO on release 1.1 gives an access in flight at a channel reset one outcome. Its text, review, RTL change and bench cases are in place (doc/design_review.rst, Review of the channel reset ECO); its build on release 1.1's database, its own sign-off configuration and release 1.2 are not.
+- The channel reset ECO's router stops on one pin of an untouched reset net in every session (DRT-1231), and the script routes that net again (doc/design_review.rst, Known weaknesses).
 
 ## Tools
 
@@ -68,10 +91,12 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 | `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants in `signoff`, the model checks, the controllers' and four-state simulations, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan rules |
 | `make cases` | writes the bench's cases in tests/cases from the reference model |
 | `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to each stage; every stage saves a database in build/flow and is redone when the checksum of its scripts or inputs changes. The ECO round runs by default: it repairs the routed database and then routes every signal net again, a second full routing pass; `ECO_SKIP=reason` passes the routed database to the final stage unchanged, and so does a round that fails, which then fails `make signoff` |
-| `make handoff` | the hand-off views in build/views: GDS, LEF, netlist, SPEF at ss, tt and ff, SDC per mode, a Liberty model per mode at ss and ff, scan chains |
-| `make check-views` | each model against the flat block's port slacks in its mode and corner |
-| `make controllers-timed` | the routed controllers simulated with SDF delays at ss and ff |
-| `make signoff` | rebuilds everything to GDS and runs `signoff`, the controllers' (untimed and timed), four-state and scan shift simulations, the view check and the clock tree report; every check runs, and the target fails if any did. `SIGNOFF_ARGS=--record` records the run's figures in runs/signoff.csv |
+| `make eco-build` | the channel reset ECO on release 1.1's routed database (eco/eco.mk): the patched RTL in a copy, its synthesis and equivalence with the released netlist, the flop swap, the routing of the nets that changed and the final stage, in build/eco |
+| `make handoff` | release 1.2's hand-off views in build/views: GDS, LEF, netlist, SPEF at ss, tt and ff, SDC per mode, a Liberty model per mode at ss and ff, scan chains |
+| `make release-handoff` | the same views of release 1.1 in build/views_1_1 |
+| `make check-views` | release 1.1's models against the flat block's port slacks in their mode and corner (release 1.2's run in make signoff) |
+| `make controllers-timed` | release 1.1's routed controllers simulated with SDF delays at ss and ff (release 1.2's run in make signoff) |
+| `make signoff` | rebuilds release 1.1 to GDS and runs `signoff` with signoff/eq_detector.toml, the controllers' (untimed and timed), four-state and scan shift simulations, the view check and the clock tree report on it; then builds the ECO and runs `signoff` with signoff/eq_detector_eco.toml and the four-state (patched RTL), scan shift, timed controllers', view and clock tree checks on its layout. Every check runs, and the target fails if any did. `SIGNOFF_ARGS=--record` records both runs' figures in runs/signoff.csv |
 
 build/ may be a link to a folder outside the checkout.
 

@@ -136,6 +136,12 @@ These were found while building and testing the block. Each stays listed, and it
    * - The ECO bench cannot see at the ports whether a write queued behind a waiting response has its address taken (E6), nor the host's request toggle level that decides a dropped request's effect (E1), so each E1 case runs twice, once at each toggle level.
      - low
      - open
+   * - The channel reset ECO's FIXED copy of a wire (eco/flow/wire_type.tcl) cannot reproduce a wire whose points carry the extractor's resistor numbers, since the encoder's Tcl binding takes a third point argument as an extension. A script that extracts parasitics in the session that marks wires FIXED stops on the first net with "the copy of its wire differs". Found by a trial touch-up stage (runs/scan_clk_b_followup.rst); the channel reset ECO does not extract in its sessions.
+     - low
+     - open
+   * - The ECO round's antenna repair legalizes its diodes without the conb_1 placement padding, and check_placement then stops the round (DPL-0011, DPL-0033). Seen once, on a trial of the global router with met3 kept free along the macro edges (runs/scan_clk_b_followup.rst, B6); a failed round passes the routed database on, and make signoff fails.
+     - low
+     - open
 
 Review of the changes after the RTL freeze
 ------------------------------------------

@@ -406,3 +406,43 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0
      - ECO: 1 cell changed, 1 diode, 16 nets with new wires; 502,398
      - release_1_2.rst
+   * - design B trial B2
+     - aa6efa2 (design B with a repeater on clk_axi's far trunk and clk_axi's branches balanced)
+     - tree stage to final stage on release 1.1's placement, 7 threads; sign-off slack, electrical, clocks, routing and antenna only
+     - +0.032
+     - 0
+     - +0.024
+     - none
+     - 0 router violations; DRC not run
+     - scan_clk 3.25 ns shift, 3.22 capture; 3 nets over 0.5 ns at ss (worst 0.710)
+     - scan_clk_b_followup.rst
+   * - design B trial B3
+     - aa6efa2 (B2 with the routing stage's split from 0.38 ns)
+     - routing stage to final stage on B2's tree, 7 threads; as B2
+     - +0.022
+     - 0
+     - +0.024
+     - none
+     - 0 router violations; DRC not run
+     - scan_clk 3.26 / 3.22 ns; 4 nets over 0.5 ns (worst 0.524, two clk_ch trunks)
+     - scan_clk_b_followup.rst
+   * - design B trial B4
+     - aa6efa2 (B3 with a touch-up stage after the ECO round, runs/scan_clk_b4.patch)
+     - touch-up and final stage on B3's ECO round; as B2
+     - +0.022
+     - 0
+     - +0.023
+     - none
+     - 0 router violations; DRC not run
+     - with sizing: 2 clk_ch trunks over 0.5 ns (0.523); with the touch-up's trunk repeaters: none over, clk_ch 3.39 ns, the three trees 0.69 ns apart in shift
+     - scan_clk_b_followup.rst
+   * - design B trial B6
+     - aa6efa2 (B4 with half of met3 kept free in 12 um bands along the macros' edges)
+     - global route to the ECO round on B3's tree, 14 threads; the ECO round stopped (DPL-0033)
+     - -0.154 after routing
+     - not judged
+     - +0.020 after routing
+     - not judged
+     - not run
+     - the two north-west clk_ch trunks at 437 and 399 ohms after routing (B3: 1,130)
+     - scan_clk_b_followup.rst

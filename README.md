@@ -35,6 +35,8 @@ Release 1.0 (commit 5992328, runs/release_1_0.rst) gave SIGNOFF FAIL and stays r
 
 Three designs of the scan_clk distribution, each with a run record, did not give a layout that meets every target, so the target is listed as missed in signoff/pending, and both releases keep release 1.1's trunks (4.40 to 4.44 ns). Design A moved the pin (run 609332b, runs/run_609332b.rst). Design B, one clkbuf_16 per mux at the pin driving its trunk in one stage with the trees not padded, met it at 3.27 ns on release 1.1's placement but missed setup by 0.049 ns, clk_axi's skew (0.63 ns) and the slew limit on one clk_axi trunk (runs/scan_clk_b.rst). Design C, release 1.1's trees with design B's trunks, missed it at the tree stage (runs/scan_clk_c.rst).
 
+Trials of design B that followed (runs/scan_clk_b_followup.rst, not signed off: sign-off's slack, electrical, clocks, routing and antenna checks and the clock tree report only, at other thread counts than the release's) mended its misses one cause at a time on release 1.1's placement: a repeater on clk_axi's 1.2 mm single-load trunk with clk_axi's branches balanced (skew 0.34 ns), the routing stage's clock buffer split from 0.38 ns (setup +0.022 ns, hold +0.023 ns), and a touch-up stage after the ECO round that sizes the drivers of the nets over the slew limit and routes only those nets (runs/scan_clk_b4.patch). scan_clk stayed at 3.22 to 3.26 ns in shift and capture. Two clk_ch trunks to the north-west corner, 1.39 mm with one load each, stayed at 0.51 to 0.52 ns, 350 um of each on met1 under a macro edge whose met3 long signal nets had taken; a repeater there, or met3 kept free along the macro edges, broke another target in each trial tried (B4', B5, B6).
+
 ## Targets and results
 
 "1.2" is the release 1.2 run (runs/release_1_2.rst) with the sign-off of the ECO layout (signoff/eq_detector_eco.toml) and the project's checks on it; the same run rebuilt release 1.1 and gave release 1.1's figures again. "1.1" is release 1.1's run (runs/release_1_1.rst), "1.0" release 1.0's (runs/release_1_0.rst). Other runs are named in runs/runs.rst.
@@ -56,9 +58,9 @@ Three designs of the scan_clk distribution, each with a run record, did not give
 | Slew and capacitance | Liberty and 0.5 ns | no pin over at any corner; worst SRAM address pin 0.411 ns at ss (609332b: 22 pins, worst 0.883 ns; 1.0: 236) | sign-off electrical, 1.1 and 1.2 | closed |
 | Clock edges | 150 ps at tt | no clock pin over, worst 125.5 ps | sign-off clocks, 1.1 and 1.2 | closed |
 | Port skew | within the budgets | met in every mode and corner | sign-off clocks, 1.1 and 1.2 | closed |
-| Clock insertion delay | 3.5 ns, pin to flop, in every mode | ss: clk_ch 3.25, clk_sys 3.09, clk_axi 3.08 ns; scan_clk in shift 4.40 to 4.44 ns, to the clk_axi registers in capture 4.41 ns (609332b: scan_clk 3.37 to 3.55, capture 3.45, clk_ch 3.60; design B: scan_clk 3.27; 1.0: 3.78, 4.46, 3.09, 4.40) | clock tree report, 1.1 and 1.2 final layouts | missed after three designs (scan_clk) |
-| Clock skew per domain | 0.6 ns | ss: clk_ch 0.42, clk_sys 0.47, clk_axi 0.33 ns; clk_sys with clk_axi 0.47 ns; all three under scan_clk 0.47 ns (609332b: clk_ch 0.98; design B: clk_axi 0.63) | clock tree report, 1.1 and 1.2 final layouts | closed |
-| Clock tree slew | 0.5 ns | no tree pin over, worst 0.476 ns (609332b: 3 over, worst 0.864 ns; design B: 2 over, worst 0.643 ns) | clock tree report, 1.1 and 1.2 final layouts | closed |
+| Clock insertion delay | 3.5 ns, pin to flop, in every mode | ss: clk_ch 3.25, clk_sys 3.09, clk_axi 3.08 ns; scan_clk in shift 4.40 to 4.44 ns, to the clk_axi registers in capture 4.41 ns (609332b: scan_clk 3.37 to 3.55, capture 3.45, clk_ch 3.60; design B: scan_clk 3.27; design B trials B2 to B4: scan_clk 3.22 to 3.26, clk_ch 3.25 to 3.28; 1.0: 3.78, 4.46, 3.09, 4.40) | clock tree report, 1.1 and 1.2 final layouts | missed after three designs (scan_clk) |
+| Clock skew per domain | 0.6 ns | ss: clk_ch 0.42, clk_sys 0.47, clk_axi 0.33 ns; clk_sys with clk_axi 0.47 ns; all three under scan_clk 0.47 ns (609332b: clk_ch 0.98; design B: clk_axi 0.63; trials B2 to B4: clk_axi 0.33 to 0.34, all within) | clock tree report, 1.1 and 1.2 final layouts | closed |
+| Clock tree slew | 0.5 ns | no tree pin over, worst 0.476 ns (609332b: 3 over, worst 0.864 ns; design B: 2 over, worst 0.643 ns; trials B2 to B4: 1 to 2 over, worst 0.524 ns) | clock tree report, 1.1 and 1.2 final layouts | closed |
 | Routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS clean | sign-off, 1.1 and 1.2 | closed |
 | Antennas | none | 0 nets | sign-off antenna, 1.1 and 1.2 | closed |
 | Global route overflow | none | none | global routing stage log, 1.1 | closed |
@@ -75,7 +77,7 @@ Three designs of the scan_clk distribution, each with a run record, did not give
 
 ## Open work
 
-- scan_clk's insertion, 4.40 to 4.44 ns in shift and 4.41 ns to the clk_axi registers in capture on both releases, is listed as missed after three designs. Design B met it at 3.27 ns on release 1.1's placement, and its remaining misses (setup by 0.049 ns on a corr_rw_wdata path, one clk_axi trunk's edge at 0.64 ns and clk_axi's skew at 0.63 ns) are what a next release would take up (runs/scan_clk_b.rst).
+- scan_clk's insertion, 4.40 to 4.44 ns in shift and 4.41 ns to the clk_axi registers in capture on both releases, is listed as missed after three designs. Design B met it at 3.27 ns on release 1.1's placement, and its follow-up trials (runs/scan_clk_b_followup.rst) mended every other miss but the edge at the inputs of two 1.39 mm clk_ch trunks to the north-west corner (0.51 to 0.52 ns against 0.5 ns). A next release would take design B with those changes (runs/scan_clk_b4.patch) and a fix for the two trunks into the flow and run make signoff on a clean checkout.
 - Setup at ss is met by 0.018 ns and hold at ff by 0.005 ns. The worst setup paths are the corr_table read-modify-write paths into u_table_adapt's corr_rw_wdata registers, and any change to the ECO round's edits moves them, since the round routes every net again (runs/eco_trials.rst).
 - The ECO round puts a delay cell ahead of every chain's first flop. Cells only where shift hold asks for them were written and run on copies, and are not in the release flow (runs/eco_trials.rst).
 - The channel reset ECO's router stops on one pin of an untouched reset net in every session (DRT-1231), and the script routes that net again (doc/design_review.rst, Known weaknesses).

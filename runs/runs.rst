@@ -446,3 +446,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - not run
      - the two north-west clk_ch trunks at 437 and 399 ohms after routing (B3: 1,130)
      - scan_clk_b_followup.rst
+   * - design B trial B7
+     - aa6efa2 (B6 with 6 um bands)
+     - global route to the touch-up stage on B3's tree, 14 threads; final stage not reached when recorded
+     - -0.117 after routing
+     - not judged
+     - +0.016 after routing
+     - not judged
+     - not run
+     - trunks 563 and 882 ohms after routing; after the ECO round 7 nets over 0.46 ns, one at 1.08 ns
+     - scan_clk_b_followup.rst

@@ -59,10 +59,10 @@ Summary
      - the ECO round stopped (DPL-0033)
    * - B7
      - as B6 with 6 um bands
-     - running
-     -
-     -
-     -
+     - -0.117 after routing
+     - after the ECO round 7 nets over 0.46 ns, one at 1.08 ns
+     - 
+     - not judged (final stage not reached when recorded)
 
 B2: clk_axi's trunk and branches
 --------------------------------
@@ -89,13 +89,13 @@ clk_ch_tree_top_split_13 and clk_ch_tree_top_split_23 sit beside u_occ_ch's mux 
 - B4': a clkbuf_16 halfway in the touch-up, at (94, 808) and (97, 855) um, met the slew limit (worst tree pin 0.459 ns), but the repeater stage made those registers 0.25 ns later. clk_ch came to 3.39 ns with 0.56 ns skew, and in shift the three trees spread 0.69 ns (clk_sys from 2.68 ns, clk_ch to 3.37 ns), against 0.6 ns.
 - B5: repeaters on the clk_ch trunks over 1.3 mm in the tree stage, so that the branches are balanced with them in. Three trunks qualified (one had no path off the macros), and the balancing aimed at 3.48 ns, too close to 3.5 ns; the run was stopped in routing. Taking those trunks' drivers off the root buffers and onto the mux, so that the repeater stage stands in for the root's, loaded the mux2_8 and made every clk_ch register later (3.21 to 3.67 ns on placement estimates); that run was stopped too.
 - B6: the cause rather than the symptom. The global router keeps half of met3 in a 12 um band below and above each macro (flow/load.tcl, macro_edge_bands, set in the global routing, routing and ECO stages), starting from B3's tree stage. After the routing stage the two trunks came to 437 and 399 ohms (B3: 1,130 and 1,131 ohms), but setup was -0.154 ns before the ECO round (B3: +0.030 ns); the signal nets pushed out of the bands are the likely cause, and their paths were not read. The ECO round then stopped in its first antenna round: a diode broke the placement padding of a conb_1 in u_register_file (DPL-0011, then DPL-0033 from check_placement), so B6 has no final layout. The antenna rounds' legalization honouring that padding is a weakness of the ECO round (flow/antenna.tcl), seen only here.
-- B7: as B6 with 6 um bands, which keep about four met3 tracks along each edge, room for the two wide trunks. Still running when this record was written.
+- B7: as B6 with 6 um bands, which keep about four met3 tracks along each edge, room for the two wide trunks. After the routing stage the trunks came to 563 and 882 ohms and setup to -0.117 ns (hold +0.016 ns). After the ECO round the touch-up found 7 nets over 0.46 ns: one clk_ch trunk to the north-west corner again (it took a repeater), a clk_ch trunk with no path off the macros, and u_host_interface.u_axi_slave/net1852 at 1.08 ns, which a buf_16 brought only to 0.66 ns on its old wires. The touch-up's routing and the final stage had not finished when this record was written, so B7 has no final figures; with a repeater on a north-west trunk and a net that sizing cannot mend it cannot meet every target.
 
 What the trials decided
 -----------------------
 
 - clk_axi's skew and trunk (B2), setup (B2, B3) and the signal nets that the ECO round's second pass leaves over the limit (B4's touch-up) are mended on release 1.1's placement, and scan_clk stays at 3.22 to 3.26 ns in shift and capture.
-- The two north-west clk_ch trunks are not mended without cost: a repeater made the branch 0.25 ns later and broke the shift balance (B4'), repeaters in the tree stage took clk_ch's latency to 3.48 ns (B5), and bands on met3 cost setup (B6).
+- The two north-west clk_ch trunks are not mended without cost: a repeater made the branch 0.25 ns later and broke the shift balance (B4'), repeaters in the tree stage took clk_ch's latency to 3.48 ns (B5), and bands on met3 cost setup and left other nets over the limit (B6, B7). A fix that gives those trunks met3 without added latency or displaced signal nets has not been found.
 - None of these trials ran DRC, LVS, the gate-level simulations or the project's other scripts, and each ran at a thread count of its own, so a release needs the chosen flow in the repository and make signoff on a clean checkout.
 
 Weaknesses found

@@ -35,7 +35,7 @@ Release 1.0 (commit 5992328, runs/release_1_0.rst) gave SIGNOFF FAIL and stays r
 
 Three designs of the scan_clk distribution, each with a run record, did not give a layout that meets every target, so the target is listed as missed in signoff/pending, and both releases keep release 1.1's trunks (4.40 to 4.44 ns). Design A moved the pin (run 609332b, runs/run_609332b.rst). Design B, one clkbuf_16 per mux at the pin driving its trunk in one stage with the trees not padded, met it at 3.27 ns on release 1.1's placement but missed setup by 0.049 ns, clk_axi's skew (0.63 ns) and the slew limit on one clk_axi trunk (runs/scan_clk_b.rst). Design C, release 1.1's trees with design B's trunks, missed it at the tree stage (runs/scan_clk_c.rst).
 
-Trials of design B that followed (runs/scan_clk_b_followup.rst, not signed off: sign-off's slack, electrical, clocks, routing and antenna checks and the clock tree report only, at other thread counts than the release's) mended its misses one cause at a time on release 1.1's placement: a repeater on clk_axi's 1.2 mm single-load trunk with clk_axi's branches balanced (skew 0.34 ns), the routing stage's clock buffer split from 0.38 ns (setup +0.022 ns, hold +0.023 ns), and a touch-up stage after the ECO round that sizes the drivers of the nets over the slew limit and routes only those nets (runs/scan_clk_b4.patch). scan_clk stayed at 3.22 to 3.26 ns in shift and capture. Two clk_ch trunks to the north-west corner, 1.39 mm with one load each, stayed at 0.51 to 0.52 ns, 350 um of each on met1 under a macro edge whose met3 long signal nets had taken; a repeater there, or met3 kept free along the macro edges, broke another target in each trial tried (B4', B5, B6).
+Trials of design B that followed (runs/scan_clk_b_followup.rst, not signed off: sign-off's slack, electrical, clocks, routing and antenna checks and the clock tree report only, at other thread counts than the release's) mended its misses one cause at a time on release 1.1's placement: a repeater on clk_axi's 1.2 mm single-load trunk with clk_axi's branches balanced (skew 0.34 ns), the routing stage's clock buffer split from 0.38 ns (setup +0.022 ns, hold +0.023 ns), and a touch-up stage after the ECO round that sizes the drivers of the nets over the slew limit and routes only those nets (runs/scan_clk_b4.patch). scan_clk stayed at 3.22 to 3.26 ns in shift and capture. Two clk_ch trunks to the north-west corner, 1.39 mm with one load each, stayed at 0.51 to 0.52 ns, 350 um of each on met1 under a macro edge whose met3 long signal nets had taken; a repeater there, or met3 kept free along the macro edges, broke another target in each trial tried (B4', B5, B6, B7).
 
 ## Targets and results
 

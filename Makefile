@@ -6,8 +6,9 @@ THREADS ?= 8
 export ECO_SKIP ?=
 FINAL_DB = build/flow/results/sky130hd/eq_detector/base/6_final.odb
 ECO_FAILED = build/flow/results/sky130hd/eq_detector/base/8_eco.failed
+TOUCHUP_FAILED = build/flow/results/sky130hd/eq_detector/base/8_touchup.failed
 
-.PHONY: all ci cases model-check bench controllers reset-x scan-sim synth floorplan pdn place cts grt route eco final \
+.PHONY: all ci cases model-check bench controllers reset-x scan-sim synth floorplan pdn place cts grt route eco touchup final \
         handoff release-handoff check-views controllers-timed early floorplan-check clock-report power-sources views \
         eco-build signoff clean
 
@@ -41,7 +42,7 @@ scan-sim: final
 	bash tests/scan_shift/run.sh --negative $(FINAL_DB)
 
 # FLOW STAGES
-synth floorplan pdn place cts grt route eco final views:
+synth floorplan pdn place cts grt route eco touchup final views:
 	$(FLOW) NUM_CORES=$(THREADS) $@
 
 # RELEASES
@@ -99,6 +100,7 @@ signoff: final release-handoff power-sources
 	$(RELEASE_FLOW) controllers-timed || touch $(FAILED)
 	$(RELEASE_FLOW) controllers-timed NEGATIVE=--negative || touch $(FAILED)
 	@test ! -e $(ECO_FAILED) || { cat $(ECO_FAILED); touch $(FAILED); }
+	@test ! -e $(TOUCHUP_FAILED) || { cat $(TOUCHUP_FAILED); touch $(FAILED); }
 	$(ECO_MAKE) eco-checks SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || touch $(FAILED)
 	@test ! -e $(FAILED) || { echo "make signoff: a check failed (see above)"; exit 1; }
 

@@ -91,9 +91,9 @@ These were found while building and testing the block. Each stays listed, and it
    * - rst_ch_n falling in the clk_axi cycle in which the AXI slave takes a channel answer changes the error flag that it samples asynchronously, so that response is OKAY or SLVERR at random and its register can go metastable.
      - low
      - fixed in release 1.2 by the channel reset ECO (Review of the channel reset ECO). Release 1.1 keeps it, and its bench accepts either response there
-   * - The ECO bench's resets_bridge cases make the SRAM models report a write and a read of the same row at once 511 times, against 3 in release 1.1's bench, with or without the RTL change. The cause has not been looked into.
+   * - The ECO bench's resets_bridge cases make the SRAM models report a write and a read of the same row at once 511 times, against 3 in release 1.1's bench, with or without the RTL change.
      - low
-     - open
+     - closed, no fault. Each is an increment read of u_histogram on the R port in the cycle in which the RW port writes the count of an earlier word of the same bin, and the histogram takes that count from its forwarding stages (the specification, Memories). The new channel reset cases keep the histogram counting for about 35,000 words, against 262 in release 1.1's run, and the share of such reads is much the same (about 1.5% and 1.1%), mostly in bins 244 to 255. The ECO bench's SRAM models invert the data of such a read, and resets_bridge reads back a frame counted with 16 of them (the integration notes, SRAM views)
    * - test_capture_ch and test_capture_sys reach the controllers without a synchronizer and rely on the tester rule that they change only while scan_en is high.
      - low
      - open; stated in the specification's tester timing
@@ -136,9 +136,12 @@ These were found while building and testing the block. Each stays listed, and it
    * - The ECO bench cannot see at the ports whether a write queued behind a waiting response has its address taken (E6), nor the host's request toggle level that decides a dropped request's effect (E1), so each E1 case runs twice, once at each toggle level.
      - low
      - open
-   * - The channel reset ECO's FIXED copy of a wire (eco/flow/wire_type.tcl) cannot reproduce a wire whose points carry the extractor's resistor numbers, since the encoder's Tcl binding takes a third point argument as an extension. A script that extracts parasitics in the session that marks wires FIXED stops on the first net with "the copy of its wire differs". Found by a trial touch-up stage (runs/scan_clk_b_followup.rst); the channel reset ECO does not extract in its sessions.
+   * - The FIXED copy of a wire (flow/fixed_routing.tcl, used by the routing stage's signal session, the ECO round, the touch-up stage and the channel reset ECO) cannot reproduce a wire whose points carry the extractor's resistor numbers, since the encoder's Tcl binding takes a third point argument as an extension. A script that extracts parasitics in the session that marks wires FIXED stops on the first net with "the copy of its wire differs". Found by a trial touch-up stage (runs/scan_clk_b_followup.rst).
      - low
-     - open
+     - open; every extraction of the routing stage, the touch-up stage and the clock report runs in a session of its own or after the wires are released
+   * - The global router's layer assignment does not keep the clock nets to met3 and met4: it gave the wide clk_ch trunks to the north-west corner guides on met1 and met2 along a macro edge, and the routing stage moves the wide trunks' long met1 and met2 guides up by two layers by rule (flow/route_sessions.tcl, CLOCK GUIDES). A guide moved so lies where the global router saw no room, so the signal nets around it find less met3 than their own guides assume.
+     - low
+     - open; the routing stage's signal session and sign-off routing judge the result
    * - The ECO round's antenna repair legalizes its diodes without the conb_1 placement padding, and check_placement then stops the round (DPL-0011, DPL-0033). Seen once, on a trial of the global router with met3 kept free along the macro edges (runs/scan_clk_b_followup.rst, B6); a failed round passes the routed database on, and make signoff fails.
      - low
      - open

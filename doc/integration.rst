@@ -480,6 +480,8 @@ The kit has only a typical Liberty view of sky130_sram_2kbyte_1rw1r_32x512_8 and
 
 The address and mask pins of the macros carry a 0.04 ns slew limit that no cell of the library meets. The flow reads a copy of the view without that limit, and the constraints hold all pins to 0.5 ns (the specification, Memories).
 
+In simulation the kit's models of the macros print "WARNING: Writing and reading addr0=... and addr1=... simultaneously!" whenever the R port is given the row that the RW port writes in the same cycle. The macro returns undefined data for such a read, and the block is built never to use it. The warnings come from u_histogram and from u_error_acc_0 and u_error_acc_1. In each of them a read-modify-write pipeline reads a row on the R port while the RW port writes an earlier result for that row, and the pipeline takes the count or sum from its forwarding stages, not from the read (the specification, Memories). Their number therefore grows with the words counted and with how often a metric difference repeats. No testbench run shows such a read on the tables or the capture buffer. Release 1.2's testbench replaces the kit's models with ones that return the inverted word for such a read, and every run passes with them.
+
 Open points
 -----------
 

@@ -1120,7 +1120,9 @@ Each clock pin drives a clkbuf_16 placed beside it, so that the pin's driver see
 - u_occ_sys in the channel at the column 3 to 4 gap, above the clk_sys pin.
 - u_test_mux_axi in the south band at the same x (y 114), above the clk_axi pin.
 
-The trees are built by the flow from the placed registers rather than by the tree builder, whose binary tree took seven levels of clkbuf_16 for the clk_ch registers, at 0.4 to 0.55 ns a level at the slow corner. The registers are split by recursive bisection into groups of at most 24, and further at the middle of a group's longer side while its width plus height exceeds 150 um, each with a leaf buffer at its centre, and each SRAM clock pin gets a buffer of its own beside the macro. Leaf buffers are grouped by eight under a second level, and eight top buffers beside the mux drive one trunk each to those groups. clk_ch thus has three levels below its mux. Second-level branches that arrive more than 0.3 ns early get a delay buffer. The clk_sys and clk_axi trees are delayed after their muxes to the latency of the clk_ch tree, and their functional entries to that of clk_ch, so that clk_sys and clk_axi, which are timed synchronously, and the three trees under scan_clk in shift arrive together. scan_clk reaches the three muxes at the same time through its trunks. The mux cells are sized up to mux2_8 by the flow.
+The trees are built by the flow from the placed registers rather than by the tree builder, whose binary tree took seven levels of clkbuf_16 for the clk_ch registers, at 0.4 to 0.55 ns a level at the slow corner. The registers are split by recursive bisection into groups of at most 24, and further at the middle of a group's longer side while its width plus height exceeds 150 um, each with a leaf buffer at its centre, and each SRAM clock pin gets a buffer of its own beside the macro. Leaf buffers are grouped by eight under a second level, and eight top buffers beside the mux drive one trunk each to those groups. clk_ch thus has three levels below its mux. Second-level branches that arrive more than 0.3 ns early get a delay buffer (0.2 ns for clk_axi). A top buffer of clk_sys or clk_axi that drives a single load farther than 900 um gets a clkbuf_16 repeater halfway, off the macros; clk_ch's trunks to loads beyond 1.2 mm take a wide rule instead, since its latency is close to the limit. The trees are not padded after their muxes: clk_sys and clk_axi, which are timed synchronously, meet through delay buffers on the functional input of the earlier one, ahead of its mux, where scan_clk does not pass them. The mux cells are sized up to mux2_8 by the flow.
+
+scan_clk's pin drives a clkbuf_16 beside it, which drives u_occ_ch's scan input, and two more clkbuf_16 beside the pin, on the port's net, drive the trunks to u_occ_sys (1.7 mm) and u_test_mux_axi (2.4 mm, with one repeater halfway) in one stage each. In shift scan_clk runs all three trees, which are not of one latency, so the scan inputs of the muxes are delayed on placement estimates in the tree stage, and after routing the touch-up stage puts a delay cell ahead of u_occ_sys's or u_test_mux_axi's pin buffer when the registers of its tree do not lie within the range of clk_ch's on the extraction at ss. No functional clock passes those delays.
 
 Power
 -----
@@ -1154,7 +1156,9 @@ IR drop is analysed with the supply fed only at the two ends of each met5 strap,
 Routing and repair
 ------------------
 
-The global routing stage routes the placed trees and logic. The routing stage repairs slew, capacitance and hold on the global routes, in shift as well as in func, widens the long clock trunks and routes the block in detail. The ECO round then reads the extraction of that route and repairs what it still misses: setup by sizing, slew and capacitance, the edges of SRAM inputs over 0.4 ns, and hold in func and in shift, with a delay cell ahead of the first flop of every chain. After the edits and their diodes, every signal net loses its wires and the block is routed a second time from the global routes, because incremental routing of the edits stopped on pins of cells that the round had not touched. The ECO round is therefore a repair step followed by a second full routing pass.
+The global routing stage routes the placed trees and logic. The routing stage repairs slew, capacitance and hold on the global routes, in shift as well as in func, splits and widens the long clock trunks and routes the block in detail in two sessions: the clock trunks (the clock nets with the wide rule) first, alone, with their long met1 and met2 guides moved up to met3 and met4, and then every other net with the trunks held FIXED. A report of the trunks' resistance, layers and edges at ss is written between the two. The ECO round then reads the extraction of that route and repairs what it still misses: setup by sizing, slew and capacitance, the edges of SRAM inputs over 0.4 ns, and hold in func and in shift, with a delay cell ahead of the first flop of every chain. After the edits and their diodes, every net but the clock trunks loses its wires and the block is routed a second time from the global routes, with the trunks held FIXED, because incremental routing of the edits stopped on pins of cells that the round had not touched. The ECO round is therefore a repair step followed by a second full routing pass.
+
+The touch-up stage follows. It extracts the ECO round's layout with the kit's rules at ss, balances scan_clk's trees in shift (Clock roots), sizes up within its family the driver of every net with an edge over 0.46 ns, legalizes the changed cells alone and routes only their nets and the nets over them, with every other net FIXED, in sessions of its own, as the channel reset ECO does. A net whose driver has no larger size is routed again.
 
 Scan
 ----

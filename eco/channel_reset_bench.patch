@@ -1,6 +1,26 @@
 --- a/tb/eq_detector_tb.sv
 +++ b/tb/eq_detector_tb.sv
-@@ -256,7 +256,7 @@
+@@ -1,5 +1,11 @@
+ `timescale 1ns/1ps
+ 
++// Reads that the SRAM models below answer with inverted data, because the R port
++// took the row in the cycle in which the RW port wrote it.
++package memory_collisions;
++  int unsigned reads = 0;
++endpackage
++
+ module eq_detector_tb;
+ 
+   // DESIGN CONSTANTS
+@@ -238,6 +244,7 @@
+       $display("FIGURE latency_cycles %0d", measured_latency);
+     if (errors == 0 && checks_done < 10)
+       fail($sformatf("only %0d checks ran", checks_done));
++    $display("R-port reads of a row written in the same cycle: %0d", memory_collisions::reads);
+     $display("checks passed: %0d, errors: %0d, decisions judged: %0d bits, %0d gates", checks_done, errors, bits_judged, gates_judged);
+     if (errors != 0)
+       $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+@@ -256,7 +263,7 @@
    initial begin
      #1;
      read_options();
@@ -9,7 +29,7 @@
        watchdog_ns = 3_000_000.0;
      void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
      #(watchdog_ns);
-@@ -825,6 +825,7 @@
+@@ -825,6 +832,7 @@
      real         request_time;   // address handshake
      real         response_time;  // response handshake
      int          request_edge;   // clk_axi edge of the address handshake
@@ -17,7 +37,7 @@
      int          cycles;
    } access_t;
  
-@@ -909,6 +910,7 @@
+@@ -909,6 +917,7 @@
      write_outcome.request_time = -1.0;
      write_outcome.response_time = -1.0;
      write_outcome.request_edge = -1;
@@ -25,7 +45,7 @@
      if (!write_from_edge)
        axi_drive_point();
      forever begin
-@@ -942,6 +944,7 @@
+@@ -942,6 +951,7 @@
          response_done = 1'b1;
          write_outcome.response = s_axi_bresp;
          write_outcome.response_time = $realtime + AXI_PERIOD / 2.0;
@@ -33,7 +53,7 @@
        end
        axi_drive_point();
        cycle++;
-@@ -979,6 +982,7 @@
+@@ -979,6 +989,7 @@
      read_outcome.request_time = -1.0;
      read_outcome.response_time = -1.0;
      read_outcome.request_edge = -1;
@@ -41,7 +61,7 @@
      if (!read_from_edge)
        axi_drive_point();
      forever begin
-@@ -1007,6 +1011,7 @@
+@@ -1007,6 +1018,7 @@
          read_outcome.response = s_axi_rresp;
          read_outcome.data = s_axi_rdata;
          read_outcome.response_time = $realtime + AXI_PERIOD / 2.0;
@@ -49,7 +69,7 @@
        end
        axi_drive_point();
        cycle++;
-@@ -2123,17 +2128,17 @@
+@@ -2123,17 +2135,17 @@
    logic [31:0] table_shadow [512];
    logic [31:0] step_value = STEP_RESET;
  
@@ -70,7 +90,7 @@
      fork
        begin
          if (writing)
-@@ -2144,10 +2149,7 @@
+@@ -2144,10 +2156,7 @@
        begin
          axi_drive_point();
          #(offset);
@@ -82,7 +102,7 @@
        end
      join
  
-@@ -2156,67 +2158,660 @@
+@@ -2156,71 +2165,665 @@
        return;
      end
  
@@ -798,7 +818,12 @@
    endtask
  
    task automatic test_resets_bridge();
-@@ -2235,14 +2830,22 @@
+     access_t result;
++    int      collisions_before;
+     int      write_cycles;
+     int      read_cycles;
+     int      points = (sweep_points > 0) ? sweep_points : 16;
+@@ -2235,17 +2838,35 @@
      read_cycles = result.cycles;
      $display("bridge: a channel write takes %0d clk_axi cycles and a read %0d", write_cycles, read_cycles);
      span = real'((write_cycles > read_cycles ? write_cycles : read_cycles) + 5) * AXI_PERIOD;
@@ -829,3 +854,138 @@
      write_okay(STEP_ADDRESS, STEP_RESET);
      check_channel_defaults("after the bridge sweep", 1'b0);
      measure_latency("after the bridge sweep");
++
++    // The models invert a histogram count read in the cycle in which its row is written,
++    // so a frame read back exactly shows that no such read was counted.
++    collisions_before = memory_collisions::reads;
++    histogram_check("after the bridge sweep", FRAME_LENGTH, 1'b1, 4);
++    if (memory_collisions::reads == collisions_before)
++      fail("bench: after the bridge sweep: no histogram read met a write of its row while the frame was counted");
++    else
++      $display("after the bridge sweep: %0d reads met a write of their row while the frame was counted",
++               memory_collisions::reads - collisions_before);
+   endtask
+ 
+   // RESETS ACROSS FIFO TRAFFIC
+@@ -3999,3 +4620,121 @@
+   end
+ 
+ endmodule
++
++// SRAM MACRO MODELS
++// These stand in for the kit's models of the two macros, with the same port timing: requests are
++// registered at the rising edge, a write lands at the falling edge, and read data follows the
++// falling edge by 3 ns. The macro leaves undefined an R-port read of the row that the RW port
++// writes in the same cycle, so the model returns that word inverted and counts the read.
++module sram_1rw1r_model #(
++  parameter int ADDRESS_BITS = 9
++) (
++  input  logic                    clk0,
++  input  logic                    csb0,
++  input  logic                    web0,
++  input  logic [3:0]              wmask0,
++  input  logic [ADDRESS_BITS-1:0] addr0,
++  input  logic [31:0]             din0,
++  output logic [31:0]             dout0,
++  input  logic                    clk1,
++  input  logic                    csb1,
++  input  logic [ADDRESS_BITS-1:0] addr1,
++  output logic [31:0]             dout1
++);
++
++  localparam real READ_DELAY = 3.0;
++  localparam real HOLD       = 1.0;
++
++  logic [31:0]             memory [1 << ADDRESS_BITS];
++  logic                    csb0_reg;
++  logic                    web0_reg;
++  logic [3:0]              wmask0_reg;
++  logic [ADDRESS_BITS-1:0] addr0_reg;
++  logic [31:0]             din0_reg;
++  logic                    csb1_reg;
++  logic [ADDRESS_BITS-1:0] addr1_reg;
++  logic                    collision;
++
++  // RW PORT
++  always @(posedge clk0) begin
++    csb0_reg = csb0;
++    web0_reg = web0;
++    wmask0_reg = wmask0;
++    addr0_reg = addr0;
++    din0_reg = din0;
++    #(HOLD) dout0 = 'x;
++  end
++
++  always @(negedge clk0) begin
++    if (!csb0_reg && !web0_reg)
++      for (int b = 0; b < 4; b++)
++        if (wmask0_reg[b])
++          memory[addr0_reg][8 * b +: 8] = din0_reg[8 * b +: 8];
++  end
++
++  always @(negedge clk0) begin
++    if (!csb0_reg && web0_reg)
++      dout0 <= #(READ_DELAY) memory[addr0_reg];
++  end
++
++  // R PORT
++  // The pins are compared at the edge that registers both requests.
++  always @(posedge clk1) begin
++    csb1_reg = csb1;
++    addr1_reg = addr1;
++    collision = !csb0 && !web0 && !csb1 && addr0 == addr1;
++    if (collision)
++      memory_collisions::reads++;
++    #(HOLD) dout1 = 'x;
++  end
++
++  always @(negedge clk1) begin
++    if (!csb1_reg)
++      dout1 <= #(READ_DELAY) (collision ? ~memory[addr1_reg] : memory[addr1_reg]);
++  end
++
++endmodule
++
++module sky130_sram_2kbyte_1rw1r_32x512_8 (
++`ifdef USE_POWER_PINS
++  inout  wire         vccd1,
++  inout  wire         vssd1,
++`endif
++  input  logic        clk0,
++  input  logic        csb0,
++  input  logic        web0,
++  input  logic [3:0]  wmask0,
++  input  logic [8:0]  addr0,
++  input  logic [31:0] din0,
++  output logic [31:0] dout0,
++  input  logic        clk1,
++  input  logic        csb1,
++  input  logic [8:0]  addr1,
++  output logic [31:0] dout1
++);
++
++  sram_1rw1r_model #(.ADDRESS_BITS(9)) u_model (.*);
++
++endmodule
++
++module sky130_sram_1kbyte_1rw1r_32x256_8 (
++`ifdef USE_POWER_PINS
++  inout  wire         vccd1,
++  inout  wire         vssd1,
++`endif
++  input  logic        clk0,
++  input  logic        csb0,
++  input  logic        web0,
++  input  logic [3:0]  wmask0,
++  input  logic [7:0]  addr0,
++  input  logic [31:0] din0,
++  output logic [31:0] dout0,
++  input  logic        clk1,
++  input  logic        csb1,
++  input  logic [7:0]  addr1,
++  output logic [31:0] dout1
++);
++
++  sram_1rw1r_model #(.ADDRESS_BITS(8)) u_model (.*);
++
++endmodule

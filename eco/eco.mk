@@ -19,8 +19,8 @@ ECO_FLOW    = $(FLOW) NUM_CORES=$(THREADS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(
 # RELEASE INPUTS
 # The ECO starts from the released flow's own build, which make rebuilds
 # from the frozen RTL and scripts.
-$(RELEASE_DIR)/8_eco.odb:
-	$(MAKE) eco
+$(RELEASE_DIR)/8_touchup.odb:
+	$(MAKE) touchup
 
 $(RELEASE_DIR)/6_final.odb:
 	$(MAKE) final
@@ -46,13 +46,13 @@ $(ECO_DIR)/1_2_yosys.v: $(ECO_SOURCE)/patched
 	$(ECO_FLOW) synth
 
 # ECO ROUND
-# The round starts from the routing stage's result, before fill, so that the
-# released final stage adds fill and writes DEF, netlist and GDS as for the
-# release.
-ECO_START = $(CURDIR)/$(RELEASE_DIR)/8_eco.odb
+# The round starts from the touch-up stage's result, before fill, so that
+# the released final stage adds fill and writes DEF, netlist and GDS as for
+# the release.
+ECO_START = $(CURDIR)/$(RELEASE_DIR)/8_touchup.odb
 
 eco-build: $(ECO_DIR)/6_final.gds
-$(ECO_DIR)/8_eco.odb: $(RELEASE_DIR)/8_eco.odb eco/flow/channel_reset.tcl eco/flow/wire_type.tcl $(ECO_DIR)/1_2_yosys.v
+$(ECO_DIR)/8_eco.odb: $(RELEASE_DIR)/8_touchup.odb eco/flow/channel_reset.tcl flow/fixed_routing.tcl $(ECO_DIR)/1_2_yosys.v
 	mkdir -p $(ECO_LOGS) build/eco/reports/sky130hd/eq_detector/$(ECO)
 	ECO_DIR=$(ECO_DIR) RELEASE_NETLIST=$(RELEASE_DIR)/1_2_yosys.v ECO_NETLIST=$(ECO_DIR)/1_2_yosys.v \
 	  yosys -q -l $(ECO_LOGS)/8_eco_equivalence.log -c eco/flow/equivalence.tcl
@@ -61,7 +61,7 @@ $(ECO_DIR)/8_eco.odb: $(RELEASE_DIR)/8_eco.odb eco/flow/channel_reset.tcl eco/fl
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/8_eco.odb
 	rm -rf $(ECO_VIEWS)
 	cp $(RELEASE_DIR)/scan_chains.json $(ECO_DIR)/
-	$(ECO_FLOW) tcl SCRIPT=$(CURDIR)/flow/final.tcl 2>&1 | tee $(ECO_LOGS)/9_final.log
+	FINAL_START=8_eco.odb $(ECO_FLOW) tcl SCRIPT=$(CURDIR)/flow/final.tcl 2>&1 | tee $(ECO_LOGS)/9_final.log
 
 # HAND-OFF
 # The views of the ECO layout, written by the released flow's rules. -o stops

@@ -1,7 +1,8 @@
-.PHONY: route eco final
+.PHONY: route eco touchup final
 
-$(eval $(call stamp,route,$(COMMON) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/clock_tree.tcl))
-$(eval $(call stamp,eco,$(COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/repair.tcl))
+$(eval $(call stamp,route,$(COMMON) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_sessions.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/fixed_routing.tcl))
+$(eval $(call stamp,eco,$(COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/fixed_routing.tcl))
+$(eval $(call stamp,touchup,$(COMMON) $(FLOW_DIR)/touchup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/fixed_routing.tcl))
 $(eval $(call stamp,final,$(COMMON) $(FLOW_DIR)/final.tcl))
 
 # STAGES
@@ -26,6 +27,20 @@ else
 	fi
 endif
 
+# The touch-up stage (flow/touchup.tcl) sizes the drivers of nets over the
+# slew limit that the ECO round left and balances scan_clk's trees in
+# shift, routing only the nets that it edits. One that fails passes the
+# ECO round's database on and leaves 8_touchup.failed: make signoff then
+# fails.
+TOUCHUP_FAILED = $(RESULTS_DIR)/8_touchup.failed
+touchup: $(RESULTS_DIR)/8_touchup.odb
+$(RESULTS_DIR)/8_touchup.odb: $(RESULTS_DIR)/8_eco.odb $(STAMPS)/touchup.sha256
+	rm -f $(TOUCHUP_FAILED)
+	if ! $(OPENROAD) $(FLOW_DIR)/touchup.tcl 2>&1 | tee $(LOG_DIR)/8_touchup.log; then \
+	  echo "touch-up failed (see $(LOG_DIR)/8_touchup.log): 8_touchup.odb is a copy of 8_eco.odb" | tee $(TOUCHUP_FAILED); \
+	  cp $< $@; \
+	fi
+
 final: $(RESULTS_DIR)/6_final.gds
-$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/8_eco.odb $(STAMPS)/final.sha256
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/8_touchup.odb $(STAMPS)/final.sha256
 	$(OPENROAD) $(FLOW_DIR)/final.tcl 2>&1 | tee $(LOG_DIR)/9_final.log

@@ -476,3 +476,55 @@ proc root_buffers {mux_name prefix} {
   }
   puts "CTS $mux_name: [llength $roots] root buffers for [llength $loads] loads"
 }
+
+# A tree buffer that drives a single load farther than distance um gets a
+# clkbuf_16 repeater halfway along an L-shaped path whose midpoint is not over
+# a macro. A split cannot shorten a net with one load, and the wide rule alone
+# left such a trunk of 1.2 mm at a 0.64 ns edge once routed.
+proc repeat_far_trunks {prefix distance} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set repeated 0
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} continue
+    lassign [iterm_location $output] x y
+    lassign [iterm_location [lindex $loads 0]] lx ly
+    set dx [expr {abs($lx - $x)}]
+    set dy [expr {abs($ly - $y)}]
+    set length [expr {$dx + $dy}]
+    if {$length <= $distance} continue
+    set half [expr {$length / 2.0}]
+    set sx [expr {$lx > $x ? 1 : -1}]
+    set sy [expr {$ly > $y ? 1 : -1}]
+    # Vertical leg first, then horizontal; the other way if that is over a macro.
+    set up [expr {min($half, $dy)}]
+    set candidates [list \
+      [list [expr {$x + $sx * ($half - $up)}] [expr {$y + $sy * $up}]] \
+      [list [expr {$x + $sx * min($half, $dx)}] [expr {$y + $sy * ($half - min($half, $dx))}]]]
+    set at ""
+    foreach point $candidates {
+      if {![over_macro {*}$point]} {
+        set at $point
+        break
+      }
+    }
+    if {$at eq ""} {
+      puts "CTS [$inst getName]: no place off the macros halfway to its load, no repeater"
+      continue
+    }
+    insert_buffer -load_pins [get_pins [[lindex $loads 0] getName]] -buffer_cell $::tree_cell \
+      -location $at -buffer_name [$inst getName]_repeater
+    puts "CTS [$inst getName]: repeater at [format %.0f [lindex $at 0]] [format %.0f [lindex $at 1]] on [format %.0f $length] um"
+    incr repeated
+  }
+  puts "CTS $prefix: $repeated trunks repeated"
+  return $repeated
+}

@@ -58,46 +58,51 @@ foreach controller {u_occ_ch u_occ_sys u_test_mux_axi} {
 }
 
 # SCAN CLOCK TRUNKS
-# scan_clk runs from the north pin to all three controllers, up to 2.2 mm of
-# wire, so each of its loads gets a chain of clkbuf_16 every 500 um along
-# that path.
-proc clock_chain {pin spacing prefix} {
-  set driver ""
-  foreach iterm [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  lassign [centre $driver] from_x from_y
-  lassign [centre [[sta::sta_to_db_pin [get_pins $pin]] getInst]] to_x to_y
-  set horizontal [expr {abs($from_x - $to_x)}]
-  set length [expr {$horizontal + abs($from_y - $to_y)}]
-  set stages [expr {int($length / $spacing)}]
-  for {set k 1} {$k <= $stages} {incr k} {
-    set distance [expr {$k * $length / ($stages + 1)}]
-    if {$distance <= $horizontal} {
-      set x [expr {$to_x + ($from_x > $to_x ? $distance : -$distance)}]
-      set y $to_y
-    } else {
-      set x $from_x
-      set y [expr {$to_y + ($from_y > $to_y ? 1 : -1) * ($distance - $horizontal)}]
-    }
-    insert_buffer -load_pins [get_pins $pin] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-      -location [list $x $y] -buffer_name ${prefix}${k}_
-    set pin [[new_inst ${prefix}${k}_] getName]/A
-  }
-  return $stages
-}
+# In shift and capture, scan_clk's insertion is its arrival at a mux plus
+# that tree's latency, and clk_ch's tree below its mux takes 2.3 ns of the
+# 3.5 ns at ss. The pin and the placement stay where they are, and the trunks
+# are drawn after placement in as few stages as the slew limit allows: each
+# mux gets a clkbuf_16 of its own at the pin, on the port's net, which drives
+# its trunk in one stage. The pin buffer keeps u_occ_ch's mux. A trunk longer
+# than 2 mm (u_test_mux_axi's, 2.4 mm) passed a 0.56 ns edge on a trial and
+# takes one repeater halfway.
 set pin_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
-set chain 0
-set stages 0
-foreach load [[[$pin_buffer findITerm X] getNet] getITerms] {
-  if {[$load isInputSignal]} {
-    incr stages [clock_chain [$load getName] 500.0 scan_clk_trunk${chain}_]
-    incr chain
+set port_net [[$pin_buffer findITerm A] getNet]
+set scan_net [[$pin_buffer findITerm X] getNet]
+lassign [centre $pin_buffer] pin_x pin_y
+set scan_loads [lsearch -all -inline -not -exact [lmap iterm [$scan_net getITerms] {
+  expr {[$iterm isInputSignal] ? $iterm : ""}
+}] ""]
+if {[llength $scan_loads] != 3} {
+  error "CTS scan_clk's pin buffer drives [llength $scan_loads] inputs, not the three muxes"
+}
+set trunk 0
+foreach load $scan_loads {
+  set controller [lindex [split [[$load getInst] getName] .] 0]
+  lassign [centre [$load getInst]] to_x to_y
+  set length [expr {abs($to_x - $pin_x) + abs($to_y - $pin_y)}]
+  puts "CTS scan_clk trunk to $controller: [format %.0f $length] um from the pin"
+  if {$controller eq "u_occ_ch"} continue
+  set name scan_clk_pin_buffer_$controller
+  set twin [odb::dbInst_create $block [$pin_buffer getMaster] $name]
+  $twin setLocation [expr {round(($pin_x + ($to_x > $pin_x ? 12.0 : -12.0) * [incr trunk]) * $dbu)}] \
+    [expr {round(($pin_y - 8.16) * $dbu)}]
+  $twin setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect $port_net
+  [$twin findITerm X] connect $net
+  $load disconnect
+  $load connect $net
+  if {$length > 2000.0} {
+    set half [expr {$length / 2.0}]
+    set along [expr {min($half, abs($to_x - $pin_x))}]
+    set x [expr {$pin_x + ($to_x > $pin_x ? $along : -$along)}]
+    set y [expr {$pin_y + ($to_y > $pin_y ? 1 : -1) * ($half - $along)}]
+    insert_buffer -load_pins [get_pins [$load getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+      -location [list $x $y] -buffer_name scan_clk_repeater_${controller}_
   }
 }
-puts "CTS scan_clk trunks of $stages buffers"
 
 # TREES
 set ::tree_cell sky130_fd_sc_hd__clkbuf_16
@@ -118,14 +123,16 @@ set_propagated_clock [all_clocks]
 
 # BALANCE
 # Within a tree, second-level branches more than 0.3 ns early get a delay
-# buffer. The clk_sys and clk_axi trees are then delayed after their muxes
-# to the clk_ch tree's latency, since clk_sys and clk_axi are timed
-# synchronously and scan_clk runs all three in shift, and their functional
-# entries to clk_ch's. scan_clk reaches the three muxes at the same time.
+# buffer.
 split_heavy clk_ch_tree_top 0.42 3
 split_heavy clk_sys_tree_top 0.42 3
 root_buffers u_occ_ch.u_clock_mux.u_mux clk_ch_tree
 root_buffers u_occ_sys.u_clock_mux.u_mux clk_sys_tree
+# The clk_sys and clk_axi trees are not padded, so a repeater on a trunk
+# with one far load costs no insertion that the target needs. clk_ch's tree
+# keeps its wide trunks, since its latency is close to the limit.
+repeat_far_trunks clk_sys_tree_top 900.0
+repeat_far_trunks clk_axi_tree_top 900.0
 global_connect
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
@@ -141,23 +148,42 @@ measure_detours [concat {*}[lmap mux {u_occ_ch.u_clock_mux.u_mux u_occ_sys.u_clo
   branch_sinks [$block findInst $mux]}]]
 balance_branches clk_ch_tree_level2 0.3 3
 balance_branches clk_sys_tree_level2 0.3 3
+# clk_axi's branches spread 0.23 ns on these estimates and 0.63 ns routed
+# on trial B, so they are balanced to a finer step.
+balance_branches clk_axi_tree_level2 0.2 3
 detailed_placement
 
+# clk_sys and clk_axi are timed synchronously, so the functional input of
+# the earlier of the two is delayed to the other's latest register. The
+# delay goes ahead of the mux and not after it, where scan_clk would pass it
+# as well.
 set muxes {u_occ_ch.u_clock_mux.u_mux u_occ_sys.u_clock_mux.u_mux u_test_mux_axi.u_clock_mux.u_mux}
 set tree_sinks [lmap mux $muxes {branch_sinks [$block findInst $mux]}]
 estimate_parasitics -placement
-set target [expr {[latest_arrival [lindex $tree_sinks 0]] - [mux_output_arrival u_occ_ch.u_clock_mux.u_mux]}]
-foreach mux [lrange $muxes 1 end] sinks [lrange $tree_sinks 1 end] {
-  delay_after $mux $sinks $target 0.1 6
-}
-set entry [latest_arrival [list u_occ_ch.u_clock_mux.u_mux/A0]]
-foreach mux [lrange $muxes 1 end] {
-  delay_to $mux/A0 [list $mux/A0] $entry 0.1 4
-}
-set scan_arrivals [lmap mux $muxes {latest_arrival [list $mux/A1]}]
-set scan_target [tcl::mathfunc::max {*}$scan_arrivals]
-foreach mux $muxes {
-  delay_to $mux/A1 [list $mux/A1] $scan_target 0.1 4
+lassign [lrange $muxes 1 2] sys_mux axi_mux
+lassign [lrange $tree_sinks 1 2] sys_sinks axi_sinks
+set sys_latest [latest_arrival $sys_sinks]
+set axi_latest [latest_arrival $axi_sinks]
+puts "CTS latest register: clk_sys [format %.3f $sys_latest] ns, clk_axi [format %.3f $axi_latest] ns"
+delay_to $axi_mux/A0 $axi_sinks $sys_latest 0.1 8
+delay_to $sys_mux/A0 $sys_sinks $axi_latest 0.1 8
+
+# In shift scan_clk runs all three trees, which are not of one latency. Each
+# scan input is delayed until scan_clk's arrival there plus its tree's
+# latency from the mux input meets the latest of the three. A clkbuf_4 adds
+# about 0.28 ns there. One goes in only where the input is more than 0.2 ns
+# early, because on a trial placement a step of 0.1 ns made u_occ_ch's input
+# 0.12 ns late and clk_ch's tree the latest by that much, while 0.16 ns early
+# leaves the three trees within 0.56 ns of each other.
+estimate_parasitics -placement
+set through [lmap mux $muxes sinks $tree_sinks {
+  expr {[latest_arrival $sinks] - [get_property [get_pins $mux/A0] arrival_max_rise]}
+}]
+set scan_latest [tcl::mathfunc::max {*}[lmap mux $muxes latency $through {
+  expr {[latest_arrival [list $mux/A1]] + $latency}
+}]]
+foreach mux $muxes latency $through {
+  delay_to $mux/A1 [list $mux/A1] [expr {$scan_latest - $latency}] 0.2 8
 }
 detailed_placement
 check_placement -verbose
@@ -178,6 +204,10 @@ foreach clock {clk_ch clk_sys clk_axi} mux $muxes {
   puts "CTS $clock: [llength $arrivals] sinks from [format %.3f [tcl::mathfunc::min {*}$arrivals]] to\
     [format %.3f [tcl::mathfunc::max {*}$arrivals]] ns at the slow corner,\
     [format %.3f [latest_arrival [branch_sinks [$block findInst $mux]]]] with detours"
+}
+foreach mux $muxes {
+  puts "CTS $mux: A0 at [format %.3f [get_property [get_pins $mux/A0] arrival_max_rise]] ns,\
+    A1 at [format %.3f [get_property [get_pins $mux/A1] arrival_max_rise]] ns at the slow corner"
 }
 set report $::env(REPORTS_DIR)/5_cts_timing.rpt
 report_tns > $report

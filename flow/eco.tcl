@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/antenna.tcl
 source $::env(FLOW_DIR)/repair.tcl
+source $::env(FLOW_DIR)/fixed_routing.tcl
 set ::clock_tree_built 1
 
 # The round is routed by this script in a session of its own for each
@@ -19,21 +20,21 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 # ROUTING RESOURCES
-# As in the global routing stage, for the incremental routes.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+routing_resources
 
 # DETAILED ROUTING
 # One attempt. The round must leave no more routing violations than the
 # routing stage.
+# The clock trunks keep their wires and are FIXED, as in the routing
+# stage's signal session.
 if {$routing} {
+  set kept [fix_routed_nets [clock_trunks]]
+  puts "ECO [llength $kept] clock trunks FIXED"
   set drc_report $::env(REPORTS_DIR)/8_eco_drc.rpt
   detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
   # Antennas on the new routes, as in the routing stage.
   antenna_rounds ECO $drc_report
+  release_nets $kept
   global_connect
   set violations [drt::detailed_route_num_drvs]
   set file [open $::env(REPORTS_DIR)/7_route_drc.rpt]
@@ -290,17 +291,23 @@ puts "ECO [reroute_changed $block $before] new or changed cells with the diodes,
 # Incremental routing of the round stopped on pins of cells that it had not
 # edited, and with those causes handled did not converge. Every signal net
 # loses its wires and the router routes the whole block again from the
-# guides, as in the routing stage.
+# guides, as in the routing stage. The clock trunks keep the wires of the
+# routing stage's clock session, where no edit touched their cells, and are
+# held FIXED: on trials of design B the second pass routed them with the
+# signal nets and two clk_ch trunks lost their met3 tracks.
+set trunks [clock_trunks]
 set destroyed 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+  if {[$net isSpecial] || $net in $trunks} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "ECO $destroyed nets lose their wires; the block is routed again"
+set trunks_rerouted [llength [lsearch -all -inline [lmap net $trunks {expr {[$net getWire] eq "NULL"}}] 1]]
+puts "ECO $destroyed nets lose their wires, and $trunks_rerouted clock trunks on edited cells;\
+  they are routed again"
 
 # ROUTING ATTEMPTS
 # A pin of a net that is routed again can be left without an access point

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_stage 8_eco.odb
+# The touch-up stage's database; the channel reset ECO gives its own
+# (FINAL_START).
+load_stage [expr {[info exists ::env(FINAL_START)] ? $::env(FINAL_START) : "8_touchup.odb"}]
 set_propagated_clock [all_clocks]
 
 # DECAP AND FILL

@@ -208,15 +208,18 @@ global_route -start_incremental
 # top-level clock nets still had 0.52 to 0.58 ns edges at level-2 inputs on
 # global-route estimates, and the wire-bound working build's routed trunks
 # reached 0.52 ns at a split buffer's output and 0.64 ns at a far level-2
-# input. Any tree buffer whose net has an edge over 0.42 ns here gives its
+# input. Any tree buffer whose net has an edge over the threshold here gives its
 # farther loads to a twin beside it (flow/clock_tree.tcl), which makes that
 # branch earlier by the load it sheds. A lower threshold in the tree stage
 # (0.36 ns on placement estimates, 36 buffers split) had moved the tree
 # stage's global route to a 0.59 ns detour on one branch (0.27 ns without),
-# which then set every branch's target.
+# which then set every branch's target. Routed edges came out about 12%
+# over these estimates on trials of design B (a twin ahead of the worst
+# setup path's launch register: 0.47 ns routed), so the threshold on
+# global-route estimates is 0.38 ns, where 0.42 ns left setup at -0.049 ns.
 set ::split_count [llength [$block getInsts]]
 foreach prefix {clk_ch_tree clk_sys_tree clk_axi_tree} {
-  split_round $prefix 0.42 1
+  split_round $prefix 0.38 1
 }
 # A twin with one far load can still miss the limit once routed, while its
 # estimate passes: on run 4d3e58f the twin driving clk_ch_tree_level2_18,
@@ -230,6 +233,9 @@ foreach prefix {clk_ch_tree clk_sys_tree clk_axi_tree} {
 foreach prefix {clk_ch_tree clk_sys_tree clk_axi_tree} {
   widen_far_trunks $prefix 1200.0
 }
+# The scan_clk trunks run 1.7 to 2.4 mm from the pin in one stage each, so
+# all of them take the wide rule.
+widen_far_trunks scan_clk_ 0.0
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/7_route_congestion.rpt
@@ -254,70 +260,29 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/7_grt_antennas.rpt
 
 # DETAILED ROUTING
-# Decap and fill wait for the final stage, so that diodes and ECO cells
-# still find room here.
-set drc_report $::env(REPORTS_DIR)/7_route_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-
-# ANTENNAS ON THE ROUTED WIRES
-# Routed wires broke the rule on 94 nets of the first pass that were clean at
-# global route (flow/antenna.tcl).
-antenna_rounds ROUTE $drc_report
-
-set violations [drt::detailed_route_num_drvs]
-puts "ROUTE $violations routing violations"
-set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/7_route_antennas.rpt]
-puts "ROUTE $antenna_nets nets break the antenna rules"
-
-if {![design_is_routed]} {
-  error "ROUTE unrouted nets remain"
+# Clock trunks first: a session routes the wide clock trunks alone, and the
+# next holds them FIXED while it routes every other net
+# (flow/route_sessions.tcl). On trials of design B, with all nets in one
+# session, the two 1.39 mm clk_ch trunks to the north-west corner ran
+# 350 um on met1 along u_corr_table_1's bottom edge (about 1,100 ohms,
+# edges of 0.51 to 0.52 ns at ss): the global router had put them on met1
+# and met2 there, and the signal nets held met3. Routed alone from guides
+# moved up to met3 and met4 they came to 483 and 394 ohms on trial D1.
+# Reserving met3 along every macro edge for them instead cost 0.12 to
+# 0.15 ns of setup. The global routes go to a guide file, which the signal
+# session reads back, since the clock session keeps only the clock nets'
+# guides.
+write_guides $::env(RESULTS_DIR)/7_route.guide
+save_stage 7_route_grt.odb
+source $::env(FLOW_DIR)/fixed_routing.tcl
+proc route_session {session} {
+  exec env ROUTE_SESSION=$session openroad -no_init -threads $::env(NUM_CORES) -exit \
+    $::env(FLOW_DIR)/route_sessions.tcl |& tee $::env(LOG_DIR)/7_route_$session.log >@ stdout
 }
-report_design_area
-# Repair buffers and diodes get their supply pins here.
-global_connect
-save_stage 7_route.odb
-
-# REPORTS
-# Parasitics are extracted for each corner with the kit's rules, once the
-# database is saved, since extraction drops the router's patches. The rules
-# hold no via resistance, so the cuts get the kit's figures, in ohms a cut.
-set tech [ord::get_db_tech]
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [$tech findLayer $layer] setResistance $ohms
+foreach session {clock clock_report signal} {
+  route_session $session
 }
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner rules} {slow max fast min} {
-  set rules $rules_dir/rules.openrcx.sky130A.$rules.calibre
-  if {![file exists $rules]} {
-    set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  set spef $::env(RESULTS_DIR)/7_route_$corner.spef
-  write_spef $spef
-
-  # Names in the flat layout hold slashes, which the reader must not take
-  # for hierarchy.
-  exec sed -i {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef
-}
-sta::set_path_divider |
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/7_route_$corner.spef
-}
-sta::set_path_divider /
-
-set report $::env(REPORTS_DIR)/7_route_timing.rpt
-report_tns > $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_checks -path_delay max -group_path_count 1 -format end -corner slow >> $report
-report_checks -path_delay min -group_path_count 1 -format end -corner fast >> $report
-report_checks -path_delay max -corner slow >> $report
-report_checks -path_delay min -corner fast >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts "ROUTE extracted"
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
+set ::env(ROUTE_SESSION) antenna
+edit_routing_attempts ROUTE $::env(FLOW_DIR)/route_sessions.tcl $::env(RESULTS_DIR)/7_route_edit.odb \
+  $::env(RESULTS_DIR)/7_route_locked.txt {} 0
+route_session reports

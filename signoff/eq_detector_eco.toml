@@ -53,7 +53,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "net
 layers = ["met5", "via4"]
 except = [
   "u_host_interface.u_channel_registers/error$_DFFE_PN1P_",   # sdfstp_4 becomes sdfxtp_4 in place
-  "ANTENNA_1361",                                              # diode on a net that the ECO routes
+  "eco_diode_*",                                               # the ECO's own diodes, on nets that it routes
   "FILLER_252_2597", "FILLER_252_2591", "FILLER_252_2603",     # fill beside the narrower flop
   "FILLER_266_2570", "FILLER_266_2582", "FILLER_266_2578",     # fill beside the diode
 ]

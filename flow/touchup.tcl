@@ -78,16 +78,26 @@ proc net_driver {net} {
 # estimates of its two short nets, comes nearest to it. A delay under
 # 0.05 ns is left out.
 set muxes {u_occ_ch.u_clock_mux.u_mux u_occ_sys.u_clock_mux.u_mux u_test_mux_axi.u_clock_mux.u_mux}
+set registers [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set registers [get_full_name $pin] 1
+}
 set ranges {}
 foreach mux $muxes {
-  set sinks [branch_sinks [$block findInst $mux]]
+  # The registers' clock pins of the tree, as the clock tree report counts
+  # them (the tree's nets also reach antenna diodes).
+  set sinks [lmap pin [branch_sinks [$block findInst $mux]] {
+    set full [get_full_name [get_pins $pin]]
+    expr {[dict exists $registers $full] ? $full : [continue]}
+  }]
   set arrivals [lmap pin $sinks {get_property [get_pins $pin] arrival_max_rise}]
   set through [expr {[get_property [get_pins $mux/A0] arrival_max_rise]}]
   set scan [get_property [get_pins $mux/A1] arrival_max_rise]
   set early [expr {$scan + [tcl::mathfunc::min {*}$arrivals] - $through}]
   set late [expr {$scan + [tcl::mathfunc::max {*}$arrivals] - $through}]
   lappend ranges [list $early $late]
-  puts "TOUCHUP shift $mux: scan input at [format %.3f $scan] ns, registers [format %.3f $early] to [format %.3f $late] ns"
+  puts "TOUCHUP shift $mux: scan input at [format %.3f $scan] ns, [llength $sinks] registers [format %.3f $early]\
+    to [format %.3f $late] ns"
 }
 lassign [lindex $ranges 0] ch_early ch_late
 set spread [expr {[tcl::mathfunc::max {*}[lmap range $ranges {lindex $range 1}]]

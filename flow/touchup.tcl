@@ -65,18 +65,20 @@ proc net_driver {net} {
 # In shift scan_clk runs all three trees, whose registers must lie within
 # the skew limit (0.6 ns) of each other. The tree stage balances the scan
 # inputs of the muxes on placement estimates; here the routed trees are
-# measured on the extraction. scan_clk's arrival at a mux's scan input plus
-# its tree's latency from the mux's functional input gives each tree's
-# earliest and latest register in shift (the functional constraints select
-# the functional input, and the two inputs of a mux2 differ by a few ps).
-# The clk_ch tree stays as it is, and the clk_sys or clk_axi tree whose
-# range does not sit inside clk_ch's gets a delay cell ahead of its own
-# buffer at the scan_clk pin (design B), where it delays scan_clk alone:
-# no functional clock and no other tree passes it. The delay aimed at is
-# the middle of the range that puts the tree inside clk_ch's, and the cell
-# is the one of the candidates whose added delay, measured on placement
-# estimates of its two short nets, comes nearest to it. A delay under
-# 0.05 ns is left out.
+# timed on the extraction with the shift constraints read, as the ECO
+# round reads them, and each tree's earliest and latest register is
+# scan_clk's arrival there. The clk_ch tree stays as it is, and the clk_sys
+# or clk_axi tree whose range does not sit inside clk_ch's gets a delay
+# cell ahead of its own buffer at the scan_clk pin (design B), where it
+# delays scan_clk alone: no functional clock and no other tree passes it.
+# The delay aimed at is the middle of the range that puts the tree inside
+# clk_ch's, and the cell is the one of the candidates whose added delay,
+# measured on placement estimates of its two short nets, comes nearest to
+# it. A delay under 0.05 ns is left out.
+foreach sdc {clocks environment shift scan} {
+  read_sdc $::env(CONSTRAINTS_DIR)/$sdc.sdc
+}
+set_propagated_clock [all_clocks]
 set muxes {u_occ_ch.u_clock_mux.u_mux u_occ_sys.u_clock_mux.u_mux u_test_mux_axi.u_clock_mux.u_mux}
 set registers [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -91,13 +93,11 @@ foreach mux $muxes {
     expr {[dict exists $registers $full] ? $full : [continue]}
   }]
   set arrivals [lmap pin $sinks {get_property [get_pins $pin] arrival_max_rise}]
-  set through [expr {[get_property [get_pins $mux/A0] arrival_max_rise]}]
-  set scan [get_property [get_pins $mux/A1] arrival_max_rise]
-  set early [expr {$scan + [tcl::mathfunc::min {*}$arrivals] - $through}]
-  set late [expr {$scan + [tcl::mathfunc::max {*}$arrivals] - $through}]
+  set early [tcl::mathfunc::min {*}$arrivals]
+  set late [tcl::mathfunc::max {*}$arrivals]
   lappend ranges [list $early $late]
-  puts "TOUCHUP shift $mux: scan input at [format %.3f $scan] ns, [llength $sinks] registers [format %.3f $early]\
-    to [format %.3f $late] ns"
+  puts "TOUCHUP shift $mux: scan input at [format %.3f [get_property [get_pins $mux/A1] arrival_max_rise]] ns,\
+    [llength $sinks] registers [format %.3f $early] to [format %.3f $late] ns"
 }
 lassign [lindex $ranges 0] ch_early ch_late
 set spread [expr {[tcl::mathfunc::max {*}[lmap range $ranges {lindex $range 1}]]
@@ -163,6 +163,8 @@ if {[llength $delays] > 0} {
   read_spef -corner slow $spef
   sta::set_path_divider /
 }
+read_constraints
+set_propagated_clock [all_clocks]
 
 # NETS OVER THE THRESHOLD
 set over {}

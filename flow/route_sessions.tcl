@@ -2,6 +2,8 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/antenna.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/fixed_routing.tcl
+# The port budgets of the constraints count from the propagated clocks.
+set ::clock_tree_built 1
 set_thread_count $::env(NUM_CORES)
 
 # DETAILED ROUTING SESSIONS

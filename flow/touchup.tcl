@@ -116,6 +116,9 @@ foreach mux [lrange $muxes 1 end] range [lrange $ranges 1 end] {
     lappend delays [lindex [split $mux .] 0] $wanted
   }
 }
+# Every edit of this stage goes into the incremental global routes, which
+# give the router the guides of the new and changed nets.
+global_route -start_incremental
 set delay_cells {}
 if {[llength $delays] > 0} {
   estimate_parasitics -placement
@@ -183,7 +186,6 @@ if {[llength $over] == 0 && [llength $delay_cells] == 0} {
   exit
 }
 
-global_route -start_incremental
 set changed_cells $delay_cells
 set strip {}
 foreach item $over {

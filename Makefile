@@ -45,10 +45,11 @@ scan-sim: final
 synth floorplan pdn place cts grt route eco touchup final views:
 	$(FLOW) NUM_CORES=$(THREADS) $@
 
-# RELEASES
-# Release 1.1 is the frozen flow's layout, and its views go to
-# build/views_1_1. Release 1.2 is the channel reset ECO on that layout
-# (eco/eco.mk), and make handoff writes its views to build/views.
+# LAYOUTS
+# The flow's own layout (design D here; release 1.1 at commit fb267a5) has
+# its views in build/views_1_1. The channel reset ECO on that layout
+# (eco/eco.mk; release 1.2 at commit 130036f) has its views, written by
+# make handoff, in build/views.
 RELEASE_FLOW = $(FLOW) NUM_CORES=$(THREADS) VIEWS_OUT=$(CURDIR)/build/views_1_1
 ECO_MAKE     = $(MAKE) --no-print-directory -f eco/eco.mk THREADS=$(THREADS)
 release-handoff check-views controllers-timed:

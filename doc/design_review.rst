@@ -114,7 +114,7 @@ These were found while building and testing the block. Each stays listed, and it
      - open
    * - scan_clk's insertion to the clk_axi registers in capture is 4.41 ns against 3.5 ns, and to every tree in shift 4.40 to 4.44 ns (pending list, clock_insertion).
      - medium
-     - listed as missed after three designs (K25): run 609332b met it at 3.45 ns but moved the placement, design B met it at 3.27 ns on the release placement but missed setup by 0.049 ns and clk_axi's skew and slew on one trunk, and design C missed it (runs/scan_clk_b.rst, runs/scan_clk_c.rst)
+     - listed as missed after three designs (K25): run 609332b met it at 3.45 ns but moved the placement, design B met it at 3.27 ns on the release placement but missed setup by 0.049 ns and clk_axi's skew and slew on one trunk, and design C missed it (runs/scan_clk_b.rst, runs/scan_clk_c.rst). Design D, now the flow, met it and every clock tree target on trial D1 (3.34 ns at most) and missed setup by 0.031 ns and sign-off routing by 9 violations (runs/design_d.rst); no release has been made from it
    * - The tree stage measures each sink's detour on one global route, and one large detour delays nearly every branch: with buf_16 in place of clkbuf_16 for three trunk buffers the largest detour went from 0.31 to 0.58 ns and balancing delayed 55 of 57 clk_ch branches (runs/run_609332b.rst).
      - medium
      - open
@@ -142,6 +142,15 @@ These were found while building and testing the block. Each stays listed, and it
    * - The global router's layer assignment does not keep the clock nets to met3 and met4: it gave the wide clk_ch trunks to the north-west corner guides on met1 and met2 along a macro edge, and the routing stage moves the wide trunks' long met1 and met2 guides up by two layers by rule (flow/route_sessions.tcl, CLOCK GUIDES). A guide moved so lies where the global router saw no room, so the signal nets around it find less met3 than their own guides assume.
      - low
      - open; the routing stage's signal session and sign-off routing judge the result
+   * - The router does not count a violation between a net that it holds FIXED and a net that it routes beside a shared cell's pins. On trial D1 of design D a signal-session route of clk_axi_tree shorted the held scan_clk trunk net5776 on met2 at u_test_mux_axi's mux, and two met3 spacing pairs lay beside u_occ_ch's mux; the router reported 0 violations in each session and sign-off's routing check found 9 (runs/design_d.rst).
+     - high
+     - open; design D is not released while sign-off routing fails
+   * - Antenna diodes placed while the clock trunks are held can displace a trunk, which the next session routes again with every other net fixed: on trial D1 three trunks, one from 386 to 969 ohms. The ECO round places its diodes in the session that holds the trunks, where a diode that opened a trunk would leave it open, as it did in the routing stage's first version.
+     - medium
+     - open; the routing stage places its diodes in edit sessions, the ECO round does not yet
+   * - The touch-up stage chooses the shift balance's delay cell on placement estimates: on trial D1 it measured 0.145 ns and added 0.227 ns on the final extraction, which left the three trees 0.581 ns apart in shift against 0.6 ns.
+     - medium
+     - open
    * - The ECO round's antenna repair legalizes its diodes without the conb_1 placement padding, and check_placement then stops the round (DPL-0011, DPL-0033). Seen once, on a trial of the global router with met3 kept free along the macro edges (runs/scan_clk_b_followup.rst, B6); a failed round passes the routed database on, and make signoff fails.
      - low
      - open

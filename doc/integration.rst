@@ -6,7 +6,7 @@ eq_detector is the equalizer and Viterbi detector of the read channel. It is har
 Views
 -----
 
-``make handoff`` writes the hand-off set of release 1.2, the channel reset ECO's final database, into build/views, one file per view: eq_detector.gds, .lef and .v, eq_detector_<mode>_<corner>.lib for the modes func, shift and capture at ss and ff, eq_detector_ss.spef, _tt.spef and _ff.spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing model is written in a session of its own, with one corner and one mode's constraints loaded.
+These notes describe release 1.2, the current release. Its hand-off set is written by ``make handoff`` on a clean checkout of commit 130036f; on later commits, whose flow is design D (not released), the same target writes the set of the channel reset ECO on design D's layout. ``make handoff`` writes the channel reset ECO's final database into build/views, one file per view: eq_detector.gds, .lef and .v, eq_detector_<mode>_<corner>.lib for the modes func, shift and capture at ss and ff, eq_detector_ss.spef, _tt.spef and _ff.spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing model is written in a session of its own, with one corner and one mode's constraints loaded.
 
 .. list-table::
    :header-rows: 1

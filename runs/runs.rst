@@ -456,3 +456,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - not run
      - trunks 563 and 882 ohms after routing; after the ECO round 7 nets over 0.46 ns, one at 1.08 ns
      - scan_clk_b_followup.rst
+   * - design D trial D1
+     - 6b214c9 (design B with B2, B3, the wide clock trunks routed first from guides moved up to met3 and met4, and the touch-up stage with the shift balance)
+     - tree stage to the final stage on release 1.1's placement, 8 threads; the channel reset ECO on its layout
+     - -0.031 (func and capture)
+     - not judged
+     - +0.027 at ff
+     - none
+     - not run; sign-off routing 9 violations where held trunks meet pins
+     - not judged
+     - design_d.rst

@@ -53,11 +53,9 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "net
 layers = ["met5", "via4"]
 except = [
   "u_host_interface.u_channel_registers/error$_DFFE_PN1P_",   # sdfstp_4 becomes sdfxtp_4 in place
-  "eco_diode_*",                                               # the ECO's own diodes, on nets that it routes
   "FILLER_252_2597", "FILLER_252_2591", "FILLER_252_2603",     # fill beside the narrower flop
-  "FILLER_266_2570", "FILLER_266_2582", "FILLER_266_2578",     # fill beside the diode
 ]
-reason = "The channel reset ECO takes the asynchronous set off the error flag of channel_registers. The flop stays in place under its name, as a plain scan flop of the same drive with the same D, scan and clock nets, and the reset net loses its pin. The antenna check puts one diode on a net that the ECO routes, and the final stage fills the gaps beside the narrower flop and the diode again. The router draws the wires of the flop's nets, of the nets that the diode displaces and of a net whose pin it could not reach otherwise, on met1 to met4. met5 carries only the grid."
+reason = "The channel reset ECO takes the asynchronous set off the error flag of channel_registers. The flop stays in place under its name, as a plain scan flop of the same drive with the same D, scan and clock nets, and the reset net loses its pin. The final stage fills the gaps beside the narrower flop again (fill takes the name of its row and site). The router draws the wires of the flop's nets and of the nets over it on met1 to met4; antenna diodes that an ECO session places take the name eco_diode_N, and none was needed on this layout. met5 carries only the grid."
 
 # ECO TARGETS
 [[goal]]

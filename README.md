@@ -6,7 +6,10 @@ eq_detector is the read channel core of an archival optical drive. It takes 8-bi
 
 The picture is the final layout of release 1.2 (runs/release_1_2.rst), with fill, decap, tap and diode cells left out; release 1.1's is runs/layout_release_1_1.png and release 1.0's runs/layout_final.png.
 
-## Status: release 1.2 (commit 130036f), not signed off (SIGNOFF PASS for both layouts, clock tree report open)
+## Status: release 1.2 (commit 130036f), not signed off (SIGNOFF PASS for both layouts, clock tree report open); design D in the flow, not released
+
+The flow in this checkout is design D (from commit 5c1cca4; runs/design_d.rst), not release 1.1's: `make signoff` here builds design D's layout and the channel reset ECO on it. Releases 1.1 and 1.2 are rebuilt from their own commits, fb267a5 and 130036f, with `make signoff THREADS=8` on a clean checkout (build/ empty), as their records say. Design D's trial D1 met scan_clk's insertion and every other clock tree target on release 1.1's placement, and missed setup by 0.031 ns and sign-off's routing check by 9 violations (below, scan_clk's insertion), so no release has been made from it.
+
 
 Release 1.2 is release 1.1 with the channel reset ECO, which gives a channel access in progress when rst_ch_n falls one defined AXI response (the specification, Changes against release 1.1). `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 130036f with build/ empty rebuilt release 1.1's database unchanged, built the ECO on it and ran both sign-off configurations and the project's scripts on both layouts (runs/release_1_2.rst). The sign-off command gave **SIGNOFF PASS** for both: 28 checks for release 1.1's layout, with every figure as on release 1.1, and 29 for the ECO layout with signoff/eq_detector_eco.toml. Every project script passed on both layouts except the clock tree report, whose scan_clk rows are release 1.1's (4.40 to 4.44 ns against 3.5 ns), since the ECO leaves the clock trees as they were. make signoff therefore exited with an error, release 1.2 is not signed off, and `signoff run --release` was not run. The target is listed as missed in signoff/pending.
 
@@ -35,6 +38,8 @@ Release 1.0 (commit 5992328, runs/release_1_0.rst) gave SIGNOFF FAIL and stays r
 
 Three designs of the scan_clk distribution, each with a run record, did not give a layout that meets every target, so the target is listed as missed in signoff/pending, and both releases keep release 1.1's trunks (4.40 to 4.44 ns). Design A moved the pin (run 609332b, runs/run_609332b.rst). Design B, one clkbuf_16 per mux at the pin driving its trunk in one stage with the trees not padded, met it at 3.27 ns on release 1.1's placement but missed setup by 0.049 ns, clk_axi's skew (0.63 ns) and the slew limit on one clk_axi trunk (runs/scan_clk_b.rst). Design C, release 1.1's trees with design B's trunks, missed it at the tree stage (runs/scan_clk_c.rst).
 
+Design D takes design B and those changes into the flow (runs/design_d.rst): the wide clock trunks are routed first, alone, from global routes moved up from met1 and met2 to met3 and met4, and held while every other net routes; the ECO round keeps them; a touch-up stage after the ECO round sizes the drivers of nets over 0.46 ns, balances the three trees in shift with a delay cell ahead of a scan_clk pin buffer, and routes only what it edits. Trial D1 (commit 6b214c9, 8 threads, release 1.1's placement; partial sign-off, the clock tree report and the ECO's frozen check) gave CLOCK TREE PASS: scan_clk 3.22, 3.34 and 3.20 ns at most to the three trees in shift and 3.20 ns in capture, clk_ch 3.27, clk_sys 2.75 and clk_axi 2.72 ns, skew 0.46 ns at most per domain and 0.581 ns across the trees in shift, tree slew 0.467 ns at most. The two north-west trunks came to 383 and 396 ohms (1,140 and 1,113 ohms routed first from the global router's own guides). It missed setup at ss by 0.031 ns on the corr_table read-modify-write path and left 9 violations by sign-off's routing check where held trunks meet the pins of u_test_mux_axi's and u_occ_ch's muxes, which the router, holding those trunks, did not count.
+
 Trials of design B that followed (runs/scan_clk_b_followup.rst, not signed off: sign-off's slack, electrical, clocks, routing and antenna checks and the clock tree report only, at other thread counts than the release's) mended its misses one cause at a time on release 1.1's placement: a repeater on clk_axi's 1.2 mm single-load trunk with clk_axi's branches balanced (skew 0.34 ns), the routing stage's clock buffer split from 0.38 ns (setup +0.022 ns, hold +0.023 ns), and a touch-up stage after the ECO round that sizes the drivers of the nets over the slew limit and routes only those nets (runs/scan_clk_b4.patch). scan_clk stayed at 3.22 to 3.26 ns in shift and capture. Two clk_ch trunks to the north-west corner, 1.39 mm with one load each, stayed at 0.51 to 0.52 ns, 350 um of each on met1 under a macro edge whose met3 long signal nets had taken; a repeater there, or met3 kept free along the macro edges, broke another target in each trial tried (B4', B5, B6, B7).
 
 ## Targets and results
@@ -52,16 +57,16 @@ Trials of design B that followed (runs/scan_clk_b_followup.rst, not signed off: 
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off mutants, 1.1 and 1.2 | closed |
 | Gate-level simulation | every run on both netlists | 24 of 24 on the ECO netlists, with the channel reset cases | sign-off gatesim, 1.2 | closed |
 | Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL 6 of 6, structure 7 of 7, crossings 16 of 16 | sign-off, 1.1 and 1.2 | closed |
-| Setup, func and capture at full speed (82 and 80 MHz) | 0 ns or more | +0.018 ns at ss, +2.77 tt, +3.73 ff (1.1: +0.016; 609332b: -0.058; scan_clk design B: -0.049) | sign-off slack, 1.2 | closed, thin |
+| Setup, func and capture at full speed (82 and 80 MHz) | 0 ns or more | +0.018 ns at ss, +2.77 tt, +3.73 ff (1.1: +0.016; 609332b: -0.058; scan_clk design B: -0.049; design D trial D1: -0.031) | sign-off slack, 1.2 | closed, thin |
 | Hold, func and capture | 0 ns or more | +0.005 ns at ff, +0.068 tt, +0.289 ss | sign-off slack, 1.1 and 1.2 | closed, thin |
 | Setup and hold, shift | 0 ns or more | setup +1.15 ns at ss; hold +0.065 ns at ff | sign-off slack, 1.1 and 1.2 | closed |
 | Slew and capacitance | Liberty and 0.5 ns | no pin over at any corner; worst SRAM address pin 0.411 ns at ss (609332b: 22 pins, worst 0.883 ns; 1.0: 236) | sign-off electrical, 1.1 and 1.2 | closed |
 | Clock edges | 150 ps at tt | no clock pin over, worst 125.5 ps | sign-off clocks, 1.1 and 1.2 | closed |
 | Port skew | within the budgets | met in every mode and corner | sign-off clocks, 1.1 and 1.2 | closed |
-| Clock insertion delay | 3.5 ns, pin to flop, in every mode | ss: clk_ch 3.25, clk_sys 3.09, clk_axi 3.08 ns; scan_clk in shift 4.40 to 4.44 ns, to the clk_axi registers in capture 4.41 ns (609332b: scan_clk 3.37 to 3.55, capture 3.45, clk_ch 3.60; design B: scan_clk 3.27; design B trials B2 to B4: scan_clk 3.22 to 3.26, clk_ch 3.25 to 3.28; 1.0: 3.78, 4.46, 3.09, 4.40) | clock tree report, 1.1 and 1.2 final layouts | missed after three designs (scan_clk) |
-| Clock skew per domain | 0.6 ns | ss: clk_ch 0.42, clk_sys 0.47, clk_axi 0.33 ns; clk_sys with clk_axi 0.47 ns; all three under scan_clk 0.47 ns (609332b: clk_ch 0.98; design B: clk_axi 0.63; trials B2 to B4: clk_axi 0.33 to 0.34, all within) | clock tree report, 1.1 and 1.2 final layouts | closed |
-| Clock tree slew | 0.5 ns | no tree pin over, worst 0.476 ns (609332b: 3 over, worst 0.864 ns; design B: 2 over, worst 0.643 ns; trials B2 to B4: 1 to 2 over, worst 0.524 ns) | clock tree report, 1.1 and 1.2 final layouts | closed |
-| Routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS clean | sign-off, 1.1 and 1.2 | closed |
+| Clock insertion delay | 3.5 ns, pin to flop, in every mode | ss: clk_ch 3.25, clk_sys 3.09, clk_axi 3.08 ns; scan_clk in shift 4.40 to 4.44 ns, to the clk_axi registers in capture 4.41 ns (609332b: scan_clk 3.37 to 3.55, capture 3.45, clk_ch 3.60; design B: scan_clk 3.27; design B trials B2 to B4: scan_clk 3.22 to 3.26, clk_ch 3.25 to 3.28; design D trial D1: scan_clk 3.34 in shift, 3.20 in capture, clk_ch 3.27; 1.0: 3.78, 4.46, 3.09, 4.40) | clock tree report, 1.1 and 1.2 final layouts; D1's final layout | missed on both releases (scan_clk); met on trial D1, which misses setup and routing |
+| Clock skew per domain | 0.6 ns | ss: clk_ch 0.42, clk_sys 0.47, clk_axi 0.33 ns; clk_sys with clk_axi 0.47 ns; all three under scan_clk 0.47 ns (609332b: clk_ch 0.98; design B: clk_axi 0.63; trials B2 to B4: clk_axi 0.33 to 0.34, all within; D1: clk_ch 0.46, all three in shift 0.581) | clock tree report, 1.1 and 1.2 final layouts | closed |
+| Clock tree slew | 0.5 ns | no tree pin over, worst 0.476 ns (609332b: 3 over, worst 0.864 ns; design B: 2 over, worst 0.643 ns; trials B2 to B4: 1 to 2 over, worst 0.524 ns; D1: none over, worst 0.467 ns) | clock tree report, 1.1 and 1.2 final layouts | closed |
+| Routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS clean (design D trial D1: 9 routing violations where held clock trunks meet mux pins; DRC and LVS not run) | sign-off, 1.1 and 1.2 | closed on both releases |
 | Antennas | none | 0 nets | sign-off antenna, 1.1 and 1.2 | closed |
 | Global route overflow | none | none | global routing stage log, 1.1 | closed |
 | Power | (figure only) | 124.3 mW on the workload | sign-off power, 1.1 and 1.2 | measured |
@@ -77,7 +82,8 @@ Trials of design B that followed (runs/scan_clk_b_followup.rst, not signed off: 
 
 ## Open work
 
-- scan_clk's insertion, 4.40 to 4.44 ns in shift and 4.41 ns to the clk_axi registers in capture on both releases, is listed as missed after three designs. Design B met it at 3.27 ns on release 1.1's placement, and its follow-up trials (runs/scan_clk_b_followup.rst) mended every other miss but the edge at the inputs of two 1.39 mm clk_ch trunks to the north-west corner (0.51 to 0.52 ns against 0.5 ns). A next release would take design B with those changes (runs/scan_clk_b4.patch) and a fix for the two trunks into the flow and run make signoff on a clean checkout.
+- scan_clk's insertion, 4.40 to 4.44 ns in shift and 4.41 ns to the clk_axi registers in capture on both releases, is listed as missed. Design D, now the flow, met it with every clock tree target on trial D1 (runs/design_d.rst) and missed two others: sign-off routing finds 9 violations where a held clock trunk meets a mux's pins (the router does not count a violation against a FIXED net), and setup at ss is -0.031 ns on the corr_table read-modify-write path. A release needs both mended and then make signoff on a clean checkout; the channel reset ECO's [frozen] table is the one taken on trial D1's layout and changes with the base layout.
+- The touch-up stage's shift delay is chosen on placement estimates and came out 0.08 ns longer routed; the three trees sit 0.581 ns apart in shift on trial D1.
 - Setup at ss is met by 0.018 ns and hold at ff by 0.005 ns. The worst setup paths are the corr_table read-modify-write paths into u_table_adapt's corr_rw_wdata registers, and any change to the ECO round's edits moves them, since the round routes every net again (runs/eco_trials.rst).
 - The ECO round puts a delay cell ahead of every chain's first flop. Cells only where shift hold asks for them were written and run on copies, and are not in the release flow (runs/eco_trials.rst).
 - The channel reset ECO's router stops on one pin of an untouched reset net in every session (DRT-1231), and the script routes that net again (doc/design_review.rst, Known weaknesses).
@@ -92,13 +98,13 @@ The project needs the machine's `signoff` command (the project's sign-off: only 
 |---|---|
 | `make ci` | the test command that CI runs: lock, design, bench, coverage and mutants in `signoff`, the model checks, the controllers' and four-state simulations, the flow through global placement, `signoff --early` on the placed database, and the floorplan and scan rules |
 | `make cases` | writes the bench's cases in tests/cases from the reference model |
-| `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow up to each stage; every stage saves a database in build/flow and is redone when the checksum of its scripts or inputs changes. The ECO round runs by default: it repairs the routed database and then routes every signal net again, a second full routing pass; `ECO_SKIP=reason` passes the routed database to the final stage unchanged, and so does a round that fails, which then fails `make signoff` |
-| `make eco-build` | the channel reset ECO on release 1.1's routed database (eco/eco.mk): the patched RTL in a copy, its synthesis and equivalence with the released netlist, the flop swap, the routing of the nets that changed and the final stage, in build/eco |
-| `make handoff` | release 1.2's hand-off views in build/views: GDS, LEF, netlist, SPEF at ss, tt and ff, SDC per mode, a Liberty model per mode at ss and ff, scan chains |
-| `make release-handoff` | the same views of release 1.1 in build/views_1_1 |
-| `make check-views` | release 1.1's models against the flat block's port slacks in their mode and corner (release 1.2's run in make signoff) |
-| `make controllers-timed` | release 1.1's routed controllers simulated with SDF delays at ss and ff (release 1.2's run in make signoff) |
-| `make signoff` | rebuilds release 1.1 to GDS and runs `signoff` with signoff/eq_detector.toml, the controllers' (untimed and timed), four-state and scan shift simulations, the view check and the clock tree report on it; then builds the ECO and runs `signoff` with signoff/eq_detector_eco.toml and the four-state (patched RTL), scan shift, timed controllers', view and clock tree checks on its layout. Every check runs, and the target fails if any did. `SIGNOFF_ARGS=--record` records both runs' figures in runs/signoff.csv |
+| `make place`, `make cts`, `make route`, `make eco`, `make touchup`, `make final` | the flow up to each stage; every stage saves a database in build/flow and is redone when the checksum of its scripts or inputs changes. The routing stage routes the wide clock trunks first and holds them while every other net routes. The ECO round runs by default: it repairs the routed database and then routes every net but the trunks again, a second full routing pass; `ECO_SKIP=reason` passes the routed database on unchanged, and so does a round that fails, which then fails `make signoff`. The touch-up stage sizes the drivers of nets over 0.46 ns, balances scan_clk's trees in shift and routes only what it edits; one that fails passes the ECO round's database on and fails `make signoff` |
+| `make eco-build` | the channel reset ECO on the flow's touch-up database (eco/eco.mk; release 1.2 is the same script on release 1.1's database, commit 130036f): the patched RTL in a copy, its synthesis and equivalence with the released netlist, the flop swap, the routing of the nets that changed and the final stage, in build/eco |
+| `make handoff` | the hand-off views of the channel reset ECO's layout in build/views (release 1.2's from commit 130036f): GDS, LEF, netlist, SPEF at ss, tt and ff, SDC per mode, a Liberty model per mode at ss and ff, scan chains |
+| `make release-handoff` | the same views of the flow's own layout in build/views_1_1 (release 1.1's from commit fb267a5) |
+| `make check-views` | the flow layout's models against the flat block's port slacks in their mode and corner (the ECO layout's run in make signoff) |
+| `make controllers-timed` | the flow layout's routed controllers simulated with SDF delays at ss and ff (the ECO layout's run in make signoff) |
+| `make signoff` | rebuilds the flow's layout (design D) to GDS and runs `signoff` with signoff/eq_detector.toml, the controllers' (untimed and timed), four-state and scan shift simulations, the view check and the clock tree report on it; then builds the ECO and runs `signoff` with signoff/eq_detector_eco.toml and the four-state (patched RTL), scan shift, timed controllers', view and clock tree checks on its layout. Every check runs, and the target fails if any did. `SIGNOFF_ARGS=--record` records both runs' figures in runs/signoff.csv |
 
 build/ may be a link to a folder outside the checkout.
 

@@ -87,12 +87,17 @@ On trial D1's ECO round database 6 nets were over 0.46 ns at ss (worst 0.508 ns,
 The routing violations
 ----------------------
 
-The 9 violations that sign-off's check finds lie where a held trunk meets a pin: net5776 (the scan_clk trunk into u_test_mux_axi's scan input) and clk_axi_tree (into its functional input) share a met2 track at x = 2,605.67 um, and the two met3 pairs sit beside u_occ_ch's mux where the trunks leave their drivers. The met2 short between net5776 and clk_axi_tree is already in the routing stage's database, with the same shapes in the ECO round's and the final one; net5389's met3 beside split_13's driver came with the ECO round's second pass. The router reported 0 violations in every session: it does not count a violation between a FIXED net and a net that it routes there. A plain detailed routing pass over the touch-up stage's database, with no net held, found 685 violations at its first iteration (the router's own view of a routed database, which sign-off does not share); whether such a pass mends the 9 without moving the trunks was not finished when this was recorded.
+The 9 violations that sign-off's check finds lie where a held trunk meets a pin: net5776 (the scan_clk trunk into u_test_mux_axi's scan input) and clk_axi_tree (into its functional input) share a met2 track at x = 2,605.67 um, and the two met3 pairs sit beside u_occ_ch's mux where the trunks leave their drivers. The met2 short between net5776 and clk_axi_tree is already in the routing stage's database, with the same shapes in the ECO round's and the final one; net5389's met3 beside split_13's driver came with the ECO round's second pass. The router reported 0 violations in every session: it does not count a violation between a FIXED net and a net that it routes there. A plain detailed routing pass over the touch-up stage's database, with no net held (trial E1, 8 threads), found 685 violations at its first iteration, the router's own view of a routed database, which sign-off does not share, and was stopped after its tenth iteration with 3 left: it had moved wide trunks beside u_occ_ch's mux, which then broke spacing to VSS on met1 and to another trunk on met4. Such a pass does not mend the 9 without moving the trunks.
 
 The setup miss
 --------------
 
 The worst path is the corr_table read-modify-write path that has set setup on every layout of the project (u_corr_table_1/rw_rdata[2] to u_table_adapt/corr_rw_wdata[0]): +0.002 ns after the routing stage, +0.002 ns before the ECO round, and -0.031 ns on the final layout at ss. The ECO round sizes for setup but routes every net but the trunks again, and the touch-up stage's new routes moved it too. On the routing stage's extraction the path's launch register was clocked 0.43 ns after its capture register.
+
+Trial D2: one routing session with the moved guides
+---------------------------------------------------
+
+D2 tests a routing stage with nothing held, for the routing violations above: every net in one detailed routing session from trial D1's saved database before detailed routing (7_route_grt.odb), with the wide trunks' long met1 and met2 guides moved up as in D1's clock session, and the antenna rounds in that session as in release 1.1's flow. It ran at 14 threads with runs/trial_d2_route.tcl (a trial script, not in the flow), to the routing stage only. Its first run read the other nets' guides after the trunks', and the reader replaced the trunks' guides, so no trunk was routed; the second read both from one file. The router ended with 0 violations, 64, 2 and 1 antenna nets in three rounds, and every net routed. The two north-west trunks came to 457 and 474 ohms with edges of 0.411 and 0.429 ns at ss on the stage's extraction (D1: 0.414 and 0.420 ns), the worst trunk edge was 0.464 ns (clk_ch_tree_top_split_22), and clk_ch_tree_top_split_20 ran 297 um on met1 (909 ohms). Setup was -0.008 ns and hold +0.017 ns on that extraction. Sign-off's routing check, the ECO round and the later stages were not run on it, so whether it avoids the 9 violations is not known.
 
 Weaknesses found
 ----------------

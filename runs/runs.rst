@@ -466,3 +466,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - not run; sign-off routing 9 violations where held trunks meet pins
      - not judged
      - design_d.rst
+   * - design D trial D2
+     - 6b214c9 with a trial routing script (every net in one session, the wide trunks' guides moved up, nothing held)
+     - routing stage only, from D1's database before detailed routing, 14 threads
+     - -0.008 after routing
+     - not judged
+     - +0.017 after routing
+     - none
+     - not run; router 0 violations
+     - not judged
+     - design_d.rst

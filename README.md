@@ -38,7 +38,7 @@ Release 1.0 (commit 5992328, runs/release_1_0.rst) gave SIGNOFF FAIL and stays r
 
 Three designs of the scan_clk distribution, each with a run record, did not give a layout that meets every target, so the target is listed as missed in signoff/pending, and both releases keep release 1.1's trunks (4.40 to 4.44 ns). Design A moved the pin (run 609332b, runs/run_609332b.rst). Design B, one clkbuf_16 per mux at the pin driving its trunk in one stage with the trees not padded, met it at 3.27 ns on release 1.1's placement but missed setup by 0.049 ns, clk_axi's skew (0.63 ns) and the slew limit on one clk_axi trunk (runs/scan_clk_b.rst). Design C, release 1.1's trees with design B's trunks, missed it at the tree stage (runs/scan_clk_c.rst).
 
-Design D takes design B and those changes into the flow (runs/design_d.rst): the wide clock trunks are routed first, alone, from global routes moved up from met1 and met2 to met3 and met4, and held while every other net routes; the ECO round keeps them; a touch-up stage after the ECO round sizes the drivers of nets over 0.46 ns, balances the three trees in shift with a delay cell ahead of a scan_clk pin buffer, and routes only what it edits. Trial D1 (commit 6b214c9, 8 threads, release 1.1's placement; partial sign-off, the clock tree report and the ECO's frozen check) gave CLOCK TREE PASS: scan_clk 3.22, 3.34 and 3.20 ns at most to the three trees in shift and 3.20 ns in capture, clk_ch 3.27, clk_sys 2.75 and clk_axi 2.72 ns, skew 0.46 ns at most per domain and 0.581 ns across the trees in shift, tree slew 0.467 ns at most. The two north-west trunks came to 383 and 396 ohms (1,140 and 1,113 ohms routed first from the global router's own guides). It missed setup at ss by 0.031 ns on the corr_table read-modify-write path and left 9 violations by sign-off's routing check where held trunks meet the pins of u_test_mux_axi's and u_occ_ch's muxes, which the router, holding those trunks, did not count.
+Design D takes design B and those changes into the flow (runs/design_d.rst): the wide clock trunks are routed first, alone, from global routes moved up from met1 and met2 to met3 and met4, and held while every other net routes; the ECO round keeps them; a touch-up stage after the ECO round sizes the drivers of nets over 0.46 ns, balances the three trees in shift with a delay cell ahead of a scan_clk pin buffer, and routes only what it edits. Trial D1 (commit 6b214c9, 8 threads, release 1.1's placement; partial sign-off, the clock tree report and the ECO's frozen check) gave CLOCK TREE PASS: scan_clk 3.22, 3.34 and 3.20 ns at most to the three trees in shift and 3.20 ns in capture, clk_ch 3.27, clk_sys 2.75 and clk_axi 2.72 ns, skew 0.46 ns at most per domain and 0.581 ns across the trees in shift, tree slew 0.467 ns at most. The two north-west trunks came to 383 and 396 ohms (1,140 and 1,113 ohms routed first from the global router's own guides). It missed setup at ss by 0.031 ns on the corr_table read-modify-write path and left 9 violations by sign-off's routing check where held trunks meet the pins of u_test_mux_axi's and u_occ_ch's muxes, which the router, holding those trunks, did not count. A trial of the routing stage alone with every net in one session, the trunks' guides moved up and nothing held (D2), routed the block with 0 router violations and the north-west trunks at 0.41 and 0.43 ns; it was not taken further.
 
 Trials of design B that followed (runs/scan_clk_b_followup.rst, not signed off: sign-off's slack, electrical, clocks, routing and antenna checks and the clock tree report only, at other thread counts than the release's) mended its misses one cause at a time on release 1.1's placement: a repeater on clk_axi's 1.2 mm single-load trunk with clk_axi's branches balanced (skew 0.34 ns), the routing stage's clock buffer split from 0.38 ns (setup +0.022 ns, hold +0.023 ns), and a touch-up stage after the ECO round that sizes the drivers of the nets over the slew limit and routes only those nets (runs/scan_clk_b4.patch). scan_clk stayed at 3.22 to 3.26 ns in shift and capture. Two clk_ch trunks to the north-west corner, 1.39 mm with one load each, stayed at 0.51 to 0.52 ns, 350 um of each on met1 under a macro edge whose met3 long signal nets had taken; a repeater there, or met3 kept free along the macro edges, broke another target in each trial tried (B4', B5, B6, B7).
 

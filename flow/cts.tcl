@@ -185,6 +185,77 @@ set scan_latest [tcl::mathfunc::max {*}[lmap mux $muxes latency $through {
 foreach mux $muxes latency $through {
   delay_to $mux/A1 [list $mux/A1] [expr {$scan_latest - $latency}] 0.2 8
 }
+
+# TABLE WRITE REGISTERS
+# The corr_table read-modify-write paths, from the tables' read registers
+# through u_table_adapt's update logic to its corr_rw_wdata registers, set
+# the worst setup on every layout of the block (+0.016 to -0.074 ns at ss).
+# On trial D1's final layout the read register of the worst one was clocked
+# at 3.10 ns and its corr_rw_wdata register at 2.95 ns (2.67 ns early), with
+# 3.6 ns of repeated wire on the path; the corr_rw_wdata registers write
+# the tables with over 8 ns to spare. Their leaf nets there arrived 2.95 to
+# 3.16 ns routed against 2.94 to 3.17 ns on this stage's estimates, and
+# clk_ch's latest register 3.27 ns routed against 3.29 ns here. So each leaf
+# whose corr_rw_wdata pins are more than 0.2 ns before clk_ch's latest
+# register, less 0.05 ns, gives those pins a clock buffer of their own: the
+# candidate that brings them nearest that mark without passing it, or the
+# fastest if each passes it. clk_ch's latest register and its skew stay as
+# they are.
+set ch_target [expr {[latest_arrival [lindex $tree_sinks 0]] - 0.05}]
+set write_leaves [dict create]
+foreach pin [get_pins -hierarchical {u_table_adapt*corr_rw_wdata*/CLK}] {
+  dict lappend write_leaves [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+}
+if {[dict size $write_leaves] == 0} {
+  error "CTS no corr_rw_wdata register clock pins"
+}
+set write_count 0
+dict for {leaf pins} $write_leaves {
+  estimate_parasitics -placement
+  set before [latest_arrival $pins]
+  if {$ch_target - $before < 0.2} {
+    puts "CTS corr_rw_wdata on $leaf: [llength $pins] pins at [format %.3f $before] ns, no buffer"
+    continue
+  }
+  set xs [lmap pin $pins {lindex [iterm_location [sta::sta_to_db_pin [get_pins $pin]]] 0}]
+  set ys [lmap pin $pins {lindex [iterm_location [sta::sta_to_db_pin [get_pins $pin]]] 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set name clk_ch_table_write_[incr write_count]
+  insert_buffer -load_pins [get_pins $pins] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+    -location [list $x $y] -buffer_name $name
+  # insert_buffer may add a number to the name.
+  set inst ""
+  foreach candidate [$block getInsts] {
+    if {[string match ${name}* [$candidate getName]]} {
+      set inst $candidate
+    }
+  }
+  if {$inst eq ""} {
+    error "CTS no instance named ${name}*"
+  }
+  set name [$inst getName]
+  [[$inst findITerm X] getNet] setSigType CLOCK
+  set best {}
+  set fastest {}
+  foreach master {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} {
+    replace_cell [get_cells $name] $master
+    estimate_parasitics -placement
+    set after [latest_arrival $pins]
+    if {$after <= $ch_target && ($best eq {} || $after > [lindex $best 1])} {
+      set best [list $master $after]
+    }
+    if {$fastest eq {} || $after < [lindex $fastest 1]} {
+      set fastest [list $master $after]
+    }
+  }
+  if {$best eq {}} {
+    set best $fastest
+  }
+  replace_cell [get_cells $name] [lindex $best 0]
+  puts "CTS corr_rw_wdata on $leaf: [llength $pins] pins from [format %.3f $before] to\
+    [format %.3f [lindex $best 1]] ns through $name ([lindex $best 0]), clk_ch's mark [format %.3f $ch_target] ns"
+}
 detailed_placement
 check_placement -verbose
 

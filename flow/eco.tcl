@@ -4,53 +4,51 @@ source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/fixed_routing.tcl
 set ::clock_tree_built 1
 
-# The round is routed by this script in a session of its own for each
-# attempt (ECO_ROUTE set), from the edited database. A router that has
-# stopped keeps its partial routes and markers in the session, so a second
-# detailed_route there starts from a broken state.
+set ::eco_script [file normalize [info script]]
+
+# The round's edits are routed by this script in a session of its own for
+# each attempt (ECO_ROUTE set), from the edited database, with every net
+# that the round does not edit held FIXED (flow/fixed_routing.tcl, edit
+# sessions). A router that has stopped keeps its partial routes and
+# markers in the session, so a second detailed_route there starts from a
+# broken state.
 set edited $::env(RESULTS_DIR)/8_eco_edit.odb
+set locked_list $::env(RESULTS_DIR)/8_eco_locked.txt
 set routing [info exists ::env(ECO_ROUTE)]
-if {$routing} {
-  read_db $edited
-} else {
-  load_stage 7_route.odb
-  set_propagated_clock [all_clocks]
-}
-set_thread_count $::env(NUM_CORES)
+open_edit $edited [expr {[info exists ::env(ECO_REPORT)] ? "$::env(RESULTS_DIR)/8_eco.odb" : "$::env(RESULTS_DIR)/7_route.odb"}]
 set block [ord::get_db_block]
 
-# ROUTING RESOURCES
-routing_resources
-
-# DETAILED ROUTING
-# One attempt. The round must leave no more routing violations than the
-# routing stage.
-# The clock trunks keep their wires and are FIXED, as in the routing
-# stage's signal session.
 if {$routing} {
-  set kept [fix_routed_nets [clock_trunks]]
-  puts "ECO [llength $kept] clock trunks FIXED"
-  set drc_report $::env(REPORTS_DIR)/8_eco_drc.rpt
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-  # Antennas on the new routes, as in the routing stage.
-  antenna_rounds ECO $drc_report
-  release_nets $kept
-  global_connect
-  set violations [drt::detailed_route_num_drvs]
-  set file [open $::env(REPORTS_DIR)/7_route_drc.rpt]
-  set routed_violations [regexp -all -line {^violation type:} [read $file]]
-  close $file
-  puts "ECO $violations routing violations, $routed_violations after the routing stage"
-  if {$violations > $routed_violations} {
-    error "ECO the round left $violations routing violations"
+  edit_routing_session ECO $edited $locked_list 8_eco 8_eco.odb
+}
+
+# SLACK AFTER THE ROUND
+# The round's routed database is extracted with the kit's rules at ss and
+# ff in a session of its own (ECO_REPORT set), since the extractor writes
+# into the wires, and its slack is added to the round's report, to set
+# against the final layout's.
+if {[info exists ::env(ECO_REPORT)]} {
+  set_propagated_clock [all_clocks]
+  foreach {corner rules} {slow max fast min} {
+    kit_extraction $corner $rules $::env(RESULTS_DIR)/8_eco_$corner.spef
   }
-  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/8_eco_antennas.rpt]
-  puts "ECO $antenna_nets nets break the antenna rules"
-  if {![design_is_routed]} {
-    error "ECO unrouted nets remain"
+  sta::set_path_divider |
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/8_eco_$corner.spef
   }
-  save_stage 8_eco.odb
+  sta::set_path_divider /
+  set report [open $::env(REPORTS_DIR)/8_eco.rpt a]
+  puts $report "After the round, on the kit's extraction of 8_eco.odb:"
+  puts $report "worst setup [format %.3f [sta::worst_slack -max]] ns, worst hold [format %.3f [sta::worst_slack -min]] ns"
+  close $report
+  puts "ECO after the round: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+  report_checks -path_delay max -group_path_count 1 -format end -corner slow
+  report_checks -path_delay max -corner slow
   exit
+}
+proc report_round {} {
+  exec env ECO_REPORT=1 openroad -no_init -threads $::env(NUM_CORES) -exit $::eco_script \
+    |& tee $::env(LOG_DIR)/8_eco_report.log >@ stdout
 }
 
 # PARASITICS
@@ -87,9 +85,14 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "ECO before: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns,\
   $antenna_nets antenna nets, $electrical slew and capacitance misses"
 
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $antenna_nets == 0 && $electrical == 0} {
+# The round repairs setup to a margin of 0.03 ns on the extraction: its
+# own routes, the sizing after it and the touch-up stage move the slack by
+# a few picoseconds, and nothing routes the block again after the round.
+set setup_margin 0.03
+if {$setup_slack >= $setup_margin && $hold_slack >= 0.0 && $antenna_nets == 0 && $electrical == 0} {
   puts "ECO nothing to repair"
   save_stage 8_eco.odb
+  report_round
   exit
 }
 
@@ -124,8 +127,8 @@ global_route -start_incremental
 if {$electrical > 0} {
   repair_design -slew_margin 10 -cap_margin 10
 }
-if {$setup_slack < 0.0} {
-  repair_timing -setup -setup_margin 0.0 -sequence sizeup -verbose
+if {$setup_slack < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -sequence sizeup -verbose
 }
 
 # SRAM INPUTS
@@ -261,137 +264,66 @@ proc reroute {inst} {
   }
 }
 proc reroute_changed {block before} {
-  set changed 0
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match FILLER_* $name]} continue
     if {![dict exists $before $name] || [dict get $before $name] ne [connections $inst]} {
-      incr changed
+      lappend changed $inst
       reroute $inst
     }
   }
   return $changed
 }
-puts "ECO [reroute_changed $block $before] new or changed cells"
+puts "ECO [llength [reroute_changed $block $before]] new or changed cells"
 global_route -end_incremental
 
 # ANTENNAS
 # With detailed routes as the source, one round of diodes is all that the
 # checker can judge before the nets are routed again. The round repairs only
-# the nets that break the rule.
+# the nets that break the rule. Cells stay LOCKED through the routing
+# sessions, where more diodes may go in, and the last session places them
+# again (flow/fixed_routing.tcl).
 repair_antennas sky130_fd_sc_hd__diode_2
 check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 global_connect
-puts "ECO [reroute_changed $block $before] new or changed cells with the diodes,\
-  [dict size $rerouted] nets on them"
-# FULL ROUTE
-# Incremental routing of the round stopped on pins of cells that it had not
-# edited, and with those causes handled did not converge. Every signal net
-# loses its wires and the router routes the whole block again from the
-# guides, as in the routing stage. The clock trunks keep the wires of the
-# routing stage's clock session, where no edit touched their cells, and are
-# held FIXED: on trials of design B the second pass routed them with the
-# signal nets and two clk_ch trunks lost their met3 tracks.
-set trunks [clock_trunks]
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || $net in $trunks} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# The antenna checker makes wires from the global routes of the nets that
+# have none, and leaves them in the database: on trial E0 370 nets that
+# the round had stripped kept such wires, which the routing sessions then
+# held as routed, and sign-off found them open. Every net stripped before
+# loses those wires again.
+set made 0
+foreach name [dict keys $::rerouted] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr made
   }
 }
-set trunks_rerouted [llength [lsearch -all -inline [lmap net $trunks {expr {[$net getWire] eq "NULL"}}] 1]]
-puts "ECO $destroyed nets lose their wires, and $trunks_rerouted clock trunks on edited cells;\
-  they are routed again"
+puts "ECO $made stripped nets had wires from the global routes, which are removed"
+set changed [reroute_changed $block $before]
 
-# ROUTING ATTEMPTS
-# A pin of a net that is routed again can be left without an access point
-# (DRT-1231), which stops the router. On the first pass every such pin lay
-# under the via stack where a met4 strap meets a rail, which blocks met1 and
-# met2 over the pin. The cell is then moved along its row until it clears the
-# strap, its nets and those of every cell within 5 um lose their wires, and a
-# new session routes the round again, up to four times.
-set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-proc strap_overlap {inst} {
+# EDIT ROUTING
+# The round routes only the nets on new and changed cells, and the nets on
+# li1 or met1 over or beside a changed cell's outline, as the touch-up stage
+# and the channel reset ECO do; every other net keeps its wires. A second
+# full routing pass, which the round ran before, moved the worst setup path
+# by 0.03 to 0.07 ns from what the round had measured and repaired
+# (runs/eco_trials.rst, runs/design_d.rst), and held the clock trunks FIXED
+# beside nets that it routed.
+set dbu [$block getDbUnitsPerMicron]
+set outlines [lmap inst $changed {
   set box [$inst getBBox]
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial]} continue
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "met4"
-            && [$wire xMax] > [$box xMin] && [$wire xMin] < [$box xMax]
-            && [$wire yMax] > [$box yMin] && [$wire yMin] < [$box yMax]} {
-          return [list [$wire xMin] [$wire xMax]]
-        }
-      }
-    }
-  }
-  return {}
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}
+}]
+set beside 0
+foreach net [nets_over_boxes $outlines {li1 met1} 0.3] {
+  if {[dict exists $::rerouted [$net getName]]} continue
+  dict set ::rerouted [$net getName] 1
+  odb::dbWire_destroy [$net getWire]
+  incr beside
 }
-for {set attempt 1} {1} {incr attempt} {
-  write_db $edited
-  set log $::env(LOG_DIR)/8_eco_route$attempt.log
-  puts "ECO routing attempt $attempt, log $log"
-  set failed [catch {
-    exec env ECO_ROUTE=$attempt openroad -no_init -threads $::env(NUM_CORES) -exit \
-      $::env(FLOW_DIR)/eco.tcl |& tee $log >@ stdout
-  }]
-  if {!$failed} break
-  set file [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {$pins eq {} || $attempt == 4} {
-    error "ECO routing attempt $attempt failed (see $log)"
-  }
-  set moved {}
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "ECO no instance for $pin"
-    }
-    set strap [strap_overlap $inst]
-    if {$strap ne {}} {
-      set box [$inst getBBox]
-      set site [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
-      set x [expr {[lindex $strap 1] + $site}]
-      $inst setLocation [expr {($x + $site - 1) / $site * $site}] [$box yMin]
-      lappend moved $inst
-      puts "ECO no access to $pin under a strap: the cell moves east of it"
-    } else {
-      puts "ECO no access to $pin: nets around it are routed again"
-    }
-  }
-  if {[llength $moved] > 0} {
-    foreach other [$block getInsts] {
-      if {[$other getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $other] < 0} {
-        $other setPlacementStatus LOCKED
-      }
-    }
-    detailed_placement
-    foreach other [$block getInsts] {
-      if {[$other getPlacementStatus] eq "LOCKED" && ![[$other getMaster] isBlock]} {
-        $other setPlacementStatus PLACED
-      }
-    }
-  }
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "ECO no instance for $pin"
-    }
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach
-          && [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach} {
-        reroute $other
-      }
-    }
-  }
-}
-file delete $edited
+puts "ECO [llength $changed] new or changed cells with the diodes, [dict size $::rerouted] nets to route\
+  ($beside of them over or beside a changed cell)"
+edit_routing_attempts ECO $::eco_script $edited $locked_list $locked
+report_round

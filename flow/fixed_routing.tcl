@@ -1,8 +1,6 @@
 # ROUTING WITH FIXED WIRES
-# The routing stage routes the clock nets first and holds them while the
-# signal nets route; the ECO round holds the clock nets while it routes the
-# signal nets again; the touch-up stage and the channel reset ECO route only
-# the nets that they edit. Each marks the nets that keep their wires FIXED.
+# The ECO round, the touch-up stage and the channel reset ECO route only the
+# nets that they edit, and mark the nets that keep their wires FIXED.
 
 # WIRE TYPE
 # The detailed router leaves a net alone only when its wire is FIXED, so the
@@ -99,15 +97,30 @@ proc set_wire_type {net type} {
 # NETS OVER A CELL
 # Nets with a wire on the given layers within spacing of a box, in microns.
 # A cell swapped in place has its own shapes on li1 and met1, which the wires
-# that passed over the old cell can short.
+# that passed over the old cell can short. nets_over_boxes takes a list of
+# boxes and decodes each wire once; the boxes are kept in buckets of the
+# global routing grid's size, so a segment is tested only against the boxes
+# in the buckets that it crosses.
 proc nets_over {box layers spacing} {
+  return [nets_over_boxes [list $box] $layers $spacing]
+}
+
+proc nets_over_boxes {boxes layers spacing} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
   set margin [expr {round($spacing * $dbu)}]
-  set x1 [expr {$x1 - $margin}]
-  set y1 [expr {$y1 - $margin}]
-  set x2 [expr {$x2 + $margin}]
-  set y2 [expr {$y2 + $margin}]
+  set bucket [expr {round(6.9 * $dbu)}]
+  set buckets [dict create]
+  set scaled {}
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    set box [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    lassign $box x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bucket}]} {$bx <= $x2 / $bucket} {incr bx} {
+      for {set by [expr {$y1 / $bucket}]} {$by <= $y2 / $bucket} {incr by} {
+        dict lappend buckets "$bx $by" $box
+      }
+    }
+  }
   set found {}
   set decoder [odb::dbWireDecoder]
   foreach net [[ord::get_db_block] getNets] {
@@ -115,7 +128,8 @@ proc nets_over {box layers spacing} {
     if {[$net isSpecial] || $wire eq "NULL"} continue
     $decoder begin $wire
     set previous {}
-    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set hit 0
+    while {!$hit && [set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
       if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
                     $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
         set previous {}
@@ -137,11 +151,26 @@ proc nets_over {box layers spacing} {
       }
       lassign $previous px py
       lassign $point qx qy
-      if {min($px, $qx) <= $x2 && max($px, $qx) >= $x1 && min($py, $qy) <= $y2 && max($py, $qy) >= $y1} {
-        lappend found $net
-        break
+      set sx1 [expr {min($px, $qx)}]
+      set sx2 [expr {max($px, $qx)}]
+      set sy1 [expr {min($py, $qy)}]
+      set sy2 [expr {max($py, $qy)}]
+      for {set bx [expr {$sx1 / $bucket}]} {!$hit && $bx <= $sx2 / $bucket} {incr bx} {
+        for {set by [expr {$sy1 / $bucket}]} {!$hit && $by <= $sy2 / $bucket} {incr by} {
+          if {![dict exists $buckets "$bx $by"]} continue
+          foreach box [dict get $buckets "$bx $by"] {
+            lassign $box x1 y1 x2 y2
+            if {$sx1 <= $x2 && $sx2 >= $x1 && $sy1 <= $y2 && $sy2 >= $y1} {
+              set hit 1
+              break
+            }
+          }
+        }
       }
       set previous $point
+    }
+    if {$hit} {
+      lappend found $net
     }
   }
   return $found
@@ -163,12 +192,8 @@ proc fix_routed_nets {{nets {}}} {
 }
 
 # The clock trunks: clock nets with the wide rule (the routing stage's
-# widen_far_trunks, flow/clock_tree.tcl). The routing stage routes them
-# first and holds them FIXED while the rest of the block routes, and the
-# ECO round keeps them. The other clock nets, which reach the registers'
-# pins on met1 and met2, route with the signal nets: held FIXED, they
-# blocked the signal nets' pins, and on trial D1 4,477 of the 5,775
-# violations left after the sixth iteration were shorts against them.
+# widen_far_trunks, flow/clock_tree.tcl), whose guides the routing stage
+# moves up (flow/route_sessions.tcl, CLOCK GUIDES).
 proc clock_trunks {} {
   set trunks {}
   foreach net [[ord::get_db_block] getNets] {
@@ -212,7 +237,7 @@ proc open_edit {edited start} {
 }
 
 # EDIT SESSIONS
-# An edit (the touch-up stage, the channel reset ECO) is routed in a session
+# An edit (the ECO round, the touch-up stage, the channel reset ECO) is routed in a session
 # of its own for each attempt (ECO_ROUTE set), from the edited database,
 # since a router that has stopped leaves a broken state in its session. The
 # router keeps the FIXED state for the rest of its session, so antenna
@@ -230,9 +255,20 @@ proc edit_routing_session {label edited locked_list report_stem saved} {
   }
   set kept [fix_routed_nets]
   puts "$label [llength $kept] nets keep their wires"
+  # Violations that the edited nets cannot clear against held ones stay to
+  # the last iteration, at over two minutes each on trial E0 (21 from the
+  # 6th to the 12th), so a session stops after 20 iterations and the next
+  # attempt routes their nets again (edit_routing_attempts).
   set drc_report $::env(REPORTS_DIR)/${report_stem}_drc.rpt
-  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 -droute_end_iter 20
   release_nets $kept
+  # A session that leaves violations ends here, before any diode goes in:
+  # the next attempt would hold its wires FIXED, and the router does not
+  # count a violation against a held net.
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    error "$label $violations routing violations"
+  }
 
   set antenna_nets [check_antennas]
   puts "$label antenna check: $antenna_nets nets"
@@ -289,9 +325,9 @@ proc edit_routing_session {label edited locked_list report_stem saved} {
 # The edit's sessions, from the edited database and the list of cells that
 # it locked. A pin of a net that was not touched can be left without an
 # access point (DRT-1231), which stops the router: that pin's net then loses
-# its wires too, and a new session routes the edit again. An attempt that
-# placed antenna diodes is followed by one that routes the nets they
-# displaced.
+# its wires too, and a new session routes the edit again; so do the nets of
+# the violations that a session leaves. An attempt that placed antenna
+# diodes is followed by one that routes the nets they displaced.
 # The edited database and the list of locked cells are written from this
 # session unless write is 0, where a session before has written them.
 proc edit_routing_attempts {label script edited locked_list locked {write 1}} {
@@ -324,15 +360,53 @@ proc edit_routing_attempts {label script edited locked_list locked {write 1}} {
       continue
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$pins eq {}} {
-      error "$label routing attempt $attempt failed (see $log)"
-    }
     foreach {line pin} $pins {
       set inst [$block findInst [file dirname $pin]]
       set net [[$inst findITerm [file tail $pin]] getNet]
       puts "$label $pin has no access point, [$net getName] is routed again"
       lappend strip [$net getName]
     }
+    # A session that ends with violations names their nets in its report.
+    # Where an edited net meets a held one that it cannot pass, both lose
+    # their wires and the next attempt routes them together: on trial E0
+    # the ECO round's first session stopped at 21 met1 shorts and spacing
+    # violations at pins beside held nets.
+    set violated {}
+    if {[regexp "$label \[1-9\]\\d* routing violations" $text] && [file exists $::env(REPORTS_DIR)/${stem}_drc.rpt]} {
+      set file [open $::env(REPORTS_DIR)/${stem}_drc.rpt]
+      # Names keep the backslashes of the database (table_step\[2\]).
+      foreach word [regexp -all -inline {net:\S+} [read $file]] {
+        set net [$block findNet [string range $word 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $strip [$net getName]] < 0
+            && [lsearch -exact $violated [$net getName]] < 0} {
+          lappend violated [$net getName]
+        }
+      }
+      close $file
+      puts "$label routing attempt $attempt left violations on [llength $violated] nets, routed again: $violated"
+      lappend strip {*}$violated
+    }
+    if {$pins eq {} && $violated eq {}} {
+      error "$label routing attempt $attempt failed (see $log)"
+    }
   }
   file delete $edited
+}
+
+# EXTRACTION
+# The kit's rules for one corner (max at ss, min at ff), written to a SPEF
+# file. The rules hold no via resistance, so the cuts get the kit's figures,
+# in ohms a cut.
+proc kit_extraction {corner rules spef} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  # Names in the flat layout hold slashes, which the reader must not take
+  # for hierarchy.
+  exec sed -i {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef
 }

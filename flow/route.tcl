@@ -260,29 +260,23 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/7_grt_antennas.rpt
 
 # DETAILED ROUTING
-# Clock trunks first: a session routes the wide clock trunks alone, and the
-# next holds them FIXED while it routes every other net
-# (flow/route_sessions.tcl). On trials of design B, with all nets in one
-# session, the two 1.39 mm clk_ch trunks to the north-west corner ran
-# 350 um on met1 along u_corr_table_1's bottom edge (about 1,100 ohms,
-# edges of 0.51 to 0.52 ns at ss): the global router had put them on met1
-# and met2 there, and the signal nets held met3. Routed alone from guides
-# moved up to met3 and met4 they came to 483 and 394 ohms on trial D1.
-# Reserving met3 along every macro edge for them instead cost 0.12 to
-# 0.15 ns of setup. The global routes go to a guide file, which the signal
-# session reads back, since the clock session keeps only the clock nets'
-# guides.
+# Every net routes in one session, with the wide trunks' long met1 and met2
+# guides moved up (flow/route_sessions.tcl, CLOCK GUIDES). On trials of
+# design B, with the global router's own guides, the two 1.39 mm clk_ch
+# trunks to the north-west corner ran 350 um on met1 along
+# u_corr_table_1's bottom edge (about 1,100 ohms, edges of 0.51 to 0.52 ns
+# at ss). Reserving met3 along every macro edge for them instead cost 0.12
+# to 0.15 ns of setup. Routing the trunks first and holding them while the
+# other nets routed (trial D1) hid 9 violations from the router; one
+# session from the moved guides (trial D2) routed them at 457 and 474 ohms
+# with 0 violations. The global routes go to a guide file, which the
+# routing session merges with the moved trunk guides.
 write_guides $::env(RESULTS_DIR)/7_route.guide
 save_stage 7_route_grt.odb
-source $::env(FLOW_DIR)/fixed_routing.tcl
 proc route_session {session} {
   exec env ROUTE_SESSION=$session openroad -no_init -threads $::env(NUM_CORES) -exit \
     $::env(FLOW_DIR)/route_sessions.tcl |& tee $::env(LOG_DIR)/7_route_$session.log >@ stdout
 }
-foreach session {clock clock_report signal} {
+foreach session {route clock_report reports} {
   route_session $session
 }
-set ::env(ROUTE_SESSION) antenna
-edit_routing_attempts ROUTE $::env(FLOW_DIR)/route_sessions.tcl $::env(RESULTS_DIR)/7_route_edit.odb \
-  $::env(RESULTS_DIR)/7_route_locked.txt {} 0
-route_session reports

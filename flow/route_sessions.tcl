@@ -10,50 +10,39 @@ set_thread_count $::env(NUM_CORES)
 # The routing stage (flow/route.tcl) saves its repaired, globally routed
 # database and its guides, and runs each of these in a session of its own
 # (ROUTE_SESSION): the router keeps its state for the rest of a session.
-#   clock         the clock trunks alone (flow/fixed_routing.tcl,
-#                 clock_trunks), from their guides; every other net loses
-#                 its guides in this session
+#   route         every net in one detailed routing session, from the
+#                 global routes with the wide clock trunks' long met1 and
+#                 met2 guides moved up (CLOCK GUIDES); nothing is held, so
+#                 the router counts every violation; antenna diodes in the
+#                 same session; the stage's database
 #   clock_report  the trunks' resistance, layers and edges on the kit's
-#                 extraction at ss, before any other net is routed
-#   signal        every other net, with the trunks FIXED; antenna diodes;
-#                 the stage's checks, database and reports
+#                 extraction at ss
+#   reports       the stage's extraction and timing reports
 set session $::env(ROUTE_SESSION)
 set guides $::env(RESULTS_DIR)/7_route.guide
-
-proc kit_extraction {corner rules spef} {
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
-  # Names in the flat layout hold slashes, which the reader must not take
-  # for hierarchy.
-  exec sed -i {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef
-}
 
 # CLOCK GUIDES
 # The global router keeps no layer range for the clock nets in its layer
 # assignment: on trial D1 the two 1.39 mm clk_ch trunks to the north-west
 # corner had guides of 350 um on met1 and 150 um on met2 along
 # u_corr_table_1's bottom edge, where met3 was full on its estimates, and
-# routed alone they still took met1 there (about 1,130 ohms). The wide
+# routed from them they took met1 there (about 1,130 ohms). The wide
 # trunks' guides that run along more than one cell of the global grid on
 # met1 or met2 are moved two layers up, to met3 or met4 in the same
 # direction, with a guide on every layer between at both ends, so that the
-# trunk keeps its connections. Only the trunks' guides are kept in
-# this session, and the router routes them alone.
-proc clock_guides {clocks file_name} {
+# trunk keeps its connections. read_guides replaces every net's guides, so
+# the moved guides and the other nets' guides, as the stage wrote them, go
+# into one file, which is read back and counted.
+proc clock_guides {clocks stage_guides file_name} {
   set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
   set cell [expr {round(6.9 * [$block getDbUnitsPerMicron])}]
   set order {li1 met1 met2 met3 met4 met5}
   set file [open $file_name w]
   set written 0
   set moved 0
+  set names [dict create]
   foreach net $clocks {
+    dict set names [$net getName] 1
     set guides {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
@@ -82,7 +71,9 @@ proc clock_guides {clocks file_name} {
       }
       incr moved
     }
-    if {[llength $guides] == 0} continue
+    if {[llength $guides] == 0} {
+      error "ROUTE clock trunk [$net getName] has no guides"
+    }
     puts $file [$net getName]
     puts $file "("
     foreach guide [lsort -unique $guides] {
@@ -91,40 +82,69 @@ proc clock_guides {clocks file_name} {
     }
     puts $file ")"
   }
+  # The other nets' guides as the stage wrote them: a line with one word
+  # outside the brackets names the net whose guides follow.
+  set in [open $stage_guides]
+  set skip 0
+  set others 0
+  while {[gets $in line] >= 0} {
+    if {$line ne "(" && $line ne ")" && [llength $line] == 1} {
+      set skip [dict exists $names $line]
+    } elseif {!$skip && [llength $line] == 5} {
+      incr others
+    }
+    if {!$skip} {
+      puts $file $line
+    }
+  }
+  close $in
   close $file
   foreach net [$block getNets] {
     $net clearGuides
   }
   read_guides $file_name
   set read 0
-  foreach net $clocks {
-    incr read [llength [$net getGuides]]
+  set read_others 0
+  foreach net [$block getNets] {
+    if {[dict exists $names [$net getName]]} {
+      incr read [llength [$net getGuides]]
+    } else {
+      incr read_others [llength [$net getGuides]]
+    }
   }
-  puts "ROUTE clock guides: $moved long met1 or met2 guides of wide trunks moved up, $written guides written, $read read"
-  if {$read != $written} {
-    error "ROUTE the clock guides read back ($read) are not those written ($written)"
+  puts "ROUTE clock guides: $moved long met1 or met2 guides of [llength $clocks] wide trunks moved up,\
+    $written trunk guides written and $read read, $others other guides written and $read_others read"
+  if {$read != $written || $read_others != $others} {
+    error "ROUTE the guides read back ($read, $read_others) are not those written ($written, $others)"
   }
 }
 
-if {$session eq "clock"} {
+# ROUTE SESSION
+# On trial D1 the trunks were routed alone first and held FIXED while the
+# other nets routed: the router counted no violation against a held net,
+# and sign-off's routing check found 9 where held trunks met the muxes'
+# pins. Trial D2 routed every net in one session from these guides, with
+# nothing held, and left 0 violations (runs/design_d.rst). Antenna diodes
+# follow in the same session (flow/antenna.tcl), since no wire is FIXED.
+if {$session eq "route"} {
   load_stage 7_route_grt.odb
+  set_propagated_clock [all_clocks]
   set block [ord::get_db_block]
-  set clocks [clock_trunks]
-  clock_guides $clocks $::env(RESULTS_DIR)/7_route_clock.guide
-  puts "ROUTE clock session: [llength $clocks] clock trunks"
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_route_clock_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set trunks [clock_trunks]
+  clock_guides $trunks $guides $::env(RESULTS_DIR)/7_route_moved.guide
+  set drc_report $::env(REPORTS_DIR)/7_route_drc.rpt
+  detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+  antenna_rounds ROUTE $drc_report
+  global_connect
   set violations [drt::detailed_route_num_drvs]
-  set open {}
-  foreach net $clocks {
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend open [$net getName]
-    }
+  set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/7_route_antennas.rpt]
+  puts "ROUTE $violations routing violations, $antenna_nets nets break the antenna rules"
+  if {![design_is_routed]} {
+    error "ROUTE unrouted nets remain"
   }
-  puts "ROUTE clock session: $violations routing violations, [llength $open] trunks without wires $open"
-  if {$violations > 0 || [llength $open] > 0} {
-    error "ROUTE the clock session left $violations violations and [llength $open] trunks open"
-  }
-  save_stage 7_route_clock.odb
+  # Violations left here are counted again by sign-off's routing check; the
+  # ECO round and the touch-up stage route only what they edit.
+  save_stage 7_route.odb
   exit
 }
 
@@ -185,7 +205,7 @@ proc spef_resistance {spef} {
 }
 
 if {$session eq "clock_report"} {
-  load_stage 7_route_clock.odb
+  load_stage 7_route.odb
   set_propagated_clock [all_clocks]
   set spef $::env(RESULTS_DIR)/7_route_clock_slow.spef
   kit_extraction slow max $spef
@@ -195,8 +215,7 @@ if {$session eq "clock_report"} {
   set ohms [spef_resistance $spef]
   set report $::env(REPORTS_DIR)/7_route_clock.rpt
   set file [open $report w]
-  puts $file "Clock trunks after the clock session, before any other net: the kit's extraction at ss"
-  puts $file "(no other net routed yet, so no coupling to them)."
+  puts $file "Clock trunks after the routing stage: the kit's extraction at ss"
   puts $file [format "%-44s %9s %8s  %s" net ohms edge_ns "um by layer"]
   set worst 0.0
   set over 0
@@ -214,49 +233,6 @@ if {$session eq "clock_report"} {
   close $file
   puts "ROUTE clock report $report: worst trunk edge [format %.3f $worst] ns at ss, $over trunks over 0.46 ns"
   exit
-}
-
-if {$session eq "signal"} {
-  load_stage 7_route_clock.odb
-  set_propagated_clock [all_clocks]
-  set block [ord::get_db_block]
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-  read_guides $guides
-  set kept [fix_routed_nets [clock_trunks]]
-  puts "ROUTE signal session: [llength $kept] clock trunks FIXED"
-  # Decap and fill wait for the final stage, so that diodes and ECO cells
-  # still find room here.
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_route_signal_drc.rpt -drc_report_iter_step 5 -verbose 1
-  release_nets $kept
-  puts "ROUTE signal session: [drt::detailed_route_num_drvs] routing violations"
-  # Every cell is LOCKED while the antenna sessions place diodes, since the
-  # legalizer inside repair_antennas otherwise moves routed cells away from
-  # their wires; the last session places them again.
-  set file [open $::env(RESULTS_DIR)/7_route_locked.txt w]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      puts $file [$inst getName]
-    }
-  }
-  close $file
-  write_db $::env(RESULTS_DIR)/7_route_edit.odb
-  exit
-}
-
-# ANTENNAS ON THE ROUTED WIRES
-# Routed wires broke the rule on 94 nets of the first pass that were clean at
-# global route. The router keeps the FIXED state of the trunks for the rest
-# of its session, so a trunk that a diode opens is not routed again there
-# (on trial D1 one was left open). Diodes are therefore placed and routed
-# in edit sessions (flow/fixed_routing.tcl), each with every routed net
-# FIXED, until no net breaks the rule; the last saves the stage.
-if {$session eq "antenna"} {
-  open_edit $::env(RESULTS_DIR)/7_route_edit.odb {}
-  edit_routing_session ROUTE $::env(RESULTS_DIR)/7_route_edit.odb $::env(RESULTS_DIR)/7_route_locked.txt \
-    7_route 7_route.odb
 }
 
 if {$session ne "reports"} {

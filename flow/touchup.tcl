@@ -6,8 +6,8 @@ set ::clock_tree_built 1
 set ::touchup_script [file normalize [info script]]
 
 # TOUCH-UP
-# The ECO round routes every signal net again, and on trials of the tree
-# stage that left a few pins over the slew limit at ss on sign-off's
+# The ECO round judges its new nets on estimates, and on trials of the tree
+# stage its routing left a few pins over the slew limit at ss on sign-off's
 # extraction (0.505 to 0.71 ns). This stage mends them on the routed
 # database: it extracts the layout with the kit's rules, sizes up the
 # driver of every net over the threshold within its family, legalizes the
@@ -33,14 +33,7 @@ if {$routing} {
 # wire cannot reproduce.
 set spef $::env(RESULTS_DIR)/8_touchup_slow.spef
 if {[info exists ::env(TOUCHUP_EXTRACT)]} {
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-  write_spef $spef
-  exec sed -i {0,/^\*DIVIDER \//s//*DIVIDER |/} $spef
+  kit_extraction slow max $spef
   exit
 }
 exec env TOUCHUP_EXTRACT=1 openroad -no_init -threads $::env(NUM_CORES) -exit $::touchup_script \
@@ -72,9 +65,14 @@ proc net_driver {net} {
 # cell ahead of its own buffer at the scan_clk pin (design B), where it
 # delays scan_clk alone: no functional clock and no other tree passes it.
 # The delay aimed at is the middle of the range that puts the tree inside
-# clk_ch's, and the cell is the one of the candidates whose added delay,
-# measured on placement estimates of its two short nets, comes nearest to
-# it. A delay under 0.05 ns is left out.
+# clk_ch's, and the cell is the one of the candidates whose added delay
+# comes nearest to it. The added delay is measured with the extraction read
+# again after the cell goes in, so that the pin buffer's trunk keeps its
+# routed wires and the cell's two new nets (a few microns each) have none:
+# on trial D1 it was measured on placement estimates of every net, where a
+# clkbuf_1 gave 0.145 ns, and it gave 0.227 ns routed, since the pin
+# buffer behind it drives an 870 ohm trunk whose delay follows its input
+# slew. A delay under 0.05 ns is left out.
 foreach sdc {clocks environment shift scan} {
   read_sdc $::env(CONSTRAINTS_DIR)/$sdc.sdc
 }
@@ -121,7 +119,6 @@ foreach mux [lrange $muxes 1 end] range [lrange $ranges 1 end] {
 global_route -start_incremental
 set delay_cells {}
 if {[llength $delays] > 0} {
-  estimate_parasitics -placement
   set candidates {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__dlygate4sd1_1
                   sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__clkdlybuf4s25_1
                   sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
@@ -148,6 +145,9 @@ if {[llength $delays] > 0} {
       error "TOUCHUP no instance named ${name}*"
     }
     [[$cell findITerm X] getNet] setSigType CLOCK
+    sta::set_path_divider |
+    read_spef -corner slow $spef
+    sta::set_path_divider /
     set best ""
     foreach master $candidates {
       replace_cell [get_cells [$cell getName]] $master

@@ -1,4 +1,5 @@
-# Trial D2: one detailed routing session for every net, nothing held, with the
+# Trial D2 (run with the flow of commit fd0bc92, whose flow/route_sessions.tcl
+# holds the procs that this script takes from it): one detailed routing session for every net, nothing held, with the
 # wide trunks' long met1 and met2 guides moved up to met3 and met4 (as in the
 # clock session of design D), then antenna rounds in the same session.
 source $::env(FLOW_DIR)/load.tcl

@@ -12,8 +12,10 @@ set ::touchup_script [file normalize [info script]]
 # database: it extracts the layout with the kit's rules, sizes up the
 # driver of every net over the threshold within its family, legalizes the
 # resized cells alone, and routes only the nets on those cells, with every
-# other net held FIXED (flow/fixed_routing.tcl, edit sessions). A net whose
-# driver has no larger size loses its wires and is routed again. It also
+# other net held FIXED (flow/fixed_routing.tcl, edit sessions). A signal
+# net that stays over with its largest driver gets a repeater midway; a
+# clock net whose driver has no larger size loses its wires and is routed
+# again. It also
 # brings the three trees within the skew limit in shift (SHIFT BALANCE).
 set edited $::env(RESULTS_DIR)/8_touchup_edit.odb
 set locked_list $::env(RESULTS_DIR)/8_touchup_locked.txt
@@ -136,8 +138,9 @@ if {[llength $delays] > 0} {
       -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 2.72}]] \
       -buffer_name $name
     set cell ""
+    # The buffer takes the net's module path before its name.
     foreach inst [$block getInsts] {
-      if {[string match ${name}* [$inst getName]]} {
+      if {[string match *${name}* [$inst getName]]} {
         set cell $inst
       }
     }
@@ -188,6 +191,7 @@ if {[llength $over] == 0 && [llength $delay_cells] == 0} {
 
 set changed_cells $delay_cells
 set strip {}
+set ::repeaters 0
 foreach item $over {
   lassign $item net worst
   set driver [net_driver $net]
@@ -205,7 +209,41 @@ foreach item $over {
     lappend changed_cells $driver
     puts "TOUCHUP [$net getName] at [format %.3f $worst] ns: driver [$driver getName] now ${family}$size,\
       [format %.3f [worst_slew [net_pins $net]]] ns on the old wires"
-  } else {
+  }
+  if {$driver ne "" && [$net getSigType] ne "CLOCK" && [worst_slew [net_pins $net]] > $threshold} {
+    # A signal net that stays over with its largest driver gets a repeater
+    # midway between the driver and its farthest load, and both halves are
+    # routed. On trial E u_table_adapt/net6801, 570 um from a buf_16 to one
+    # gate, was routed on 857 um of met1 and 642 um of met2 round the macros
+    # (1.095 ns at ss), and routed again alone it took the same path.
+    set from [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getBBox]
+    set x0 [expr {([$from xMin] + [$from xMax]) / 2}]
+    set y0 [expr {([$from yMin] + [$from yMax]) / 2}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$far eq {} || $distance > [lindex $far 0]} {
+        set far [list $distance $x $y]
+      }
+    }
+    lassign $far distance x1 y1
+    set dbu [$block getDbUnitsPerMicron]
+    set name touchup_repeater_[incr ::repeaters]_
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_8 -buffer_name $name \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+    # The buffer takes the net's module path before its name.
+    foreach inst [$block getInsts] {
+      if {[string match *${name}* [$inst getName]]} {
+        lappend changed_cells $inst
+        puts "TOUCHUP [$net getName] at [format %.3f $worst] ns: repeater [$inst getName] midway to its farthest load,\
+          [format %.0f [expr {$distance / double($dbu)}]] um from the driver"
+      }
+    }
+  } elseif {!$sized} {
     lappend strip $net
     puts "TOUCHUP [$net getName] at [format %.3f $worst] ns: no larger driver, routed again"
   }

@@ -136,21 +136,30 @@ These were found while building and testing the block. Each stays listed, and it
    * - The ECO bench cannot see at the ports whether a write queued behind a waiting response has its address taken (E6), nor the host's request toggle level that decides a dropped request's effect (E1), so each E1 case runs twice, once at each toggle level.
      - low
      - open
-   * - The FIXED copy of a wire (flow/fixed_routing.tcl, used by the routing stage's signal session, the ECO round, the touch-up stage and the channel reset ECO) cannot reproduce a wire whose points carry the extractor's resistor numbers, since the encoder's Tcl binding takes a third point argument as an extension. A script that extracts parasitics in the session that marks wires FIXED stops on the first net with "the copy of its wire differs". Found by a trial touch-up stage (runs/scan_clk_b_followup.rst).
+   * - The FIXED copy of a wire (flow/fixed_routing.tcl, used by the edit sessions of the ECO round, the touch-up stage and the channel reset ECO) cannot reproduce a wire whose points carry the extractor's resistor numbers, since the encoder's Tcl binding takes a third point argument as an extension. A script that extracts parasitics in the session that marks wires FIXED stops on the first net with "the copy of its wire differs". Found by a trial touch-up stage (runs/scan_clk_b_followup.rst).
      - low
      - open; every extraction of the routing stage, the touch-up stage and the clock report runs in a session of its own or after the wires are released
    * - The global router's layer assignment does not keep the clock nets to met3 and met4: it gave the wide clk_ch trunks to the north-west corner guides on met1 and met2 along a macro edge, and the routing stage moves the wide trunks' long met1 and met2 guides up by two layers by rule (flow/route_sessions.tcl, CLOCK GUIDES). A guide moved so lies where the global router saw no room, so the signal nets around it find less met3 than their own guides assume.
      - low
-     - open; the routing stage's signal session and sign-off routing judge the result
+     - open; the routing stage routes every net from these guides in one session, where the router counts every violation, and sign-off routing judges the result
    * - The router does not count a violation between a net that it holds FIXED and a net that it routes beside a shared cell's pins. On trial D1 of design D a signal-session route of clk_axi_tree shorted the held scan_clk trunk net5776 on met2 at u_test_mux_axi's mux, and two met3 spacing pairs lay beside u_occ_ch's mux; the router reported 0 violations in each session and sign-off's routing check found 9 (runs/design_d.rst).
      - high
-     - open; design D is not released while sign-off routing fails
+     - open for the edit sessions. The routing stage holds no net since commit 84bca20 (trial E: sign-off routing 6 of 6 on the final layout, runs/trials_1_3.rst). The ECO round, the touch-up stage and the channel reset ECO still hold every net that they do not edit; sign-off's routing check judges the final layout of each
    * - Antenna diodes placed while the clock trunks are held can displace a trunk, which the next session routes again with every other net fixed: on trial D1 three trunks, one from 386 to 969 ohms. The ECO round places its diodes in the session that holds the trunks, where a diode that opened a trunk would leave it open, as it did in the routing stage's first version.
      - medium
-     - open; the routing stage places its diodes in edit sessions, the ECO round does not yet
+     - fixed in commit 84bca20: the routing stage places its diodes in its one session, where no net is held, and the ECO round places them in edit sessions, which end before any diode goes in when violations remain
    * - The touch-up stage chooses the shift balance's delay cell on placement estimates: on trial D1 it measured 0.145 ns and added 0.227 ns on the final extraction, which left the three trees 0.581 ns apart in shift against 0.6 ns.
      - medium
-     - open
+     - fixed in commit 84bca20: the cell is measured with the extraction read again after it goes in. On trial E the smallest candidate measured 0.217 ns for 0.146 ns wanted, and the trees ended 0.520 ns apart (runs/trials_1_3.rst). The candidates add no less than about 0.2 ns there, so a smaller wanted delay is met only to that step
+   * - The antenna checker that repair_antennas runs on global routes makes wires from the global routes of nets that have no detailed wires and leaves them in the database. On trial E0 the ECO round's edit sessions held 370 such nets as routed, and sign-off's routing check found 374 nets open.
+     - high
+     - fixed in commit 84bca20: the ECO round removes the wires of the nets that it stripped after its antenna repair (451 on trial E). A script that runs repair_antennas with some nets unrouted and then holds routed nets has to do the same
+   * - In an edit session a violation between two nets that the session routes can stay through the attempts: on trial E0 a met1 short between u_table_adapt/_2209_ and net1053 stayed after both were routed again. The attempts route the nets named by a violation again, up to six times; a round that ends with violations passes the routed database on, and make signoff fails.
+     - medium
+     - open; the release layout's round converged (trial E: 3 attempts)
+   * - A net routed round the macros on met1 and met2 can stay over the slew limit with the largest driver of its family, and the ECO round's electrical repair, which buffers on estimated wires, leaves it: on trial E u_table_adapt/net6801 reached 1.095 ns at ss from a buf_16 570 um away, on 857 um of met1 and 642 um of met2, and routed again alone it took the same path.
+     - medium
+     - fixed in commit 28f2108: the touch-up stage gives a signal net that stays over 0.46 ns with its largest driver a repeater midway to its farthest load
    * - The ECO round's antenna repair legalizes its diodes without the conb_1 placement padding, and check_placement then stops the round (DPL-0011, DPL-0033). Seen once, on a trial of the global router with met3 kept free along the macro edges (runs/scan_clk_b_followup.rst, B6); a failed round passes the routed database on, and make signoff fails.
      - low
      - open
@@ -419,3 +428,7 @@ The first full pass was read against the targets, and each finding below has the
      - On run 609332b the table read-modify-write paths into u_table_adapt's corr_rw_wdata registers missed setup by 0.355 ns on the routing stage's extraction (c9f52ee: 0.071 ns), launched at 3.23 ns and captured at 2.75 ns. Those registers write the tables half a cycle later with over 8 ns to spare. A useful skew for them in the tree stage judged them on placement estimates, where they were only 0.1 to 0.3 ns early, and raised clk_ch's latest register by 0.1 ns.
      - Tried in the ECO round and not kept: a register under 0 ns of setup with 1 ns more slack after it than it misses by got its clock through clkbuf_4 cells of its own. On a copy of c9f52ee's routed database it delayed one register, but the block routed again to setup -0.074 ns on three other corr_rw_wdata endpoints and three slew pins at 0.5 ns, where c9f52ee's round gave +0.016 ns and none (runs/eco_trials.rst).
      - The release flow keeps c9f52ee's round; setup stays at the margin that its route leaves (Known weaknesses).
+   * - K28
+     - The corr_table read-modify-write path set the worst setup on every layout (+0.016 ns on release 1.1, -0.007 to -0.074 ns on the trials after a full routing pass), and a full routing pass after the ECO round's repair moved it by 0.03 to 0.07 ns. On trial D1's final layout its launch register was clocked 0.43 ns after its capture register (3.10 against 2.67 ns on the early path), with 3.6 ns of repeated wire on the path.
+     - Commit 84bca20: the tree stage gives the corr_rw_wdata pins of each clk_ch leaf more than 0.2 ns before clk_ch's latest register a clock buffer of their own, judged on placement estimates that came within 0.02 ns of the routed arrivals of those leaves on trial D1; the ECO round repairs setup to 0.03 ns on the extraction and routes only its edits.
+     - Trial E (runs/trials_1_3.rst): capture 0.26 ns later, clk_ch's latest register 3.31 ns; -0.020 ns after the routing stage, +0.045 ns after the ECO round, +0.042 ns by sign-off's slack check on the final layout.

@@ -476,3 +476,23 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - not run; router 0 violations
      - not judged
      - design_d.rst
+   * - trial E0
+     - 84bca20's ECO round as first written (edit sessions), on a copy of trial D1's routed database, 4 threads
+     - ECO round only
+     - not judged
+     - not judged
+     - not judged
+     - none
+     - not run; sign-off routing on the round's database: 374 nets open (wires made from global routes, kept), then mended; a met1 short stayed through two attempts, stopped
+     - not judged
+     - trials_1_3.rst
+   * - trial E
+     - 84bca20 (one routing session with nothing held, the ECO round in edit sessions, clock buffers for the corr_rw_wdata leaves, the shift balance measured on the extraction)
+     - tree stage to the final stage on release 1.1's placement, 8 threads
+     - +0.042 (func and capture; -0.020 after routing, +0.045 after the ECO round)
+     - 0
+     - +0.023 at ff
+     - none
+     - not run; sign-off routing 6 of 6; electrical 6 pins of one net over, 1.096 ns
+     - not judged
+     - trials_1_3.rst

@@ -128,6 +128,6 @@ Trial E2: the touch-up stage's repeater
 
 The touch-up and final stages of commit 28f2108 ran at 4 threads on a copy of trial E's ECO database (8_eco.odb). The stage found the same six nets over 0.46 ns. It sized one driver (u_table_adapt/_1359_), routed two clock trunks and scan_clk_pin_buffer_u_occ_sys_net again, and put a buf_8 repeater midway on two signal nets whose largest driver left them over: eq_sample[2] (0.487 ns, 296 um to its farthest load) and u_table_adapt/net6801 (1.095 ns, 580 um). It routed 20 nets in one attempt (9 violations from the 3rd to the 6th iteration, 0 at the 7th). net6801 then ran 204 um (111 on met1) to the repeater and the repeater 392 um on met1 and met2 to the gate, against 1,819 um before.
 
-Partial sign-off (slack, electrical, clocks, routing, antenna) on E2's final layout: all five pass, 118 of 118 items. Setup +0.043 ns at ss (func and capture), +2.92 tt, +3.82 ff; hold +0.023 ns at ff (func), +0.052 ns at ff (shift and capture); shift setup +1.10 ns; electrical 28 of 28; sign-off routing 6 of 6. The clock tree report gives CLOCK TREE PASS with trial E's figures: clk_ch 3.311 ns, skew 0.456 ns; scan_clk 3.312 ns at most in shift, the three trees 0.520 ns apart; tree slew 0.476 ns at most.
+Partial sign-off (slack, electrical, clocks, routing, antenna) on E2's final layout: all five pass, 118 of 118 items. Setup +0.043 ns at ss (func and capture), +2.92 tt, +3.82 ff; hold +0.023 ns at ff (func), +0.052 ns at ff (shift and capture); shift setup +1.10 ns; electrical 28 of 28; sign-off routing 6 of 6. Sign-off's drc and lvs checks on E2's layout pass too (3 of 3 and 11 of 11, the SRAMs as the kit's black boxes). The clock tree report gives CLOCK TREE PASS with trial E's figures: clk_ch 3.311 ns, skew 0.456 ns; scan_clk 3.312 ns at most in shift, the three trees 0.520 ns apart; tree slew 0.476 ns at most.
 
-The channel reset ECO (make -f eco/eco.mk eco-build, 4 threads) on E2's layout changed the error flop in place, routed 9 nets in one attempt with 0 violations and no diode, and sign-off's frozen check of signoff/eq_detector_eco.toml, with the [frozen] table taken on trial D1's layout (the flop and the three fill cells beside it), passed 12 of 12.
+The channel reset ECO (make -f eco/eco.mk eco-build, 4 threads) on E2's layout changed the error flop in place, routed 9 nets in one attempt with 0 violations and no diode, and sign-off's frozen check of signoff/eq_detector_eco.toml, with the [frozen] table taken on trial D1's layout (the flop and the three fill cells beside it), passed 12 of 12. Sign-off's routing check on that ECO layout passed, 6 of 6.

@@ -157,6 +157,9 @@ These were found while building and testing the block. Each stays listed, and it
    * - In an edit session a violation between two nets that the session routes can stay through the attempts: on trial E0 a met1 short between u_table_adapt/_2209_ and net1053 stayed after both were routed again. The attempts route the nets named by a violation again, up to six times; a round that ends with violations passes the routed database on, and make signoff fails.
      - medium
      - open; the release layout's round converged (trial E: 3 attempts)
+   * - The hand-off model of shift mode at ss does not match the flat block on scan_in within the view check's 0.05 ns: on run 28f2108 the model's hold slack is 1.718 ns against the flat block's 1.652 ns and its setup slack 15.335 against 15.399 ns, so the model is 0.066 ns optimistic for scan_in's hold. The worst flat path runs from scan_in[1] through its pin buffer and the ECO round's delay cell to u_eq_adapt/history[222] on the clk_ch tree. The other eleven comparisons agree within 0.038 ns, and releases 1.1 and 1.2 passed the same check.
+     - medium
+     - open; cause not found. make signoff fails on it, and no release is made from run 28f2108 (runs/run_28f2108.rst)
    * - A net routed round the macros on met1 and met2 can stay over the slew limit with the largest driver of its family, and the ECO round's electrical repair, which buffers on estimated wires, leaves it: on trial E u_table_adapt/net6801 reached 1.095 ns at ss from a buf_16 570 um away, on 857 um of met1 and 642 um of met2, and routed again alone it took the same path.
      - medium
      - fixed in commit 28f2108: the touch-up stage gives a signal net that stays over 0.46 ns with its largest driver a repeater midway to its farthest load

@@ -496,3 +496,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - not run; sign-off routing 6 of 6; electrical 6 pins of one net over, 1.096 ns
      - not judged
      - trials_1_3.rst
+   * - run 28f2108
+     - 28f2108 (trial E's flow with the touch-up repeater), clean checkout, make signoff THREADS=8
+     - sign-off of the flow's layout and the project's scripts; the channel reset ECO on it
+     - +0.043 (func and capture)
+     - 0
+     - +0.023 at ff
+     - none
+     - 0 (sign-off drc 3 of 3); SIGNOFF PASS, 28 checks; CLOCK TREE PASS; VIEWS CHECK FAIL (shift at ss, scan_in 0.066 ns off)
+     - 501,761
+     - run_28f2108.rst

@@ -6,9 +6,9 @@ eq_detector is the read channel core of an archival optical drive. It takes 8-bi
 
 The picture is the final layout of release 1.2 (runs/release_1_2.rst), with fill, decap, tap and diode cells left out; release 1.1's is runs/layout_release_1_1.png and release 1.0's runs/layout_final.png.
 
-## Status: release 1.2 (commit 130036f), not signed off (SIGNOFF PASS for both layouts, clock tree report open); design D routed in one session in the flow (commit 28f2108), not released
+## Status: release 1.2 (commit 130036f), not signed off (SIGNOFF PASS for both layouts, clock tree report open); the flow in this checkout (commit 28f2108) passes sign-off and the clock tree report on a clean-checkout run, fails the view check, and is not released
 
-The flow in this checkout is design D (from commit 5c1cca4; runs/design_d.rst) with the changes of commits 84bca20 and 28f2108 (runs/trials_1_3.rst): the routing stage routes every net in one session with nothing held, the ECO round routes only its edits, the corr_rw_wdata registers get a later clock, and the touch-up stage puts a repeater on a signal net that its largest driver leaves over the slew limit. `make signoff` here builds that layout and the channel reset ECO on it. Releases 1.1 and 1.2 are rebuilt from their own commits, fb267a5 and 130036f, with `make signoff THREADS=8` on a clean checkout (build/ empty), as their records say. Trial E of commit 84bca20, from release 1.1's placement at 8 threads, met every clock tree target, setup (+0.042 ns at ss) and hold (+0.023 ns at ff), sign-off routing and antennas, and missed the slew limit on one net (1.096 ns at ss), which commit 28f2108 mends in the touch-up stage; no clean-checkout run of the flow in this checkout has finished yet, so no release has been made from it.
+The flow in this checkout is design D (from commit 5c1cca4; runs/design_d.rst) with the changes of commits 84bca20 and 28f2108 (runs/trials_1_3.rst): the routing stage routes every net in one session with nothing held, the ECO round routes only its edits, the corr_rw_wdata registers get a later clock, and the touch-up stage puts a repeater on a signal net that its largest driver leaves over the slew limit. `make signoff` here builds that layout and the channel reset ECO on it. Releases 1.1 and 1.2 are rebuilt from their own commits, fb267a5 and 130036f, with `make signoff THREADS=8` on a clean checkout (build/ empty), as their records say. `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 28f2108 with build/ empty (runs/run_28f2108.rst, layout runs/layout_28f2108.png) gave **SIGNOFF PASS** for the flow's layout (28 checks; setup +0.043 ns at ss, hold +0.023 ns at ff) and CLOCK TREE PASS: scan_clk reaches every register within 3.31 ns in shift and 3.18 ns in capture, the three trees 0.520 ns apart. Every other project script passed except the hand-off view check, whose shift model at ss is 0.066 ns off the flat block on scan_in's hold (0.05 ns allowed), so make signoff fails and no release is made from it.
 
 
 Release 1.2 is release 1.1 with the channel reset ECO, which gives a channel access in progress when rst_ch_n falls one defined AXI response (the specification, Changes against release 1.1). `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout of commit 130036f with build/ empty rebuilt release 1.1's database unchanged, built the ECO on it and ran both sign-off configurations and the project's scripts on both layouts (runs/release_1_2.rst). The sign-off command gave **SIGNOFF PASS** for both: 28 checks for release 1.1's layout, with every figure as on release 1.1, and 29 for the ECO layout with signoff/eq_detector_eco.toml. Every project script passed on both layouts except the clock tree report, whose scan_clk rows are release 1.1's (4.40 to 4.44 ns against 3.5 ns), since the ECO leaves the clock trees as they were. make signoff therefore exited with an error, release 1.2 is not signed off, and `signoff run --release` was not run. The target is listed as missed in signoff/pending.
@@ -59,16 +59,16 @@ Trials of design B that followed (runs/scan_clk_b_followup.rst, not signed off: 
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off mutants, 1.1 and 1.2 | closed |
 | Gate-level simulation | every run on both netlists | 24 of 24 on the ECO netlists, with the channel reset cases | sign-off gatesim, 1.2 | closed |
 | Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL 6 of 6, structure 7 of 7, crossings 16 of 16 | sign-off, 1.1 and 1.2 | closed |
-| Setup, func and capture at full speed (82 and 80 MHz) | 0 ns or more | +0.018 ns at ss, +2.77 tt, +3.73 ff (1.1: +0.016; 609332b: -0.058; scan_clk design B: -0.049; design D trial D1: -0.031; trial E: +0.042) | sign-off slack, 1.2 | closed, thin |
+| Setup, func and capture at full speed (82 and 80 MHz) | 0 ns or more | +0.018 ns at ss, +2.77 tt, +3.73 ff (1.1: +0.016; 609332b: -0.058; scan_clk design B: -0.049; design D trial D1: -0.031; trial E: +0.042; run 28f2108: +0.043) | sign-off slack, 1.2 | closed, thin |
 | Hold, func and capture | 0 ns or more | +0.005 ns at ff, +0.068 tt, +0.289 ss | sign-off slack, 1.1 and 1.2 | closed, thin |
 | Setup and hold, shift | 0 ns or more | setup +1.15 ns at ss; hold +0.065 ns at ff | sign-off slack, 1.1 and 1.2 | closed |
-| Slew and capacitance | Liberty and 0.5 ns | no pin over at any corner; worst SRAM address pin 0.411 ns at ss (609332b: 22 pins, worst 0.883 ns; trial E: 6 pins of one net, 1.096 ns; 1.0: 236) | sign-off electrical, 1.1 and 1.2 | closed |
+| Slew and capacitance | Liberty and 0.5 ns | no pin over at any corner; worst SRAM address pin 0.411 ns at ss (609332b: 22 pins, worst 0.883 ns; trial E: 6 pins of one net, 1.096 ns; run 28f2108: none; 1.0: 236) | sign-off electrical, 1.1 and 1.2 | closed |
 | Clock edges | 150 ps at tt | no clock pin over, worst 125.5 ps | sign-off clocks, 1.1 and 1.2 | closed |
 | Port skew | within the budgets | met in every mode and corner | sign-off clocks, 1.1 and 1.2 | closed |
-| Clock insertion delay | 3.5 ns, pin to flop, in every mode | ss: clk_ch 3.25, clk_sys 3.09, clk_axi 3.08 ns; scan_clk in shift 4.40 to 4.44 ns, to the clk_axi registers in capture 4.41 ns (609332b: scan_clk 3.37 to 3.55, capture 3.45, clk_ch 3.60; design B: scan_clk 3.27; design B trials B2 to B4: scan_clk 3.22 to 3.26, clk_ch 3.25 to 3.28; design D trial D1: scan_clk 3.34 in shift, 3.20 in capture, clk_ch 3.27; trial E: scan_clk 3.31 in shift, 3.18 in capture, clk_ch 3.31; 1.0: 3.78, 4.46, 3.09, 4.40) | clock tree report, 1.1 and 1.2 final layouts; D1's and E's final layouts | missed on both releases (scan_clk); met on trials D1 and E, not released |
+| Clock insertion delay | 3.5 ns, pin to flop, in every mode | ss: clk_ch 3.25, clk_sys 3.09, clk_axi 3.08 ns; scan_clk in shift 4.40 to 4.44 ns, to the clk_axi registers in capture 4.41 ns (run 28f2108: clk_ch 3.31, clk_sys 2.73, clk_axi 2.72, scan_clk 3.31 in shift and 3.18 in capture; 609332b: scan_clk 3.37 to 3.55, capture 3.45, clk_ch 3.60; design B: scan_clk 3.27; design B trials B2 to B4: scan_clk 3.22 to 3.26, clk_ch 3.25 to 3.28; design D trial D1: scan_clk 3.34 in shift, 3.20 in capture, clk_ch 3.27; trial E: scan_clk 3.31 in shift, 3.18 in capture, clk_ch 3.31; 1.0: 3.78, 4.46, 3.09, 4.40) | clock tree report, 1.1 and 1.2 final layouts; D1's and E's final layouts; run 28f2108 | missed on both releases (scan_clk); met on run 28f2108, not released (view check) |
 | Clock skew per domain | 0.6 ns | ss: clk_ch 0.42, clk_sys 0.47, clk_axi 0.33 ns; clk_sys with clk_axi 0.47 ns; all three under scan_clk 0.47 ns (609332b: clk_ch 0.98; design B: clk_axi 0.63; trials B2 to B4: clk_axi 0.33 to 0.34, all within; D1: clk_ch 0.46, all three in shift 0.581; E: clk_ch 0.46, all three in shift 0.520) | clock tree report, 1.1 and 1.2 final layouts | closed |
 | Clock tree slew | 0.5 ns | no tree pin over, worst 0.476 ns (609332b: 3 over, worst 0.864 ns; design B: 2 over, worst 0.643 ns; trials B2 to B4: 1 to 2 over, worst 0.524 ns; D1: none over, worst 0.467 ns; E: none over, worst 0.476 ns) | clock tree report, 1.1 and 1.2 final layouts | closed |
-| Routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS clean (design D trial D1: 9 routing violations where held clock trunks meet mux pins; trial E: none; DRC and LVS not run on either) | sign-off, 1.1 and 1.2 | closed on both releases |
+| Routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS clean (design D trial D1: 9 routing violations where held clock trunks meet mux pins; trial E: none; run 28f2108: routing, DRC and LVS clean) | sign-off, 1.1 and 1.2 | closed on both releases |
 | Antennas | none | 0 nets | sign-off antenna, 1.1 and 1.2 | closed |
 | Global route overflow | none | none | global routing stage log, 1.1 | closed |
 | Power | (figure only) | 124.3 mW on the workload | sign-off power, 1.1 and 1.2 | measured |
@@ -76,7 +76,7 @@ Trials of design B that followed (runs/scan_clk_b_followup.rst, not signed off: 
 | Scan shift through every chain | every chain shifts | SCAN_SHIFT PASS, 8 chains, 6,069 flops; negatives fail | tests/scan_shift, 1.1 and 1.2 | closed |
 | Controllers' simulation | two pulses per capture, none in shift, no glitch, pulse widths, exit resets | CONTROLLERS PASS on the RTL instances, with the exit-reset check; CONTROLLERS TIMED PASS on the routed controllers with SDF at ss and ff; negatives fail in both | tests/controllers, 1.1 | closed |
 | Four-state reset simulation | no unknown control output after reset | RESET_X PASS, with the system memory test enable sampled; both negatives fail | tests/reset_x, 1.1 and 1.2 | closed |
-| Hand-off views | each model matches the flat block | VIEWS CHECK PASS for func, shift and capture at ss and ff; a model of another mode fails | scripts/check_views.sh, 1.1 and 1.2 | closed |
+| Hand-off views | each model matches the flat block | VIEWS CHECK PASS for func, shift and capture at ss and ff; a model of another mode fails (run 28f2108: FAIL, shift at ss, scan_in 0.066 ns off) | scripts/check_views.sh, 1.1 and 1.2; run 28f2108 | closed on both releases; open on the flow in this checkout |
 | Floorplan rules | utilization, pin sides, macro orientation | FLOORPLAN CHECK PASS in CI on the placed database (the release run's placement equals c9f52ee's by checksum) | scripts/floorplan_check.tcl, make ci | closed |
 | Channel reset ECO: cells | added 0, removed 0, resized at most 1, moved 0 | 0, 0, 1 (the error flop), 0, and one antenna diode; frozen 12 of 12 against release 1.1 (ports, pins, outline, placement, clock tree, netlist, logic, base layers but the listed cells, met5) | sign-off frozen and goals, 1.2 | closed |
 | Channel reset ECO: outcome at rst_ch_n | one response per clk_axi edge of a channel access | the bench's resets_bridge run passes with the E1, E4, E6 and E9 cases; 8 of its cases fail on release 1.1's RTL | sign-off bench, 1.2 | closed |
@@ -84,7 +84,7 @@ Trials of design B that followed (runs/scan_clk_b_followup.rst, not signed off: 
 
 ## Open work
 
-- scan_clk's insertion, 4.40 to 4.44 ns in shift and 4.41 ns to the clk_axi registers in capture on both releases, is listed as missed. The flow in this checkout met it with every clock tree target on trial E (runs/trials_1_3.rst), where one net missed the slew limit; a release needs make signoff on a clean checkout of the flow as it is. The channel reset ECO's [frozen] table is the one taken on trial D1's layout; it names the error flop and the fill beside it, which stay where release 1.1's placement puts them, and it changes if the base layout changes there.
+- scan_clk's insertion, 4.40 to 4.44 ns in shift and 4.41 ns to the clk_axi registers in capture on both releases, is listed as missed. The flow in this checkout meets it with every clock tree target and passes sign-off on a clean-checkout run (run 28f2108), but its shift model at ss misses the view check on scan_in by 0.016 ns over the 0.05 ns allowed, for a cause not yet found; a release needs that mended and make signoff again. The channel reset ECO's [frozen] table is the one taken on trial D1's layout; it names the error flop and the fill beside it, which stay where release 1.1's placement puts them, and it changes if the base layout changes there.
 - The touch-up stage's shift delay is now measured on the extraction, but its smallest candidate adds about 0.2 ns: on trial E 0.217 ns for 0.146 ns wanted, the trees 0.520 ns apart in shift.
 - Setup at ss is met by 0.018 ns and hold at ff by 0.005 ns on the releases. The worst setup paths are the corr_table read-modify-write paths into u_table_adapt's corr_rw_wdata registers; trial E met them by 0.042 ns with the ECO round's repair kept to the final layout.
 - In the edit sessions of the ECO round, the touch-up stage and the channel reset ECO, a violation between two nets that a session routes can stay through the attempts (trial E0), and the router does not count a violation against a held net; sign-off's routing check judges the final layout.

@@ -73,4 +73,4 @@ The channel reset ECO on this layout
 
 The ECO (eco/eco.mk) swapped the error flop in place, routed its 9 nets in one edit session with 0 violations and no diode, and ran the final stage. ``SIGNOFF PASS eq_detector_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record``: frozen 12 of 12 against this run's final database with the committed [frozen] table (the flop and the three fill cells beside it), goals 9 of 9 (cells added 0, removed 0, resized 1, moved 0; 9 nets rerouted), DRC 3 of 3, LVS 11 of 11. Setup +0.046 ns at ss, hold +0.023 ns at ff (func) and +0.051 ns (shift), cell area 501,754 um2, power 124.1 mW.
 
-The project checks on the ECO layout were still running when this record was written (the scan shift simulation had started); their outcome is not recorded here.
+Project checks on the ECO layout and the patched RTL: RESET_X PASS with both negatives failing, SCAN_SHIFT PASS with its negatives failing, CLOCK TREE PASS, CONTROLLERS TIMED PASS with its four negatives failing, and VIEWS CHECK FAIL on the same comparison as the flow's layout (shift at ss, scan_in, 0.066 ns). make signoff ended at 12:51 UTC with exit status 2 (214 minutes).

@@ -159,7 +159,7 @@ These were found while building and testing the block. Each stays listed, and it
      - open; the release layout's round converged (trial E: 3 attempts)
    * - The hand-off model of shift mode at ss does not match the flat block on scan_in within the view check's 0.05 ns: on run 28f2108 the model's hold slack is 1.718 ns against the flat block's 1.652 ns and its setup slack 15.335 against 15.399 ns, so the model is 0.066 ns optimistic for scan_in's hold. The worst flat path runs from scan_in[1] through its pin buffer and the ECO round's delay cell to u_eq_adapt/history[222] on the clk_ch tree. The other eleven comparisons agree within 0.038 ns, and releases 1.1 and 1.2 passed the same check.
      - medium
-     - open; cause not found. make signoff fails on it, and no release is made from run 28f2108 (runs/run_28f2108.rst)
+     - fixed in scripts/write_views.tcl after run 28f2108. Two causes. The models were written with ideal slews at the input ports, while the flat block sees its drivers' slews there (0.20 ns rise on scan_clk at ss), so scan_clk's latency in the model was short by about the scan_in offset. And write_timing_model counted the 20 fF output load twice in the clock-to-output arcs in some sessions (0.059 ns fall and 0.075 ns rise on dec_bit at ss), which the short clock had hidden. Each model is now written at the input transitions that a session of its own measures with the mode's drivers, from a copy of the mode without output loads and derates, which the writer sets aside anyway. Written again on run 28f2108's layout: all six models agree with the flat block within 0.004 ns, and the negative check still fails
    * - A net routed round the macros on met1 and met2 can stay over the slew limit with the largest driver of its family, and the ECO round's electrical repair, which buffers on estimated wires, leaves it: on trial E u_table_adapt/net6801 reached 1.095 ns at ss from a buf_16 570 um away, on 857 um of met1 and 642 um of met2, and routed again alone it took the same path.
      - medium
      - fixed in commit 28f2108: the touch-up stage gives a signal net that stays over 0.46 ns with its largest driver a repeater midway to its farthest load

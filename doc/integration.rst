@@ -18,7 +18,7 @@ These notes describe release 1.2, the current release. Its hand-off set is writt
    * - LEF
      - outline, signal pins on their edges and layers with antenna gate and diffusion areas, the VDD and VSS straps on met5 as supply pins, obstructions on li1 to met4
    * - Liberty
-     - one model per mode and corner, ss 100 C 1.60 V and ff -40 C 1.95 V, written from the routed block without driving cells on the ports
+     - one model per mode and corner, ss 100 C 1.60 V and ff -40 C 1.95 V, written from the routed block without driving cells on the ports, at the input transitions that the SDC files' buf_2 drivers give at each input port (the arcs are scalar, so a driver that gives another transition moves them)
    * - Netlist
      - gate-level Verilog of the routed block, scan flops and chains included
    * - SPEF

@@ -27,9 +27,12 @@ $(HANDOFF)_%.sdc: $(HANDOFF)_ss.spef $(HANDOFF)_ff.spef | views
 	mkdir -p $(LOG_DIR)
 	VIEW=sdc MODE=$* $(OPENROAD) $(WRITE_VIEWS) 2>&1 | tee $(LOG_DIR)/10_views_$*.log
 
-# The stem is MODE_CORNER.
+# The stem is MODE_CORNER. The slews session measures the port transitions
+# at which the model session takes its arcs.
 $(HANDOFF)_%.lib: $(HANDOFF)_ss.spef $(HANDOFF)_ff.spef | views
 	mkdir -p $(LOG_DIR)
+	VIEW=slews MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) $(WRITE_VIEWS) 2>&1 | \
+	  tee $(LOG_DIR)/10_views_$*_slews.log
 	VIEW=model MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) $(WRITE_VIEWS) 2>&1 | \
 	  tee $(LOG_DIR)/10_views_$*.log
 

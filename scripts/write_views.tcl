@@ -243,6 +243,9 @@ if {$view eq "sdc"} {
 }
 
 # MODEL OF ONE MODE AT ONE CORNER
+# Two sessions, each with the corner alone: VIEW=slews measures the input
+# transition that the mode's port drivers give at each input port, and
+# VIEW=model writes the model with those transitions in place of the drivers.
 set ::env(CORNERS) [dict get $flow_corners $::env(CORNER)]
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -250,21 +253,73 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 read_db $database
 read_parasitics $::env(CORNERS) $views/${design}_$corner.spef
+set slews_sdc $work/${mode}_${corner}_port_slews.sdc
+
+# The model's arcs are scalar: each is taken at the slews that the session
+# has at the ports, and the top's driver then adds only its delay. The
+# slews session reads the whole mode, drivers included, and writes the
+# transition at every signal input port, clock ports among them, for
+# rise and fall, early and late.
+if {$view eq "slews"} {
+  file delete $slews_sdc
+  read_mode [dict get $modes $mode]
+  set block [ord::get_db_block]
+  set lines {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "VIEWS no block pin for input port $name"
+    }
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach min_max {min max} {
+      foreach rise_fall {rise fall} {
+        set slew [get_property $port slew_${min_max}_$rise_fall]
+        if {![string is double -strict $slew] || $slew <= 0.0} {
+          error "VIEWS input port $name has no $min_max $rise_fall slew ($slew)"
+        }
+        lappend lines "set_input_transition -$rise_fall -$min_max $slew \[get_ports {$name}\]"
+      }
+    }
+  }
+  set out [open $slews_sdc w]
+  puts $out "# Written by write_views.tcl (slews session): the input transitions that"
+  puts $out "# the $mode mode's port drivers give at the $corner corner."
+  puts $out [join $lines "\n"]
+  close $out
+  puts "VIEWS $slews_sdc: [expr {[llength $lines] / 4}] input ports"
+  exit
+}
 
 # The model takes the SDC's port drivers into its arcs, and the top adds its
 # own drivers again. It therefore reads a run-time copy of the mode without
-# set_driving_cell, on the clock ports and the data ports alike.
+# set_driving_cell, on the clock ports and the data ports alike, and the
+# slews session's input transitions in their place. The copy also leaves out
+# the output loads and the derates, which write_timing_model sets aside while
+# it times the block: with them read, the clock-to-output arcs came out with
+# the 20 fF output load counted twice in some sessions and not in others
+# (0.059 ns fall and 0.075 ns rise on dec_bit at ss, run 28f2108's layout),
+# as a statement that times nothing, set before the session read its files,
+# moved the result from one to the other.
+if {![file exists $slews_sdc]} {
+  error "VIEWS no port slews $slews_sdc"
+}
 set model_sdc $work/${mode}_${corner}_model.sdc
 set out [open $model_sdc w]
 foreach name [dict get $modes $mode] {
   set in [open $::env(CONSTRAINTS_DIR)/$name.sdc]
   foreach line [split [read $in] "\n"] {
-    if {![regexp {^\s*set_driving_cell\s} $line]} {
+    if {![regexp {^\s*(set_driving_cell|set_load|set_timing_derate)\s} $line]} {
       puts $out $line
     }
   }
   close $in
 }
+set in [open $slews_sdc]
+puts $out [read $in]
+close $in
 close $out
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]

@@ -114,7 +114,7 @@ These were found while building and testing the block. Each stays listed, and it
      - open
    * - scan_clk's insertion to the clk_axi registers in capture is 4.41 ns against 3.5 ns, and to every tree in shift 4.40 to 4.44 ns (pending list, clock_insertion).
      - medium
-     - listed as missed after three designs (K25): run 609332b met it at 3.45 ns but moved the placement, design B met it at 3.27 ns on the release placement but missed setup by 0.049 ns and clk_axi's skew and slew on one trunk, and design C missed it (runs/scan_clk_b.rst, runs/scan_clk_c.rst). Design D, now the flow, met it and every clock tree target on trial D1 (3.34 ns at most) and missed setup by 0.031 ns and sign-off routing by 9 violations (runs/design_d.rst); no release has been made from it
+     - closed in release 1.3; listed as missed after three designs (K25): run 609332b met it at 3.45 ns but moved the placement, design B met it at 3.27 ns on the release placement but missed setup by 0.049 ns and clk_axi's skew and slew on one trunk, and design C missed it (runs/scan_clk_b.rst, runs/scan_clk_c.rst). Design D, now the flow, met it and every clock tree target on trial D1 (3.34 ns at most) and missed setup by 0.031 ns and sign-off routing by 9 violations (runs/design_d.rst); no release has been made from it. Closed in release 1.3 (commit e5333fc, runs/release_1_3.rst): design D with trials E's and E2's changes gives scan_clk 3.312 ns at most in shift and 3.177 ns in capture, with every other clock tree target and sign-off met
    * - The tree stage measures each sink's detour on one global route, and one large detour delays nearly every branch: with buf_16 in place of clkbuf_16 for three trunk buffers the largest detour went from 0.31 to 0.58 ns and balancing delayed 55 of 57 clk_ch branches (runs/run_609332b.rst).
      - medium
      - open

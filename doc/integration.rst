@@ -6,7 +6,7 @@ eq_detector is the equalizer and Viterbi detector of the read channel. It is har
 Views
 -----
 
-These notes describe release 1.2, the current release. Its hand-off set is written by ``make handoff`` on a clean checkout of commit 130036f; on later commits, whose flow is design D (not released), the same target writes the set of the channel reset ECO on design D's layout. ``make handoff`` writes the channel reset ECO's final database into build/views, one file per view: eq_detector.gds, .lef and .v, eq_detector_<mode>_<corner>.lib for the modes func, shift and capture at ss and ff, eq_detector_ss.spef, _tt.spef and _ff.spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing model is written in a session of its own, with one corner and one mode's constraints loaded.
+These notes describe release 1.3, the current release: the channel reset ECO on design D's layout. Its hand-off set is written by ``make handoff`` on a clean checkout of commit e5333fc (release 1.2's by the same target on commit 130036f). ``make handoff`` writes the channel reset ECO's final database into build/views, one file per view: eq_detector.gds, .lef and .v, eq_detector_<mode>_<corner>.lib for the modes func, shift and capture at ss and ff, eq_detector_ss.spef, _tt.spef and _ff.spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing model is written in a session of its own, with one corner and one mode's constraints loaded, at the input transitions that the constraints' buf_2 drivers give at each input port, which a session before it measures.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +28,22 @@ These notes describe release 1.2, the current release. Its hand-off set is writt
    * - Scan chain definition
      - JSON with the scan enable port (scan_en, active high, gated inside by each domain's clock select), the shift clock (scan_clk), and for each chain its scan_in and scan_out ports, its domain and its flops in shift order from scan_in. The DEF carries no SCANCHAINS section.
 
-make signoff also writes release 1.1's set, from the frozen flow's final database, into build/views_1_1.
+make signoff also writes the set of the base layout, design D's without the ECO, into build/views_1_1 (release 1.1's on commit fb267a5).
 
-``make check-views`` reads each model into a one-instance wrapper with its mode's port constraints and compares the port-to-register slacks with the flat block's, within 0.05 ns. The models carry no on-chip variation, so with the block's 5% derates on, their input setup and hold read up to 0.32 ns optimistic at ss on the first full pass's database, and the top should keep that margin on the block's inputs.
+``make check-views`` reads each model into a one-instance wrapper with its mode's port constraints and compares the port-to-register slacks with the flat block's, within 0.05 ns; on release 1.3 every model agrees within 0.004 ns. The models carry no on-chip variation, so with the block's 5% derates on, their input setup and hold read up to 0.32 ns optimistic at ss on the first full pass's database, and the top should keep that margin on the block's inputs.
 
 Timing figures that depend on the SRAM macros are estimates (see SRAM views).
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 has release 1.2's function (the channel reset ECO, the specification, Changes against release 1.1) on a new layout, design D, whose scan_clk distribution meets the 3.5 ns insertion target (see Clock latency). An integrator of release 1.2 changes nothing at the pins: the outline, the pins, their order, layers and shapes, the obstructions, the scan chain definition and the port budgets of the SDC files are release 1.2's. What changes:
+
+- Clock latency: every clock's latency is new, and scan_clk's about 1.1 ns shorter (tables below). The top balances its trees to the new figures.
+- LEF abstract: the antenna gate area of two pins, scan_clk (0.852 to 1.917 um2, for the trunk drivers at the pin) and scan_in[1] (0.126 to 0.2475 um2).
+- SDC files: the same budgets, counted from other reference registers, those nearest each clock's new mean.
+- Liberty models: new latencies and arcs, written at the drivers' input transitions (see Views).
+- GDS, netlist and SPEF: new files, since the clock trees and the routing changed.
 
 Changes from release 1.1
 ------------------------
@@ -125,9 +136,9 @@ Each clock pin drives a clkbuf_16 placed beside it, then its controller (u_occ_c
 Clock latency for chip-level balancing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Measured on release 1.1 (runs/release_1_1.rst). Release 1.2's clock tree report gives the same figures (runs/release_1_2.rst). The mean arrival at the port registers, from the clock pin, is what the port budgets count from (sign-off clocks, func mode for the functional clocks, shift and capture modes for scan_clk):
+Measured on release 1.3's layouts (runs/release_1_3.rst): the base layout's sign-off and clock tree report, which the ECO layout's report repeats. Release 1.2's figures, which are release 1.1's, are in these notes at commit 130036f. The mean arrival at the port registers, from the clock pin, is what the port budgets count from (sign-off clocks, func mode for the functional clocks, shift and capture modes for scan_clk):
 
-.. list-table:: Mean port-register latency (ns)
+.. list-table:: Mean clock arrival (ns), sign-off's clock_arrival figures
    :header-rows: 1
 
    * - Clock
@@ -137,29 +148,31 @@ Measured on release 1.1 (runs/release_1_1.rst). Release 1.2's clock tree report 
      - ff -40 C 1.95 V
    * - clk_ch
      - func and capture
-     - 2.93
-     - 1.62
-     - 1.07
+     - 2.954
+     - 1.637
+     - 1.086
    * - clk_sys
      - func and capture
-     - 2.77
-     - 1.53
-     - 1.03
+     - 2.428
+     - 1.341
+     - 0.894
    * - clk_axi
      - func
-     - 2.67
-     - 1.46
-     - 0.98
+     - 2.333
+     - 1.276
+     - 0.850
    * - scan_clk
      - shift
-     - 4.03
-     - 2.29
-     - 1.52
+     - 2.907
+     - 1.655
+     - 1.106
    * - scan_clk
-     - capture (clk_axi registers)
-     - 3.99
-     - 2.25
-     - 1.52
+     - capture
+     - 2.812
+     - 1.584
+     - 1.066
+
+For clk_ch, clk_axi and scan_clk in shift the figure is the mean of the port registers that sign-off's clocks check gives, the point that the budgets count from. clk_sys, and scan_clk in capture, have no port budget; for them the figure is sign-off's clock_arrival figure alone, whose set of registers these notes do not give. For scan_clk in capture it lies below the range of the clk_axi registers in the table below, so it counts other registers too.
 
 The earliest and latest register of each domain (clock tree report on the final layout, kit extraction):
 
@@ -172,26 +185,34 @@ The earliest and latest register of each domain (clock tree report on the final 
      - ff
    * - clk_ch
      - func, capture
-     - 2.82 to 3.25
-     - 1.03 to 1.19
+     - 2.855 to 3.311
+     - 1.043 to 1.207
    * - clk_sys
      - func, capture
-     - 2.63 to 3.09
-     - 0.97 to 1.15
+     - 2.299 to 2.728
+     - 0.839 to 1.008
    * - clk_axi
      - func
-     - 2.75 to 3.08
-     - 1.00 to 1.13
+     - 2.388 to 2.723
+     - 0.860 to 0.995
    * - scan_clk
-     - shift, all three trees
-     - 3.97 to 4.44
-     - 1.49 to 1.68
+     - shift, to the clk_ch tree
+     - 2.792 to 3.248
+     - 1.062 to 1.226
+   * - scan_clk
+     - shift, to the clk_sys tree
+     - 2.883 to 3.312
+     - 1.075 to 1.244
+   * - scan_clk
+     - shift, to the clk_axi tree
+     - 2.842 to 3.177
+     - 1.069 to 1.204
    * - scan_clk
      - capture, clk_axi registers
-     - 4.08 to 4.41
-     - 1.55 to 1.67
+     - 2.842 to 3.177
+     - 1.069 to 1.204
 
-scan_clk misses the block's 3.5 ns insertion target in shift and in capture (the specification's targets; open in the release notes), while every domain meets the 0.6 ns skew target. The scan_clk pin is on the north edge midway between the two controllers (x = 1,658.4 um).
+Every clock meets the block's 3.5 ns insertion target and every domain the 0.6 ns skew target in every mode; in shift the three trees under scan_clk lie within 0.520 ns of each other at ss and 0.182 ns at ff. The scan_clk pin is on the north edge midway between the two controllers (x = 1,658.4 um).
 
 Port timing
 -----------
@@ -490,5 +511,4 @@ These are not settled yet. Each entry is replaced by its figure or decision when
 - **Open:** offset allowed between the rising edges of clk_sys and clk_axi at the block pins.
 - **Open:** halo that the top keeps around the block.
 - **Open:** share of the 3% IR-drop limit per rail between the chip grid and the block, with the block's power and drop from its run record.
-- **Open:** the block is not signed off. Release 1.0 leaves 9 antenna nets at SRAM din0 pins, 236 slew misses at ss, the controller flops' clock edges at tt (up to 201 ps against 150 ps), and clock insertion and skew over the block's targets (see Clock latency); signoff/pending gives each with its cause.
 - **Open:** form of the SDC handed over. The mode constraints find their reference register with a script of the sign-off installation and the built clock tree, which the top's tools may not have.

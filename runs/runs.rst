@@ -506,3 +506,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0 (sign-off drc 3 of 3); SIGNOFF PASS, 28 checks; CLOCK TREE PASS; VIEWS CHECK FAIL (shift at ss, scan_in 0.066 ns off)
      - 501,761
      - run_28f2108.rst
+   * - release 1.3
+     - e5333fc (run 28f2108's flow with the views written at the drivers' transitions), clean checkout, make signoff THREADS=8, started again in the same build after a full disk
+     - sign-off of the base layout and of the channel reset ECO on it, the project's scripts on both; signoff run --release for each
+     - +0.046 (ECO layout), +0.043 (base)
+     - 0
+     - +0.023 at ff
+     - none
+     - 0 (sign-off drc 3 of 3 on both); SIGNOFF PASS, 28 and 29 checks; CLOCK TREE PASS; VIEWS CHECK PASS (0.004 ns at most); signoff run --release SIGNOFF PASS for both (29 and 30 checks)
+     - 501,754 (ECO), 501,761 (base)
+     - release_1_3.rst

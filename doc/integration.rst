@@ -278,7 +278,7 @@ Each reset is asserted asynchronously and released synchronously in each clock t
      - Minimum low
      - After release
    * - rst_ch_n
-     - the clk_ch domain, the FIFO write side and the bridge's channel side. The channel registers return to their reset values.
+     - the clk_ch control state, the pipeline's control and metric state (the interface notes, Resets), the FIFO write side and the bridge's channel side. The channel registers return to their reset values.
      - 37.5 ns (three clk_sys periods)
      - an init sweep of 520 clk_ch cycles (about 6.3 us) clears both tables and both accumulators, then CHANNEL_STATUS.READY rises
    * - rst_sys_n

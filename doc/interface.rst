@@ -142,7 +142,7 @@ Every input is budgeted as driven by sky130_fd_sc_hd__buf_2, and every output as
 AXI4-Lite
 ---------
 
-The slave takes one write and one read at a time. A write needs both AWVALID and WVALID, in either order, and answers on B. WSTRB, AWPROT, ARPROT and address bits 1:0 are ignored, so every access is a full word. Responses are OKAY (00) or SLVERR (10). A read of an unmapped address returns 0 with SLVERR, and a write there is dropped with SLVERR. A write to a read-only register or field is ignored and ends with OKAY.
+The slave takes one write and one read at a time. A write needs both AWVALID and WVALID, in either order, and answers on B. WSTRB, AWPROT, ARPROT and address bits 1:0 are ignored, so every access is a full word. Responses are OKAY (00) or SLVERR (10), and every read that ends with SLVERR returns 0. A read of an unmapped address ends with SLVERR, and a write there is dropped with SLVERR. A write to a read-only register or field is ignored and ends with OKAY.
 
 A write whose address and data have both been accepted is carried out before a read waiting at the same time, so a read accepted in the same cycle as the last of them returns the written value. A read accepted before the write data is carried out first.
 
@@ -300,7 +300,7 @@ Channel registers
      - 15:0
      - RO
      - 0
-     - boundaries skipped because a sweep, a copy or the init sweep was running
+     - boundaries skipped because a sweep, a copy or the init sweep was running, counted modulo 2^16
    * - 0x118
      - MEMORY_TEST
      - 0 ENABLE
@@ -354,7 +354,7 @@ Shadow table. A read returns the shadow row, and a write replaces it. Either end
 
 Capture buffer. Sample s (0 to 1023) is row s/2 of u_capture_0 when s is even and of u_capture_1 when it is odd. Reads while CAPTURE_CONTROL.BUSY is 1 or while the system side is in memory test end with SLVERR, and writes always do.
 
-Histogram. Bin b returns its count in the current histogram (0 if not yet counted in this frame), in bits 15:0, with bits 31:16 read as 0 because a frame holds at most 966 words. Reads while the system side is in memory test end with SLVERR, and writes always do.
+Histogram. Bin b returns its count in the current histogram (0 if not yet counted in this frame), in bits 15:0, with bits 31:16 read as 0 because a frame holds at most 966 words. Reads while the system side is in memory test end with SLVERR, and writes always do. A read takes the R port of u_histogram only in a clk_sys cycle in which no word is counted. When no other access is in progress, RVALID rises at the fourth clk_axi edge after the AR handshake, and while the histogram counts it can rise up to two edges later.
 
 Memory test
 -----------
@@ -423,11 +423,13 @@ There are two resets, each asserted asynchronously and released synchronously in
      - Clears
      - Minimum length
    * - rst_ch_n
-     - the clk_ch domain, the FIFO write side and the bridge's channel side; the channel registers return to their reset values and the init sweep runs again after release
+     - the clk_ch control state and the pipeline state that the specification lists (Resets), the FIFO write side and the bridge's channel side; the channel registers return to their reset values and the init sweep runs again after release
      - 37.5 ns (three clk_sys periods, the slowest clock that receives it through the flush synchronizer)
    * - rst_sys_n
      - the clk_sys and clk_axi domains, the FIFO read side and the bridge's host side; a request in flight in the bridge is dropped on the channel side
      - 75 ns (three clk_axi periods)
+
+Records of samples that were in the channel pipeline at a channel reset reach the decision stage with gate and frame at 0 and with undefined y, err and md, since their data registers have no reset. Their FIFO words carry these values to the histogram if it is counting and to a capture that is running.
 
 Each reset reaches the other side of the capture FIFO through a plain two-stage synchronizer and flushes that side synchronously, and rst_sys_n reaches the bridge's channel side the same way. The pointer and toggle synchronizers have three stages, so the flush arrives before any stale pointer or toggle. Data held in a crossing is not reset.
 
@@ -435,7 +437,7 @@ The bridge's host side has no flush of its own for rst_ch_n. It sees a channel r
 
 A channel access in flight when rst_sys_n falls is not answered, and if the channel side had already started it, it completes there.
 
-Capture and histogram reads, system test accesses, START, FREEZE_ARM and RELEASE cross from clk_axi to clk_sys as toggles on timed paths, and the system MEMORY_TEST.ENABLE as a level. clk_sys copies each toggle at every edge, so it sees a change for exactly one cycle, whichever edge samples it first. A read or test access is answered two clk_sys edges later by a data register and an acknowledge toggle that change together.
+Capture and histogram reads, system test accesses, START, FREEZE_ARM and RELEASE cross from clk_axi to clk_sys as toggles on timed paths, and the system MEMORY_TEST.ENABLE as a level. clk_sys takes each change of a toggle exactly once, whichever edge samples it first. A capture read or a test access is answered two clk_sys edges after the start of the cycle in which clk_sys takes it, by a data register and an acknowledge toggle that change together. A histogram read is answered in the same way three edges after the start of the cycle in which it takes the R port.
 
 Channel access and rst_ch_n
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

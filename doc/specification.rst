@@ -328,7 +328,7 @@ Table adaptation
 Frames
 ~~~~~~
 
-A frame is 1,932 samples. At the decision stage the frame counter counts samples. Sample m starts a frame (a boundary) when decision_frame is 1 or when the sample before it was number 1,931 of its frame, and it is then number 0. frame_start and sample_odd (the frame position is odd) are given with the record. After reset the first record is number 0 and is not a boundary.
+A frame is 1,932 samples. At the decision stage the frame counter counts samples. Sample m starts a frame (a boundary) when decision_frame is 1 or when the sample before it was number 1,931 of its frame, and it is then number 0. frame_start and sample_odd (the frame position is odd) are given with the record. The record that the decision stage holds in the first cycle after reset is number 0 and is not a boundary.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -361,7 +361,7 @@ A sweep is busy for exactly 1,040 cycles, from cycle Dm+1 of the boundary sample
    delta = (sum <<< 6) >>> (n + TABLE_STEP)
    word  = sat16(word + delta)
 
-where word is bits [15:0] of the shadow table row (a signed correction in 1/64 of an equalizer step), and bits [31:16] are written as 0. TABLE_STEP is STEP.TABLE_STEP, and 0 acts as 1. sum / 2^n lies between the mean error and twice it, so with TABLE_STEP of 1 or more the step never exceeds the error and an entry approaches its target without ringing. A clear-only sweep leaves the table alone. Both kinds write every visited accumulator row to 0.
+where word is bits [15:0] of the shadow table row (a signed correction in 1/64 of an equalizer step), and bits [31:16] are written as 0. TABLE_STEP is STEP.TABLE_STEP, and 0 acts as 1. It is read when the sweep reaches the row, so a write during a sweep applies to the rows that the sweep has not yet reached. sum / 2^n lies between the mean error and twice it, so with TABLE_STEP of 1 or more the step never exceeds the error and an entry approaches its target without ringing. A clear-only sweep leaves the table alone. Both kinds write every visited accumulator row to 0.
 
 Copy
 ~~~~
@@ -404,7 +404,7 @@ The capture FIFO carries one word for every pair of samples in a frame, written 
    * - Bits
      - Field
    * - 50
-     - frame start: the pair is positions 0 and 1
+     - frame start: the even sample starts a frame
    * - 49:42
      - md of the odd sample
    * - 41:31
@@ -416,11 +416,11 @@ The capture FIFO carries one word for every pair of samples in a frame, written 
    * - 9:0
      - y of the even sample
 
-The write side drops words while the FIFO is full or the clk_sys side is in reset. The read side passes every word to the histogram and, while a capture runs, to the capture buffer.
+The write side drops words while the FIFO is full or the clk_sys side is in reset. The read side passes every word to the histogram and, while a capture runs, to the capture buffer. A word reaches both in the clk_sys cycle that begins at the fourth clk_sys edge after the clk_ch edge that writes it (edge Dm+1 of the odd sample), or at the fifth when a stage of the pointer synchronizer goes metastable.
 
 Capture buffer. Writing CAPTURE_CONTROL.START arms a capture. It begins at the next word with the frame-start bit and stores 512 words. Word i writes row i of u_capture_0 with the even sample and of u_capture_1 with the odd one, each as {err sign-extended to 16 bits, y sign-extended to 16 bits}. DONE is then set and the capture interrupt raised.
 
-Histogram. Each word increments the bin md of u_histogram, 256 bins of 32 bits. Bins are cleared lazily: a 256-bit valid vector is cleared at each frame-start word, and a bin whose valid bit is 0 reads as 0 and is written as 1 on its first increment. Counting starts at the first frame-start word after reset. HISTOGRAM_CONTROL.FREEZE_ARM freezes the histogram at the next frame-start word, which is neither counted nor clears the bins, so the histogram holds the last complete frame. It then counts nothing until the host writes RELEASE, and restarts at the frame-start word after that. The histogram interrupt is raised when it freezes.
+Histogram. Each word increments the bin md of u_histogram, 256 bins of 32 bits. Bins are cleared lazily: a 256-bit valid vector is cleared at each frame-start word, and a bin whose valid bit is 0 reads as 0 and is written as 1 on its first increment. rst_sys_n clears the valid vector, so every bin reads 0 until it is counted. Counting starts at the first frame-start word after reset. HISTOGRAM_CONTROL.FREEZE_ARM freezes the histogram at the next frame-start word, which is neither counted nor clears the bins, so the histogram holds the last complete frame. It then counts nothing until the host writes RELEASE, and restarts at the frame-start word after that. The histogram interrupt is raised when it freezes.
 
 Memory test
 -----------
@@ -473,7 +473,7 @@ Clearing ENABLE always ends with OKAY. The memories keep what the host left in t
 
 On the channel side the loop reads the active table again from the first cycle after memory test, so the corrections are then those that the host left there. The host should leave the active table loaded, or keep CORRECTION at 0 until it has loaded one. In the same cycle a copy of the active table into the shadow table starts (see Copy), so once COPY_BUSY has fallen both tables hold the host's active table. Both accumulators are marked dirty (see Boundaries), so the next two boundaries under step 4 start clear-only sweeps without a swap, and the first update sweep comes at the third at the earliest. A pending host swap is applied at the first boundary under step 2 after the copy.
 
-On the system side a capture can be armed again. The histogram waits for the next frame-start word, as after RELEASE, and restarts counting there with its valid vector cleared, so a bin written by the host is never counted on. FROZEN and FREEZE_ARM keep their values, and a histogram that was frozen holds what the host left in it until RELEASE.
+On the system side a capture can be armed again. The histogram waits for the next frame-start word, as after RELEASE, and restarts counting there with its valid vector cleared, so a bin written by the host is never counted on. FROZEN and FREEZE_ARM keep their values. Memory test leaves the valid vector as it was, so until counting restarts a histogram read returns bits 15:0 of the word that the host left in the bin where the valid bit is 1, and 0 elsewhere.
 
 Timing
 ~~~~~~
@@ -738,6 +738,8 @@ Each port reset is asserted asynchronously and released synchronously in every c
      - rst_axi_sync_n
 
 The output falls as soon as the port falls and rises at the second rising edge of its clock after the port rises. A domain therefore stays in reset one to two cycles longer than its port. The clk_sys side of rst_sys_n leaves reset up to two clk_sys cycles before the clk_axi side.
+
+rst_ch_n clears the control state of the clk_ch domain, the trim and equalizer stages, the coefficient and level accumulators, the branch and path metrics, the survivors and the gate and frame bits of every stage. The index, y, z, md and err registers of the decision stage have no reset, and neither have the metric difference of the add-compare-select or the slicer, best-state and adaptation histories. Records of samples that were in the pipeline at the reset therefore reach the decision stage with gate and frame at 0 and with undefined y, err and md, and their FIFO words carry these values to the histogram if it is counting and to a capture that is running.
 
 The controllers take the raw port resets (u_occ_ch rst_ch_n, u_occ_sys and u_test_mux_axi rst_sys_n) and return to the functional path with the gate open. The clocks thus run while their domains are in reset, which the synchronous release needs. Every controller register resets to the value that functional mode gives it anyway, so in functional mode neither edge of a reset changes a controller flip-flop.
 

@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
-# SCAN_CLK: CHAIN PORTS
-set scan_inputs [get_ports {scan_in[*]}]
+# SCAN_CLK: CHAIN PORTS AND SCAN ENABLE
+set scan_inputs [get_ports {scan_in[*] scan_en}]
 set scan_outputs [get_ports {scan_out[*]}]
 set outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$outside -max 20.0 $scan_inputs

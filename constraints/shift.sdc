@@ -1,8 +1,7 @@
 # MODE
-# The tester holds test_mode high for the whole session.
+# The tester holds test_mode high for the whole session. scan_en is left
+# free, so that its paths to the scan flops are timed to scan_clk (scan.sdc).
 set_case_analysis 1 [get_ports test_mode]
-# Shift: scan_en high selects the scan input of every scan flop.
-set_case_analysis 1 [get_ports scan_en]
 
 # All three clock muxes pass scan_clk in shift. Their select flops moved while
 # the gates were closed, after test_mode and scan_en were synchronized.
@@ -42,6 +41,17 @@ set_false_path -hold -from [get_ports rst_ch_n]
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports rst_sys_n]
 # Asynchronous input: no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_sys_n]
+
+# SCAN ENABLE AT THE CONTROLLERS
+# u_occ_ch and u_occ_sys synchronize scan_en on their raw clocks. The bound
+# is the port's 20 ns input delay plus one period of that clock.
+set_max_delay 32.195 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_ch]
+# Asynchronous to the raw clock: no hold relation.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_ch]
+# As clk_ch, for u_occ_sys.
+set_max_delay 32.5 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_sys]
+# Asynchronous to the raw clock: no hold relation.
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_sys]
 
 # TEST PORTS
 # Static during a pattern. Reaches only the u_occ_ch pulse logic on the raw

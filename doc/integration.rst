@@ -257,13 +257,18 @@ Budgets count from the mean clock arrival at the port registers, not from the cl
      - static
      - static during a pattern
      - static during a pattern
-   * - test_mode, scan_en
+   * - scan_en
+     - scan_clk
+     - static
+     - static, see Test mode
+     - input 0.0 ns min, 20 ns max
+   * - test_mode
      -
-     - static, both low
+     - static low
      - static, see Test mode
      - static, see Test mode
 
-Where the table says no budget, the constraints still bound the path inside the block (20 ns for held functional ports, one period of the domain's clock for the resets and the capture selects). These bounds ask nothing of the top.
+Where the table says no budget, the constraints still bound the path inside the block (20 ns for held functional ports, one period of the domain's clock for the resets and the capture selects). These bounds ask nothing of the top. In shift scan_en also reaches the synchronizers of u_occ_ch and u_occ_sys on the raw clocks, and those paths are bounded at its 20 ns budget plus one period of that clock.
 
 Resets
 ------

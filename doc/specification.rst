@@ -691,7 +691,7 @@ Case analysis on the output of each clock_select register picks the path of each
 
 gate_enable needs no case value. The gate is timed as open, and its enable is checked against the raw clock at the gate.
 
-The same case values set the scan enables. In shift each enable is scan_en, and the paths from the scan_en port to the scan flip-flops are timed to scan_clk as before. In func all three enables are constant 0 through their selects, so the scan flip-flops do not depend on scan_en there. In capture scan_enable_ch and scan_enable_sys are constant 0 through their selects, and scan_enable_axi, whose select stays at 1, is 0 through the capture value of scan_en. The path from a clock_select register to its enable is constant in every mode and is not timed. The sequencing above makes its moves safe except when test mode ends with scan_en high. The enable then falls with the select at edge E and the gate passes the next functional edge at E+2, so an enable tree that settles later than two functional periods lets that edge reach flip-flops that still shift. We accept this because the resets make it harmless. The registers hold scan data when test mode ends, and the tester asserts both resets after test_mode has fallen (see Tester timing), which returns every domain to its reset state whatever such an edge loaded. A reset also clears the select at once, so a domain's enable is 0 from the assertion on and has at least the minimum length of the reset (see Resets) to settle before the domain's registers are released. The path therefore gets no maximum delay.
+The same case values set the scan enables. In shift scan_en has no case value, so each enable follows the port, and the paths from scan_en to the scan enables of the scan flip-flops are timed to scan_clk for setup and hold with the scan ports' 20 ns budget. Its paths to the synchronizers of u_occ_ch and u_occ_sys are bounded at that budget plus one period of the raw clock. In func all three enables are constant 0 through their selects, so the scan flip-flops do not depend on scan_en there. In capture scan_enable_ch and scan_enable_sys are constant 0 through their selects, and scan_enable_axi, whose select stays at 1, is 0 through the capture value of scan_en. The path from a clock_select register to its enable is constant in every mode and is not timed. The sequencing above makes its moves safe except when test mode ends with scan_en high. The enable then falls with the select at edge E and the gate passes the next functional edge at E+2, so an enable tree that settles later than two functional periods lets that edge reach flip-flops that still shift. We accept this because the resets make it harmless. The registers hold scan data when test mode ends, and the tester asserts both resets after test_mode has fallen (see Tester timing), which returns every domain to its reset state whatever such an edge loaded. A reset also clears the select at once, so a domain's enable is 0 from the assertion on and has at least the minimum length of the reset (see Resets) to settle before the domain's registers are released. The path therefore gets no maximum delay.
 
 Verification
 ~~~~~~~~~~~~

@@ -1,8 +1,10 @@
 .PHONY: route eco touchup final
 
-$(eval $(call stamp,route,$(COMMON) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_sessions.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/fixed_routing.tcl))
-$(eval $(call stamp,eco,$(COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/fixed_routing.tcl))
-$(eval $(call stamp,touchup,$(COMMON) $(FLOW_DIR)/touchup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/fixed_routing.tcl))
+# These stages also time the shift mode.
+SHIFT_SDC = $(foreach f,shift scan,$(REPO_DIR)/constraints/$(f).sdc)
+$(eval $(call stamp,route,$(COMMON) $(SHIFT_SDC) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_sessions.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/fixed_routing.tcl))
+$(eval $(call stamp,eco,$(COMMON) $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/antenna.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/fixed_routing.tcl))
+$(eval $(call stamp,touchup,$(COMMON) $(SHIFT_SDC) $(FLOW_DIR)/touchup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/fixed_routing.tcl))
 $(eval $(call stamp,final,$(COMMON) $(FLOW_DIR)/final.tcl))
 
 # STAGES

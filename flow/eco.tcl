@@ -51,6 +51,8 @@ proc report_round {} {
     |& tee $::env(LOG_DIR)/8_eco_report.log >@ stdout
 }
 
+save_flow_constraints 8_eco
+
 # PARASITICS
 # Sign-off's own extraction of the last final layout, when it is newer than
 # the routed database. Otherwise the routing stage's extraction.
@@ -71,6 +73,7 @@ foreach {corner pattern} {slow ss_* fast ff_*} {
   }
   puts "ECO $corner parasitics from $spef"
   read_corner_spef $corner $spef
+  dict set spefs $corner $spef
 }
 
 set report $::env(REPORTS_DIR)/8_eco.rpt
@@ -183,13 +186,10 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # the flow does not load, so each scan input gets a delay cell ahead of the
 # first flop of its chain (setup there has the whole shift period), and the
 # rest of shift hold is repaired at the flow's margin.
-# read_sdc adds to the constraints in force, so the functional case
-# analysis on scan_in is lifted by hand.
-foreach sdc {clocks environment shift scan} {
-  read_sdc $::env(CONSTRAINTS_DIR)/$sdc.sdc
+read_mode {clocks environment shift scan}
+dict for {corner spef} $spefs {
+  read_corner_spef $corner $spef
 }
-unset_case_analysis [get_ports {scan_in[*]}]
-set_propagated_clock [all_clocks]
 # The first flop of a chain is found through the buffers and delay cells
 # behind the port (the routing stage's hold repair may have put some there).
 proc scan_inputs_behind {net} {
@@ -224,8 +224,7 @@ foreach port [get_ports {scan_in[*]}] {
   puts "ECO delay cell ahead of $first"
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-read_constraints
-set_propagated_clock [all_clocks]
+read_flow_mode 8_eco
 
 # NEW NETS
 # The extracted parasitics hold only the routed nets, so the round's own

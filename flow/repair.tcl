@@ -63,3 +63,54 @@ proc repair_constant_nets {label limit margin} {
   puts "$label constant nets: $sized drivers sized up, [llength $left] still over [format %.3f $target] ns: $left"
   return [llength $left]
 }
+
+# SECOND MODE
+# read_sdc adds to the constraints in force, and nothing lifts one mode's
+# exceptions when another mode is read: after shift and then the flow's
+# files, every port path kept shift's 20 ns bound and lost its hold check.
+# A stage that times a second mode therefore clears the timer before each
+# read. Clearing drops the parasitics too, so the caller loads them again.
+# The flow's constraints as read back are written out and must equal those
+# that the stage began with.
+proc clear_timer {} {
+  sta::clear_sta
+  # The sign-off SDC helper keeps a record of the ports whose input delays
+  # have a reference pin, and refuses to set one again for a clock it has
+  # not seen there. The cleared timer holds no delay and new clock objects.
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+}
+
+proc save_flow_constraints {name} {
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/${name}_flow.sdc
+}
+
+proc read_mode {files} {
+  clear_timer
+  foreach sdc $files {
+    read_sdc $::env(CONSTRAINTS_DIR)/$sdc.sdc
+  }
+  set_propagated_clock [all_clocks]
+}
+
+proc read_flow_mode {name} {
+  clear_timer
+  read_constraints
+  set_propagated_clock [all_clocks]
+  check_flow_constraints $name
+}
+
+proc check_flow_constraints {name} {
+  set again $::env(RESULTS_DIR)/${name}_flow_again.sdc
+  write_sdc -no_timestamp $again
+  set file [open $::env(RESULTS_DIR)/${name}_flow.sdc]
+  set before [read $file]
+  close $file
+  set file [open $again]
+  set after [read $file]
+  close $file
+  if {$before ne $after} {
+    error "$name: the flow's constraints read back differ from those the stage began with ($again)"
+  }
+}

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/clock_tree.tcl
 set ::clock_tree_built 1
 load_stage 6_grt.odb
 set_propagated_clock [all_clocks]
+save_flow_constraints 7_route
 set_thread_count $::env(NUM_CORES)
 
 # ROUTING RESOURCES
@@ -169,19 +170,13 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # In shift, scan_clk runs every tree, and the paths into the synchronizers,
 # false between the functional clocks, join trees of different latency. Hold
-# is repaired with the shift constraints too, and the flow's are read again.
-# read_sdc adds to the constraints in force, so the functional case analysis
-# on scan_in is lifted by hand (the second pass left it, and missed hold on
-# the scan_in paths).
-foreach sdc {clocks environment shift scan} {
-  read_sdc $::env(CONSTRAINTS_DIR)/$sdc.sdc
-}
-unset_case_analysis [get_ports {scan_in[*]}]
-set_propagated_clock [all_clocks]
+# is repaired in the shift mode too, which also times the scan ports and
+# scan_en, and the flow's constraints are then read back.
+read_mode {clocks environment shift scan}
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-read_constraints
-set_propagated_clock [all_clocks]
+read_flow_mode 7_route
+estimate_parasitics -global_routing
 
 # ELECTRICAL REPAIR AFTER TIMING REPAIR
 # Setup repair sizes gates up, and a larger gate loads the one before it:

@@ -40,6 +40,7 @@ if {[info exists ::env(TOUCHUP_EXTRACT)]} {
 }
 exec env TOUCHUP_EXTRACT=1 openroad -no_init -threads $::env(NUM_CORES) -exit $::touchup_script \
   |& tee $::env(LOG_DIR)/8_touchup_extract.log >@ stdout
+save_flow_constraints 8_touchup
 sta::set_path_divider |
 read_spef -corner slow $spef
 sta::set_path_divider /
@@ -75,10 +76,10 @@ proc net_driver {net} {
 # clkbuf_1 gave 0.145 ns, and it gave 0.227 ns routed, since the pin
 # buffer behind it drives an 870 ohm trunk whose delay follows its input
 # slew. A delay under 0.05 ns is left out.
-foreach sdc {clocks environment shift scan} {
-  read_sdc $::env(CONSTRAINTS_DIR)/$sdc.sdc
-}
-set_propagated_clock [all_clocks]
+read_mode {clocks environment shift scan}
+sta::set_path_divider |
+read_spef -corner slow $spef
+sta::set_path_divider /
 set muxes {u_occ_ch.u_clock_mux.u_mux u_occ_sys.u_clock_mux.u_mux u_test_mux_axi.u_clock_mux.u_mux}
 set registers [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -164,13 +165,12 @@ if {[llength $delays] > 0} {
     puts "TOUCHUP shift: [lindex $best 0] ahead of [$twin getName], [format %.3f [lindex $best 1]] ns\
       for [format %.3f $wanted] ns wanted"
   }
-  # The sizing below judges the extracted wires.
-  sta::set_path_divider |
-  read_spef -corner slow $spef
-  sta::set_path_divider /
 }
-read_constraints
-set_propagated_clock [all_clocks]
+# The sizing below judges the extracted wires.
+read_flow_mode 8_touchup
+sta::set_path_divider |
+read_spef -corner slow $spef
+sta::set_path_divider /
 
 # NETS OVER THE THRESHOLD
 set over {}

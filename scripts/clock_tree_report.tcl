@@ -7,6 +7,7 @@
 # Exits with 1 when a domain is over a limit or a mode finds no registers.
 
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/repair.tcl
 set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "5_cts.odb"}]
 read_db $::env(RESULTS_DIR)/$stage_db
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -158,9 +159,10 @@ set report [open $::env(REPORTS_DIR)/clock_tree.rpt w]
 set header [format "%-8s %-15s %-9s %-6s %6s %9s %9s %7s %9s %s" mode domain clock corner sinks min_ns insert_ns skew_ns derated_ns verdict]
 puts $header
 puts $report $header
-# Every mode sets the same case analysis pins, so each one's constants replace
-# the last mode's when the modes are read in turn.
+# read_sdc adds to the constraints in force, so each mode starts from a
+# cleared timer (flow/repair.tcl), which drops the parasitics as well.
 dict for {mode files} $modes {
+  clear_timer
   foreach file $files {
     read_sdc $constraints/$file.sdc
   }

@@ -74,6 +74,13 @@ from = ["rst_ch_n", "rst_sys_n"]
 reason = "With test_mode high the reset synchronizers pass the ports straight to every asynchronous clear, as ATPG requires. The tester holds both resets high throughout test mode."
 
 [[crossing]]
+scheme = "synchroniser"
+modes = ["shift"]
+from = ["scan_en"]
+stages = 2
+reason = "In shift scan_en is timed to scan_clk. u_occ_ch and u_occ_sys each take it on their raw clock through a two-stage synchronizer, whose output starts a capture when it falls."
+
+[[crossing]]
 scheme = "static"
 modes = ["capture"]
 from = ["s_axi_*"]

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 74000
+cells = 37000
 
 [limits]
 ir_drop_pct = 3
@@ -55,7 +55,7 @@ input_ns = [0.0, 12.5]
 output_ns = [0.0, 12.5]
 
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]

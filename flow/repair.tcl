@@ -80,6 +80,24 @@ proc clear_timer {} {
   if {[info exists ::clock_arrival::referenced]} {
     set ::clock_arrival::referenced {}
   }
+
+  # The resizer keeps its list of driver vertices until one of its own
+  # commands edits the netlist, and the cleared timer has deleted them, so
+  # repair_design stopped with ORD-2018 after a hold repair that inserted
+  # nothing. remove_buffers drops the list, and given a macro, which is no
+  # buffer, it removes nothing. With no cell named it would remove every
+  # buffer, so the name is matched first.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set name [$inst getName]
+      if {[llength [get_cells -quiet $name]] != 1} {
+        error "clear_timer: no cell found by the macro's name $name"
+      }
+      remove_buffers $name
+      return
+    }
+  }
+  error "clear_timer: no macro to give remove_buffers"
 }
 
 proc save_flow_constraints {name} {

@@ -74,11 +74,10 @@ from = ["rst_ch_n", "rst_sys_n"]
 reason = "With test_mode high the reset synchronizers pass the ports straight to every asynchronous clear, as ATPG requires. The tester holds both resets high throughout test mode."
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "static"
 modes = ["shift"]
-from = ["scan_en"]
-stages = 2
-reason = "In shift scan_en is timed to scan_clk. u_occ_ch and u_occ_sys each take it on their raw clock through a two-stage synchronizer, whose output starts a capture when it falls."
+from = ["adc_*", "s_axi_*", "test_capture_*"]
+reason = "Shift leaves scan_en free, so the search takes it as 0 and follows the functional paths on scan_clk. The tester holds the functional inputs and the capture selects steady while the chains shift, and with scan_en high no flop loads them."
 
 [[crossing]]
 scheme = "static"

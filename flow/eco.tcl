@@ -283,23 +283,44 @@ global_route -end_incremental
 # the nets that break the rule. Cells stay LOCKED through the routing
 # sessions, where more diodes may go in, and the last session places them
 # again (flow/fixed_routing.tcl).
+proc wire_signature {wire} {
+  list [$wire length] [$wire count]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set signatures [$net getName] [wire_signature $wire]
+  }
+}
 repair_antennas sky130_fd_sc_hd__diode_2
 check_placement -verbose
 global_connect
 # The antenna checker makes wires from the global routes of the nets that
-# have none, and leaves them in the database: on trial E0 370 nets that
-# the round had stripped kept such wires, which the routing sessions then
-# held as routed, and sign-off found them open. Every net stripped before
-# loses those wires again.
+# have none, and leaves them in the database, and it can replace the
+# detailed wires of others: on trial E0 370 nets that the round had
+# stripped kept such wires, and on run 507512b 14 nets that it had not
+# stripped came out with them (net850 and net520 among them). The routing
+# sessions held them as routed, and sign-off found them open or shorted.
+# Every stripped net, and every net whose wires the checker made or
+# changed, loses them again and is routed in the edit sessions.
 set made 0
-foreach name [dict keys $::rerouted] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set replaced 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  set name [$net getName]
+  if {[dict exists $::rerouted $name]} {
     incr made
+  } elseif {![dict exists $signatures $name] || [dict get $signatures $name] ne [wire_signature $wire]} {
+    dict set ::rerouted $name 1
+    incr replaced
+  } else {
+    continue
   }
+  odb::dbWire_destroy $wire
 }
-puts "ECO $made stripped nets had wires from the global routes, which are removed"
+puts "ECO $made stripped nets had wires from the global routes, and $replaced other nets new wires; all are removed"
 set changed [reroute_changed $block $before]
 
 # EDIT ROUTING

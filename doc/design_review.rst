@@ -163,6 +163,18 @@ These were found while building and testing the block. Each stays listed, and it
    * - A net routed round the macros on met1 and met2 can stay over the slew limit with the largest driver of its family, and the ECO round's electrical repair, which buffers on estimated wires, leaves it: on trial E u_table_adapt/net6801 reached 1.095 ns at ss from a buf_16 570 um away, on 857 um of met1 and 642 um of met2, and routed again alone it took the same path.
      - medium
      - fixed in commit 28f2108: the touch-up stage gives a signal net that stays over 0.46 ns with its largest driver a repeater midway to its farthest load
+   * - The stages that repair in shift (the routing stage's and the ECO round's shift hold repair) and the touch-up stage's shift balance read the shift files on top of the flow's and then the flow's files again. read_sdc adds to the constraints in force, so every later repair in those stages judged each ADC, AXI and decision port path against shift's 20 ns bound with no hold check, and the shift hold repair kept the flow's hold false path to scan_out. Release 1.3's worst hold path, s_axi_awaddr[15] to u_axi_slave/aw_address[13] at +0.023 ns at ff, lies under the flow's 0.05 ns margin and was judged only by sign-off.
+     - high
+     - fixed in commits 715d845 and 507512b: each mode is read into a cleared timer, and the flow's constraints read back must equal those that the stage began with (flow/repair.tcl, second mode). On 4_place.odb the comparison fails with the former sequence. Clearing the timer leaves the resizer's list of driver vertices pointing at the deleted graph until one of its commands edits the netlist, so the clearing also drops that list
+   * - scan_en had a case value in shift and in the other two modes, and no mode gave it an input delay, so no sign-off run timed the scan enable trees (up to about 5,300 flops on one enable) and no hand-off SDC carried scan_en.
+     - high
+     - fixed in commit 715d845: shift leaves scan_en free with the scan ports' 20 ns input delay to scan_clk, and its paths to the controllers' synchronizers are bounded with a written reason
+   * - The antenna checker that the ECO round's repair_antennas runs can replace the detailed wires of nets that the round did not strip with wires made from the global routes. On commit 507512b's layout 14 nets came out so (net850 with 130 segments of one global routing cell each), the edit sessions held 11 of them as routed, and sign-off found 4 of 19 routing items and an LVS short between net6166 and the supplies.
+     - high
+     - fixed in commit 73f8a8b: every net whose wire signature (length and count) repair_antennas changed loses its wires and is routed in the edit sessions. The edit sessions' own repair_antennas, which runs with no global routes in its session, is not changed
+   * - The ECO round takes sign-off's extraction of the last final layout when that file is newer than the routed database, and the routing stage's extraction otherwise, so in a kept build its input follows file dates, not contents.
+     - low
+     - open; in a clean build no sign-off extraction exists when the round runs
    * - The ECO round's antenna repair legalizes its diodes without the conb_1 placement padding, and check_placement then stops the round (DPL-0011, DPL-0033). Seen once, on a trial of the global router with met3 kept free along the macro edges (runs/scan_clk_b_followup.rst, B6); a failed round passes the routed database on, and make signoff fails.
      - low
      - open

@@ -6,7 +6,7 @@ eq_detector is the equalizer and Viterbi detector of the read channel. It is har
 Views
 -----
 
-These notes describe release 1.3, the current release: the channel reset ECO on design D's layout. Its hand-off set is written by ``make handoff`` on a clean checkout of commit e5333fc (release 1.2's by the same target on commit 130036f). ``make handoff`` writes the channel reset ECO's final database into build/views, one file per view: eq_detector.gds, .lef and .v, eq_detector_<mode>_<corner>.lib for the modes func, shift and capture at ss and ff, eq_detector_ss.spef, _tt.spef and _ff.spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing model is written in a session of its own, with one corner and one mode's constraints loaded, at the input transitions that the constraints' buf_2 drivers give at each input port, which a session before it measures.
+These notes describe release 1.4: the channel reset ECO on design D's layout. Its base layout is signed off, and the ECO layout's sign-off is still open (README, Status); release 1.3's notes, for its signed-off views, are at commit 92bc237. Its hand-off set is written by ``make handoff`` on a clean checkout of commit 73f8a8b (release 1.3's by the same target on commit e5333fc, release 1.2's on commit 130036f). ``make handoff`` writes the channel reset ECO's final database into build/views, one file per view: eq_detector.gds, .lef and .v, eq_detector_<mode>_<corner>.lib for the modes func, shift and capture at ss and ff, eq_detector_ss.spef, _tt.spef and _ff.spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing model is written in a session of its own, with one corner and one mode's constraints loaded, at the input transitions that the constraints' buf_2 drivers give at each input port, which a session before it measures.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +30,20 @@ These notes describe release 1.3, the current release: the channel reset ECO on 
 
 make signoff also writes the set of the base layout, design D's without the ECO, into build/views_1_1 (release 1.1's on commit fb267a5).
 
-``make check-views`` reads each model into a one-instance wrapper with its mode's port constraints and compares the port-to-register slacks with the flat block's, within 0.05 ns; on release 1.3 every model agrees within 0.004 ns. The models carry no on-chip variation, so with the block's 5% derates on, their input setup and hold read up to 0.32 ns optimistic at ss on the first full pass's database, and the top should keep that margin on the block's inputs.
+``make check-views`` reads each model into a one-instance wrapper with its mode's port constraints and compares the port-to-register slacks with the flat block's, within 0.05 ns; on release 1.4 every model agrees within 0.004 ns. The models carry no on-chip variation, so with the block's 5% derates on, their input setup and hold read up to 0.32 ns optimistic at ss on the first full pass's database, and the top should keep that margin on the block's inputs.
 
 Timing figures that depend on the SRAM macros are estimates (see SRAM views).
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 has release 1.3's function and floorplan on a layout that the flow makes again with its corrected repair in the shift mode (the design review, Known weaknesses). An integrator of release 1.3 changes nothing at the pins: the outline, the pins, their order, layers and shapes, the obstructions, the scan chain definition and the budgets of every port but scan_en are release 1.3's. What changes:
+
+- SDC files: in shift, scan_en is no longer held at 1 and has an input delay of 0.0 ns min and 20 ns max to scan_clk, as the scan ports have (see Port timing). The top times scan_en to scan_clk in shift.
+- Liberty models: the shift models carry scan_en's setup and hold arcs to scan_clk, and every model has new latencies and arcs.
+- Clock latency: new figures (tables below).
+- LEF abstract: written again from this layout. Its antenna gate and diffusion areas were not compared with release 1.3's.
+- GDS, netlist and SPEF: new files, since the repairs and the routing changed.
 
 Changes from release 1.2
 ------------------------
@@ -136,7 +147,7 @@ Each clock pin drives a clkbuf_16 placed beside it, then its controller (u_occ_c
 Clock latency for chip-level balancing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Measured on release 1.3's layouts (runs/release_1_3.rst): the base layout's sign-off and clock tree report, which the ECO layout's report repeats. Release 1.2's figures, which are release 1.1's, are in these notes at commit 130036f. The mean arrival at the port registers, from the clock pin, is what the port budgets count from (sign-off clocks, func mode for the functional clocks, shift and capture modes for scan_clk):
+Measured on release 1.4's layouts (runs/release_1_4.rst): the base layout's sign-off and clock tree report, which the ECO layout's report repeats. Release 1.3's figures are in these notes at commit 92bc237, release 1.2's, which are release 1.1's, at commit 130036f. The mean arrival at the port registers, from the clock pin, is what the port budgets count from (sign-off clocks, func mode for the functional clocks, shift and capture modes for scan_clk):
 
 .. list-table:: Mean clock arrival (ns), sign-off's clock_arrival figures
    :header-rows: 1
@@ -148,9 +159,9 @@ Measured on release 1.3's layouts (runs/release_1_3.rst): the base layout's sign
      - ff -40 C 1.95 V
    * - clk_ch
      - func and capture
-     - 2.954
-     - 1.637
-     - 1.086
+     - 2.957
+     - 1.639
+     - 1.087
    * - clk_sys
      - func and capture
      - 2.428
@@ -158,19 +169,19 @@ Measured on release 1.3's layouts (runs/release_1_3.rst): the base layout's sign
      - 0.894
    * - clk_axi
      - func
-     - 2.333
+     - 2.334
      - 1.276
-     - 0.850
+     - 0.851
    * - scan_clk
      - shift
-     - 2.907
-     - 1.655
+     - 2.905
+     - 1.654
      - 1.106
    * - scan_clk
      - capture
-     - 2.812
-     - 1.584
-     - 1.066
+     - 2.814
+     - 1.586
+     - 1.067
 
 For clk_ch, clk_axi and scan_clk in shift the figure is the mean of the port registers that sign-off's clocks check gives, the point that the budgets count from. clk_sys, and scan_clk in capture, have no port budget; for them the figure is sign-off's clock_arrival figure alone, whose set of registers these notes do not give. For scan_clk in capture it lies below the range of the clk_axi registers in the table below, so it counts other registers too.
 
@@ -185,34 +196,34 @@ The earliest and latest register of each domain (clock tree report on the final 
      - ff
    * - clk_ch
      - func, capture
-     - 2.855 to 3.311
-     - 1.043 to 1.207
+     - 2.854 to 3.312
+     - 1.044 to 1.211
    * - clk_sys
      - func, capture
-     - 2.299 to 2.728
-     - 0.839 to 1.008
+     - 2.299 to 2.730
+     - 0.838 to 1.009
    * - clk_axi
      - func
-     - 2.388 to 2.723
-     - 0.860 to 0.995
+     - 2.392 to 2.721
+     - 0.862 to 0.994
    * - scan_clk
      - shift, to the clk_ch tree
-     - 2.792 to 3.248
-     - 1.062 to 1.226
+     - 2.786 to 3.244
+     - 1.061 to 1.228
    * - scan_clk
      - shift, to the clk_sys tree
-     - 2.883 to 3.312
-     - 1.075 to 1.244
+     - 2.887 to 3.318
+     - 1.077 to 1.247
    * - scan_clk
      - shift, to the clk_axi tree
-     - 2.842 to 3.177
-     - 1.069 to 1.204
+     - 2.847 to 3.176
+     - 1.072 to 1.204
    * - scan_clk
      - capture, clk_axi registers
-     - 2.842 to 3.177
-     - 1.069 to 1.204
+     - 2.847 to 3.176
+     - 1.072 to 1.204
 
-Every clock meets the block's 3.5 ns insertion target and every domain the 0.6 ns skew target in every mode; in shift the three trees under scan_clk lie within 0.520 ns of each other at ss and 0.182 ns at ff. The scan_clk pin is on the north edge midway between the two controllers (x = 1,658.4 um).
+Every clock meets the block's 3.5 ns insertion target and every domain the 0.6 ns skew target in every mode; in shift the three trees under scan_clk lie within 0.532 ns of each other at ss and 0.186 ns at ff. The scan_clk pin is on the north edge midway between the two controllers (x = 1,658.4 um).
 
 Port timing
 -----------

@@ -516,3 +516,33 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0 (sign-off drc 3 of 3 on both); SIGNOFF PASS, 28 and 29 checks; CLOCK TREE PASS; VIEWS CHECK PASS (0.004 ns at most); signoff run --release SIGNOFF PASS for both (29 and 30 checks)
      - 501,754 (ECO), 501,761 (base)
      - release_1_3.rst
+   * - 1.4, first attempt
+     - 715d845
+     - ECO round (stopped with ORD-2018 after the timer was cleared); stopped in the touch-up stage
+     - -0.032 (routing stage's extraction)
+     - not judged
+     - +0.030 (routing stage's extraction)
+     - none
+     - not run
+     - not judged
+     - release_1_4.rst
+   * - 1.4, second attempt
+     - 507512b
+     - base sign-off, stopped during DRC
+     - +0.041 after the ECO round
+     - 0
+     - +0.056 after the ECO round
+     - none
+     - routing 4 of 19 (wires from global routes on 11 nets), LVS 10 of 11, crossings 17 of 19
+     - not judged
+     - release_1_4.rst
+   * - 1.4
+     - 73f8a8b
+     - sign-off of the base layout and of the channel reset ECO on it, the project's scripts on both; signoff run --release for the base
+     - +0.025 (base)
+     - 0
+     - +0.022 at ff
+     - none
+     - 0 (sign-off drc 3 of 3); base SIGNOFF PASS, 28 checks, and 29 with --release; ECO layout frozen 11 of 12
+     - 501,893 (base)
+     - release_1_4.rst

@@ -1,20 +1,20 @@
 name,figure,value
 eq_detector,bench_decisions_per_cycle,1
 eq_detector,bench_latency_cycles,52
-eq_detector,cell_area_um2,501761
+eq_detector,cell_area_um2,501893
 eq_detector,core_area_um2,4.89668e+06
 eq_detector,die_area_um2,5.00089e+06
-eq_detector,excepted_endpoints,12172
-eq_detector,exceptions,65
-eq_detector,hold_slack_ns,0.023196
+eq_detector,excepted_endpoints,12176
+eq_detector,exceptions,68
+eq_detector,hold_slack_ns,0.022401
 eq_detector,latency_spread_cycles,0
-eq_detector,max_delays_ns,44.695
+eq_detector,max_delays_ns,109.39
 eq_detector,period_ns,12.195
-eq_detector,power_mw,124.339
-eq_detector,setup_slack_ns,0.043
+eq_detector,power_mw,124.331
+eq_detector,setup_slack_ns,0.025356
 eq_detector,synth_cells,42989
-eq_detector,timed_endpoints,48011
-eq_detector,wire_length_um,2.74179e+06
+eq_detector,timed_endpoints,54082
+eq_detector,wire_length_um,2.74292e+06
 eq_detector_eco,bench_decisions_per_cycle,1
 eq_detector_eco,bench_latency_cycles,52
 eq_detector_eco,cell_area_um2,501754

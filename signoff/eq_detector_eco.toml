@@ -54,8 +54,10 @@ layers = ["met5", "via4"]
 except = [
   "u_host_interface.u_channel_registers/error$_DFFE_PN1P_",   # sdfstp_4 becomes sdfxtp_4 in place
   "FILLER_252_2597", "FILLER_252_2591", "FILLER_252_2603",     # fill beside the narrower flop
+  "eco_diode_4",                                               # antenna diode on a rerouted net
+  "FILLER_266_2570", "FILLER_266_2578", "FILLER_266_2582",     # fill around that diode
 ]
-reason = "The channel reset ECO takes the asynchronous set off the error flag of channel_registers. The flop stays in place under its name, as a plain scan flop of the same drive with the same D, scan and clock nets, and the reset net loses its pin. The final stage fills the gaps beside the narrower flop again (fill takes the name of its row and site). The router draws the wires of the flop's nets and of the nets over it on met1 to met4; antenna diodes that an ECO session places take the name eco_diode_N, and none was needed on this layout. met5 carries only the grid."
+reason = "The channel reset ECO takes the asynchronous set off the error flag of channel_registers. The flop stays in place under its name, as a plain scan flop of the same drive with the same D, scan and clock nets, and the reset net loses its pin. The final stage fills the gaps beside the narrower flop again (fill takes the name of its row and site). The router draws the wires of the flop's nets and of the nets over it on met1 to met4; antenna diodes that an ECO session places take the name eco_diode_N, and on this layout one went in (eco_diode_4, in row 266), with the fill around it placed again. met5 carries only the grid."
 
 # ECO TARGETS
 [[goal]]

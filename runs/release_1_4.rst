@@ -103,11 +103,15 @@ The ECO (eco/eco.mk) swapped the error flop in place for a sdfxtp_4, routed its 
            new at 1197.38 734.4 R0), FILLER_266_2570 (sky130_fd_sc_hd__decap_8 new at 1192.32 734.4 R0),
            FILLER_266_2578 (sky130_fd_sc_hd__decap_3 new at 1196.0 734.4 R0)
 
-The [frozen] table named the flop and the fill beside it, and said that no diode was needed, which held on release 1.3's layout. It now names the diode and the three fill cells around it. The ECO configuration's sign-off has not been run with the corrected table.
+Every other check passed (28), with cells added 0, removed 0, resized 1, moved 0, 14 nets rerouted, setup +0.027 ns at ss, hold +0.022 ns at ff (func) and +0.051 ns (shift, capture), cell area 501,888 um2, power 124.1 mW, IR drop 0.497%. The [frozen] table named the flop and the fill beside it, and said that no diode was needed, which held on release 1.3's layout. Commit 92d3063 names the diode and the three fill cells around it.
+
+Project checks on the ECO layout and the patched RTL: RESET_X PASS, SCAN_SHIFT PASS, CLOCK TREE PASS with the base layout's figures, VIEWS CHECK PASS (every model within 0.004 ns; the negative fails), CONTROLLERS TIMED PASS with its four negatives failing, and the DEF comparison against the base layout (eco/flow/compare_routes.py): 1 logic cell added (the diode), 1 changed (the flop), 3 fill cells added and 2 removed, 14 nets with other wiring. make signoff exited with status 2 at 07:50 UTC, for the ECO configuration's frozen check alone.
 
 Release run
 -----------
 
 `signoff run signoff/eq_detector.toml --release -j 4 --out <folder>` on the run's build, from 06:41 UTC: ``SIGNOFF PASS eq_detector: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``. lock is not applicable in the clone, which has no copy of the locked limits beside it; the limits file that both configurations include is the committed one, and `signoff lock` passes in the working checkout.
 
-The base layout is signed off by this run. Release 1.4, the channel reset ECO's layout, is not: its configuration's sign-off, its release run and its hand-off views remain to be run. runs/signoff.csv holds this run's figures for the base layout. The layout picture runs/layout_release_1_4.png is drawn from the ECO layout's DEF (scripts/layout_picture.py); the ECO changes one flop, one diode and the fill beside them.
+`signoff run signoff/eq_detector_eco.toml --release -j 6 --out <folder>` on the same build, from 07:44 UTC with commit 92d3063's table: ``SIGNOFF PASS eq_detector_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`` at 08:20 UTC, frozen 12 of 12. `make handoff THREADS=4` on the same build then wrote the ECO layout's views into build/views (the models, SDC and parasitics had been written by the ECO checks, whose view check passed on them).
+
+Both configurations give SIGNOFF PASS on this run's layouts, and every project script passed on both. make signoff itself did not run through, since the ECO's table was corrected after it, and a make signoff on a clean checkout of commit 92d3063 has not been run. runs/signoff.csv holds this run's figures for the base layout. The layout picture runs/layout_release_1_4.png is drawn from the ECO layout's DEF (scripts/layout_picture.py); the ECO changes one flop, one diode and the fill beside them.

@@ -538,11 +538,11 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - release_1_4.rst
    * - 1.4
      - 73f8a8b
-     - sign-off of the base layout and of the channel reset ECO on it, the project's scripts on both; signoff run --release for the base
+     - sign-off of the base layout and of the channel reset ECO on it, the project's scripts on both; signoff run --release for both
      - +0.025 (base)
      - 0
      - +0.022 at ff
      - none
-     - 0 (sign-off drc 3 of 3); base SIGNOFF PASS, 28 checks, and 29 with --release; ECO layout frozen 11 of 12
+     - 0 (sign-off drc 3 of 3 on both); base SIGNOFF PASS, 28 checks, and 29 with --release; ECO layout frozen 11 of 12, then SIGNOFF PASS with --release (30 checks) after the table was corrected
      - 501,893 (base)
      - release_1_4.rst

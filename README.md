@@ -6,9 +6,9 @@ eq_detector is the read channel core of an archival optical drive. It takes 8-bi
 
 The picture is the final layout of release 1.4 (runs/release_1_4.rst), with fill, decap, tap and diode cells left out. Earlier releases' pictures are in runs/ beside their records.
 
-## Status: release 1.4 (commit 73f8a8b), base layout signed off, ECO configuration open
+## Status: release 1.4 (commit 92d3063), SIGNOFF PASS on both layouts; make signoff at the release commit open
 
-Release 1.4 is the channel reset ECO on a layout that the flow in this checkout makes: design D (runs/design_d.rst), whose stages that repair in the shift mode now read it into a cleared timer and read the flow's constraints back the same way, and whose shift mode times scan_en to scan_clk with the scan ports' 20 ns budget. The ECO round also routes again every net whose wires its antenna repair made or changed. `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone, whose stages up to global routing were built at commit 92bc237 with the same inputs (runs/release_1_4.rst), gave **SIGNOFF PASS** for the base layout (28 checks, signoff/eq_detector.toml), and every project script passed on it; `signoff run --release` on that build gave SIGNOFF PASS for the base layout (29 checks). The channel reset ECO's sign-off (signoff/eq_detector_eco.toml) failed its frozen check: on this layout the ECO placed an antenna diode (eco_diode_4) and placed the fill around it again, which its [frozen] table did not name. The table names them in this commit, and the ECO configuration's sign-off has not yet been run with it, so release 1.4 is not signed off.
+Release 1.4 is the channel reset ECO on a layout that the flow in this checkout makes: design D (runs/design_d.rst), whose stages that repair in the shift mode now read it into a cleared timer and read the flow's constraints back the same way, and whose shift mode times scan_en to scan_clk with the scan ports' 20 ns budget. The ECO round also routes again every net whose wires its antenna repair made or changed. `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone, whose stages up to global routing were built at commit 92bc237 with the same inputs, ran at commit 73f8a8b (runs/release_1_4.rst). It gave **SIGNOFF PASS** for the base layout (28 checks, signoff/eq_detector.toml), and every project script passed on the base and on the ECO layout. The channel reset ECO's sign-off (signoff/eq_detector_eco.toml) passed every check but frozen, since on this layout the ECO placed an antenna diode (eco_diode_4) and placed the fill around it again, which its [frozen] table did not name; make signoff therefore exited with an error. Commit 92d3063 names them in the table, and `signoff run --release` on the same build then gave **SIGNOFF PASS** for both configurations, each with its own output folder (29 checks for the base layout and 30 for the ECO layout, frozen 12 of 12). `make handoff` wrote the ECO layout's views. Every check passes on both layouts, but no single make signoff has yet run through on the release commit, which the project's rule for a signed-off release asks for; that run is the open item below.
 
 An integrator of release 1.3 keeps the pins, outline, obstructions, scan chains and the other port budgets. The shift SDC and model now carry scan_en's budget, and the latencies, models, netlist, GDS and SPEF are new (doc/integration.rst, Changes from release 1.3).
 
@@ -44,7 +44,7 @@ Each release is rebuilt from its own commit with `make signoff THREADS=8` on a c
 
 ## Targets and results
 
-"1.4" is the release 1.4 run (runs/release_1_4.rst): the sign-off of the base layout (signoff/eq_detector.toml) and the project's checks on it, and the channel reset ECO's build and sign-off (signoff/eq_detector_eco.toml), whose frozen check failed. "1.3" is release 1.3's run (runs/release_1_3.rst); older runs are named in runs/runs.rst. Figures are the base layout's.
+"1.4" is the release 1.4 run (runs/release_1_4.rst): the sign-off of the base layout (signoff/eq_detector.toml) and the project's checks on both layouts, and the release runs of both configurations after the ECO's [frozen] table was corrected. "1.3" is release 1.3's run (runs/release_1_3.rst); older runs are named in runs/runs.rst. Figures are the base layout's.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -55,7 +55,7 @@ Each release is rebuilt from its own commit with `make signoff THREADS=8` on a c
 | Outline | die area at most 5,001,000 um2 | die 3,162.56 x 1,581.28 um (5,000,893 um2) | sign-off goals, 1.4 | closed |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage, 1.4 | closed |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off mutants, 1.4 | closed |
-| Gate-level simulation | every run on both netlists | 24 of 24 on the base netlists | sign-off gatesim, 1.4 | closed on the base |
+| Gate-level simulation | every run on both netlists | 24 of 24 on the base and on the ECO netlists, with the channel reset cases | sign-off gatesim, 1.4 | closed |
 | Equivalence, RTL match, structure, crossings | pass | equivalence 6 of 6, RTL 6 of 6, structure 7 of 7, crossings 19 of 19 | sign-off, 1.4 | closed |
 | Setup, func and capture at full speed (82 and 80 MHz) | 0 ns or more | +0.025 ns at ss, +2.87 tt, +3.79 ff; worst path u_corr_table_1/rw_rdata[3] to u_table_adapt/corr_rw_wdata[0] (1.3: +0.043 on the base) | sign-off slack, 1.4 | closed, thin |
 | Hold, func and capture | 0 ns or more | +0.022 ns at ff (func, s_axi_awaddr[15] to u_axi_slave/aw_address[13]), +0.051 ff (capture), +0.328 ss | sign-off slack, 1.4 | closed, thin |
@@ -66,22 +66,22 @@ Each release is rebuilt from its own commit with `make signoff THREADS=8` on a c
 | Clock insertion delay | 3.5 ns, pin to flop, in every mode | ss: clk_ch 3.312, clk_sys 2.730, clk_axi 2.721 ns; scan_clk in shift 3.318 ns at most, in capture 3.176 ns | clock tree report, 1.4 | closed |
 | Clock skew per domain | 0.6 ns | ss: clk_ch 0.458, clk_sys 0.431, clk_axi 0.329 ns; clk_sys with clk_axi 0.431 ns; all three under scan_clk in shift 0.532 ns | clock tree report, 1.4 | closed |
 | Clock tree slew | 0.5 ns | no tree pin over, worst 0.470 ns | clock tree report, 1.4 | closed |
-| Routing, DRC, LVS | clean | 0 router violations, routing 6 of 6, DRC 0, LVS 11 of 11 (the second attempt of the run: routing 4 of 19 and an LVS short, from wires made from global routes, mended in commit 73f8a8b) | sign-off, 1.4 | closed on the base |
+| Routing, DRC, LVS | clean | 0 router violations, routing 6 of 6, DRC 0, LVS 11 of 11 (the second attempt of the run: routing 4 of 19 and an LVS short, from wires made from global routes, mended in commit 73f8a8b) | sign-off, 1.4 | closed |
 | Antennas | none | 0 nets | sign-off antenna, 1.4 | closed |
 | Global route overflow | none | none | global routing stage log, 1.4 | closed |
 | Power | (figure only) | 124.3 mW on the workload | sign-off power, 1.4 | measured |
 | Static IR drop | 3% per rail, fed at both ends of each met5 strap | 0.498% (8.97 mV) | sign-off ir, 1.4 | closed for the block alone |
-| Scan shift through every chain | every chain shifts | SCAN_SHIFT PASS, 8 chains; negatives fail | tests/scan_shift, 1.4 | closed on the base |
-| Controllers' simulation | two pulses per capture, none in shift, no glitch, pulse widths, exit resets | CONTROLLERS PASS on the RTL instances; CONTROLLERS TIMED PASS on the routed controllers at ss and ff; negatives fail | tests/controllers, 1.4 | closed on the base |
+| Scan shift through every chain | every chain shifts | SCAN_SHIFT PASS, 8 chains; negatives fail | tests/scan_shift, 1.4 (both layouts) | closed |
+| Controllers' simulation | two pulses per capture, none in shift, no glitch, pulse widths, exit resets | CONTROLLERS PASS on the RTL instances; CONTROLLERS TIMED PASS on the routed controllers at ss and ff; negatives fail | tests/controllers, 1.4 (timed on both layouts) | closed |
 | Four-state reset simulation | no unknown control output after reset | RESET_X PASS, both negatives fail | tests/reset_x, 1.4 | closed |
-| Hand-off views | each model matches the flat block within 0.05 ns | VIEWS CHECK PASS for func, shift and capture at ss and ff, every model within 0.004 ns; a model of another mode fails | scripts/check_views.sh, 1.4 | closed on the base |
+| Hand-off views | each model matches the flat block within 0.05 ns | VIEWS CHECK PASS for func, shift and capture at ss and ff, every model within 0.004 ns; a model of another mode fails | scripts/check_views.sh, 1.4 (both layouts) | closed |
 | Floorplan rules | utilization, pin sides, macro orientation | FLOORPLAN CHECK PASS in CI on the placed database | scripts/floorplan_check.tcl, make ci | closed |
-| Channel reset ECO | SIGNOFF PASS with its own configuration; added 0, removed 0, resized at most 1, moved 0 | frozen 11 of 12: an antenna diode (eco_diode_4) and the fill around it, which the [frozen] table did not name; the table names them since this commit, and the sign-off has not been run with it | sign-off frozen, 1.4 | open |
+| Channel reset ECO | SIGNOFF PASS with its own configuration; added 0, removed 0, resized at most 1, moved 0 | SIGNOFF PASS with --release (30 checks) after the [frozen] table named the antenna diode eco_diode_4 and the fill around it (frozen 11 of 12 before, 12 of 12 after); 0, 0, 1 (the error flop), 0; 14 nets rerouted; setup +0.027 ns, hold +0.022 ns at ff | sign-off, 1.4 | closed by the command; make signoff at 92d3063 open |
 | ECO round | repairs the last misses on the routed database and routes only its edits | setup -0.032 to +0.023 ns on the extraction, hold +0.051 ns; 779 nets routed in two attempts | ECO stage log, 1.4 | closed |
 
 ## Open work
 
-- The channel reset ECO's sign-off with the corrected [frozen] table, then `signoff run --release` for it and `make handoff`.
+- make signoff on a clean checkout of commit 92d3063, so that one run gives SIGNOFF PASS for both configurations with every project script passing. Its layouts are expected to be this run's, since no stage's inputs changed after commit 73f8a8b.
 - Setup at ss is met by 0.025 ns and hold at ff by 0.022 ns. The worst setup paths are the corr_table read-modify-write paths into u_table_adapt's corr_rw_wdata registers. The worst hold path is an AXI port path, which the ECO round measured at +0.051 ns; the flow's constraints take the port delays from the register nearest the mean arrival on estimates without wires, and sign-off from the one nearest the mean on the extraction, which may account for the difference (not measured).
 - The touch-up stage's shift delay is measured on the extraction, but its smallest candidate adds about 0.2 ns: 0.217 ns for 0.136 ns wanted, the trees 0.532 ns apart in shift against 0.6 ns.
 - In the edit sessions of the ECO round, the touch-up stage and the channel reset ECO, a violation between two nets that a session routes can stay through the attempts, and the router does not count a violation against a held net; sign-off's routing check judges the final layout. The edit sessions' own antenna repair is not covered by the wire check of commit 73f8a8b.

@@ -6,7 +6,7 @@ eq_detector is the equalizer and Viterbi detector of the read channel. It is har
 Views
 -----
 
-These notes describe release 1.4: the channel reset ECO on design D's layout. Both of its layouts give SIGNOFF PASS, and the clean-checkout make signoff of the release commit is still open (README, Status); release 1.3's notes are at commit 92bc237. Its hand-off set is written by ``make handoff`` on a clean checkout of commit 92d3063 (release 1.3's by the same target on commit e5333fc, release 1.2's on commit 130036f). ``make handoff`` writes the channel reset ECO's final database into build/views, one file per view: eq_detector.gds, .lef and .v, eq_detector_<mode>_<corner>.lib for the modes func, shift and capture at ss and ff, eq_detector_ss.spef, _tt.spef and _ff.spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing model is written in a session of its own, with one corner and one mode's constraints loaded, at the input transitions that the constraints' buf_2 drivers give at each input port, which a session before it measures.
+These notes describe release 1.4: the channel reset ECO on design D's layout. Both of its layouts give SIGNOFF PASS in one make signoff on a clean checkout of commit 9fd430d (README, Status); release 1.3's notes are at commit 92bc237. Its hand-off set is written by ``make handoff`` on a clean checkout of commit 9fd430d (release 1.3's by the same target on commit e5333fc, release 1.2's on commit 130036f). ``make handoff`` writes the channel reset ECO's final database into build/views, one file per view: eq_detector.gds, .lef and .v, eq_detector_<mode>_<corner>.lib for the modes func, shift and capture at ss and ff, eq_detector_ss.spef, _tt.spef and _ff.spef, eq_detector_func.sdc, _shift.sdc and _capture.sdc, and eq_detector_scan_chains.json. Each timing model is written in a session of its own, with one corner and one mode's constraints loaded, at the input transitions that the constraints' buf_2 drivers give at each input port, which a session before it measures.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,5 @@
-Release 1.4: make signoff on a clean checkout of commit 73f8a8b
-==============================================================
+Release 1.4: make signoff on clean checkouts of commits 73f8a8b and 9fd430d
+==========================================================================
 
 Release 1.4 is the channel reset ECO on a layout that the flow makes again with two changes to its constraints and repair. The stages that repair in the shift mode read it into a cleared timer and read the flow's constraints back the same way, so that every repair after a shift repair sees exactly the flow's constraints (commits 715d845 and 507512b). The shift mode times scan_en to scan_clk with the scan ports' 20 ns budget (commit 715d845), and crossings lists the inputs that the tester holds in shift (commit 0637342). The ECO round routes again every net whose wires its antenna repair made or changed (commit 73f8a8b). The locked limits are copied again (cells = 37000, scan_en in the shift budget).
 
@@ -114,4 +114,17 @@ Release run
 
 `signoff run signoff/eq_detector_eco.toml --release -j 6 --out <folder>` on the same build, from 07:44 UTC with commit 92d3063's table: ``SIGNOFF PASS eq_detector_eco: 30 passed; not applicable: lock, rebuilt, levels, faults`` at 08:20 UTC, frozen 12 of 12. `make handoff THREADS=4` on the same build then wrote the ECO layout's views into build/views (the models, SDC and parasitics had been written by the ECO checks, whose view check passed on them).
 
-Both configurations give SIGNOFF PASS on this run's layouts, and every project script passed on both. make signoff itself did not run through, since the ECO's table was corrected after it, and a make signoff on a clean checkout of commit 92d3063 has not been run. runs/signoff.csv holds this run's figures for the base layout. The layout picture runs/layout_release_1_4.png is drawn from the ECO layout's DEF (scripts/layout_picture.py); the ECO changes one flop, one diode and the fill beside them.
+Both configurations give SIGNOFF PASS on this run's layouts, and every project script passed on both. make signoff itself did not run through, since the ECO's table was corrected after it; the run below on a clean checkout of the corrected commit did. runs/signoff.csv holds this run's figures for the base layout. The layout picture runs/layout_release_1_4.png is drawn from the ECO layout's DEF (scripts/layout_picture.py); the ECO changes one flop, one diode and the fill beside them.
+
+make signoff on a clean checkout of commit 9fd430d
+--------------------------------------------------
+
+A new clone of commit 9fd430d (the stage inputs of 73f8a8b and the [frozen] table of 92d3063; later commits changed records and documents only), with build/ an empty folder, ran `make signoff THREADS=8 SIGNOFF_ARGS=--record` from 09:01 to 12:52 UTC in one run, every stage built from synthesis. A copy of the locked limits stood beside the clone, outside the repository, so that the lock check ran in this sign-off.
+
+- Every database from 1_synth.odb to 8_eco.odb has the SHA-256 checksum of the 73f8a8b run's (7_route.odb a7120e3f..., 8_eco.odb 9bcee833...), so the layouts are that run's.
+- Base layout: ``SIGNOFF PASS eq_detector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` at 11:44 UTC (lock passed). runs/signoff.csv written by the run equals the committed one.
+- Project scripts on the base layout: CONTROLLERS PASS, RESET_X PASS, SCAN_SHIFT PASS, CLOCK TREE PASS (its report equal to the 73f8a8b run's), VIEWS CHECK PASS, CONTROLLERS TIMED PASS; every negative failed as it must.
+- Channel reset ECO: ``SIGNOFF PASS eq_detector_eco: 30 passed; not applicable: rebuilt, levels, faults, record``, frozen 12 of 12, setup +0.027 ns at ss, hold +0.022 ns at ff, power 124.09 mW; then RESET_X PASS, SCAN_SHIFT PASS, CLOCK TREE PASS, VIEWS CHECK PASS and CONTROLLERS TIMED PASS on the ECO layout, every negative failing.
+- make signoff exited with status 0.
+
+This is the run that signs off release 1.4. `make handoff THREADS=4` and `signoff run --release` for both configurations (-j 5 each, own output folders) were started on its build at 14:30 UTC; their outcome is not part of this record.

@@ -546,3 +546,13 @@ Slack is at the slow corner (ss, 1.60 V, 100 C) with 5% derates, 10% on the SRAM
      - 0 (sign-off drc 3 of 3 on both); base SIGNOFF PASS, 28 checks, and 29 with --release; ECO layout frozen 11 of 12, then SIGNOFF PASS with --release (30 checks) after the table was corrected
      - 501,893 (base)
      - release_1_4.rst
+   * - 1.4, clean checkout
+     - 9fd430d (stage inputs as at 73f8a8b, [frozen] table as at 92d3063)
+     - make signoff: sign-off of both configurations and the project's scripts on both
+     - +0.025 (base), +0.027 (ECO)
+     - 0
+     - +0.022 at ff
+     - none
+     - 0 (sign-off drc 3 of 3 on both); base SIGNOFF PASS (29 checks, lock among them), ECO SIGNOFF PASS (30 checks, frozen 12 of 12); 7_route.odb and 8_eco.odb equal to the 73f8a8b run's by checksum
+     - 501,893 (base), 501,888 (ECO)
+     - release_1_4.rst

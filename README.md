@@ -6,9 +6,9 @@ eq_detector is the read channel core of an archival optical drive. It takes 8-bi
 
 The picture is the final layout of release 1.4 (runs/release_1_4.rst), with fill, decap, tap and diode cells left out. Earlier releases' pictures are in runs/ beside their records.
 
-## Status: release 1.4 (commit 92d3063), SIGNOFF PASS on both layouts; make signoff at the release commit open
+## Status: release 1.4 (commit 9fd430d), signed off: make signoff on a clean checkout gave SIGNOFF PASS on both layouts
 
-Release 1.4 is the channel reset ECO on a layout that the flow in this checkout makes: design D (runs/design_d.rst), whose stages that repair in the shift mode now read it into a cleared timer and read the flow's constraints back the same way, and whose shift mode times scan_en to scan_clk with the scan ports' 20 ns budget. The ECO round also routes again every net whose wires its antenna repair made or changed. `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone, whose stages up to global routing were built at commit 92bc237 with the same inputs, ran at commit 73f8a8b (runs/release_1_4.rst). It gave **SIGNOFF PASS** for the base layout (28 checks, signoff/eq_detector.toml), and every project script passed on the base and on the ECO layout. The channel reset ECO's sign-off (signoff/eq_detector_eco.toml) passed every check but frozen, since on this layout the ECO placed an antenna diode (eco_diode_4) and placed the fill around it again, which its [frozen] table did not name; make signoff therefore exited with an error. Commit 92d3063 names them in the table, and `signoff run --release` on the same build then gave **SIGNOFF PASS** for both configurations, each with its own output folder (29 checks for the base layout and 30 for the ECO layout, frozen 12 of 12). `make handoff` wrote the ECO layout's views. Every check passes on both layouts, but no single make signoff has yet run through on the release commit, which the project's rule for a signed-off release asks for; that run is the open item below.
+Release 1.4 is the channel reset ECO on a layout that the flow in this checkout makes: design D (runs/design_d.rst), whose stages that repair in the shift mode now read it into a cleared timer and read the flow's constraints back the same way, and whose shift mode times scan_en to scan_clk with the scan ports' 20 ns budget. The ECO round also routes again every net whose wires its antenna repair made or changed. `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone, whose stages up to global routing were built at commit 92bc237 with the same inputs, ran at commit 73f8a8b (runs/release_1_4.rst). It gave **SIGNOFF PASS** for the base layout (28 checks, signoff/eq_detector.toml), and every project script passed on the base and on the ECO layout. The channel reset ECO's sign-off (signoff/eq_detector_eco.toml) passed every check but frozen, since on this layout the ECO placed an antenna diode (eco_diode_4) and placed the fill around it again, which its [frozen] table did not name; make signoff therefore exited with an error. Commit 92d3063 names them in the table, and `signoff run --release` on the same build then gave **SIGNOFF PASS** for both configurations, each with its own output folder (29 checks for the base layout and 30 for the ECO layout, frozen 12 of 12). `make handoff` wrote the ECO layout's views. `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a new clean clone of commit 9fd430d (the same stage inputs and the corrected table) then ran through in one run: every database to 8_eco.odb has the 73f8a8b run's checksum, the base layout gave **SIGNOFF PASS** (29 checks, lock among them), the ECO layout **SIGNOFF PASS** (30 checks, frozen 12 of 12), every project script passed on both, and make exited with status 0 (runs/release_1_4.rst, make signoff on a clean checkout of commit 9fd430d). The figures below are that run's; they equal the 73f8a8b run's.
 
 An integrator of release 1.3 keeps the pins, outline, obstructions, scan chains and the other port budgets. The shift SDC and model now carry scan_en's budget, and the latencies, models, netlist, GDS and SPEF are new (doc/integration.rst, Changes from release 1.3).
 
@@ -76,12 +76,11 @@ Each release is rebuilt from its own commit with `make signoff THREADS=8` on a c
 | Four-state reset simulation | no unknown control output after reset | RESET_X PASS, both negatives fail | tests/reset_x, 1.4 | closed |
 | Hand-off views | each model matches the flat block within 0.05 ns | VIEWS CHECK PASS for func, shift and capture at ss and ff, every model within 0.004 ns; a model of another mode fails | scripts/check_views.sh, 1.4 (both layouts) | closed |
 | Floorplan rules | utilization, pin sides, macro orientation | FLOORPLAN CHECK PASS in CI on the placed database | scripts/floorplan_check.tcl, make ci | closed |
-| Channel reset ECO | SIGNOFF PASS with its own configuration; added 0, removed 0, resized at most 1, moved 0 | SIGNOFF PASS with --release (30 checks) after the [frozen] table named the antenna diode eco_diode_4 and the fill around it (frozen 11 of 12 before, 12 of 12 after); 0, 0, 1 (the error flop), 0; 14 nets rerouted; setup +0.027 ns, hold +0.022 ns at ff | sign-off, 1.4 | closed by the command; make signoff at 92d3063 open |
+| Channel reset ECO | SIGNOFF PASS with its own configuration; added 0, removed 0, resized at most 1, moved 0 | SIGNOFF PASS with --release (30 checks) after the [frozen] table named the antenna diode eco_diode_4 and the fill around it (frozen 11 of 12 before, 12 of 12 after); 0, 0, 1 (the error flop), 0; 14 nets rerouted; setup +0.027 ns, hold +0.022 ns at ff | sign-off, 1.4 (clean checkout of 9fd430d: SIGNOFF PASS, 30 checks, frozen 12 of 12) | closed |
 | ECO round | repairs the last misses on the routed database and routes only its edits | setup -0.032 to +0.023 ns on the extraction, hold +0.051 ns; 779 nets routed in two attempts | ECO stage log, 1.4 | closed |
 
 ## Open work
 
-- make signoff on a clean checkout of commit 92d3063, so that one run gives SIGNOFF PASS for both configurations with every project script passing. Its layouts are expected to be this run's, since no stage's inputs changed after commit 73f8a8b.
 - Setup at ss is met by 0.025 ns and hold at ff by 0.022 ns. The worst setup paths are the corr_table read-modify-write paths into u_table_adapt's corr_rw_wdata registers. The worst hold path is an AXI port path, which the ECO round measured at +0.051 ns; the flow's constraints take the port delays from the register nearest the mean arrival on estimates without wires, and sign-off from the one nearest the mean on the extraction, which may account for the difference (not measured).
 - The touch-up stage's shift delay is measured on the extraction, but its smallest candidate adds about 0.2 ns: 0.217 ns for 0.136 ns wanted, the trees 0.532 ns apart in shift against 0.6 ns.
 - In the edit sessions of the ECO round, the touch-up stage and the channel reset ECO, a violation between two nets that a session routes can stay through the attempts, and the router does not count a violation against a held net; sign-off's routing check judges the final layout. The edit sessions' own antenna repair is not covered by the wire check of commit 73f8a8b.

@@ -300,7 +300,7 @@ Channel registers
      - 15:0
      - RO
      - 0
-     - boundaries skipped because a sweep, a copy or the init sweep was running, counted modulo 2^16
+     - boundaries skipped because a sweep or a copy was running, counted modulo 2^16
    * - 0x118
      - MEMORY_TEST
      - 0 ENABLE

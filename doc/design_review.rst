@@ -25,7 +25,7 @@ The architecture was reviewed before design work by reading it against the requi
    * - R3
      - An early frame marker during a sweep ends a frame while the previous accumulator is still being read and cleared, so hits land on unswept sums and a swap exposes a half-updated table. The same happens during the init sweep.
      - high
-     - A marker during a sweep or the init sweep is skipped and counted. The accumulators do not switch and the cut frame is left out of adaptation.
+     - A marker during a sweep or a copy is skipped and counted. During the init sweep TABLE_ADAPT is 0, so a marker falls under step 2 of the specification's Boundaries and is not counted as skipped. In both cases the accumulators do not switch and the cut frame is left out of adaptation.
      - Model check with a marker at every sweep offset and during init. Bench frames run.
    * - R4
      - With scan_en high, test_mode rising moves the clock mux select while the open gate passes clk_ch, so a runt pulse of 0 to 6.1 ns reaches the tree and the SRAMs.

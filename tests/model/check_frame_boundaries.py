@@ -108,7 +108,8 @@ def init_offsets(failures):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Markers during a sweep or the init sweep are skipped and never adapt a table.")
+        description="Markers during a sweep are skipped and counted, markers during the init sweep "
+                    "are plain boundaries since TABLE_ADAPT is 0, and neither adapts a table.")
     parser.add_argument("--break-skip", action="store_true",
                         help="let a boundary switch accumulators during a sweep, which must fail")
     arguments = parser.parse_args()

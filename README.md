@@ -88,7 +88,6 @@ Each release is rebuilt from its own commit with `make signoff THREADS=8` on a c
 - The ECO round puts a delay cell ahead of every chain's first flop (runs/eco_trials.rst).
 - The channel reset ECO's router stops on one pin of an untouched reset net in every session (DRT-1231), and the script routes that net again. Its [frozen] table names cells where the base layout puts them; it changes when the base layout changes there.
 - The Liberty models are scalar at their ports, taken at the transitions that the constraints' buf_2 drivers give; a top with other drivers moves their arcs (doc/integration.rst, Views).
-- The design review's row R3 gives as its fix that a marker during the init sweep is skipped and counted. The specification (Boundaries) and the RTL do not count a boundary during the init sweep as skipped, since TABLE_ADAPT is 0 until the init sweep ends. The one-line description of the frame boundary model check (tests/model/check_frame_boundaries.py) says the same, while its init cases expect such a boundary to be counted, not skipped, with CONTROL at its reset value, and skipped only with TABLE_ADAPT forced. Neither is yet corrected.
 
 ## Tools
 
